@@ -1,0 +1,92 @@
+// Capture writer
+
+module ndc_capture_writer
+    import ndc_pkg::*;
+(
+    input  logic                            clk_s,
+    input  logic                            clk_h,
+    input  logic                            rst,
+    input  logic                            rst_h,
+    input  logic                            phase,
+    input  logic                            cap_start,
+    input  logic                            cap_source,
+    input  logic [LANES*SAMPLE_W-1:0]       raw,
+    input  logic [LANES*SAMPLE_W-1:0]       corrected,
+    output logic [7:0]                      cap_addr,
+    output logic [2*LANES*SAMPLE_W-1:0]     cap_wdata,
+    output logic                            cap_we,
+    output logic                            cap_ce
+);
+
+    logic                      start_q;
+    logic                      source_q;
+    logic                      armed;
+    logic                      busy;
+    logic                      source;
+    logic [7:0]                count;
+    logic [LANES*SAMPLE_W-1:0] selected;
+    logic [LANES*SAMPLE_W-1:0] first_half;
+
+    // Register clk_h pins mid-period
+    // They must never change on a clk_h edge, because a zero-delay simulator
+    // updates them before the generated clock edge while hardware does not.
+    always_ff @(posedge clk_s) begin
+        if (phase) begin
+            start_q <= cap_start;
+            source_q <= cap_source;
+        end
+    end
+
+    // Sequence 256 words
+    // The armed period lets the first word be packed before it is written.
+    always_ff @(posedge clk_h) begin
+        if (rst_h) begin
+            armed <= 1'b0;
+            busy <= 1'b0;
+            source <= 1'b0;
+            count <= '0;
+        end else if (armed) begin
+            armed <= 1'b0;
+            busy <= 1'b1;
+        end else if (busy) begin
+            count <= count + 8'd1;
+            if (&count) begin
+                busy <= 1'b0;
+            end
+        end else if (start_q) begin
+            armed <= 1'b1;
+            source <= source_q;
+        end
+    end
+
+    // Pack two clk_s cycles per word
+    assign selected = source ? corrected : raw;
+
+    always_ff @(posedge clk_s) begin
+        if (phase) begin
+            first_half <= selected;
+        end
+    end
+
+    always_ff @(posedge clk_s) begin
+        if (!phase) begin
+            cap_wdata <= {selected, first_half};
+        end
+    end
+
+    // Drive SRAM controls from clk_s pin registers
+    always_ff @(posedge clk_s) begin
+        if (rst) begin
+            cap_we <= 1'b0;
+            cap_ce <= 1'b0;
+        end else begin
+            cap_we <= busy;
+            cap_ce <= busy;
+        end
+    end
+
+    always_ff @(posedge clk_s) begin
+        cap_addr <= count;
+    end
+
+endmodule
