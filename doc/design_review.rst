@@ -1,0 +1,203 @@
+===========================
+Ironstone-NDC design review
+===========================
+
+The plan of Ironstone-NDC was reviewed before any design work by reviewers who had no part
+in it and worked from the requirements and the plan alone. They worked concrete cases
+through it (area and pin counts against the floorplan, timing budgets across boundaries
+and corners, the clock and power plans, and the design's own hazards), recomputed its
+budgets and kept only faults they could show with a failing case. The plan was then fixed,
+and Ironstone-NDC specification is the result. DR1 to DR20 come from that review. DR21 to
+DR25 are later findings that changed the architecture, recorded in the same form.
+
+A finding is serious when the design as planned would compute a wrong result or miss a
+limit, and minor when a limit, margin or definition was off without a wrong result. Bench
+runs are named by their ``+test`` name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR1
+     - With synchronous resets everywhere, holding the dividers stops clk_h and clk_q, and
+       the reset has fallen before the first divided edge. A writer stopped at word k went
+       on at k+1, a half-done swap fired kern_apply, and cap_we and kern_load were unknown.
+     - serious
+     - A reset sequencer asserts rst_s while the dividers run, then div_rst. On release
+       div_rst falls first and rst_s at least 8 clk_s cycles later on a clk_q edge,
+       through equal-depth chains to the top and every partition.
+     - reset_core (rst_n in mid-capture and mid-swap), the four-state reset simulation
+   * - DR2
+     - The neighbor hop took 300 ps in each partition and 250 ps of wire, 850 of 888.9 ps.
+       Uncertainty, up to 90 ps of skew and 50 ps of OCV left -37 to -127 ps, and the
+       16 um corner hop had no hold margin at FF.
+     - serious
+     - Registers at the nb pins with 150 ps on each side, 250 ps of wire, uncertainty,
+       skew and OCV reserved, 162 ps spare. Hold delay at the notch corner.
+     - the flat timing run, all three hops at SS (setup) and FF (hold)
+   * - DR3
+     - 350 + 220 = 570 ps of clk_s insertion became 598.5 ps with the 5% late derate,
+       over 595 ps before the 25 ps port driver. 50 + 40 ps of nominal skew plus OCV on
+       the non-common tree reached about 139 ps against 100 ps.
+     - serious
+     - 320 ps at the top and 210 ps in the partition (582 ps derated, driver included).
+       Nominal skew of 30 ps and 20 ps with 50 ps kept for OCV.
+     - the insertion-delay and skew check on the routed design at SS with derates
+   * - DR4
+     - With top flops at the pins' 350 ps they saw 220 ps of skew to partition flops on
+       kern_apply. Placed at 570 ps, the top's clk_h reached 700 to 760 ps of insertion
+       and up to 190 ps of skew to the partitions' clk_h.
+     - serious
+     - Every sink of the three clocks aims at one arrival of about 530 ps, each divider is
+       tapped early enough to end there, and the top's tree builder gets the partition
+       views' insertion delay.
+     - the insertion-delay and skew check
+   * - DR5
+     - A hub as wide as a 112 um west arm left 22 um beside five SRAM columns for at least
+       three pin channels. Each was under 14 um and its rows got no tap cell within 30 um.
+     - serious
+     - Mirrored SRAM columns share pin channels of at least 14 um, the hub is 132 um wide
+       and the partition 120 x 45 um.
+     - the top's first placement, the floorplan check
+   * - DR6
+     - 0x7FFF rounded to 8 bits gave 128, which is -128 as a signed byte. The basis terms
+       of a clipped sample took the wrong sign and the replica was off by about 400 LSB.
+     - serious
+     - Every 8-bit rounding saturates to -127..+127 in the band, the trainer and the model.
+     - saturation
+   * - DR7
+     - The trainer had six regressors whatever TAPS was. At TAPS = 1 the kernel used three
+       of them, at TAPS = 3 tap 2 was never fitted, and 4 x 128 sets of 90 bits need
+       46,080 bits against 32,768.
+     - serious
+     - Trainer columns (9 + 3·TAPS), quantizer, kern_data and word map follow TAPS. At
+       TAPS = 3 only 64 sets fit, which the README states if chosen.
+     - train_known at the chosen TAPS, the first synthesis's cell counts
+   * - DR8
+     - The reference cell equations keep rows unnormalized. With one regressor, λ = 1 and
+       one row (x = 2, target 3) the stored diagonal is 5 and the target term 6, and a
+       unit-diagonal back-substitution gives 6 instead of 1.2. Three regressors over 40
+       rows gave [31.5, -13.5, 3.41] instead of [0.5, -0.25, 0.125].
+     - serious
+     - Rotations keep every stored row at a unit diagonal. The boundary cell divides once
+       per row and back-substitution needs no division.
+     - train_known, against the model and a floating-point solution within one
+       coefficient step
+   * - DR9
+     - clk_h is generated inside the partition, and a timing model has arcs only for
+       clocks at its pins. cap_* had no clock-to-output arc and kern_* no check, so the
+       top's capture SRAM inputs were unconstrained.
+     - serious
+     - Every partition pin is timed on clk_s, and the clk_h logic meets the pins through
+       clk_s registers loaded on the clk_h phase.
+     - the top's sign-off timing (no unconstrained endpoint), the flat timing run
+   * - DR10
+     - The cell limits of 48,000 and 34,000 are twice the estimates, so synthesis could
+       grow 1.5 times unnoticed.
+     - minor
+     - No change. The limit is a ceiling, because synthesis settings alone move the count
+       by about half. The estimate is held by the TAPS sizing rule, the first synthesis's
+       counts and the README's table of targets.
+     - the first synthesis's cell counts
+   * - DR11
+     - Uncertainty limits were rounded down and periods up, each by under 1 fs.
+     - minor
+     - The limits require at least 26.667, 53.334 and 106.667 ps of uncertainty and at
+       most 888.888 ps for clk_s.
+     - sign-off timing
+   * - DR12
+     - The latency goals read only the workload run, so a longer latency in another run
+       went unseen.
+     - minor
+     - The goals take the largest latency_cycles and latency_spread_cycles over all runs
+       that print them.
+     - every bench run that prints the figures
+   * - DR13
+     - A minimum port delay of 0 made the hold checks harder than the stated budgets.
+     - minor
+     - The limits state 400 ps, 310 ps and 5 ns for both minimum and maximum.
+     - sign-off timing
+   * - DR14
+     - With 5 ns of delay on each side of a 10 ns period, an APB input-to-output path had
+       -0.3 ns. Accesses during or right after rst_n or presetn had no defined outcome.
+     - minor
+     - APB outputs are registered. Core accesses during a core reset end with pslverr,
+       and the bench accesses the bus on the first cycle after each reset.
+     - reset_core, reset_apb, sign-off timing of the APB ports
+   * - DR15
+     - A capture start during a fit overwrote the data under the fit.
+     - minor
+     - Refused with pslverr.
+     - errors
+   * - DR16
+     - λ = 0 with an all-zero column (band 3's neighbor products, unused tones) made the
+       boundary cell divide zero by zero.
+     - minor
+     - λ has a nonzero floor.
+     - train_band3, with fewer than four tones
+   * - DR17
+     - The south arm had no room on its east edge for the output buffers of bands 1 and 0.
+     - minor
+     - A 6 um margin along that edge.
+     - the floorplan check
+   * - DR18
+     - One partition timing model per corner must serve both top modes, and a model with
+       test_mode fixed serves one.
+     - minor
+     - The model is written with test_mode and scan_en left free.
+     - the top's sign-off timing in func and shift
+   * - DR19
+     - No clock root point is equally far from the four partitions' clock pins.
+     - minor
+     - The top's tree balances them with delay.
+     - the insertion-delay and skew check
+   * - DR20
+     - A hub sized from the arms gave the top whatever utilization followed from the
+       partitions, not 52%.
+     - minor
+     - The top's area is derived first from (SRAM area + top cell area) / 0.52, and the
+       arms are widened to match.
+     - the floorplan check
+   * - DR21
+     - In a long fit the row weights grow with the sample count. With 16-bit stored
+       elements, updates after about 128 samples are under half an LSB and round to zero,
+       so a 2,048-sample fit stops learning.
+     - serious
+     - Stored factor and target elements keep at least 12 extra fraction bits, with
+       16-bit mantissas at the multipliers.
+     - the model's 2,048-sample precision check against double precision
+   * - DR22
+     - The top's IR-drop budget counted the top's cells and SRAMs but not the current the
+       four partitions draw through the top's grid, so the top's share was understated.
+     - serious
+     - The top's analysis is loaded with each partition's workload power at its strap
+       connections, and the partition's analysis is fed only at those points.
+     - the top's IR-drop run (not built yet)
+   * - DR23
+     - Band 1's input crossed the hub and then the whole partition to the nb_out register
+       at its east pins in its first cycle, about 250 um in the 462 ps left after the
+       400 ps input delay.
+     - serious
+     - din is registered at the west pins, the nb_out register loads one cycle later and
+       the own samples are delayed one more cycle. Latency is 11 against 12.
+     - the flat timing run, latency_cycles of the workload run
+   * - DR24
+     - A reset of one domain during an APB access broke the request path. After presetn
+       the core could run a request that the bus had abandoned, and after rst_n an access
+       could end with the stale acknowledge or data of the one before.
+     - serious
+     - A four-phase handshake. The core ignores a request until it has seen it low after
+       its reset, and holds the core-reset flag until the APB side has seen it.
+     - reset_core, reset_apb
+   * - DR25
+     - Samples marked invalid still entered the taps of the next samples and the neighbor
+       product of the band below, so don't-care data changed valid outputs in both bands.
+     - serious
+     - Both input-stage copies are zeroed when din_valid is low. Capture stores every
+       cycle, with invalid samples as zero.
+     - saturation, with din_valid low in mid-stream
