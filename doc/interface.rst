@@ -569,12 +569,12 @@ capture, and the trainer reads sample m by this index. CAP_DATAi holds samples 2
 cap_start is high at the band pins for two clk_s cycles (one clk_h period), starting right
 after a clk_h edge. The writer starts on the first clk_h edge s at which its registered
 cap_start is high, and takes cap_source at that edge. Word 0 holds the source values
-loaded on edges s and s+1, and word w those loaded on edges s+2w and s+2w+1.
+loaded on edges s+1 and s+2, and word w those loaded on edges s+2w+1 and s+2w+2.
 
 - Raw source: the S1 values, which are the samples on din at those edges, with invalid
   cycles as zeros.
 - Corrected source: the dout values, which are the outputs of the samples on din at edges
-  s+2w-10 and s+2w-9, zero where dout_valid is low.
+  s+2w-9 and s+2w-8, zero where dout_valid is low.
 
 Every cycle is stored, valid or not. s is the same edge in all four bands, so word w of
 every capture SRAM holds the same input cycles.

@@ -147,9 +147,9 @@ class Band:
         selected = before["dout"] if self.source else self.raw
         first_half = self.first_half
         if mid_period:
-            first_half = selected
-        else:
             outputs["cap_wdata"] = (selected << (LANES * SAMPLE_W)) | self.first_half
+        else:
+            first_half = selected
         outputs["cap_addr"] = self.count
         outputs["cap_we"] = 0 if self.rst else self.busy
         outputs["cap_ce"] = outputs["cap_we"]

@@ -63,13 +63,16 @@ module ndc_capture_writer
     assign selected = source ? corrected : raw;
 
     always_ff @(posedge clk_s) begin
-        if (phase) begin
+        if (!phase) begin
             first_half <= selected;
         end
     end
 
+    // Load the word mid-period
+    // The capture SRAM samples cap_wdata on the top's clk_h, so the word must
+    // be stable across every clk_h edge, as the other clk_h pins are.
     always_ff @(posedge clk_s) begin
-        if (!phase) begin
+        if (phase) begin
             cap_wdata <= {selected, first_half};
         end
     end

@@ -9,7 +9,8 @@ rtl_dir=${RTL_DIR:-$root/rtl}
 rtl="ndc_pkg ndc_clock_mux ndc_band_divider ndc_input_stage ndc_basis ndc_kernel ndc_coef_regs ndc_capture_writer ndc_band"
 
 # Write vectors from the model
-python3 "$root/tests/unit/band/make_vectors.py" --taps "${TAPS:-2}" --seed "$seed" --out "$out"
+taps=${TAPS:-$(sed -n "s/.*int TAPS = \([0-9]\).*/\1/p" "$rtl_dir/ndc_pkg.sv")}
+python3 "$root/tests/unit/band/make_vectors.py" --taps "$taps" --seed "$seed" --out "$out"
 rows=$(wc -l < "$out/expected.hex")
 
 # Build the testbench
