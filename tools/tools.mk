@@ -1,0 +1,23 @@
+# Tool command lines
+
+# Synthesis
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN     = gatesyn $(SYNTH_SCRIPT)
+SYNTH_WORDS   = $(TOP) $(SYNTH_VTS)
+
+# Place and route with OpenROAD commands
+PNR_RUN = laypnr -no_init -no_splash -threads $(THREADS) -exit
+
+# Simulation
+SIM_RUN = poppy sim
+
+# Equivalence of the last netlist of the flow with the RTL
+# The checker refuses paths through links, so it runs in the real build folder.
+EQCHECK_DIR = $(shell readlink -f build)/$(LEVEL)/eqcheck
+
+.PHONY: equivalence
+equivalence: $(GPLACE).odb
+	EQCHECK_DIR=$(EQCHECK_DIR) NETLIST=$(abspath $(GPLACE).v) STAGES=$(abspath $(BUILD_DIR)/synth_stages) \
+	    RTL_FILES="$(abspath $(RTL_FILES))" CLOCKS="$(EQUIV_CLOCKS)" CONSTANTS="$(EQUIV_CONSTANTS)" \
+	    REMOVED_PORTS="$(EQUIV_REMOVED_PORTS)" \
+	    TOP=$(TOP) THREADS=$(THREADS) tools/eqcheck/run.sh 2>&1 | tee $(LOG_DIR)/equivalence.log
