@@ -1,0 +1,186 @@
+# Ironstone-NDC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+# Levels in build order, the one to work on, and threads per tool
+LEVELS  := ndc_band $(if $(wildcard flow/ndc_top/level.mk),ndc_top)
+LEVEL   ?= ndc_band
+THREADS ?= 4
+
+# Folders of one level
+FLOW_DIR   := flow
+LEVEL_DIR  := $(FLOW_DIR)/$(LEVEL)
+BUILD_DIR  := build/$(LEVEL)
+LOG_DIR    := $(BUILD_DIR)/logs
+REPORT_DIR := $(BUILD_DIR)/reports
+STAMP_DIR  := $(BUILD_DIR)/stamps
+VIEW_DIR   := $(BUILD_DIR)/views
+
+# Stages and their checkpoints
+# Every layout checkpoint is written as .odb and as .def.
+STAGES      := synth floorplan pdn gplace place report views
+SYNTH_NET   := $(BUILD_DIR)/1_synth.v
+FLOORPLAN   := $(BUILD_DIR)/2_floorplan
+PDN         := $(BUILD_DIR)/3_pdn
+GPLACE      := $(BUILD_DIR)/4_1_gplace
+PLACE       := $(BUILD_DIR)/4_place
+
+# Level settings
+# level.mk gives TOP, RTL_FILES and MACRO_LEFS, MACRO_LIBS where the level has macros.
+SDC_FILE   ?= constraints/$(LEVEL).func.sdc
+VIEWS_SDC  ?= $(firstword $(wildcard constraints/$(LEVEL).views.sdc) $(SDC_FILE))
+MACRO_LEFS :=
+MACRO_LIBS :=
+include $(LEVEL_DIR)/level.mk
+
+# Tool command lines
+include tools/tools.mk
+
+# Stage environment
+export LEVEL TOP THREADS FLOW_DIR LEVEL_DIR BUILD_DIR LOG_DIR REPORT_DIR VIEW_DIR
+export SDC_FILE VIEWS_SDC MACRO_LEFS MACRO_LIBS RTL_FILES SYNTH_VTS
+
+# Inputs common to every layout stage
+FLOW_COMMON := $(FLOW_DIR)/common.tcl $(filter-out %/targets.tcl,$(wildcard $(LEVEL_DIR)/*.tcl)) $(LEVEL_DIR)/level.mk \
+               $(SDC_FILE) $(MACRO_LEFS) $(MACRO_LIBS)
+
+# Rewrite a stage stamp only when the hash of its inputs changes
+# Make then reruns a stage on changed content, never on a newer date alone.
+define stamp
+	@mkdir -p $(STAMP_DIR) $(LOG_DIR) $(REPORT_DIR)
+	@{ echo '$(strip $(2))'; sha256sum $(sort $(1)); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+.PHONY: all level flow $(STAGES) picture ci ci-flow ci-equivalence check-floorplan check-floorplan-bad \
+        clean-level FORCE
+
+# Every level from RTL to its placed layout and views
+all:
+	for level in $(LEVELS); do $(MAKE) LEVEL=$$level level; done
+
+level: flow views picture
+
+flow: place report
+
+synth: $(SYNTH_NET)
+floorplan: $(FLOORPLAN).odb
+pdn: $(PDN).odb
+gplace: $(GPLACE).odb
+place: $(PLACE).odb
+report: $(REPORT_DIR)/4_place_timing.rpt
+views: $(VIEW_DIR)/$(TOP).lef
+picture: $(REPORT_DIR)/4_place.png
+
+# Views of the partitions that this level reads
+# The partition's own make decides whether they are up to date.
+$(filter build/%,$(MACRO_LEFS) $(MACRO_LIBS)): FORCE
+	$(MAKE) LEVEL=$(word 2,$(subst /, ,$@)) views
+
+# Synthesis
+$(STAMP_DIR)/synth.sha: $(MACRO_LIBS) FORCE
+	$(call stamp, $(RTL_FILES) $(SDC_FILE) $(MACRO_LIBS) $(SYNTH_SCRIPT) tools/tools.mk $(LEVEL_DIR)/level.mk \
+	    $(FLOW_DIR)/common.tcl $(wildcard $(LEVEL_DIR)/settings.tcl), $(SYNTH_WORDS))
+
+$(SYNTH_NET): $(STAMP_DIR)/synth.sha
+	@echo "flow: synthesis of $(TOP)"
+	@date +%s > $(LOG_DIR)/1_synth.start
+	$(SYNTH_RUN) 2>&1 | tee $(LOG_DIR)/1_synth.log
+	@echo "flow: synthesis took $$(( $$(date +%s) - $$(cat $(LOG_DIR)/1_synth.start) )) s"
+
+# Floorplan with outline, pins, taps and scan flop swap
+$(STAMP_DIR)/floorplan.sha: $(SYNTH_NET) $(MACRO_LEFS) FORCE
+	$(call stamp, $(SYNTH_NET) $(FLOW_COMMON) $(FLOW_DIR)/scripts/floorplan.tcl $(FLOW_DIR)/scripts/scan_swap.tcl)
+
+$(FLOORPLAN).odb: $(STAMP_DIR)/floorplan.sha
+	$(call pnr_stage,floorplan,2_floorplan,)
+
+# Power grid
+$(STAMP_DIR)/pdn.sha: $(FLOORPLAN).odb FORCE
+	$(call stamp, $(FLOORPLAN).odb $(FLOW_COMMON) $(FLOW_DIR)/scripts/pdn.tcl)
+
+$(PDN).odb: $(STAMP_DIR)/pdn.sha
+	$(call pnr_stage,pdn,3_pdn,$(FLOORPLAN).odb)
+
+# Global placement
+$(STAMP_DIR)/gplace.sha: $(PDN).odb FORCE
+	$(call stamp, $(PDN).odb $(FLOW_COMMON) $(FLOW_DIR)/scripts/global_place.tcl)
+
+$(GPLACE).odb: $(STAMP_DIR)/gplace.sha
+	$(call pnr_stage,global_place,4_1_gplace,$(PDN).odb)
+
+# Detailed placement
+$(STAMP_DIR)/place.sha: $(GPLACE).odb FORCE
+	$(call stamp, $(GPLACE).odb $(FLOW_COMMON) $(FLOW_DIR)/scripts/detail_place.tcl)
+
+$(PLACE).odb: $(STAMP_DIR)/place.sha
+	$(call pnr_stage,detail_place,4_place,$(GPLACE).odb)
+
+# Placed timing, utilization and Vt share
+$(STAMP_DIR)/report.sha: $(PLACE).odb FORCE
+	$(call stamp, $(PLACE).odb $(FLOW_COMMON) $(FLOW_DIR)/scripts/report_placed.tcl)
+
+$(REPORT_DIR)/4_place_timing.rpt: $(STAMP_DIR)/report.sha
+	@echo "flow: placed timing of $(TOP)"
+	$(PNR_RUN) $(FLOW_DIR)/scripts/report_placed.tcl 2>&1 | tee $(LOG_DIR)/4_place_report.log
+
+# Layout picture
+$(REPORT_DIR)/4_place.png: $(PLACE).odb $(FLOW_DIR)/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PLACE).def PNG_FILE=$@ \
+	    openroad -no_init -no_splash -exit $(FLOW_DIR)/scripts/picture.tcl 2>&1 | tee $(LOG_DIR)/4_place_picture.log
+
+# Abstract and timing views, one session a corner
+VIEW_CORNERS := SS FF TT
+$(STAMP_DIR)/views.sha: $(PLACE).odb FORCE
+	$(call stamp, $(PLACE).odb $(VIEWS_SDC) $(FLOW_COMMON) $(FLOW_DIR)/scripts/write_views.tcl)
+
+$(VIEW_DIR)/$(TOP).lef: $(STAMP_DIR)/views.sha
+	@mkdir -p $(VIEW_DIR)
+	for corner in $(VIEW_CORNERS); do \
+	    echo "flow: views of $(TOP) at $$corner"; \
+	    VIEW_CORNER=$$corner $(PNR_RUN) $(FLOW_DIR)/scripts/write_views.tcl 2>&1 | tee $(LOG_DIR)/5_views_$$corner.log; \
+	done
+
+# Layout stage recipe
+# $(1) is the script in flow/scripts, $(2) the checkpoint name, $(3) the previous checkpoint.
+define pnr_stage
+	@echo "flow: $(1) of $(TOP)"
+	@date +%s > $(LOG_DIR)/$(2).start
+	INPUT_DB=$(3) OUTPUT=$(BUILD_DIR)/$(2) \
+	    $(PNR_RUN) $(FLOW_DIR)/scripts/$(1).tcl 2>&1 | tee $(LOG_DIR)/$(2).log
+	@echo "flow: $(1) took $$(( $$(date +%s) - $$(cat $(LOG_DIR)/$(2).start) )) s"
+endef
+
+# Floorplan and scan targets
+check-floorplan: $(PLACE).odb
+	$(PNR_RUN) $(FLOW_DIR)/checks/floorplan_check.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log
+
+# Show the check failing on a doctored copy of the placed layout
+check-floorplan-bad: $(PLACE).odb
+	@mkdir -p $(BUILD_DIR)/doctored
+	python3 $(FLOW_DIR)/checks/doctor_def.py $(PLACE).def $(BUILD_DIR)/doctored/4_place.def
+	if CHECK_DEF=$(BUILD_DIR)/doctored/4_place.def $(PNR_RUN) $(FLOW_DIR)/checks/floorplan_check.tcl \
+	        2>&1 | tee $(LOG_DIR)/check_floorplan_bad.log; then \
+	    echo "check-floorplan-bad: the check passed a doctored layout"; exit 1; \
+	else \
+	    echo "check-floorplan-bad: the check failed on the doctored layout, as it must"; \
+	fi
+
+# Continuous integration
+# The band runs through global placement, and its netlist from there is proved against the RTL.
+ci-flow:
+	$(MAKE) LEVEL=ndc_band gplace
+
+ci-equivalence: ci-flow
+	$(MAKE) LEVEL=ndc_band equivalence
+
+ci: ci-equivalence
+	$(MAKE) LEVEL=ndc_band check-floorplan check-floorplan-bad
+
+clean-level:
+	rm -rf $(BUILD_DIR)
+
+FORCE:

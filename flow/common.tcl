@@ -1,0 +1,228 @@
+# Platform and layer settings
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+
+# Rows and taps
+# Taps 25 um apart in a row keep every cell well inside the 30 um rule.
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Liberty files of one corner for the given threshold voltages
+proc liberty_files {corner vts} {
+    global lib_dir
+    set files {}
+    foreach vt $vts {
+        foreach group {INVBUF SIMPLE AO OA} {
+            lappend files {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz \
+                $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_220122.lib.gz]
+        }
+        lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    return $files
+}
+
+# Cells kept out of every netlist
+# DFFHQx4 has no scan twin, and scan flops come in only by the swap after the floorplan.
+set dont_use_cells {
+    *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL* SDFL*
+}
+
+# SLVT cells, kept for timing repair on the paths that need them
+set slvt_cells {*_ASAP7_75t_SL}
+
+# Routing layers
+set signal_layers M2-M5
+set clock_layers M4-M5
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Level settings over these defaults
+if {[info exists ::env(LEVEL_DIR)] && [file exists $::env(LEVEL_DIR)/settings.tcl]} {
+    source $::env(LEVEL_DIR)/settings.tcl
+}
+
+# Read the libraries of one corner
+# Every Vt is read, so any cell that repair or synthesis picked can be timed.
+proc load_libraries {corner} {
+    foreach file [liberty_files $corner {LVT RVT SLVT}] {
+        read_liberty $file
+    }
+    foreach file $::env(MACRO_LIBS) {
+        read_liberty $file
+    }
+}
+
+# Read the technology and cell views
+proc load_technology {} {
+    global tech_lef cell_lefs
+    read_lef $tech_lef
+    foreach lef $cell_lefs {
+        read_lef $lef
+    }
+    foreach lef $::env(MACRO_LEFS) {
+        read_lef $lef
+    }
+}
+
+# Read constraints with every unmatched pattern as an error
+# A pattern that finds nothing only warns in the timer, and the constraint then silently misses
+# its object, so each pattern of the wrapped queries is looked up alone and must match.
+proc read_constraints {file} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach query $queries {
+        rename $query strict_$query
+        proc $query {args} [string map [list QUERY $query] {
+            set options {}
+            set patterns {}
+            for {set i 0} {$i < [llength $args]} {incr i} {
+                set word [lindex $args $i]
+                if {$word in {-of_objects -filter}} {
+                    lappend options $word [lindex $args [incr i]]
+                } elseif {[string match -* $word]} {
+                    lappend options $word
+                } else {
+                    lappend patterns {*}$word
+                }
+            }
+            if {"-quiet" ni $options && "-of_objects" ni $options} {
+                foreach pattern $patterns {
+                    if {[llength [strict_QUERY -quiet {*}$options $pattern]] == 0} {
+                        error "constraints: QUERY $pattern matches nothing"
+                    }
+                }
+            }
+            return [strict_QUERY {*}$args]
+        }]
+    }
+    set failed [catch {read_sdc $file} message]
+    foreach query $queries {
+        rename $query {}
+        rename strict_$query $query
+    }
+    if {$failed} {
+        error $message
+    }
+    puts "constraints: $file read, every pattern matched"
+}
+
+# Read the constraints and set wires, derates and barred cells
+proc setup_timing {} {
+    global platform_dir
+    read_constraints $::env(SDC_FILE)
+    source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer M5
+    set_timing_derate -late 1.05
+    set_timing_derate -early 0.95
+    set_dont_use [concat $::dont_use_cells $::slvt_cells]
+}
+
+# Open the previous checkpoint of a layout stage
+proc open_checkpoint {corner} {
+    read_db $::env(INPUT_DB)
+    load_libraries $corner
+    setup_timing
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    set_thread_count $::env(THREADS)
+}
+
+# Write the checkpoint of a layout stage, with its netlist on request
+proc save_checkpoint {args} {
+    set name $::env(OUTPUT)
+    write_db $name.odb
+    write_def $name.def
+    if {[lsearch $args -netlist] >= 0} {
+        write_verilog $name.v
+    }
+    puts "checkpoint: $name.odb"
+}
+
+# Fail on a supply pin that is left off its net
+proc check_supplies {} {
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                incr open
+                if {$open <= 10} {
+                    puts "supply: [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+                }
+            }
+        }
+    }
+    if {$open > 0} {
+        error "supply: $open supply pins are not connected"
+    }
+    puts "supply: every supply pin is connected"
+}
+
+# Fail on an endpoint, register or generated clock that the constraints leave open
+proc check_constraints {} {
+    if {![check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock \
+            -generated_clocks -loops]} {
+        error "constraints: open endpoints or ports, unclocked registers, loose generated clocks or loops"
+    }
+    puts "constraints: every endpoint and port constrained, every register clocked"
+}
+
+# Fail on an illegal placement, then check both supply nets
+proc check_layout {} {
+    check_placement -verbose
+    check_supplies
+    foreach net {VDD VSS} {
+        check_power_grid -net $net
+    }
+}
+
+# Source a level file when the level has one
+proc level_hook {name} {
+    set file $::env(LEVEL_DIR)/$name.tcl
+    if {[file exists $file]} {
+        puts "hook: $file"
+        uplevel #0 [list source $file]
+    }
+}
+
+# Fail on a macro that is unplaced, loose, outside the core or over another
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    set faults 0
+    foreach inst $macros {
+        set box [$inst getBBox]
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            puts "macros: $name is not fixed ([$inst getPlacementStatus])"
+            incr faults
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+                || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            puts "macros: $name lies outside the core"
+            incr faults
+        }
+        foreach other $macros {
+            set other_box [$other getBBox]
+            if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+                    && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                puts "macros: $name overlaps [$other getName]"
+                incr faults
+            }
+        }
+    }
+    if {$faults > 0} {
+        error "macros: $faults illegal macro placements"
+    }
+    puts "macros: [llength $macros] macros fixed inside the core without overlap"
+}

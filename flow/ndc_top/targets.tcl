@@ -1,0 +1,42 @@
+# Top floorplan and scan targets
+
+# Utilization, top cells and SRAMs over the core less partitions, plain channels and port margins
+set utilization_range {0.45 0.60}
+
+# Pin sides by function
+# Each entry is a port pattern, the edge, and the stretch of that edge as shares of its length,
+# counted from the south or west end. The notch edges are the vertical edge east of the west arm
+# and the horizontal edge north of the south arm.
+set pin_targets {
+    {band3_din*      left              0.75 1.00}
+    {band2_din*      left              0.50 0.80}
+    {band1_din*      left              0.30 0.55}
+    {band0_din*      left              0.05 0.30}
+    {clk_s           left              0.00 0.15}
+    {rst_n           left              0.00 0.15}
+    {band3_dout*     notch_vertical    0.50 1.00}
+    {band2_dout*     notch_vertical    0.00 0.50}
+    {band1_dout*     notch_horizontal  0.70 1.00}
+    {band0_dout*     notch_horizontal  0.85 1.00}
+    {apb_*           bottom            0.00 0.60}
+    {pclk            bottom            0.00 0.60}
+    {presetn         bottom            0.00 0.60}
+    {irq             bottom            0.00 0.60}
+    {scan_*          bottom            0.00 0.60}
+    {test_mode       bottom            0.00 0.60}
+}
+
+# Macros and their orientations
+set macro_orientations {
+    ndc_band         {R0}
+    fakeram_256x128  {R0 MY}
+    fakeram_256x64   {R0}
+}
+
+# Layers
+set top_signal_layer M7
+set supply_pin_layer M9
+
+# Every register a scan flop
+set scan_masters {SDFH*}
+set plain_flop_masters {DFFHQN* DFFHQx4* DFFLQ*}

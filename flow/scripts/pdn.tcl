@@ -1,0 +1,17 @@
+# Power grid
+
+source $::env(FLOW_DIR)/common.tcl
+open_checkpoint SS
+
+# Build the level's grid
+source $::env(LEVEL_DIR)/grid.tcl
+global_connect
+pdngen
+
+# Check every supply net and pin
+check_supplies
+foreach net {VDD VSS} {
+    check_power_grid -net $net -floorplanning
+}
+
+save_checkpoint
