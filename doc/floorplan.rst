@@ -1,0 +1,377 @@
+=======================
+Ironstone-NDC floorplan
+=======================
+
+The top level ``ndc_top`` is an L-shaped die with the notch at the northeast corner, where
+the recombination filter abuts it. The southwest rectangle, the hub, holds the six SRAMs in
+one row and the top's own logic below them. The west arm above the hub holds ``u_band3``
+over ``u_band2``, and the south arm east of the hub holds ``u_band1`` over ``u_band0``. The
+four partitions are hardened once and placed R0, so samples flow west to east through each
+of them. The layout follows Ironstone-NDC specification, Floorplan, and the design review
+findings DR5, DR17, DR19 and DR20.
+
+.. figure:: images/ndc_top_floorplan.png
+   :width: 100%
+
+   The top after the power grid, with the supply nets hidden. Partitions are red, SRAMs
+   green, and the hatched strips are the two plain channels.
+
+The floorplan is built by the level files in ``flow/ndc_top/``, which the generic floorplan
+and power grid stages source. The figures below are printed by those scripts when you run
+the stages, and every object is found by query (partitions and SRAMs by master, ports by
+name pattern). ``utilization.tcl`` and ``bumps.tcl`` measure the placed layout and write the
+bump feed points.
+
+
+Deriving the outline
+====================
+
+The outline is derived from the partition abstract, the SRAM sizes and the top's cell area
+after synthesis and the scan flop swap. The partition is 100.224 x 41.580 um, smaller than
+the 120 x 45 um of the first estimate, because its first synthesis came in under the
+estimated cell count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Input
+     - Value
+     - Source
+   * - partition (W_p x H_p)
+     - 100.224 x 41.580 um
+     - the partition's abstract
+   * - capture SRAM, kernel SRAM
+     - 16.72 x 84, 16.72 x 42 um
+     - fakeram_256x128, fakeram_256x64
+   * - SRAM area A_sram
+     - 7,022.4 um²
+     - 4 capture and 2 kernel SRAMs
+   * - top cell area A_top
+     - 5,045.6 um²
+     - netlist after the scan flop swap
+   * - port margin m
+     - 6 um
+     - DR17
+   * - plain channel c
+     - 10 um (12 um at most)
+     - specification
+   * - SRAM pin channel g
+     - 14 um
+     - DR5
+   * - core inset
+     - 1.08 um (four rows)
+     - settings
+
+Step 1, the hub width. The SRAMs stand in five columns. Columns 0, 2 and 4 are R0 with their
+pins to the west, and columns 1 and 3 are MY with their pins to the east, so columns 1 and 2
+and columns 3 and 4 share a pin channel. Column 0 faces the west channel, which also holds
+the port buffers of bands 1 and 0.
+
+    row = g + 2 x 16.72 + g + 2 x 16.72 + g + 16.72 = 125.6 um
+
+With an east strip of m for the hop corner and the inputs of bands 1 and 0, the hub is
+131.6 um wide, 131.76 um on the 0.54 um die grid. The west arm needs only
+m + W_p + m = 112.2 um, so the SRAM row sets the width of both.
+
+Step 2, the west arm. The partitions of the west arm stand against the notch margin, at
+x = 131.76 - 6 - 100.224 = 25.536 um, because the hop from band 2 to band 1 turns the notch
+corner. The spare 25.5 um lies on the west side, where the band inputs enter.
+
+Step 3, the south arm. Bands 1 and 0 start at the hub's east edge (131.904 um on the
+0.192 um partition grid) and end 6 um short of the die's east edge, so the die is
+238.14 um wide.
+
+Step 4, the least hub height. The hub must hold the south arm's stack and the SRAM row with
+its top strip of 6 um and a south strip of at least 12 um.
+
+    H_min = max(m + 2 H_p + c + m, 12 + 84 + 6) = max(105.2, 102) = 105.3 um
+
+Step 5, the hub height for utilization (DR20). The placeable area is the core less the
+partition footprints, the plain channels and the port margins. The hub, and with it the
+south arm, grows in steps of 0.54 um until
+
+    (A_sram + A_top) / placeable area <= 0.52
+
+which holds at a hub height of 142.56 um, with a placeable area of 23,222 um² and a
+utilization of 52.0%. The added height is a strip along the south edge, under band 0 and
+in the hub's south part, where the trainer, the APB register file, the reset sequencer and
+the clock root are placed.
+
+Step 6, the stacks. The south arm hangs from the notch edge: band 1 ends 6 um below it and
+band 0 lies one channel lower. The west arm stands on the hub. The die height is the hub
+height plus both partitions, the channel and the core inset.
+
+    die height = 142.56 + 2 x 41.58 + 10 + 1.08 = 236.8, so 237.06 um on the die grid
+
+When synthesis changes the cell area or the partition is resized, the same steps run again,
+and the stage log prints the outcome (lines beginning with ``outline:``).
+
+
+Placement of the partitions and SRAMs
+=====================================
+
+All coordinates are the lower left corner in microns, with the die's origin at its
+southwest corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - Object
+     - Location (x, y)
+     - Size
+     - Orientation
+   * - die, notch corner
+     - (0, 0) to (238.14, 237.06), notch from (131.76, 142.56)
+     - L, six vertices
+     -
+   * - u_band3
+     - (25.536, 194.304)
+     - 100.224 x 41.58
+     - R0
+   * - u_band2
+     - (25.536, 142.656)
+     - 100.224 x 41.58
+     - R0
+   * - u_band1
+     - (131.904, 94.848)
+     - 100.224 x 41.58
+     - R0
+   * - u_band0
+     - (131.904, 43.200)
+     - 100.224 x 41.58
+     - R0
+   * - capture SRAM of band 3 (column 0)
+     - (14.000, 51.840)
+     - 16.72 x 84
+     - R0
+   * - capture SRAM of band 2 (column 1)
+     - (30.720, 51.840)
+     - 16.72 x 84
+     - MY
+   * - kernel SRAMs 0 and 1 (column 2)
+     - (61.440, 51.840) and (61.440, 93.840)
+     - 16.72 x 42
+     - R0
+   * - capture SRAM of band 1 (column 3)
+     - (78.160, 51.840)
+     - 16.72 x 84
+     - MY
+   * - capture SRAM of band 0 (column 4)
+     - (108.880, 51.840)
+     - 16.72 x 84
+     - R0
+
+The resulting channels and margins are given below. A check of the placed layout must find
+each of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Space
+     - Width
+     - Contents
+   * - channel between u_band0 and u_band1, and between u_band2 and u_band3
+     - 10.068 um
+     - no cells, hop wires only
+   * - SRAM pin channels (west of columns 0, 2 and 4)
+     - 14.0 um
+     - SRAM hold buffers, capture and kernel logic
+   * - notch margin east of bands 3 and 2
+     - 6.0 um
+     - output port buffers
+   * - notch margin north of band 1
+     - 6.1 um
+     - output port buffers
+   * - east margin of the south arm
+     - 6.0 um
+     - band 0 outputs rising to the notch
+   * - west margin of the west arm
+     - 25.5 um
+     - input port buffers of bands 3 and 2
+   * - hub top strip (SRAM row to the west arm)
+     - 6.7 um
+     - band 2 control and capture pins
+   * - hub south part (south edge to the SRAM row)
+     - 51.8 um
+     - trainer, APB, reset sequencer, clock root and dividers
+
+The partitions sit on a 0.192 um grid, the common pitch of M4 to M7, so that their pins
+stay on the top's tracks. The SRAMs sit on the M4 track pitch, which puts their west-edge
+pins on tracks in both orientations.
+
+The channels are hard placement blockages, and the rows under them are cut away before the
+taps go in. A tap left in a blocked row would fail the legality check of detailed placement.
+
+The partitions' clock pins lie at different distances from the clock root in the hub, so the
+top's clock tree balances them with delay (DR19). The root is placed in the hub's south part,
+next to the clk_s port.
+
+
+Pins
+====
+
+Band pins are placed by coordinates, level with the partition pin that each port feeds or
+is fed by, so the input and output wires run straight. APB and test ports are placed by the
+pin placer inside their stretch of the south edge. Pins on vertical edges are on M4, pins on
+horizontal edges on M5, 0.084 um deep and on tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Ports
+     - Edge
+     - Stretch (um)
+   * - band3_din, band3_din_valid
+     - west
+     - y 208.1 to 214.2, level with band 3's din pins
+   * - band2_din, band2_din_valid
+     - west
+     - y 156.4 to 162.6
+   * - band1_din, band1_din_valid
+     - west (hub)
+     - y 108.6 to 114.8, crossing the hub to band 1
+   * - band0_din, band0_din_valid
+     - west (hub)
+     - y 57.0 to 63.1, crossing the hub to band 0
+   * - clk_s, rst_n
+     - west (hub)
+     - y 25.9 and 27.9, beside the clock root
+   * - band3_dout, band3_dout_valid
+     - notch, vertical edge (x = 131.76)
+     - y 220.1 to 226.2
+   * - band2_dout, band2_dout_valid
+     - notch, vertical edge
+     - y 168.4 to 174.6
+   * - band1_dout, band1_dout_valid
+     - notch, horizontal edge (y = 142.56)
+     - x 224.6 to 230.7
+   * - band0_dout, band0_dout_valid
+     - notch, horizontal edge
+     - x 230.8 to 237.0, above the east margin
+   * - pclk, presetn, apb_*, irq
+     - south (hub)
+     - x 2.2 to 59.6
+   * - scan_clk, scan_en, test_mode, scan_in, scan_out
+     - south (hub)
+     - x 79.1 to 129.5
+
+The din pins of band 0 and band 1 reach their partitions over the SRAM row on M6, since the
+SRAMs block only M1 to M4. Band 0's outputs leave its east edge and rise through the east
+margin past band 1 to the notch edge.
+
+
+Rectilinear die
+===============
+
+The die is written as a six-vertex polygon (DEF ``DIEAREA`` with six points) and the core as
+the same polygon moved in by 1.08 um. The floorplan, the placer and the router take the
+polygon as it is, so the notch holds no rows, no cells and no wires. The router also counts
+the notch as an obstruction. Note that its own checker therefore reports each pin on a notch
+edge as a short and an end-of-line spacing fault against the notch, and states that no wire
+can mend them. OpenROAD's own checker found no fault at such pins on a small test layout with
+a notch. You must not move the notch pins inward to quiet these reports, because the
+filter's wires must meet the pins on the die's edge. The verdict rests with the sign-off
+routing check, which has not been run on the top yet.
+
+
+Power grid
+==========
+
+The top carries power on M8 and M9 and on the cell rails. The partitions bring their own
+straps to the top as M5 pins, and the SRAMs have theirs on M4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Layer
+     - Shape
+     - Joins
+   * - M1, M2
+     - rails on every row
+     - M1 to M2
+   * - M9
+     - 1.2 um straps, one VDD and one VSS every 5.4 um, VDD centred at x = 3.68 + 5.4k um
+     - M2 rails by via stacks of up to four columns, M8, SRAM M4 pins
+   * - M8
+     - 1.2 um straps every 5.4 um per net, over each partition only
+     - partition M5 straps, M9
+
+M8 and M2 both run horizontally, so the rails can only reach the grid under the M9 straps.
+M8 straps across the hub would leave the rails between them without a connection, which
+the grid generator refuses, and so M8 is drawn only over the partitions, whose M5 straps
+need a horizontal layer to reach M9. M9 straps wider than 1.2 um make the grid generator
+drop the rail stacks, and a strap pitch of 10.8 um left the rows of the 6 um notch margin
+without a VDD strap. The 5.4 um pitch puts both nets over every margin.
+
+The bumps stand on a checkerboard centred on the die, with sites 27 um apart. Sites
+alternate between VDD and VSS, so each net has a bump every 54 um along both axes. A site is
+kept only where its 16 um pad lies wholly on straps of its net, which leaves 33 VDD and 32
+VSS bumps. Each bump feeds the drop analysis at nine points, at the middle and near both pad
+edges of each of the three straps of its net under the pad. ``flow/ndc_top/bumps.tcl``
+writes these points, in the form of the sign-off configuration's power sources, to
+``build/ndc_top/bumps.toml``.
+
+
+Results
+=======
+
+The figures below come from the placed layout at SS with 5% derates, ideal clocks and
+placement parasitics. The partitions are timed by their own SS timing model, written from
+the partition's placed layout, and the SRAMs by their typical view, so every figure is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Floorplan
+     - Placed
+   * - top cells and SRAMs over the placeable area (target 52%)
+     - 52.0%
+     - 55.4%
+   * - top cells and SRAMs over the core less the partitions
+     - 42.0%
+     - 44.8%
+   * - clk_s worst slack (band 1 din_valid input)
+     -
+     - +144.5 ps
+   * - clk_h worst slack
+     -
+     - +303.6 ps
+   * - clk_q worst slack (trainer tone generator)
+     -
+     - +234.0 ps
+   * - pclk worst slack
+     -
+     - +4,105 ps
+   * - neighbor hops 3 to 2, 2 to 1 (corner), 1 to 0
+     -
+     - +552, +682, +547 ps
+   * - worst output (band0_dout, through the east margin)
+     -
+     - +299.8 ps
+
+A first static drop estimate was made at TT on the placed layout, with the SRAMs at 3 mW
+and 1.5 mW and the top cells at default activity, but without partition power. Of all supply
+pins, 99.9% lie within 1.2% of the supply. The worst drop (2.1% on VDD, 3.5% on VSS) sits at
+the unbuffered clock muxes in the channel west of the kernel SRAMs, which still drive their
+whole clock net before the clock tree is built.
+
+
+What is not checked yet
+=======================
+
+- The static drop with the partitions' workload power, from the bumps above. The estimate
+  tool could not model a partition's current at its strap connections, and gave no usable
+  figure with partition power.
+- Hold at FF, clock insertion and skew, which need the clock tree.
+- Routing, and with it the router checker's reports at the notch pins.
+- The floorplan check of the generic flow on this level. It measures edges and the core on
+  the bounding box, so it needs the notch edges and the placeable-area measure before it
+  can judge the L.
