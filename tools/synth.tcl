@@ -31,8 +31,15 @@ set_design_rules -same_polarity
 # The constraints create generated clocks on the mux output pins.
 set_keep_hierarchy -ports ndc_clock_mux
 
+# Keep hardened partitions as instances of their Liberty cells
+# The SRAMs need nothing here, because no RTL file declares them and the macro Liberty binds them.
+set rtl_options {}
+foreach module $env(SYNTH_BLACKBOXES) {
+    lappend rtl_options -blackbox $module
+}
+
 # Read the design and its constraints
-read_rtl -top $top {*}$env(RTL_FILES)
+read_rtl -top $top {*}$rtl_options {*}$env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $env(SDC_FILE)
 
 # Build for the constraints' clocks
