@@ -34,6 +34,7 @@ SDC_FILE   ?= constraints/$(LEVEL).func.sdc
 VIEWS_SDC  ?= $(firstword $(wildcard constraints/$(LEVEL).views.sdc) $(SDC_FILE))
 MACRO_LEFS :=
 MACRO_LIBS :=
+SYNTH_BLACKBOXES :=
 include $(LEVEL_DIR)/level.mk
 
 # Tool command lines
@@ -41,10 +42,10 @@ include tools/tools.mk
 
 # Stage environment
 export LEVEL TOP THREADS FLOW_DIR LEVEL_DIR BUILD_DIR LOG_DIR REPORT_DIR VIEW_DIR
-export SDC_FILE VIEWS_SDC MACRO_LEFS MACRO_LIBS RTL_FILES SYNTH_VTS
+export SDC_FILE VIEWS_SDC MACRO_LEFS MACRO_LIBS RTL_FILES SYNTH_VTS SYNTH_BLACKBOXES
 
 # Inputs common to every layout stage
-FLOW_COMMON := $(FLOW_DIR)/common.tcl $(filter-out %/targets.tcl,$(wildcard $(LEVEL_DIR)/*.tcl)) $(LEVEL_DIR)/level.mk \
+FLOW_COMMON := $(FLOW_DIR)/common.tcl $(filter-out %/targets.tcl %/picture.tcl,$(wildcard $(LEVEL_DIR)/*.tcl)) $(LEVEL_DIR)/level.mk \
                $(SDC_FILE) $(MACRO_LEFS) $(MACRO_LIBS)
 
 # Rewrite a stage stamp only when the hash of its inputs changes
@@ -55,12 +56,13 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: all level flow $(STAGES) picture ci ci-flow ci-equivalence check-floorplan check-floorplan-bad \
+.PHONY: all level flow $(STAGES) picture floorplan-picture ci ci-flow ci-equivalence check-floorplan check-floorplan-bad \
         clean-level FORCE
 
 # Every level from RTL to its placed layout and views
+# Defaults exported by this level are dropped, so each level takes its own constraints.
 all:
-	for level in $(LEVELS); do $(MAKE) LEVEL=$$level level; done
+	for level in $(LEVELS); do env -u SDC_FILE -u VIEWS_SDC -u SYNTH_VTS $(MAKE) LEVEL=$$level level; done
 
 level: flow views picture
 
@@ -78,7 +80,7 @@ picture: $(REPORT_DIR)/4_place.png
 # Views of the partitions that this level reads
 # The partition's own make decides whether they are up to date.
 $(filter build/%,$(MACRO_LEFS) $(MACRO_LIBS)): FORCE
-	$(MAKE) LEVEL=$(word 2,$(subst /, ,$@)) views
+	env -u SDC_FILE -u VIEWS_SDC -u SYNTH_VTS $(MAKE) LEVEL=$(word 2,$(subst /, ,$@)) views
 
 # Synthesis
 $(STAMP_DIR)/synth.sha: $(MACRO_LIBS) FORCE
@@ -131,6 +133,13 @@ $(REPORT_DIR)/4_place_timing.rpt: $(STAMP_DIR)/report.sha
 $(REPORT_DIR)/4_place.png: $(PLACE).odb $(FLOW_DIR)/scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PLACE).def PNG_FILE=$@ \
 	    openroad -no_init -no_splash -exit $(FLOW_DIR)/scripts/picture.tcl 2>&1 | tee $(LOG_DIR)/4_place_picture.log
+
+# Floorplan figure of the level's document, drawn after the power grid
+floorplan-picture: doc/images/$(TOP)_floorplan.png
+
+doc/images/$(TOP)_floorplan.png: $(PDN).odb $(LEVEL_DIR)/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PDN).def PNG_FILE=$@ \
+	    openroad -no_init -no_splash -exit $(LEVEL_DIR)/picture.tcl 2>&1 | tee $(LOG_DIR)/3_pdn_picture.log
 
 # Abstract and timing views, one session a corner
 VIEW_CORNERS := SS FF TT

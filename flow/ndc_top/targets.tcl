@@ -1,7 +1,11 @@
 # Top floorplan and scan targets
 
 # Utilization, top cells and SRAMs over the core less partitions, plain channels and port margins
+# The port margins run along these edges, port_margin wide.
 set utilization_range {0.45 0.60}
+set utilization_measure placeable
+set partition_masters {ndc_band}
+set margin_edges {left notch_vertical notch_horizontal right}
 
 # Pin sides by function
 # Each entry is a port pattern, the edge, and the stretch of that edge as shares of its length,
@@ -35,6 +39,7 @@ set macro_orientations {
 
 # Layers
 set top_signal_layer M7
+set supply_top_layer M9
 set supply_pin_layer M9
 
 # Every register a scan flop

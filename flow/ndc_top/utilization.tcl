@@ -70,12 +70,19 @@ set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
 set margin_area [expr {$port_margin * (2 * $die_height + $die_width - $notch_x)}]
 
-# Report both measures
+# Report both measures, also into the placed summary when it is open
+proc utilization_line {text} {
+    puts "utilization: $text"
+    if {[info exists ::summary]} {
+        puts $::summary $text
+    }
+}
+
 set free_area [expr {$core_area_um2 - $band_area}]
 set placeable_area [expr {$free_area - $channel_area - $margin_area}]
-puts [format "utilization: core %.1f um2, partitions %.1f um2, channels %.1f um2, margins %.1f um2" \
+utilization_line [format "core %.1f um2, partitions %.1f um2, channels %.1f um2, margins %.1f um2" \
     $core_area_um2 $band_area $channel_area $margin_area]
-puts [format "utilization: SRAMs %.1f um2, top cells %.1f um2, taps %.1f um2" $sram_area $cell_area $tap_area]
-puts [format "utilization: over the placeable area %.1f%% (target %.0f%%), over the core less partitions %.1f%%" \
+utilization_line [format "SRAMs %.1f um2, top cells %.1f um2, taps %.1f um2" $sram_area $cell_area $tap_area]
+utilization_line [format "over the placeable area %.1f%% (target %.0f%%), over the core less partitions %.1f%%" \
     [expr {100.0 * ($cell_area + $sram_area) / $placeable_area}] [expr {100.0 * $top_target_utilization}] \
     [expr {100.0 * ($cell_area + $sram_area) / $free_area}]]

@@ -27,9 +27,17 @@ source $level_dir/outline.tcl
 initialize_floorplan -die_area $die_area -core_area $core_area -site $site
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-lassign $core_area core_x0 core_y0 core_x1 core_y1
-puts [format "floorplan: die %s, core %s, utilization %.1f%%" $die_area $core_area \
-    [expr {100.0 * $cell_area / ($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]]
+
+# Report a rectangular core's utilization
+# A polygon outline lists its corners instead, and its outline script reports its own measure.
+if {[llength $core_area] == 4} {
+    lassign $core_area core_x0 core_y0 core_x1 core_y1
+    puts [format "floorplan: die %s, core %s, utilization %.1f%%" $die_area $core_area \
+        [expr {100.0 * $cell_area / ($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]]
+} else {
+    puts "floorplan: die polygon [lmap value $die_area {format %.3f $value}]"
+    puts "floorplan: core polygon [lmap value $core_area {format %.3f $value}]"
+}
 
 # Place macros and partitions
 level_hook macros

@@ -14,4 +14,7 @@ foreach net {VDD VSS} {
     check_power_grid -net $net -floorplanning
 }
 
+# Mark the level's supply feed points on the finished grid
+level_hook bumps
+
 save_checkpoint

@@ -82,6 +82,10 @@ summary_line [format "core %.1f um2, cells %.1f um2 (%d), taps %.1f um2, utiliza
 summary_line [format "Vt mix: LVT %d (%.1f%%), RVT %d (%.1f%%), SLVT %d (%.1f%%, limit 28%%)" \
     $vt_count(L) [expr {100.0 * $vt_count(L) / $cells}] $vt_count(R) [expr {100.0 * $vt_count(R) / $cells}] \
     $vt_count(SL) [expr {100.0 * $vt_count(SL) / $cells}]]
+
+# Report the level's own utilization measure
+level_hook utilization
+
 # Route globally for congestion
 # The routes are not saved, and the stage writes no checkpoint.
 global_route -verbose -allow_congestion -congestion_report_file $report_dir/4_place_congestion.rpt

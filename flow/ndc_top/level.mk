@@ -1,0 +1,58 @@
+# Top level
+
+TOP := ndc_top
+
+RTL_FILES := rtl/ndc_pkg.sv \
+             rtl/ndc_trainer_pkg.sv \
+             rtl/ndc_clock_mux.sv \
+             rtl/ndc_sync.sv \
+             rtl/ndc_reset_sequencer.sv \
+             rtl/ndc_clock_reset.sv \
+             rtl/ndc_apb_slave.sv \
+             rtl/ndc_core_registers.sv \
+             rtl/ndc_capture_control.sv \
+             rtl/ndc_kernel_loader.sv \
+             rtl/ndc_sine_table.sv \
+             rtl/ndc_tone_generator.sv \
+             rtl/ndc_trainer_regressors.sv \
+             rtl/ndc_trainer_control.sv \
+             rtl/ndc_row_queue.sv \
+             rtl/ndc_boundary_cell.sv \
+             rtl/ndc_internal_cell.sv \
+             rtl/ndc_factor_store.sv \
+             rtl/ndc_back_substitution.sv \
+             rtl/ndc_coef_quantizer.sv \
+             rtl/ndc_trainer.sv \
+             rtl/ndc_ram_capture.sv \
+             rtl/ndc_ram_kernel.sv \
+             rtl/ndc_band_divider.sv \
+             rtl/ndc_input_stage.sv \
+             rtl/ndc_basis.sv \
+             rtl/ndc_coef_regs.sv \
+             rtl/ndc_kernel.sv \
+             rtl/ndc_capture_writer.sv \
+             rtl/ndc_band.sv \
+             rtl/ndc_top.sv
+
+# Hardened partitions
+# Synthesis keeps each as an instance timed by the partition's own slow view, so its RTL is
+# read only for the ports.
+SYNTH_BLACKBOXES := ndc_band
+PARTITION_VIEWS  := build/ndc_band/views
+
+# Partition and SRAM views
+ASAP7_DIR  := $(FLOW_HOME)/platforms/asap7
+MACRO_LEFS := $(PARTITION_VIEWS)/ndc_band.lef \
+              $(ASAP7_DIR)/lef/fakeram_256x128.lef \
+              $(ASAP7_DIR)/lef/fakeram_256x64.lef
+MACRO_LIBS := $(PARTITION_VIEWS)/ndc_band_SS.lib \
+              $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib \
+              $(ASAP7_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Threshold voltages open to synthesis
+SYNTH_VTS ?= LVT RVT
+
+# Equivalence setup
+EQUIV_CLOCKS          := clk_s pclk scan_clk
+EQUIV_CONSTANTS       := scan_en:0
+EQUIV_REMOVED_PORTS   := scan_out
