@@ -1,0 +1,102 @@
+# Band partition, functional mode
+
+# Find the output pin of a clock mux
+# The mux is behavioural, so synthesis picks its cells and names, but keeps the instance. The
+# output cell is the one that drives no other cell inside it. Synthesis reads this file before
+# it maps the mux, and then gets the module pin.
+proc clock_mux_output {mux} {
+    set cells [get_cells -quiet $mux/*]
+    if {$cells eq ""} {
+        return [get_pins $mux/clk_out]
+    }
+    set names [lmap cell $cells {get_full_name $cell}]
+    set found {}
+    foreach pin [get_pins -of_objects $cells -filter "direction == output"] {
+        set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input && is_hierarchical == 0"]
+        set inner [lmap load $loads {expr {[get_full_name [get_cells -of_objects $load]] in $names}}]
+        if {1 ni $inner} {
+            lappend found $pin
+        }
+    }
+    if {[llength $found] != 1} {
+        error "clock_mux_output: $mux has [llength $found] output cells"
+    }
+    return $found
+}
+
+# Find the mux inputs that a clock reaches directly
+proc clock_mux_bypass {mux clock} {
+    set cells [get_cells -quiet $mux/*]
+    if {$cells eq ""} {
+        return [get_pins $mux/clk_b]
+    }
+    set found {}
+    foreach pin [get_pins -of_objects $cells -filter "direction == input"] {
+        if {$clock in [lmap one [get_property $pin clocks] {get_name $one}]} {
+            lappend found $pin
+        }
+    }
+    if {$found eq ""} {
+        error "clock_mux_bypass: $clock reaches no input of $mux"
+    }
+    return $found
+}
+
+# clk_s
+create_clock -name clk_s -period 888.888 [get_ports clk_s]
+set_clock_uncertainty -setup 26.667 [get_clocks clk_s]
+set_clock_uncertainty -hold 8 [get_clocks clk_s]
+
+# Stop clk_s at the bypass input of the clk_h mux
+# Otherwise the timer takes the early clk_h latency straight through the mux and skips the
+# divider register. The bypass only serves scan shift, which has its own mode.
+set_disable_timing [clock_mux_bypass u_divider.u_clock_mux clk_s]
+
+# clk_h from the band divider
+# Created on the bypass mux output, which the capture writer and the shadow set register on,
+# and not on the divider register, whose output stops the tree builder.
+create_generated_clock -name clk_h -source [get_ports clk_s] -divide_by 2 \
+    [clock_mux_output u_divider.u_clock_mux]
+set_clock_uncertainty -setup 53.334 [get_clocks clk_h]
+set_clock_uncertainty -hold 8 [get_clocks clk_h]
+
+# Check for a timing view session
+# ndc_band.views.sdc sets ndc_band_views and then reads this file.
+set views [expr {[info exists ::ndc_band_views] && $::ndc_band_views}]
+
+# Hold the functional mode
+# test_mode = 0 selects the divider at the clk_h mux, and scan_en = 0 keeps the scan path out.
+if {!$views} {
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# Drive and load the pins
+if {!$views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# Derate for variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Set pin budgets against the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_s]
+set data_inputs [get_ports {din* div_rst rst_s kern_* cap_start cap_source corr_enable scan_in*}]
+if {$views} {
+    set data_inputs [concat $data_inputs [get_ports {test_mode scan_en}]]
+}
+set data_outputs [get_ports {dout* nb_out* cap_addr* cap_wdata* cap_we cap_ce scan_out*}]
+set_input_delay {*}$outside -max 712 $data_inputs
+set_input_delay {*}$outside -min 0 $data_inputs
+set_output_delay {*}$outside -max 712 $data_outputs
+set_output_delay {*}$outside -min 0 $data_outputs
+
+# Keep hold margin on the neighbor hop
+# The hop crosses a plain channel that holds no cells, so the capturing band adds the delay.
+set_input_delay {*}$outside -max 712 [get_ports nb_in*]
+set_input_delay {*}$outside -min -30 [get_ports nb_in*]

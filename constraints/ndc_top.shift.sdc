@@ -1,0 +1,47 @@
+# Top level, scan shift mode
+
+# scan_clk
+# test_mode = 1 passes scan_clk through the clk_s root mux, the pclk mux and the divider
+# bypass muxes, so it clocks every register of the top and of the bands.
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# Hold the shift mode
+# test_mode = 1 bypasses clk_s, pclk and the dividers, and scan_en = 1 selects the scan path.
+# clk_s and pclk stay low while the chains shift.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 0 [get_ports clk_s]
+set_case_analysis 0 [get_ports pclk]
+
+# Drive and load the ports
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Derate for variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Derate the SRAMs further
+# The kit gives them a typical view only.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
+
+# Bound the asynchronous resets
+# rst_n and presetn enter two-flop synchronizers, so their delay is bounded and hold is not
+# checked.
+set_max_delay -ignore_clock_latency 888.888 -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# Set port budgets against the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival scan_clk]
+set data_inputs [get_ports {band*_din* apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata* scan_in*}]
+set data_outputs [get_ports {band*_dout* apb_prdata* apb_pready apb_pslverr irq scan_out*}]
+set_input_delay {*}$outside -max 5000 $data_inputs
+set_input_delay {*}$outside -min 0 $data_inputs
+set_output_delay {*}$outside -max 5000 $data_outputs
+set_output_delay {*}$outside -min 0 $data_outputs

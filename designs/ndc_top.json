@@ -1,0 +1,74 @@
+{
+  "top": "ndc_top",
+  "files": [
+    "rtl/ndc_pkg.sv",
+    "rtl/ndc_trainer_pkg.sv",
+    "rtl/ndc_clock_mux.sv",
+    "rtl/ndc_sync.sv",
+    "rtl/ndc_reset_sequencer.sv",
+    "rtl/ndc_clock_reset.sv",
+    "rtl/ndc_apb_slave.sv",
+    "rtl/ndc_core_registers.sv",
+    "rtl/ndc_capture_control.sv",
+    "rtl/ndc_kernel_loader.sv",
+    "rtl/ndc_sine_table.sv",
+    "rtl/ndc_tone_generator.sv",
+    "rtl/ndc_trainer_regressors.sv",
+    "rtl/ndc_trainer_control.sv",
+    "rtl/ndc_row_queue.sv",
+    "rtl/ndc_boundary_cell.sv",
+    "rtl/ndc_internal_cell.sv",
+    "rtl/ndc_factor_store.sv",
+    "rtl/ndc_back_substitution.sv",
+    "rtl/ndc_coef_quantizer.sv",
+    "rtl/ndc_trainer.sv",
+    "rtl/ndc_ram_capture.sv",
+    "rtl/ndc_ram_kernel.sv",
+    "rtl/ndc_band_divider.sv",
+    "rtl/ndc_input_stage.sv",
+    "rtl/ndc_basis.sv",
+    "rtl/ndc_coef_regs.sv",
+    "rtl/ndc_kernel.sv",
+    "rtl/ndc_capture_writer.sv",
+    "rtl/ndc_band.sv",
+    "rtl/ndc_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_s", "period_ns": 0.888888, "target_ns": 0.888888},
+    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "ndc_tb",
+    "files": ["tb/ndc_tb_pkg.sv", "tb/ndc_ports.sv", "tb/ndc_bench.sv", "tb/ndc_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=saturation",
+      "+test=capture",
+      "+test=train_band3",
+      "+test=train_known",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=errors",
+      "+test=shift"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": ["model/trainer.py", "model/band.py"],
+  "macros": ["ndc_band", "fakeram_256x128", "fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/ndc_top/level.mk", "sdc": ["constraints/ndc_top.func.sdc"]},
+  "goal": {"figure": "bench_samples_per_cycle", "claimed": null},
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "An Embedded Hardware Architecture for GPC-on-Chip Applied to Automotive Active Suspension Systems, Section IV"
+    ]
+  }
+}
