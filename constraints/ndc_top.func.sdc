@@ -104,7 +104,10 @@ set_false_path -hold -from [get_clocks clk_s] -to [get_clocks pclk]
 
 # Bound the asynchronous resets
 # rst_n and presetn enter two-flop synchronizers, so their delay is bounded and hold is not
-# checked.
+# checked. The zero input delay only gives the timer a start point for the bound, and the
+# ports stay asynchronous.
+set_input_delay 0 -clock clk_s [get_ports rst_n]
+set_input_delay 0 -clock pclk [get_ports presetn]
 set_max_delay -ignore_clock_latency 888.888 -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
