@@ -8,6 +8,10 @@ SYNTH_WORDS   = $(TOP) $(SYNTH_VTS)
 # Place and route with OpenROAD commands
 PNR_RUN = laypnr -no_init -no_splash -threads $(THREADS) -exit
 
+# Options of the router's own tree builder
+# Without a bound the builder spends skew on timing, and the partition allows 20 ps.
+CTS_ARGS = -max_skew 15
+
 # Simulation
 SIM_RUN = poppy sim
 
