@@ -21,12 +21,16 @@ VIEW_DIR   := $(BUILD_DIR)/views
 
 # Stages and their checkpoints
 # Every layout checkpoint is written as .odb and as .def.
-STAGES      := synth floorplan pdn gplace place report views
+STAGES      := synth floorplan pdn gplace place report views scan cts route finish gds final-report
 SYNTH_NET   := $(BUILD_DIR)/1_synth.v
 FLOORPLAN   := $(BUILD_DIR)/2_floorplan
 PDN         := $(BUILD_DIR)/3_pdn
 GPLACE      := $(BUILD_DIR)/4_1_gplace
 PLACE       := $(BUILD_DIR)/4_place
+SCAN        := $(BUILD_DIR)/5_1_scan
+CTS         := $(BUILD_DIR)/5_2_cts
+ROUTE       := $(BUILD_DIR)/5_3_route
+FINAL       := $(BUILD_DIR)/6_final
 
 # Level settings
 # level.mk gives TOP, RTL_FILES and MACRO_LEFS, MACRO_LIBS where the level has macros.
@@ -35,14 +39,16 @@ VIEWS_SDC  ?= $(firstword $(wildcard constraints/$(LEVEL).views.sdc) $(SDC_FILE)
 MACRO_LEFS :=
 MACRO_LIBS :=
 SYNTH_BLACKBOXES :=
+SHIFT_SDC  ?= constraints/$(LEVEL).shift.sdc
 include $(LEVEL_DIR)/level.mk
+VIEW_SOURCE ?= $(PLACE)
 
 # Tool command lines
 include tools/tools.mk
 
 # Stage environment
 export LEVEL TOP THREADS FLOW_DIR LEVEL_DIR BUILD_DIR LOG_DIR REPORT_DIR VIEW_DIR
-export SDC_FILE VIEWS_SDC MACRO_LEFS MACRO_LIBS RTL_FILES SYNTH_VTS SYNTH_BLACKBOXES
+export SDC_FILE VIEWS_SDC MACRO_LEFS MACRO_LIBS RTL_FILES SYNTH_VTS SYNTH_BLACKBOXES CTS_ARGS
 
 # Inputs common to every layout stage
 FLOW_COMMON := $(FLOW_DIR)/common.tcl $(filter-out %/targets.tcl %/picture.tcl,$(wildcard $(LEVEL_DIR)/*.tcl)) $(LEVEL_DIR)/level.mk \
@@ -76,6 +82,13 @@ place: $(PLACE).odb
 report: $(REPORT_DIR)/4_place_timing.rpt
 views: $(VIEW_DIR)/$(TOP).lef
 picture: $(REPORT_DIR)/4_place.png
+scan: $(SCAN).odb
+cts: $(CTS).odb
+route: $(ROUTE).odb
+finish: $(FINAL).odb
+gds: $(FINAL).gds
+final-report: $(REPORT_DIR)/6_final_func_SS.rpt
+final-picture: $(REPORT_DIR)/6_final.png
 
 # Views of the partitions that this level reads
 # The partition's own make decides whether they are up to date.
@@ -143,15 +156,79 @@ doc/images/$(TOP)_floorplan.png: $(PDN).odb $(LEVEL_DIR)/picture.tcl
 
 # Abstract and timing views, one session a corner
 VIEW_CORNERS := SS FF TT
-$(STAMP_DIR)/views.sha: $(PLACE).odb FORCE
-	$(call stamp, $(PLACE).odb $(VIEWS_SDC) $(FLOW_COMMON) $(FLOW_DIR)/scripts/write_views.tcl)
+$(STAMP_DIR)/views.sha: $(VIEW_SOURCE).odb FORCE
+	$(call stamp, $(VIEW_SOURCE).odb $(VIEWS_SDC) $(FLOW_COMMON) $(FLOW_DIR)/scripts/write_views.tcl)
 
 $(VIEW_DIR)/$(TOP).lef: $(STAMP_DIR)/views.sha
 	@mkdir -p $(VIEW_DIR)
 	for corner in $(VIEW_CORNERS); do \
 	    echo "flow: views of $(TOP) at $$corner"; \
-	    VIEW_CORNER=$$corner $(PNR_RUN) $(FLOW_DIR)/scripts/write_views.tcl 2>&1 | tee $(LOG_DIR)/5_views_$$corner.log; \
+	    VIEW_CORNER=$$corner VIEW_DB=$(VIEW_SOURCE).odb $(PNR_RUN) $(FLOW_DIR)/scripts/write_views.tcl 2>&1 \
+	        | tee $(LOG_DIR)/5_views_$$corner.log; \
 	done
+
+# Scan chains stitched by location
+$(STAMP_DIR)/scan.sha: $(PLACE).odb FORCE
+	$(call stamp, $(PLACE).odb $(FLOW_COMMON) $(FLOW_DIR)/scripts/scan_stitch.tcl)
+
+$(SCAN).odb: $(STAMP_DIR)/scan.sha
+	$(call pnr_stage,scan_stitch,5_1_scan,$(PLACE).odb)
+
+# Clock tree, then timing repair in each mode with both corners loaded
+# A repair pass gives its constraints, its checks and its hold margin in ps.
+REPAIR_CORNERS := SS FF
+HOLD_MARGINS   := 2 15
+define repair_pass
+	REPAIR_CORNERS="$(REPAIR_CORNERS)" SDC_FILE=$(1) REPAIR_CHECKS="$(2)" HOLD_MARGIN=$(3) \
+	    INPUT_DB=$(CTS).odb OUTPUT=$(CTS) $(PNR_RUN) $(FLOW_DIR)/scripts/repair.tcl 2>&1 \
+	    | tee $(LOG_DIR)/5_2_repair_$(word 2,$(subst ., ,$(notdir $(1)))).log
+endef
+
+$(STAMP_DIR)/cts.sha: $(SCAN).odb FORCE
+	$(call stamp, $(SCAN).odb $(FLOW_COMMON) $(SHIFT_SDC) $(FLOW_DIR)/scripts/cts.tcl \
+	    $(FLOW_DIR)/scripts/repair.tcl, $(CTS_ARGS) $(REPAIR_CORNERS) $(HOLD_MARGINS))
+
+$(CTS).odb: $(STAMP_DIR)/cts.sha
+	$(call pnr_stage,cts,5_2_cts,$(SCAN).odb)
+	@date +%s > $(LOG_DIR)/5_2_repair.start
+	$(call repair_pass,$(SDC_FILE),setup hold,$(word 1,$(HOLD_MARGINS)))
+	$(call repair_pass,$(SHIFT_SDC),hold,$(word 2,$(HOLD_MARGINS)))
+	@echo "flow: repair took $$(( $$(date +%s) - $$(cat $(LOG_DIR)/5_2_repair.start) )) s"
+
+# Global route, antennas and detailed route
+$(STAMP_DIR)/route.sha: $(CTS).odb FORCE
+	$(call stamp, $(CTS).odb $(FLOW_COMMON) $(FLOW_DIR)/scripts/route.tcl)
+
+$(ROUTE).odb: $(STAMP_DIR)/route.sha
+	$(call pnr_stage,route,5_3_route,$(CTS).odb)
+
+# Fill, final checks, final layout, netlist and parasitics
+$(STAMP_DIR)/finish.sha: $(ROUTE).odb FORCE
+	$(call stamp, $(ROUTE).odb $(FLOW_COMMON) $(FLOW_DIR)/scripts/finish.tcl)
+
+$(FINAL).odb: $(STAMP_DIR)/finish.sha
+	$(call pnr_stage,finish,6_final,$(ROUTE).odb)
+
+# GDS merged from the final DEF and the cell layouts
+$(FINAL).gds: $(FINAL).odb $(FLOW_DIR)/scripts/merge_gds.py
+	@echo "flow: GDS of $(TOP)"
+	klayout -zz -rd design=$(TOP) -rd def_file=$(FINAL).def -rd gds_file=$@ -r $(FLOW_DIR)/scripts/merge_gds.py \
+	    2>&1 | tee $(LOG_DIR)/6_final_gds.log
+
+# Routed timing and clocks, one session for each mode and corner
+FINAL_REPORTS := $(SDC_FILE):SS $(SDC_FILE):FF $(SDC_FILE):TT $(SHIFT_SDC):SS $(SHIFT_SDC):FF
+$(REPORT_DIR)/6_final_func_SS.rpt: $(FINAL).odb $(FLOW_DIR)/scripts/report_final.tcl
+	for report in $(FINAL_REPORTS); do \
+	    IFS=: read sdc corner <<< "$$report"; \
+	    echo "flow: routed timing of $(TOP) at $$corner with $$sdc"; \
+	    SDC_FILE=$$sdc REPORT_CORNER=$$corner $(PNR_RUN) $(FLOW_DIR)/scripts/report_final.tcl 2>&1 \
+	        | tee $(LOG_DIR)/6_final_report_$$(basename $$sdc .sdc)_$$corner.log; \
+	done
+
+# Picture of the routed layout
+$(REPORT_DIR)/6_final.png: $(FINAL).odb $(FLOW_DIR)/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL).def PNG_FILE=$@ \
+	    openroad -no_init -no_splash -exit $(FLOW_DIR)/scripts/picture.tcl 2>&1 | tee $(LOG_DIR)/6_final_picture.log
 
 # Layout stage recipe
 # $(1) is the script in flow/scripts, $(2) the checkpoint name, $(3) the previous checkpoint.

@@ -48,14 +48,22 @@ if {[info exists ::env(LEVEL_DIR)] && [file exists $::env(LEVEL_DIR)/settings.tc
     source $::env(LEVEL_DIR)/settings.tcl
 }
 
-# Read the libraries of one corner
+# Read the libraries of one or more corners
 # Every Vt is read, so any cell that repair or synthesis picked can be timed.
-proc load_libraries {corner} {
-    foreach file [liberty_files $corner {LVT RVT SLVT}] {
-        read_liberty $file
+# Several corners are read into one session each under its own name, and the macro views,
+# which have one corner only, serve every corner.
+proc load_libraries {corners} {
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
     }
-    foreach file $::env(MACRO_LIBS) {
-        read_liberty $file
+    foreach corner $corners {
+        set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        foreach file [liberty_files $corner {LVT RVT SLVT}] {
+            read_liberty {*}$option $file
+        }
+        foreach file $::env(MACRO_LIBS) {
+            read_liberty {*}$option $file
+        }
     }
 }
 
@@ -124,9 +132,9 @@ proc setup_timing {} {
 }
 
 # Open the previous checkpoint of a layout stage
-proc open_checkpoint {corner} {
+proc open_checkpoint {corners} {
     read_db $::env(INPUT_DB)
-    load_libraries $corner
+    load_libraries $corners
     setup_timing
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
     set_thread_count $::env(THREADS)

@@ -15,6 +15,9 @@ RTL_FILES := rtl/ndc_pkg.sv \
 # Threshold voltages open to synthesis
 SYNTH_VTS ?= LVT RVT
 
+# Views for the top level, from the routed partition
+VIEW_SOURCE = $(FINAL)
+
 # Equivalence setup
 EQUIV_CLOCKS          := clk_s
 EQUIV_CONSTANTS       := scan_en:0

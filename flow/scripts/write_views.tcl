@@ -6,13 +6,22 @@ source $::env(FLOW_DIR)/common.tcl
 set corner $::env(VIEW_CORNER)
 set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir
-read_db $::env(BUILD_DIR)/4_place.odb
+read_db $::env(VIEW_DB)
 load_libraries $corner
 
-# Time the placed design without port drivers
+# Time the design without port drivers
+# A routed design comes with its extracted parasitics and a built tree, so the port budgets
+# count from the tree's mean arrival.
+set spef [file rootname $::env(VIEW_DB)].spef
+set routed [file exists $spef]
+set ::clock_tree_built $routed
 read_constraints $::env(VIEWS_SDC)
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
 
 # Write the timing model of this corner
 set top $::env(TOP)

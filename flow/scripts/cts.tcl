@@ -1,0 +1,258 @@
+# Clock tree
+
+source $::env(FLOW_DIR)/common.tcl
+open_checkpoint SS
+estimate_parasitics -placement
+
+# Tree settings
+# LVT buffers on M5 wires keep the insertion short and its spread small. The target is the
+# arrival at every register before derate, for the port clock and its divided clocks alike.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set delay_buffer BUFx4_ASAP7_75t_L
+set divider_register SDFHx4_ASAP7_75t_L
+set port_buffer BUFx4_ASAP7_75t_L
+set insertion_target 210.0
+set clock_port clk_s
+set cts_options {}
+if {[info exists ::env(CTS_ARGS)]} {
+    set cts_options $::env(CTS_ARGS)
+}
+level_hook cts
+
+# Return whether a pin belongs to a buffer or an inverter
+proc on_buffer {pin} {
+    set cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+    return [expr {[get_property $cell is_buffer] || [get_property $cell is_inverter]}]
+}
+
+# Buffer every port that meets logic
+# Each data port must meet only buffers or inverters. An input gets a buffer ahead of all its
+# loads, and an output one between its driver and the pin. The clock port is left to the tree.
+# Setup repair keeps every buffer from here on, or it would take these out again as spare.
+set port_buffers {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] eq $clock_port} {
+        continue
+    }
+    set net [get_nets -of_objects $port]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {0 in [lmap pin $loads {on_buffer $pin}]} {
+        lappend port_buffers [insert_buffer -buffer_cell $port_buffer -net $net -buffer_name port_buffer \
+            -net_name port_net]
+    }
+}
+foreach port [all_outputs] {
+    set net [get_nets -of_objects $port]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver ne "" && ![on_buffer $driver]} {
+        lappend port_buffers [insert_buffer -buffer_cell $port_buffer -load_pins $port -buffer_name port_buffer \
+            -net_name port_net]
+    }
+}
+puts "cts: [llength $port_buffers] port buffers"
+estimate_parasitics -placement
+
+# Build the trees
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$cts_options
+
+# Time the ports against the tree
+# The port budgets count from the mean arrival at the registers, which exists only now.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# Find the registers that drive generated clocks
+set dividers {}
+foreach clock [all_clocks] {
+    if {[get_property $clock is_generated]} {
+        foreach pin [get_fanin -to [get_property $clock sources] -flat -startpoints_only] {
+            dict set dividers [get_full_name $pin] [get_full_name $clock]
+        }
+    }
+}
+
+# Return the arrivals of a clock at its registers, midway between early and late
+# With equal early and late derates the midpoint is the arrival before derate.
+proc clock_arrivals {clock} {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        if {![dict exists $::dividers [get_full_name $pin]]} {
+            lappend arrivals [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+        }
+    }
+    return $arrivals
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Print the insertion and skew of every clock
+proc report_insertion {stage} {
+    set all {}
+    foreach clock [all_clocks] {
+        set arrivals [clock_arrivals $clock]
+        lappend all {*}$arrivals
+        puts [format "cts: %-6s %-8s %4d registers, insertion %.1f ps (%.1f to %.1f), skew %.1f ps" $stage \
+            [get_full_name $clock] [llength $arrivals] [mean $arrivals] [tcl::mathfunc::min {*}$arrivals] \
+            [tcl::mathfunc::max {*}$arrivals] [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+    }
+    puts [format "cts: %-6s all clocks skew %.1f ps" $stage [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+}
+report_insertion tree
+
+# Return the mean arrival at the pins, midway between early and late
+proc pin_arrival {pins} {
+    return [mean [lmap pin $pins {expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}}]]
+}
+
+# Return the database instance of a timer pin
+proc pin_instance {pin} {
+    return [odb::dbBlock_findInst [ord::get_db_block] [get_full_name [get_cells -of_objects $pin]]]
+}
+
+# Add delay ahead of a tree root until its clock reaches the target
+# Each buffer goes beside the root buffer, and stops once half a buffer's delay is left.
+proc delay_root {clock root_pin prefix} {
+    set count 0
+    set step 20.0
+    set arrival [mean [clock_arrivals $clock]]
+    while {$::insertion_target - $arrival > $step / 2} {
+        set location [lmap value [lrange [[pin_instance $root_pin] getLocation] 0 1] {expr {$value / 1000.0}}]
+        lappend ::clock_delay_buffers [insert_buffer -buffer_cell $::delay_buffer -load_pins $root_pin \
+            -location $location -buffer_name ${prefix}_delay -net_name ${prefix}_delay_net]
+        estimate_parasitics -placement
+        set previous $arrival
+        set arrival [mean [clock_arrivals $clock]]
+        set step [expr {$arrival - $previous}]
+        incr count
+    }
+    puts [format "cts: %d delay buffers ahead of %s, insertion %.1f ps" $count [get_full_name $clock] $arrival]
+}
+
+# Return the buffer input that the clock's source net drives
+proc tree_root {net} {
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        if {[regexp {^BUF} [get_property [get_cells -of_objects $pin] ref_name]]} {
+            return $pin
+        }
+    }
+    error "cts: [get_full_name $net] drives no tree buffer"
+}
+
+# Speed up each divider and its mux
+# The divider, its inverter and its mux take about as long as the port clock's tree, so they
+# get LVT cells and the divider is clocked straight from the port.
+set master_net [get_nets -of_objects [get_ports $clock_port]]
+set db_master_net [odb::dbBlock_findNet [ord::get_db_block] [get_full_name $master_net]]
+set divider_cells {}
+foreach clock [all_clocks] {
+    if {![get_property $clock is_generated]} {
+        continue
+    }
+    foreach cell [get_fanin -to [get_property $clock sources] -flat -only_cells] {
+        set master [get_property $cell ref_name]
+        if {[get_property $cell is_sequential]} {
+            replace_cell $cell $divider_register
+            set clock_pin [[pin_instance [get_pins -of_objects $cell -filter "is_register_clock"]] findITerm CLK]
+            $clock_pin disconnect
+            $clock_pin connect $db_master_net
+        } else {
+            replace_cell $cell [regsub {_ASAP7_75t_[A-Z]+$} $master _ASAP7_75t_L]
+        }
+        lappend divider_cells $cell
+    }
+}
+estimate_parasitics -placement
+report_insertion tapped
+
+# Bring every clock to one insertion
+# The port clock gets delay ahead of its tree, and each divided clock ahead of its own tree.
+# The target rises to the divided clocks' arrival when they cannot come earlier.
+set clock_delay_buffers {}
+foreach clock [all_clocks] {
+    set insertion_target [expr {max($insertion_target, [mean [clock_arrivals $clock]])}]
+}
+delay_root [get_clocks $clock_port] [tree_root $master_net] $clock_port
+foreach clock [all_clocks] {
+    if {[get_property $clock is_generated]} {
+        set source_net [get_nets -of_objects [get_property $clock sources]]
+        delay_root $clock [tree_root $source_net] [get_full_name $clock]
+    }
+}
+
+# Return the nets of a clock tree from its source net down
+proc tree_nets {net} {
+    set nets [list $net]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach pin [get_pins -of_objects [lindex $nets $index] -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            if {[regexp {^BUF} [get_property $cell ref_name]]} {
+                lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            }
+        }
+    }
+    return $nets
+}
+
+# Move each bypass input of a divider mux
+# The bypass input joins the port clock's tree where the arrival equals the one at the
+# divider side of the mux, so in scan shift the divided registers see the arrival that
+# clk_s registers see.
+set master_tree [tree_nets $master_net]
+foreach cell $divider_cells {
+    if {[get_property $cell is_sequential]} {
+        continue
+    }
+    set bypass {}
+    set divided {}
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[get_property $pin clocks] ne ""} {
+            lappend bypass $pin
+        } elseif {$driver ne "" && [get_cells -of_objects $driver] in $divider_cells} {
+            lappend divided $pin
+        }
+    }
+    if {$bypass eq "" || $divided eq ""} {
+        continue
+    }
+    set target [pin_arrival $divided]
+    set best ""
+    foreach net $master_tree {
+        set load [lindex [get_pins -of_objects $net -filter "direction == input"] 0]
+        set gap [expr {abs([pin_arrival $load] - $target)}]
+        if {$best eq "" || $gap < $best_gap} {
+            set best $net
+            set best_gap $gap
+        }
+    }
+    set db_net [odb::dbBlock_findNet [ord::get_db_block] [get_full_name $best]]
+    foreach pin $bypass {
+        set iterm [[pin_instance $pin] findITerm [get_property $pin lib_pin_name]]
+        $iterm disconnect
+        $iterm connect $db_net
+    }
+    puts [format "cts: bypass of %s moved to %s, %.1f ps from the divided input" [get_full_name $cell] \
+        [get_full_name $best] $best_gap]
+}
+estimate_parasitics -placement
+report_insertion balanced
+
+# Keep the balance through repair
+set_dont_touch [concat $divider_cells $clock_delay_buffers]
+
+# Repair slew and load, then legalize
+# Setup and hold are repaired next, with both corners loaded.
+repair_design
+detailed_placement
+optimize_mirroring
+check_layout
+
+# Report and save
+estimate_parasitics -placement
+report_insertion final
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+save_checkpoint -netlist
