@@ -113,7 +113,9 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Bound the scan outputs
 # No one samples them in this mode, where they show the last register of each chain, so
-# only their delay is bounded. The shift mode times them against scan_clk.
+# only their delay is bounded. The shift mode times them against scan_clk. The zero output
+# delay only gives the timer an end point for the bound.
+set_output_delay 0 -clock clk_s [get_ports scan_out*]
 set_max_delay -ignore_clock_latency 888.888 -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]
 
