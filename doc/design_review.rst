@@ -12,7 +12,8 @@ DR25 are later findings that changed the architecture, recorded in the same form
 
 A finding is serious when the design as planned would compute a wrong result or miss a
 limit, and minor when a limit, margin or definition was off without a wrong result. Bench
-runs are named by their ``+test`` name.
+runs are named by their ``+test`` name, as the testbench's run list gives them, and run
+records by their run name.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +32,8 @@ runs are named by their ``+test`` name.
      - A reset sequencer asserts rst_s while the dividers run, then div_rst. On release
        div_rst falls first and rst_s at least 8 clk_s cycles later on a clk_q edge,
        through equal-depth chains to the top and every partition.
-     - reset_core (rst_n in mid-capture and mid-swap), the four-state reset simulation
+     - reset_core (rst_n in mid-capture and mid-swap), capture (dividers in phase), the
+       four-state reset simulation
    * - DR2
      - The neighbor hop took 300 ps in each partition and 250 ps of wire, 850 of 888.9 ps.
        Uncertainty, up to 90 ps of skew and 50 ps of OCV left -37 to -127 ps, and the
@@ -61,8 +63,9 @@ runs are named by their ``+test`` name.
      - A hub as wide as a 112 um west arm left 22 um beside five SRAM columns for at least
        three pin channels. Each was under 14 um and its rows got no tap cell within 30 um.
      - serious
-     - Mirrored SRAM columns share pin channels of at least 14 um, the hub is 132 um wide
-       and the partition 120 x 45 um.
+     - Mirrored SRAM columns share pin channels of at least 14 um, and the hub is
+       131.76 um wide. The partition was planned at 120 x 45 um to match. Sized from the
+       first synthesis it is 99.792 x 41.58 um, and the SRAM row alone sets the width.
      - the top's first placement, the floorplan check
    * - DR6
      - 0x7FFF rounded to 8 bits gave 128, which is -128 as a signed byte. The basis terms
@@ -75,9 +78,10 @@ runs are named by their ``+test`` name.
        of them, at TAPS = 3 tap 2 was never fitted, and 4 x 128 sets of 90 bits need
        46,080 bits against 32,768.
      - serious
-     - Trainer columns (9 + 3·TAPS), quantizer, kern_data and word map follow TAPS. At
-       TAPS = 3 only 64 sets fit, which the README states if chosen.
-     - train_known at the chosen TAPS, the first synthesis's cell counts
+     - Trainer columns (9 + 3·TAPS), quantizer, kern_data and word map follow TAPS.
+       TAPS = 3 was chosen, so a set takes two kernel words and only 64 sets exist, as the
+       specification states.
+     - train_known, train_band3 (sets at TAPS = 3), errors (6-bit set fields), run R1
    * - DR8
      - The reference cell equations keep rows unnormalized. With one regressor, λ = 1 and
        one row (x = 2, target 3) the stored diagonal is 5 and the target term 6, and a
@@ -103,7 +107,7 @@ runs are named by their ``+test`` name.
      - No change. The limit is a ceiling, because synthesis settings alone move the count
        by about half. The estimate is held by the TAPS sizing rule, the first synthesis's
        counts and the README's table of targets.
-     - the first synthesis's cell counts
+     - run R1
    * - DR11
      - Uncertainty limits were rounded down and periods up, each by under 1 fs.
      - minor
@@ -116,7 +120,8 @@ runs are named by their ``+test`` name.
      - minor
      - The goals take the largest latency_cycles and latency_spread_cycles over all runs
        that print them.
-     - every bench run that prints the figures
+     - workload, saturation, capture, train_band3, train_known, reset_core, reset_apb,
+       errors, shift (every run prints latency_cycles)
    * - DR13
      - A minimum port delay of 0 made the hold checks harder than the stated budgets.
      - minor
@@ -133,7 +138,7 @@ runs are named by their ``+test`` name.
      - A capture start during a fit overwrote the data under the fit.
      - minor
      - Refused with pslverr.
-     - errors
+     - train_band3, train_known, errors (a capture start during each fit)
    * - DR16
      - λ = 0 with an all-zero column (band 3's neighbor products, unused tones) made the
        boundary cell divide zero by zero.
@@ -160,9 +165,10 @@ runs are named by their ``+test`` name.
      - A hub sized from the arms gave the top whatever utilization followed from the
        partitions, not 52%.
      - minor
-     - The top's area is derived first from (SRAM area + top cell area) / 0.52, and the
-       arms are widened to match.
-     - the floorplan check
+     - The outline is derived from (SRAM area + top cell area) / 0.52 over the placeable
+       area (the core less partitions, plain channels and port margins), and the hub is
+       raised to match. Over the core less the partitions alone the top starts at 42%.
+     - the floorplan check (placeable measure)
    * - DR21
      - In a long fit the row weights grow with the sample count. With 16-bit stored
        elements, updates after about 128 samples are under half an LSB and round to zero,
@@ -185,7 +191,7 @@ runs are named by their ``+test`` name.
      - serious
      - din is registered at the west pins, the nb_out register loads one cycle later and
        the own samples are delayed one more cycle. Latency is 11 against 12.
-     - the flat timing run, latency_cycles of the workload run
+     - the flat timing run, workload (latency_cycles)
    * - DR24
      - A reset of one domain during an APB access broke the request path. After presetn
        the core could run a request that the bus had abandoned, and after rst_n an access

@@ -26,86 +26,72 @@ bump feed points.
 Deriving the outline
 ====================
 
-The outline is derived from the partition abstract, the SRAM sizes and the top's cell area
-after synthesis and the scan flop swap. The partition is 100.224 x 41.580 um, smaller than
-the 120 x 45 um of the first estimate, because its first synthesis came in under the
-estimated cell count.
+The outline follows the derivation in Ironstone-NDC specification (Floorplan). Its inputs
+are the partition abstract, the two SRAM masters and the top's cell area after synthesis
+and the scan flop swap, all read from the design by ``outline.tcl``. The margins, channels,
+strips and grids are set in ``settings.tcl``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 40 25 35
 
    * - Input
      - Value
      - Source
    * - partition (W_p x H_p)
-     - 100.224 x 41.580 um
-     - the partition's abstract
+     - 99.792 x 41.58 um
+     - the partition's abstract (run R2)
    * - capture SRAM, kernel SRAM
      - 16.72 x 84, 16.72 x 42 um
      - fakeram_256x128, fakeram_256x64
-   * - SRAM area A_sram
-     - 7,022.4 um²
-     - 4 capture and 2 kernel SRAMs
-   * - top cell area A_top
-     - 5,045.6 um²
+   * - top cell area
+     - 5,003.1 um²
      - netlist after the scan flop swap
-   * - port margin m
-     - 6 um
-     - DR17
-   * - plain channel c
-     - 10 um (12 um at most)
-     - specification
-   * - SRAM pin channel g
-     - 14 um
-     - DR5
+   * - port margin, plain channel, SRAM pin channel
+     - 6, 10, 14 um
+     - DR17, the specification's limit of 12 um, DR5
+   * - hub south strip, hub top strip
+     - 12, 6 um
+     - settings
    * - core inset
-     - 1.08 um (four rows)
+     - 1.08 um
+     - settings
+   * - die, partition and SRAM grids
+     - 0.54, 0.192 and 2.16 um
      - settings
 
-Step 1, the hub width. The SRAMs stand in five columns. Columns 0, 2 and 4 are R0 with their
-pins to the west, and columns 1 and 3 are MY with their pins to the east, so columns 1 and 2
-and columns 3 and 4 share a pin channel. Column 0 faces the west channel, which also holds
-the port buffers of bands 1 and 0.
+The script runs these steps.
 
-    row = g + 2 x 16.72 + g + 2 x 16.72 + g + 16.72 = 125.6 um
+1. Lay out the SRAM row from west to east. Columns 0, 2 and 4 are R0 with their pins to
+   the west, and columns 1 and 3 are MY with their pins to the east, so a 14 um channel lies
+   west of columns 0, 2 and 4. The row ends at x = 125.6 um, and with the east margin the
+   hub is 131.76 um wide on the die grid.
+2. Place the west arm's partitions against the notch margin, at x = 25.92 um on the
+   partition grid, because the hop from band 2 to band 1 turns the notch corner. The spare
+   width lies on the west side, where the band inputs enter.
+3. Start the south arm at the hub's east edge (x = 131.904 um) and end it 6 um short of the
+   die's east edge, which makes the die 238.14 um wide.
+4. Find the least hub height, 105.3 um, from the south arm's stack and the SRAM row.
+5. Raise the hub in steps of 0.54 um until the SRAMs and the top cells fill at most 52% of
+   the placeable area, which holds at 142.02 um (DR20).
+6. Hang the south arm from the notch edge, with band 1 6 um below it and band 0 one channel
+   lower, and stand the west arm on the hub. The die is the hub height plus the west arm's
+   94.5 um, 236.52 um in all.
 
-With an east strip of m for the hop corner and the inputs of bands 1 and 0, the hub is
-131.6 um wide, 131.76 um on the 0.54 um die grid. The west arm needs only
-m + W_p + m = 112.2 um, so the SRAM row sets the width of both.
+The stage log prints the outcome, and the same steps run again whenever synthesis changes
+the cell area or the partition is resized.
 
-Step 2, the west arm. The partitions of the west arm stand against the notch margin, at
-x = 131.76 - 6 - 100.224 = 25.536 um, because the hop from band 2 to band 1 turns the notch
-corner. The spare 25.5 um lies on the west side, where the band inputs enter.
+::
 
-Step 3, the south arm. Bands 1 and 0 start at the hub's east edge (131.904 um on the
-0.192 um partition grid) and end 6 um short of the die's east edge, so the die is
-238.14 um wide.
+   outline: die 238.14 x 236.52 um, notch corner (131.76, 142.02), partition 99.792 x 41.580 um
+   outline: SRAM 7022.4 um2, top cells 5003.1 um2, placeable 23181.6 um2, utilization 51.9%
+   outline: core less partitions 28654.0 um2, utilization 42.0%
 
-Step 4, the least hub height. The hub must hold the south arm's stack and the SRAM row with
-its top strip of 6 um and a south strip of at least 12 um.
-
-    H_min = max(m + 2 H_p + c + m, 12 + 84 + 6) = max(105.2, 102) = 105.3 um
-
-Step 5, the hub height for utilization (DR20). The placeable area is the core less the
-partition footprints, the plain channels and the port margins. The hub, and with it the
-south arm, grows in steps of 0.54 um until
-
-    (A_sram + A_top) / placeable area <= 0.52
-
-which holds at a hub height of 142.56 um, with a placeable area of 23,222 um² and a
-utilization of 52.0%. The added height is a strip along the south edge, under band 0 and
-in the hub's south part, where the trainer, the APB register file, the reset sequencer and
-the clock root are placed.
-
-Step 6, the stacks. The south arm hangs from the notch edge: band 1 ends 6 um below it and
-band 0 lies one channel lower. The west arm stands on the hub. The die height is the hub
-height plus both partitions, the channel and the core inset.
-
-    die height = 142.56 + 2 x 41.58 + 10 + 1.08 = 236.8, so 237.06 um on the die grid
-
-When synthesis changes the cell area or the partition is resized, the same steps run again,
-and the stage log prints the outcome (lines beginning with ``outline:``).
+The first line gives the six-vertex die (0, 0), (238.14, 0), (238.14, 142.02),
+(131.76, 142.02), (131.76, 236.52) and (0, 236.52). The script takes the channels at their
+nominal 10 um, so its placeable area is 14 um² larger than the one measured on the placed
+layout. The two utilization measures and the reason the second one starts below 52% are
+given in Ironstone-NDC specification (Utilization). The floorplan check uses the first.
 
 
 Placement of the partitions and SRAMs
@@ -123,24 +109,24 @@ southwest corner.
      - Size
      - Orientation
    * - die, notch corner
-     - (0, 0) to (238.14, 237.06), notch from (131.76, 142.56)
+     - (0, 0) to (238.14, 236.52), notch from (131.76, 142.02)
      - L, six vertices
      -
    * - u_band3
-     - (25.536, 194.304)
-     - 100.224 x 41.58
+     - (25.920, 193.728)
+     - 99.792 x 41.58
      - R0
    * - u_band2
-     - (25.536, 142.656)
-     - 100.224 x 41.58
+     - (25.920, 142.080)
+     - 99.792 x 41.58
      - R0
    * - u_band1
-     - (131.904, 94.848)
-     - 100.224 x 41.58
+     - (131.904, 94.272)
+     - 99.792 x 41.58
      - R0
    * - u_band0
-     - (131.904, 43.200)
-     - 100.224 x 41.58
+     - (131.904, 42.624)
+     - 99.792 x 41.58
      - R0
    * - capture SRAM of band 3 (column 0)
      - (14.000, 51.840)
@@ -180,23 +166,26 @@ each of them.
      - 14.0 um
      - SRAM hold buffers, capture and kernel logic
    * - notch margin east of bands 3 and 2
-     - 6.0 um
+     - 6.048 um
      - output port buffers
    * - notch margin north of band 1
-     - 6.1 um
+     - 6.168 um
      - output port buffers
    * - east margin of the south arm
-     - 6.0 um
+     - 6.444 um
      - band 0 outputs rising to the notch
    * - west margin of the west arm
-     - 25.5 um
+     - 25.92 um
      - input port buffers of bands 3 and 2
    * - hub top strip (SRAM row to the west arm)
-     - 6.7 um
+     - 6.18 um
      - band 2 control and capture pins
    * - hub south part (south edge to the SRAM row)
-     - 51.8 um
+     - 51.84 um
      - trainer, APB, reset sequencer, clock root and dividers
+   * - south strip under band 0
+     - 42.624 um
+     - top logic, the height added for utilization
 
 The partitions sit on a 0.192 um grid, the common pitch of M4 to M7, so that their pins
 stay on the top's tracks. The SRAMs sit on the M4 track pitch, which puts their west-edge
@@ -227,34 +216,34 @@ horizontal edges on M5, 0.084 um deep and on tracks.
      - Stretch (um)
    * - band3_din, band3_din_valid
      - west
-     - y 208.1 to 214.2, level with band 3's din pins
+     - y 207.5 to 213.7, level with band 3's din pins
    * - band2_din, band2_din_valid
      - west
-     - y 156.4 to 162.6
+     - y 155.9 to 162.0
    * - band1_din, band1_din_valid
      - west (hub)
-     - y 108.6 to 114.8, crossing the hub to band 1
+     - y 108.1 to 114.2, crossing the hub to band 1
    * - band0_din, band0_din_valid
      - west (hub)
-     - y 57.0 to 63.1, crossing the hub to band 0
+     - y 56.4 to 62.6, crossing the hub to band 0
    * - clk_s, rst_n
      - west (hub)
      - y 25.9 and 27.9, beside the clock root
    * - band3_dout, band3_dout_valid
      - notch, vertical edge (x = 131.76)
-     - y 220.1 to 226.2
+     - y 219.5 to 225.7
    * - band2_dout, band2_dout_valid
      - notch, vertical edge
-     - y 168.4 to 174.6
+     - y 167.9 to 174.0
    * - band1_dout, band1_dout_valid
-     - notch, horizontal edge (y = 142.56)
+     - notch, horizontal edge (y = 142.02)
      - x 224.6 to 230.7
    * - band0_dout, band0_dout_valid
      - notch, horizontal edge
      - x 230.8 to 237.0, above the east margin
    * - pclk, presetn, apb_*, irq
      - south (hub)
-     - x 2.2 to 59.6
+     - x 2.2 to 54.4
    * - scan_clk, scan_en, test_mode, scan_in, scan_out
      - south (hub)
      - x 79.1 to 129.5
@@ -321,9 +310,16 @@ Results
 =======
 
 The figures below come from the placed layout at SS with 5% derates, ideal clocks and
-placement parasitics. The partitions are timed by their own SS timing model, written from
-the partition's placed layout, and the SRAMs by their typical view, so every figure is an
-estimate.
+placement parasitics, with the partition at 99.792 x 41.58 um. The partitions are timed by
+their own SS timing model, written from the partition's placed layout, and the SRAMs by
+their typical view, so every figure is an estimate. The utilization lines of the placed
+layout read as follows.
+
+::
+
+   utilization: core 45251.4 um2, partitions 16597.4 um2, channels 2009.4 um2, margins 3476.5 um2
+   utilization: SRAMs 7022.4 um2, top cells 5804.2 um2, taps 173.0 um2
+   utilization: over the placeable area 55.4% (target 52%), over the core less partitions 44.8%
 
 .. list-table::
    :header-rows: 1
@@ -333,35 +329,40 @@ estimate.
      - Floorplan
      - Placed
    * - top cells and SRAMs over the placeable area (target 52%)
-     - 52.0%
+     - 51.9%
      - 55.4%
    * - top cells and SRAMs over the core less the partitions
      - 42.0%
      - 44.8%
-   * - clk_s worst slack (band 1 din_valid input)
+   * - clk_s worst slack (band 0 din input)
      -
-     - +144.5 ps
+     - +136.1 ps
    * - clk_h worst slack
      -
-     - +303.6 ps
+     - +268.9 ps
    * - clk_q worst slack (trainer tone generator)
      -
-     - +234.0 ps
+     - +193.8 ps
    * - pclk worst slack
      -
-     - +4,105 ps
+     - +3,915 ps
    * - neighbor hops 3 to 2, 2 to 1 (corner), 1 to 0
      -
-     - +552, +682, +547 ps
+     - +554, +681, +548 ps
    * - worst output (band0_dout, through the east margin)
      -
-     - +299.8 ps
+     - +288.8 ps
 
-A first static drop estimate was made at TT on the placed layout, with the SRAMs at 3 mW
-and 1.5 mW and the top cells at default activity, but without partition power. Of all supply
-pins, 99.9% lie within 1.2% of the supply. The worst drop (2.1% on VDD, 3.5% on VSS) sits at
-the unbuffered clock muxes in the channel west of the kernel SRAMs, which still drive their
-whole clock net before the clock tree is built.
+The floorplan check passes on this layout with 55.4% of the placeable area against its
+range of 45% to 60%, and with no cell on a keep-out, no pin off its stretch and no macro
+in a wrong orientation.
+
+A first static drop estimate was made at TT on the placed layout of the earlier, 0.432 um
+wider partition, with the SRAMs at 3 mW and 1.5 mW and the top cells at default activity,
+but without partition power. Of all supply pins, 99.9% lie within 1.2% of the supply. The
+worst drop (2.1% on VDD, 3.5% on VSS) sits at the unbuffered clock muxes in the channel
+west of the kernel SRAMs, which still drive their whole clock net before the clock tree is
+built. It has not been repeated on the present outline.
 
 
 What is not checked yet
@@ -372,6 +373,3 @@ What is not checked yet
   figure with partition power.
 - Hold at FF, clock insertion and skew, which need the clock tree.
 - Routing, and with it the router checker's reports at the notch pins.
-- The floorplan check of the generic flow on this level. It measures edges and the core on
-  the bounding box, so it needs the notch edges and the placeable-area measure before it
-  can judge the L.

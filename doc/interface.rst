@@ -192,7 +192,7 @@ or are sampled only on the clk_h phase that the band's divider gives. Edges are 
      - clk_s, registered once before use
      - south edge, west part
    * - kern_data
-     - KSET_W (60)
+     - KSET_W (90)
      - in
      - clk_s, clk_h phase
      - south edge, west part
@@ -335,7 +335,7 @@ The register file is an APB3 slave with 32-bit data and byte addresses. Every re
    * -
      -
      -
-     - [14:8]
+     - [13:8]
      - active set
      - 0
    * - 0x00C
@@ -359,7 +359,7 @@ The register file is an APB3 slave with 32-bit data and byte addresses. Every re
    * - 0x010
      - SWAP_SET
      - RW
-     - [6:0]
+     - [5:0]
      - set for the next swap
      - 0
    * - 0x014
@@ -371,7 +371,7 @@ The register file is an APB3 slave with 32-bit data and byte addresses. Every re
    * -
      -
      -
-     - [14:8]
+     - [13:8]
      - set to write
      - 0
    * -
@@ -444,7 +444,7 @@ The register file is an APB3 slave with 32-bit data and byte addresses. Every re
      - KERN_ADDR
      - RW
      - [6:0]
-     - set
+     - word
      - 0
    * -
      -
@@ -482,16 +482,18 @@ The fields behave as follows.
 - A CMD write must be exactly 1, 2 or 4, and a KERN_CMD write exactly 1 or 2, so that one
   command bit is set and every other bit is zero.
 - STATUS busy bits are set by the time the pready of the accepted command rises. Capture
-  busy clears after word 255 is in all four capture SRAMs, swap busy when kern_apply is
-  sent, and fit busy when the fit has ended. Fit error is set when a fit ends with an error
-  and cleared by the next fit start. Active set is the set of the last swap and changes
-  when kern_apply is sent. After a core reset it reads 0 while both coefficient sets of
-  every band are zero.
+  busy clears after word 255 is in all four capture SRAMs, swap busy on the clk_s edge on
+  which the bands take kern_apply, and fit busy when the fit has ended. Fit error is set
+  when a fit ends with an error and cleared by the next fit start. Active set is the set of
+  the last swap and changes together with swap busy. After a core reset it reads 0 while
+  both coefficient sets of every band are zero.
+- SWAP_SET[6] and FIT_CFG[14] ignore writes and read 0, as does STATUS[14], because a set
+  takes two kernel words (Ironstone-NDC specification, Kernel sets and the swap).
 - A swap start loads set SWAP_SET in all four bands. With auto_swap set, a fit that ends
-  without error starts a swap of set FIT_CFG[14:8] on the same clk_s edge on which fit busy
+  without error starts a swap of set FIT_CFG[13:8] on the same clk_s edge on which fit busy
   clears, so swap busy is already set when fit busy reads clear.
 - A fit reads the first FIT_LEN samples of the last capture of band FIT_CFG[1:0] and of
-  the band above, and writes one kernel word at set FIT_CFG[14:8] of that band. The tone
+  the band above, and writes both kernel words of set FIT_CFG[13:8] of that band. The tone
   phase of sample n is TONEm·n modulo 2^32. The floor of FIT_LAMBDA is 1, so a write of 0
   stores 1. The fixed-point format of FIT_LAMBDA, the error condition and the word written
   after an error are given in Trainer arithmetic.
@@ -502,8 +504,9 @@ The fields behave as follows.
   pclk cycles.
 - Each CAP_DATA read is one SRAM read of word CAP_ADDR[7:0] in the capture SRAM of band
   CAP_ADDR[9:8]. CAP_DATAi returns word bits [32i+31:32i].
-- KERN_CMD write stores KERN_DATA1:KERN_DATA0, all 64 bits as given, at the word of band
-  KERN_ADDR[9:8] and set KERN_ADDR[6:0]. KERN_CMD read loads that word into KERN_DATA1 and
+- KERN_CMD write stores KERN_DATA1:KERN_DATA0, all 64 bits as given, at word KERN_ADDR[6:0]
+  of band KERN_ADDR[9:8]. Words 0 to 63 hold bits [63:0] of sets 0 to 63, and words 64 to
+  127 hold bits [89:64] of the same sets. KERN_CMD read loads that word into KERN_DATA1 and
   KERN_DATA0. Either has finished in the SRAM or the registers by the time its pready
   rises.
 
@@ -583,38 +586,63 @@ every capture SRAM holds the same input cycles.
 Kernel words
 ============
 
-A kernel word holds one set of one band. Coefficient i = t·TAPS + k (t: 0 square, 1 cube,
-2 neighbor product, k: tap) is a 10-bit signed value in bits [10i+9:10i]. The word map is
-given in Ironstone-NDC specification (Kernel sets and the swap).
+A kernel set of one band is 90 bits in two kernel words. Coefficient i = t·TAPS + k (t: 0
+square, 1 cube, 2 neighbor product, k: tap) is a 10-bit signed value in set bits
+[10i+9:10i]. Bits [63:0] of set s are word s and bits [89:64] are bits [25:0] of word
+s + 64, as KERN_ADDR[6:0] addresses them. The SRAM addresses are given in Ironstone-NDC
+specification (Kernel sets and the swap).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 16 30 14 40
 
-   * - Bits (TAPS = 2)
+   * - Set bits
      - Coefficient
-     - Register
+     - Word
+     - Register bits
    * - [9:0]
      - square, tap 0
-     - KERN_DATA0
+     - s
+     - KERN_DATA0 [9:0]
    * - [19:10]
      - square, tap 1
-     - KERN_DATA0
+     - s
+     - KERN_DATA0 [19:10]
    * - [29:20]
-     - cube, tap 0
-     - KERN_DATA0
+     - square, tap 2
+     - s
+     - KERN_DATA0 [29:20]
    * - [39:30]
-     - cube, tap 1
+     - cube, tap 0
+     - s
      - KERN_DATA0 [31:30], KERN_DATA1 [7:0]
    * - [49:40]
-     - neighbor product, tap 0
-     - KERN_DATA1
+     - cube, tap 1
+     - s
+     - KERN_DATA1 [17:8]
    * - [59:50]
+     - cube, tap 2
+     - s
+     - KERN_DATA1 [27:18]
+   * - [69:60]
+     - neighbor product, tap 0
+     - s, s + 64
+     - KERN_DATA1 [31:28] of word s, KERN_DATA0 [5:0] of word s + 64
+   * - [79:70]
      - neighbor product, tap 1
-     - KERN_DATA1
-   * - [63:60]
+     - s + 64
+     - KERN_DATA0 [15:6]
+   * - [89:80]
+     - neighbor product, tap 2
+     - s + 64
+     - KERN_DATA0 [25:16]
+   * -
      - not used by the loader, written as zero by the trainer
-     - KERN_DATA1
+     - s + 64
+     - KERN_DATA0 [31:26], KERN_DATA1
+
+Note that a set written through KERN_CMD takes two writes, one for each word, and a swap
+reads both words whatever was written.
 
 The rule for the clk_s edge at which a swapped set takes effect is given in Ironstone-NDC
 specification (When a new set takes effect). You can check it at the ports as one edge at
@@ -738,9 +766,11 @@ are not affected, and din and dout carry on.
    * - access pending when presetn falls
      - abandoned on the APB side. The core may still execute it, and no later access is
        affected
-   * - any access in the first cycle after presetn rises
-     - accepted. A core access waits until the APB side has seen the acknowledge low, then
-       completes normally. ID completes with no wait state
+   * - any access that starts within two pclk cycles after presetn rises
+     - held with wait states until the APB side leaves reset, at most two, because presetn
+       reaches it through a two-flop synchronizer. The access is then answered normally,
+       and a core access also waits until the APB side has seen the acknowledge low. At
+       any other time ID is answered with no wait state
    * - irq during and after presetn
      - low during presetn, then follows the core within 4 pclk cycles
    * - both resets at once

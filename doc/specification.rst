@@ -100,9 +100,10 @@ parameters are held in package ``ndc_pkg``.
      - Value
      - Meaning
    * - TAPS
-     - 2
-     - kernel taps per term, 1 to 3 allowed, set once after the first synthesis to bring
-       the partition nearest 24,000 cells
+     - 3
+     - kernel taps per term. The partition synthesized to 8,172, 11,258 and 14,251 cells at
+       TAPS = 1, 2 and 3, and 3 comes nearest the estimate of 24,000 (Band first synthesis
+       and the choice of TAPS, run R1)
    * - COEF_W
      - 10
      - coefficient width
@@ -120,7 +121,7 @@ parameters are held in package ``ndc_pkg``.
      - right shift of the kernel sum
    * - KSET_W
      - 3·TAPS·COEF_W
-     - kernel set width, 60 bits at TAPS = 2, also the width of kern_data
+     - kernel set width, 90 bits, also the width of kern_data
    * - LATENCY
      - 11
      - clk_s cycles from din to dout
@@ -176,8 +177,8 @@ uses lane 3 of the previous cycle. Samples from before the end of a reset are ze
 
 The 8-bit roundings saturate because 0x7FFF would otherwise round to -128, and the replica
 would take the wrong sign on clipped samples. 0x7FFF gives xb = +127 and 0x8000 gives
--127. The magnitude of sum[n] is at most 3·TAPS·512·127 (390,144 at TAPS = 2, 20 bits), so
-only the final subtraction saturates. dout_valid is din_valid delayed by 11 cycles, and
+-127. The magnitude of sum[n] is at most 3·TAPS·512·127 (585,216 at TAPS = 3, 21 bits with
+the sign), so only the final subtraction saturates. dout_valid is din_valid delayed by 11 cycles, and
 dout is 0 whenever dout_valid is 0. With correction disabled the latency is unchanged.
 
 Latency
@@ -245,46 +246,56 @@ Budgets (Neighbor hop budget).
 Kernel sets and the swap
 ========================
 
-A kernel set is 3·TAPS coefficients of 10 bits. Coefficient i = t·TAPS + k, where t is the
-term (0 square, 1 cube, 2 neighbor product) and k the tap, occupies bits ``[10i+9:10i]`` of
-the kernel word, of kern_data and of the shadow and active sets. The loader uses bits
-``[KSET_W-1:0]`` of the 64-bit kernel word and the trainer writes the bits above them as
-zero. The coefficient table for TAPS = 2 is in Ironstone-NDC interface (Kernel words).
+A kernel set is 3·TAPS coefficients of 10 bits, 90 bits at TAPS = 3. Coefficient
+i = t·TAPS + k, where t is the term (0 square, 1 cube, 2 neighbor product) and k the tap,
+occupies bits ``[10i+9:10i]`` of the set, of kern_data and of the shadow and active sets.
 
-Kernel SRAM b holds bands 2b and 2b+1, so a swap reads each kernel SRAM twice.
+Kernel SRAM b holds bands 2b and 2b+1 in 64-bit words at address {w[6:0], band[0]}. A set
+of 90 bits takes two words. Bits [63:0] of set s are stored in word w = s, and bits [89:64]
+in bits [25:0] of word w = s + 64. The loader ignores bits [63:26] of the upper word, and
+the trainer writes them as zero. Only 64 sets (0 to 63) exist at TAPS = 3, so SWAP_SET and
+the set field of FIT_CFG hold 6 bits, while KERN_ADDR addresses the raw words. The word
+layout is given in Ironstone-NDC interface (Kernel words). At TAPS = 1 or 2 a set fits one
+word and 128 sets exist.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 50
+   :widths: 16 20 32 32
 
    * - Band
      - Kernel SRAM
-     - Word address
+     - Address of bits [63:0]
+     - Address of bits [89:64]
    * - 0
      - 0
-     - {set[6:0], 0}
+     - {s, 0}
+     - {s + 64, 0}
    * - 1
      - 0
-     - {set[6:0], 1}
+     - {s, 1}
+     - {s + 64, 1}
    * - 2
      - 1
-     - {set[6:0], 0}
+     - {s, 0}
+     - {s + 64, 0}
    * - 3
      - 1
-     - {set[6:0], 1}
-
-This gives 128 sets per band at TAPS = 1 or 2. At TAPS = 3 a set needs 90 bits and two
-words, only 64 sets fit, and the README must say so if that value is chosen.
+     - {s, 1}
+     - {s + 64, 1}
 
 Swap sequence
 -------------
 
-A swap starts in the clk_q domain, from a CMD swap start (set from SWAP_SET) or at the end
-of a fit when CTRL.auto_swap is set (the fit's own set from FIT_CFG). The loader reads the
-four words on clk_h and loads each band's shadow set through its own kern_data bus and
-kern_load. When the four shadows hold the new set, it sends one kern_apply pulse on clk_s
-through register chains of equal depth to the four bands. STATUS.active set and swap busy
-change when the pulse is sent. A shadow load alone never changes the outputs.
+A swap starts in the clk_q domain, from a CMD swap start (set SWAP_SET) or at the end of a
+fit when CTRL.auto_swap is set (the fit's own set from FIT_CFG). The loader then reads both
+kernel SRAMs in parallel on four consecutive clk_h cycles, four words from each: word s of
+band bit 0 and of band bit 1, then word s + 64 of both. Each band's shadow set is loaded
+through its own kern_data bus, and kern_load rises for all four bands on the same clk_h edge
+once the last word is in. One clk_h cycle later the loader requests the apply, which
+becomes one kern_apply pulse on clk_s. kern_apply leaves the top from one register per
+band, all loaded on the same clk_s edge and wired straight to the band pins, so the pulse
+reaches the pin registers of all four bands on one clk_s edge. A shadow load alone never
+changes the outputs.
 
 Note that a swap loads the same set number in all four bands. Before an auto swap, the set
 must already hold the kernels you want for the three bands that the fit did not write.
@@ -292,16 +303,18 @@ must already hold the kernels you want for the three bands that the fit did not 
 When a new set takes effect
 ---------------------------
 
-Let e be the clk_s edge on which a band's pin register takes kern_apply high. The band's
-active set copies the shadow on edge e+1, and stage 7 registers loaded on edge e+2 or later
-use the new set. The last output sample formed with the old set is on dout after edge
-e+5, and the first formed with the new set is on dout after edge e+6 (its input was on din
-at edge e-4). All products of one output sample are formed in the same stage, so no sample
-mixes two sets.
+Let e be the clk_s edge on which the bands' pin registers take kern_apply high. STATUS
+shows swap busy clear and the new active set from the same edge. The band's active set
+copies the shadow on edge e+1, and stage 7 registers loaded on edge e+2 or later use the
+new set. The last output sample formed with the old set is on dout after edge e+5, and the
+first formed with the new set is on dout after edge e+6 (its input was on din at edge
+e-4). All products of one output sample are formed in the same stage, so no sample mixes
+two sets.
 
-kern_apply reaches the four bands on the same edge and the latency is the same in every
-band. Seen at the ports, there is one clk_s edge at which all four bands switch. Every dout
-sample before it matches the old set and every sample from it on matches the new one.
+Because kern_apply reaches the four bands on edge e and the latency is the same in every
+band, all four bands switch on the same output cycle. This is the rule the testbench
+checks. In each band every dout sample up to one output cycle matches the old set and
+every later sample matches the new one, and that cycle is the same in all four bands.
 
 
 Capture and trainer
@@ -317,7 +330,7 @@ Word packing and start alignment are given in Ironstone-NDC interface (Capture).
 
 The trainer fits the kernel of one band (FIT_CFG.band) to the first FIT_LEN samples of the
 last capture. FIT_LEN runs from 16 to 2,048, so a short fit can run in simulation. Each
-sample gives one row of 9 + 3·TAPS columns:
+sample gives one row of 9 + 3·TAPS columns, 18 at TAPS = 3:
 
 - up to eight tone regressors, the cosine and sine of each tone m enabled in FIT_CFG at
   phase TONEm·n, taken from a quarter-wave table, which absorb the multitone stimulus,
@@ -330,13 +343,18 @@ linear systolic array of one boundary cell and two internal cells, after the arr
 Embedded Hardware Architecture for GPC-on-Chip Applied to Automotive Active Suspension
 Systems (Section IV). Unlike the cell equations there, every stored row is kept at a unit
 diagonal. The boundary cell then divides once per row, and back-substitution needs no
-division (DR8). The arithmetic is block floating point with 16-bit mantissas at every
-multiplier. Stored factor and target elements keep at least 12 extra fraction bits, so a
-2,048-sample fit keeps learning (DR21). The regularization weight (FIT_LAMBDA) enters as
-the initial diagonal weight and has a nonzero floor, because band 3's neighbor columns and
-the columns of disabled tones are all zero (DR16). The 3·TAPS basis coefficients are
-quantized to 10 bits with saturation and written as one kernel word at FIT_CFG.set for the
-band. The formats, the floor and the error condition are given in Trainer arithmetic.
+division (DR8).
+
+Stored factor and target elements are 32-bit fixed point with 28 fraction bits. Each
+multiplier operand is normalized on its own to a 16-bit mantissa with its own exponent, so
+a floating-point block is a single element, and the diagonal weights are 28-bit mantissas
+with exponents. A full-scale element keeps 12 fraction bits below its mantissa, and a small
+one more, so a 2,048-sample fit keeps learning (DR21). The regularization weight
+(FIT_LAMBDA) enters as the initial diagonal weight and has a nonzero floor, because band
+3's neighbor columns and the columns of disabled tones are all zero (DR16). The 3·TAPS
+basis coefficients are quantized to 10 bits with saturation and written as set FIT_CFG.set
+of the band, in its two kernel words. The formats, the floor and the error condition are
+given in Trainer arithmetic.
 
 
 Clocks, resets and test
@@ -490,28 +508,28 @@ the corrected streams on the notch's two inner edges. The hub is the southwest r
 and holds the six SRAMs and the top's logic. The west arm above it holds u_band3 (north)
 over u_band2, and the south arm east of it holds u_band1 (north) over u_band0. Each pair
 has a 10 um plain channel. All partitions are placed R0, so data flows west to east
-through each. The figures below are core coordinates from the estimates.
+through each. The figures below are die coordinates in microns.
 
 ::
 
-     y=224 +-----------------+
-           | u_band3         |    notch: recombination filter
-           |  channel        |    (bands 3 and 2 out on the vertical edge)
-           | u_band2         |
-     y=124 +-----------------+------------------------+
-           |                 | u_band1                |  (bands 1 and 0 out on
-           | hub: SRAM row,  |  channel               |   the horizontal edge)
-           | trainer, APB,   | u_band0                |
-           | reset, clocks   | top strip              |
-       y=0 +-----------------+------------------------+
-          x=0              x=132                    x=258
-     west: clk_s, rst_n, band inputs         south: APB, test
+   y=236.52 +-----------------+
+            | u_band3         |    notch: recombination filter
+            |  channel        |    (bands 3 and 2 out on the vertical edge)
+            | u_band2         |
+   y=142.02 +-----------------+-------------------------+
+            |                 | u_band1                 |  (bands 1 and 0 out on
+            | hub: SRAM row,  |  channel                |   the horizontal edge)
+            | trainer, APB,   | u_band0                 |
+            | reset, clocks   | south strip             |
+        y=0 +-----------------+-------------------------+
+           x=0             x=131.76                 x=238.14
+      west: clk_s, rst_n, band inputs          south: APB, test
 
 Sizes
 -----
 
-The main sizes follow from the cell estimates, the SRAM row and the margins. A mean cell
-area of a = 0.13 um² is assumed until synthesis gives the real one.
+The partition is sized from its own cell area, and the top from the SRAM row, the
+partitions and the top's cell area. Cell areas are taken after the scan flop swap.
 
 .. list-table::
    :header-rows: 1
@@ -519,16 +537,16 @@ area of a = 0.13 um² is assumed until synthesis gives the real one.
 
    * - Symbol
      - Meaning
-     - Estimate
-   * - N_p
-     - cells per partition
-     - 24,000
-   * - N_t
-     - top cells
-     - 17,000
+     - Value
+   * - A_p
+     - partition cell area (14,251 cells at TAPS = 3)
+     - 2,237.8 um²
+   * - A_t
+     - top cell area
+     - 5,003.1 um²
    * - A_sram
      - 4 x 16.72 x 84 + 2 x 16.72 x 42
-     - 7,022 um²
+     - 7,022.4 um²
    * - m
      - port margin
      - 6 um
@@ -537,42 +555,49 @@ area of a = 0.13 um² is assumed until synthesis gives the real one.
      - 10 um
    * - g
      - SRAM pin channel
-     - 14 um or more
+     - 14 um
 
-The hub holds the SRAMs in one row of five columns along its north edge, the two kernel
-SRAMs stacked in the middle one. Neighboring columns are mirrored (N and FN) so that two
-pin edges face one channel. The capture pairs of bands 3 and 2 (west end, under band 2)
-and of bands 1 and 0 (east end, beside band 1) each share one channel, and the kernel
-column beside the trainer has its own. Each channel is at least 14 um wide so that its
-rows get tap cells (DR5). With the west port margin this gives
+The partition's core is 2.5 times as wide as it is tall and holds its cells at 58%.
 
-    W_hub = 5 x 16.72 + 3 x g + m = 83.6 + 42 + 6 = 131.6, rounded to 132 um.
+    W x H = A_p / 0.58 = 3,858 um², so W = 98.2 um and H = 39.3 um
 
-The west arm is as wide as the hub and holds a partition between the west margin and the
-notch margin, which sets the partition's width. Its height follows from the cell area at
-58% utilization.
+On the grid of 8 sites and two rows, with a core inset of 0.864 um at the sides and
+1.08 um at top and bottom, the partition is 99.792 x 41.58 um and its core 98.064 x 39.42 um,
+where the cells start at 57.9%. The estimate of 120 x 45 um assumed 24,000 cells, which no
+allowed TAPS reaches. The west edge carries 129 pins in two groups of about 6 um each, and
+the 238 pins of the southwest group (kern_data, cap_wdata and the control pins) take the
+west 42% of the south edge.
 
-    W_p = W_hub - 2m = 120 um
+In the hub the SRAMs stand in one row of five columns, the two kernel SRAMs stacked in the
+middle one. Neighboring columns are mirrored (R0 and MY) so that two pin edges face one
+channel, and each channel is at least 14 um wide so that its rows get tap cells (DR5). With
+the east margin for the corner hop and the inputs of bands 1 and 0, the hub's width is
 
-    H_p = N_p x a / (0.58 x W_p) = 3,120 / 69.6 = 44.8, rounded to 45 um.
+    W_hub = 3g + 5 x 16.72 + m = 42 + 83.6 + 6 = 131.6 um, so 131.76 um on the 0.54 um die grid.
 
-The partition is rounded to whole rows and sites. At 120 x 45 um it starts at 58%. Its
-west edge carries 129 pins and its southwest group 208 (Ironstone-NDC interface, Partition
-pins). At a 0.192 um pitch (every fourth M4 or M5 track) they take about 25 um of the west
-edge and 40 um of the south edge.
+A partition with both margins needs only 99.792 + 2m = 111.8 um, so the SRAM row sets the
+width of the hub and of the west arm. The west arm's partitions stand against the notch
+margin, and the remaining 25.9 um lies on the west side, where their inputs enter. The
+south arm starts at the hub's east edge (131.904 um on the partitions' 0.192 um grid) and
+ends with the east margin, so the die needs 131.904 + 99.792 + 6 = 237.696 um and is
+238.14 um wide on the die grid.
 
-The top's placeable area must hold the SRAMs and the top cells at 52%.
+The west arm holds two partitions, their channel and a north inset, 2 x 41.58 + 10 + 1.08 =
+94.24 um, which is 94.5 um on the die grid. The hub's height H must hold the south arm's
+stack with its margins (6 + 93.16 + 6 = 105.16 um) and the SRAM row with a 12 um south strip
+and a 6 um top strip (102 um). H is then raised until the placeable area, the core less the
+partition footprints, the plain channels and the port margins, holds the SRAMs and the top
+cells at 52% (DR20). The core is inset by 1.08 um, and the port margins run along the west
+edge (H + 94.5 um), both notch edges (94.5 and 106.38 um) and the east edge (H).
 
-    A_top = (A_sram + N_t x a) / 0.52 = (7,022 + 2,210) / 0.52 = 17,755 um²
+    core area      = 235.98 (H - 2.16) + 129.6 x 94.5
 
-The plain channels and the port margins are added to that area, because they hold no cells
-apart from port buffers. A hub as tall as the two stacked partitions, their channel and the
-notch margin (2 x 45 + 10 + 6 = 106 um) places only (132 - 6) x 106 = 13,356 um². The south
-arm, and with it the hub, is therefore made taller by a strip s along its south edge under
-band 0. The strip adds 126·s um² to the hub and 120·s um² under band 0 (the east margin
-excluded).
+    placeable area = core area - 4 x 4,149.4 - 2 x 99.792 x c - m (2H + 295.38) = 223.98 H - 8,628 um²
 
-    s = (17,755 - 13,356) / (126 + 120) = 17.9, rounded to 18 um.
+    (A_sram + A_t) / 0.52 = 23,126 um², so H >= 141.77 um, 142.02 um on the die grid.
+
+The added height lands in the south strip under band 0 and in the hub's south part, where
+the top's logic is placed.
 
 .. list-table::
    :header-rows: 1
@@ -582,57 +607,79 @@ excluded).
      - Size
      - Origin (x, y)
    * - hub
-     - 132 x 124 um
+     - 131.76 x 142.02 um
      - (0, 0)
    * - west arm
-     - 132 x 100 um
-     - (0, 124)
+     - 131.76 x 94.5 um
+     - (0, 142.02)
    * - south arm
-     - 126 x 124 um
-     - (132, 0)
+     - 106.38 x 142.02 um
+     - (131.76, 0)
    * - notch
-     - 126 x 100 um
-     - (132, 124)
+     - 106.38 x 94.5 um
+     - (131.76, 142.02)
    * - u_band3
-     - 120 x 45 um
-     - (6, 179)
+     - 99.792 x 41.58 um
+     - (25.920, 193.728)
    * - u_band2
-     - 120 x 45 um
-     - (6, 124)
+     - 99.792 x 41.58 um
+     - (25.920, 142.080)
    * - u_band1
-     - 120 x 45 um
-     - (132, 73)
+     - 99.792 x 41.58 um
+     - (131.904, 94.272)
    * - u_band0
-     - 120 x 45 um
-     - (132, 18)
+     - 99.792 x 41.58 um
+     - (131.904, 42.624)
 
-The core outline is 258 x 224 um less the notch, 45,192 um². The placeable top area is
-17,784 um², so the top starts at 51.9%. Utilization is the project's own measure. For a
-partition it is cell area over its core. For the top it is top cell area plus SRAM area
-over the placeable area, which is the core less the partition footprints, the plain
-channels and the port margins. Over the whole core less the partitions (23,592 um²) the
-same cells give 39%.
+Utilization
+-----------
 
-These figures rest on the estimates. They are derived again with the same formulas from
-the first synthesis's cell counts and mean cell areas, and the run records in runs/ give
-those counts and the outline that follows from them.
+Utilization is the project's own measure. For a partition it is the cell area over its
+core. The top has two measures, both over the same core of 45,251.4 um².
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 17 17
+
+   * - Top cells and SRAMs over
+     - Area
+     - Floorplan
+     - Placed
+   * - the placeable area (core less partitions, plain channels and port margins)
+     - 23,168 um²
+     - 51.9%
+     - 55.4%
+   * - the core less the partitions
+     - 28,654 um²
+     - 42.0%
+     - 44.8%
+
+The outline is sized by the placeable measure, and the floorplan check holds the placed top
+to it (45% to 60%). By the second measure, the plan's original definition of top
+utilization, the top starts below the 52% starting target, at 42.0%. The reason is that it
+counts the plain channels (2,009 um²) and the port margins (3,477 um²) as free area,
+although they hold no cells. The SRAM row fixes the hub's width and the partitions fix the arms, so the
+hub's height is the only free size. Setting it for 52% by the plan's measure (H = 118.8 um)
+would put the cells at about 67% of the area where they can stand. Placement raises both
+figures, because repair adds about 800 um² of buffers and larger cells.
 
 Placement and routing
 ---------------------
 
 Band 3 and band 2 take their inputs straight from the west-edge ports. The inputs of bands
 1 and 0 enter the hub's west edge at the heights of their partitions and cross the hub. The
-hop from band 2 to band 1 passes the notch corner through about 16 um of top area, where
-hold buffers can go. The other two hops run through their plain channels, which hold no
-cells. Band 0's outputs rise past band 1 to the notch edge inside the east margin. The
+hop from band 2 to band 1 passes the notch corner through about 31 um of wire in top area,
+where hold buffers can go. The other two hops run through their plain channels, which hold
+no cells. Band 0's outputs rise past band 1 to the notch edge inside the east margin. The
 6 um margins along the west edge, the two notch edges and the south arm's east edge hold
 the port buffers (DR17). The trainer, register file, reset sequencer, clock root and
-dividers sit in the hub's south part and the strip, near the APB and test ports.
+dividers sit in the hub's south part, near the APB and test ports.
 
 No clock root point is equally far from the four partitions' clock pins, so the top's tree
 balances them with delay (DR19). Partitions route on M1 to M5 and have their power pins
 for the top on M5. The top routes signals on M1 to M7, over the partitions on M6 and M7,
-and puts power on M8 and M9.
+and puts power on M8 and M9. Coordinates of every SRAM, channel and port group are given in
+Ironstone-NDC floorplan.
 
 
 Budgets
@@ -736,7 +783,9 @@ Ports
 Port delays count from the mean clock arrival at the port registers. Every clk_s data pin
 of a partition is registered at the pin and gets 150 ps inside the partition, so the
 partition's constraints put 712 ps (888.888 - 26.667 - 150) of input or output delay on
-each. The top keeps the rest of the cycle.
+each. The top keeps those 712 ps of every path that starts or ends at its own registers,
+and shares the cycle with the outside on the band ports. The neighbor hop is budgeted
+above.
 
 .. list-table::
    :header-rows: 1
@@ -757,9 +806,14 @@ each. The top keeps the rest of the cycle.
      - 350 ps
      - 150 ps
      - 52 ps
-   * - cap_*, kern_*, control pins
+   * - hub registers to kern_*, cap_start, cap_source, corr_enable, div_rst, rst_s
      -
-     - rest of the cycle
+     - 712 ps
+     - 150 ps
+     -
+   * - cap_* registers to the capture SRAM inputs
+     -
+     - 712 ps
      - 150 ps
      -
    * - APB inputs to registers
@@ -803,7 +857,9 @@ Cells and threshold voltages
 
 The cell limits are ceilings at twice each estimate, because synthesis settings alone move
 the count by about half (DR10). The estimate is held by the TAPS sizing rule and by the
-first synthesis's counts. LVT cells are unrestricted.
+first synthesis's counts. The partition came to 14,251 cells at TAPS = 3, below the
+estimate at every allowed depth (run R1). No logic was added to close the gap, and the
+outline follows the measured area instead. LVT cells are unrestricted.
 
 
 Verification
@@ -813,11 +869,13 @@ The reference model in model/ is written in Python from this specification. It c
 the band outputs, the capture words and the trainer's kernel words bit for bit, and a
 double-precision least-squares fit of the same rows. Its precision check fits 2,048
 samples and must agree with the double-precision coefficients within one step of the
-10-bit coefficient (DR21).
+10-bit coefficient (DR21). With three taps it needs a λ of at least 2^-6 (Trainer
+arithmetic, Model and checks).
 
 The testbench in tb/ is self-checking and is written from this specification by an
-engineer other than the RTL's author. It drives the top, checks every dout sample, capture
-word and kernel word against the model and also checks each partition where it stands. A
+engineer other than the RTL's author. It drives the top, checks every dout sample against
+its own prediction from this specification, checks capture words and kernel sets against
+the model and also checks each partition where it stands. A
 run is selected with ``+test=NAME``. Each run reports its progress, has a watchdog, and
 prints ``BENCH PASS`` as its last line. There are at most 12 runs, together under 40 s in
 Verilator.
@@ -830,34 +888,46 @@ Verilator.
      - Stimulus
      - Checks
    * - workload
-     - sustained multitone traffic on all four bands with correction on and a kernel swap
-     - every output, the swap edge in all four bands, the figures below, activity for power
+     - sustained random traffic on all four bands, kernel words written during traffic, three
+       swaps, correction turned off and on
+     - every output, one switch cycle for all four bands at each swap, the figures below,
+       activity for power
    * - saturation
-     - full-scale and saturating samples (0x7FFF, 0x8000) and cycles with din_valid low
-     - outputs against the model, invalid samples acting as zero in the band and the band
-       below
+     - full-scale and saturating samples (0x7FFF, 0x8000), coefficients that saturate the
+       output, cycles with din_valid low and data left on din
+     - outputs against the prediction, invalid samples acting as zero in the band and the
+       band below
    * - capture
-     - raw and corrected captures read back through CAP_DATA
-     - word packing, alignment of the four bands, every cycle stored
+     - a raw capture with gaps and a corrected capture after a swap, read back through
+       CAP_DATA
+     - word packing, the same input cycle in word 0 of every band (band dividers in phase
+       with the top's), capture and swap interrupts
    * - train_band3
-     - a short fit of band 3 with fewer than four tones
-     - the kernel word against the model, no error from the zero columns
+     - a short fit of band 3 with two of four tones and FIT_LAMBDA written as 0, on a
+       capture that clips the fitted square term
+     - the kernel set and error flag against the model, every request that a fit refuses
    * - train_known
-     - a fit on a capture with known distortion coefficients at the chosen TAPS
-     - the kernel word against the model and against the floating-point solution within
-       one coefficient step
+     - a fit of band 1 on a capture with known distortion coefficients, with auto swap
+     - the kernel set against the model and within one coefficient step of the
+       floating-point solution, the distortion removed from the replayed stream
    * - reset_core
-     - rst_n in mid-traffic, mid-capture, mid-swap and mid-fit, an access in the first
-       cycle after it ends
-     - divider phase, pslverr rules, no kern_apply from a broken swap, din dropped in reset
+     - rst_n alone in mid-traffic, mid-capture, mid-swap and across pending swap commands
+       and KERN_CMD accesses, an access in the first cycle after it ends
+     - pslverr rules, reset values, both sets zero, no kern_apply from a broken swap,
+       din dropped in reset, irq falling
    * - reset_apb
-     - presetn in mid-access and mid-traffic, an access in the first cycle after it ends
-     - traffic and core state unaffected, the access outcomes
+     - presetn alone during pending accesses and a pending swap command, with traffic, an
+       access in the first cycle after it ends
+     - traffic and core state unaffected, the APB outputs and irq low in reset, the access
+       outcomes
    * - errors
-     - every refused and erroneous request of the register map
-     - pslverr and no effect
+     - every refused and erroneous request of the register map, the 6-bit set fields, a
+       saturating fit with auto swap, a core reset during a fit
+     - pslverr and no effect, read-back of every writable field, no swap after a fit
+       error
    * - shift
-     - test_mode and scan_en high, a pattern shifted through every chain
+     - test_mode and scan_en high with random scan inputs, entered and left in reset, then
+       functional traffic with a swap and a capture
      - clock bypass, and the chains once they are stitched
 
 .. list-table::
@@ -884,7 +954,7 @@ print them.
 The project's own scripts cover the rest. A short four-state simulation checks that no
 control output is unknown after reset. The flat timing run times the design across the
 hierarchy, including the three neighbor hops, the div_rst and rst_s chains and the
-kern_apply chains, so that the dividers leave reset in phase and the swap reaches the
+kern_apply registers, so that the dividers leave reset in phase and the swap reaches the
 four bands on one edge. The scan shift simulation runs through every chain on the
 stitched netlist. The floorplan check holds the placed design to the utilization,
 keep-outs, pin sides, macro orientation, chains and routing layers given here.
