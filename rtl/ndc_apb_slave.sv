@@ -36,16 +36,18 @@ module ndc_apb_slave (
         SETTLE
     } state_t;
 
-    state_t     state;
-    logic       ack_sync;
-    logic       flag_sync;
-    logic       irq_sync;
-    logic [1:0] quiet_count;
-    logic [1:0] settle_count;
-    logic       start;
-    logic       aligned;
-    logic       id_access;
-    logic       can_issue;
+    state_t      state;
+    logic        ack_sync;
+    logic        flag_sync;
+    logic        irq_sync;
+    logic [1:0]  quiet_count;
+    logic [1:0]  settle_count;
+    logic        start;
+    logic [11:0] address;
+    logic        write;
+    logic        aligned;
+    logic        id_access;
+    logic        can_issue;
 
     // Synchronize core signals
     ndc_sync #(
@@ -58,9 +60,14 @@ module ndc_apb_slave (
     );
 
     // Decode the access
+    // Gate the address and pwrite with start before decoding them, so that
+    // every term also reads a register. The simulator held logic that reads
+    // bench-driven pins alone at its time-zero value, which broke ID reads.
     assign start = apb_psel && !apb_pready && (state == IDLE);
-    assign aligned = (apb_paddr[1:0] == 2'b00);
-    assign id_access = (apb_paddr[11:2] == 10'd0);
+    assign address = start ? apb_paddr : 12'd0;
+    assign write = start && apb_pwrite;
+    assign aligned = (address[1:0] == 2'b00);
+    assign id_access = (address[11:2] == 10'd0);
     assign can_issue = (quiet_count == 2'd3) && !ack_sync;
 
     // Wait three cycles after reset before the first request
@@ -154,8 +161,8 @@ module ndc_apb_slave (
                 IDLE: begin
                     if (start && (!aligned || id_access)) begin
                         apb_pready <= 1'b1;
-                        apb_pslverr <= !aligned || apb_pwrite;
-                        apb_prdata <= (aligned && !apb_pwrite) ? ID_VALUE : '0;
+                        apb_pslverr <= !aligned || write;
+                        apb_prdata <= (aligned && !write) ? ID_VALUE : '0;
                     end else if (start && flag_sync) begin
                         apb_pready <= 1'b1;
                         apb_pslverr <= 1'b1;

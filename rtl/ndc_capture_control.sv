@@ -112,11 +112,21 @@ module ndc_capture_control (
     end
 
     // Check that a port never has two owners
+    // Arm the check on the first reset and skip it while reset is high. Until
+    // reset has acted, the writers and the read logic hold arbitrary state in
+    // a four-state or random-start simulation.
+    /* verilator lint_off PROCASSINIT */
+    logic owner_check_armed = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
     always_ff @(posedge clk_h) begin
-        if (!rst_h) begin
-            assert ((band_cap_ce & read_ce) == 4'b0000);
+        if (rst_h) begin
+            owner_check_armed <= 1'b1;
         end
     end
+
+    assert property (@(posedge clk_h) disable iff (rst_h || !owner_check_armed)
+        (band_cap_ce & read_ce) == 4'b0000);
 
     // Start a read for the trainer or the host
     assign trainer_begin = cap_rd_req && !cap_rd_ack && !read_issued && !read_ready;

@@ -24,6 +24,8 @@ module ndc_clock_reset (
     output logic [3:0] band_rst_s
 );
 
+    logic       rst_n_sync;
+    logic       presetn_sync;
     logic       reset_request;
     logic       sequence_rst_s;
     logic       sequence_div_rst;
@@ -53,13 +55,15 @@ module ndc_clock_reset (
     );
 
     // Synchronize both reset inputs
+    // Invert after the synchronizers, not before. The simulator can hold an
+    // inverter that reads a bench-driven pin alone at its time-zero value.
     ndc_sync #(
         .WIDTH(1)
     ) u_rst_sync (
         .clk(clk_root),
         .rst(1'b0),
-        .d  (!rst_n),
-        .q  (reset_request)
+        .d  (rst_n),
+        .q  (rst_n_sync)
     );
 
     ndc_sync #(
@@ -67,9 +71,12 @@ module ndc_clock_reset (
     ) u_preset_sync (
         .clk(pclk_root),
         .rst(1'b0),
-        .d  (!presetn),
-        .q  (rst_apb)
+        .d  (presetn),
+        .q  (presetn_sync)
     );
+
+    assign reset_request = !rst_n_sync;
+    assign rst_apb = !presetn_sync;
 
     ndc_reset_sequencer u_sequencer (
         .clk_s        (clk_root),
