@@ -91,12 +91,14 @@ if {$views} {
     set data_inputs [concat $data_inputs [get_ports {test_mode scan_en}]]
 }
 set data_outputs [get_ports {dout* nb_out* cap_addr* cap_wdata* cap_we cap_ce scan_out*}]
-set_input_delay {*}$outside -max 712 $data_inputs
+# Inputs keep 190 ps inside for the pin buffer and the derated tree, and outputs 150 ps
+set_input_delay {*}$outside -max 672 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 712 $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
 
 # Keep hold margin on the neighbor hop
-# The hop crosses a plain channel that holds no cells, so the capturing band adds the delay.
-set_input_delay {*}$outside -max 712 [get_ports nb_in*]
+# The hop crosses a plain channel that holds no cells, so the capturing band adds the delay,
+# and half of the hop's spare is given to the capturing band for those delay cells.
+set_input_delay {*}$outside -max 632 [get_ports nb_in*]
 set_input_delay {*}$outside -min -30 [get_ports nb_in*]

@@ -763,8 +763,8 @@ Neighbor hop budget
      - 150 ps
    * - top wire
      - 250 ps
-   * - pin to nb_in register with setup, band k
-     - 150 ps
+   * - pin to nb_in register with setup and hold delay, band k
+     - 230 ps
    * - setup uncertainty
      - 26.7 ps
    * - skew between the two partitions
@@ -772,20 +772,24 @@ Neighbor hop budget
    * - OCV on the non-common clock paths
      - 50 ps
    * - spare
-     - 162 ps
+     - 82 ps
 
 Hold at FF on the short corner hop is met with delay cells in the top area at the notch
-corner (DR2).
+corner (DR2). The two hops through the plain channels have no cells on the top's side, so
+the capturing band holds 30 ps of hold margin at its nb_in registers, and 80 ps of the
+hop's spare goes to it for those delay cells.
 
 Ports
 -----
 
 Port delays count from the mean clock arrival at the port registers. Every clk_s data pin
-of a partition is registered at the pin and gets 150 ps inside the partition, so the
-partition's constraints put 712 ps (888.888 - 26.667 - 150) of input or output delay on
-each. The top keeps those 712 ps of every path that starts or ends at its own registers,
-and shares the cycle with the outside on the band ports. The neighbor hop is budgeted
-above.
+of a partition is registered at the pin. An output gets 150 ps inside the partition and an
+input 190 ps, because an input also carries the pin buffer and the derate on the
+partition's clock insertion, so the partition's constraints put 712 ps (888.888 - 26.667
+- 150) of delay on each output and 672 ps on each input. The top keeps the rest of every
+path that starts or ends at its own registers, and shares the cycle with the outside on
+the band ports. The neighbor hop is budgeted above. The input share was raised from 150 ps
+after the first routed partition missed setup on its inputs at SS (run R4).
 
 .. list-table::
    :header-rows: 1
@@ -798,8 +802,8 @@ above.
      - Spare
    * - bandN_din to S1
      - 400 ps input delay
-     - 300 ps
-     - 150 ps
+     - 260 ps
+     - 190 ps
      - 12 ps
    * - output register to bandN_dout
      - 310 ps output delay
@@ -808,8 +812,8 @@ above.
      - 52 ps
    * - hub registers to kern_*, cap_start, cap_source, corr_enable, div_rst, rst_s
      -
-     - 712 ps
-     - 150 ps
+     - 672 ps
+     - 190 ps
      -
    * - cap_* registers to the capture SRAM inputs
      -

@@ -38,12 +38,12 @@ load_ff = 5
 [[timing.port]]
 name = "nb_in*"
 modes = ["func"]
-input_ns = [-0.03, 0.712]
+input_ns = [-0.03, 0.632]
 
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.712]
+input_ns = [0.0, 0.672]
 output_ns = [0.0, 0.712]
 
 [[timing.port]]
