@@ -62,7 +62,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: all level flow $(STAGES) picture floorplan-picture ci ci-flow ci-equivalence check-floorplan check-floorplan-bad \
+.PHONY: all level flow $(STAGES) picture floorplan-picture ci ci-model ci-function ci-early ci-flow ci-equivalence check-floorplan check-floorplan-bad \
         clean-level FORCE
 
 # Every level from RTL to its placed layout and views
@@ -256,14 +256,33 @@ check-floorplan-bad: $(PLACE).odb
 	fi
 
 # Continuous integration
-# The band runs through global placement, and its netlist from there is proved against the RTL.
+# Sign-off's function checks run at both levels, the models and unit benches run, the band
+# runs through global placement and its netlist from there is proved against the RTL, and
+# an early sign-off run holds each level's constraints to its limits.
+CI_DIR := build/ci
+CI_JOBS ?= 4
+
+ci-model:
+	python3 model/check_trainer_precision.py
+	OUT=$(CI_DIR)/band_unit sh tests/unit/band/run.sh
+	OUT=$(CI_DIR)/trainer_unit sh tests/unit/trainer/run.sh
+
+ci-function:
+	signoff run signoff/ndc_band.toml -j $(CI_JOBS) --only lock,design,bench,mutants --out $(CI_DIR)/ndc_band.function
+	signoff run signoff/ndc_top.toml -j $(CI_JOBS) --only lock,design,bench,mutants --out $(CI_DIR)/ndc_top.function
+
 ci-flow:
 	$(MAKE) LEVEL=ndc_band gplace
 
 ci-equivalence: ci-flow
 	$(MAKE) LEVEL=ndc_band equivalence
 
-ci: ci-equivalence
+ci-early: ci-flow
+	signoff run signoff/ndc_band.toml -j $(CI_JOBS) --early build/ndc_band/4_1_gplace.def --out $(CI_DIR)/ndc_band.early
+	$(MAKE) LEVEL=ndc_top synth
+	signoff run signoff/ndc_top.toml -j $(CI_JOBS) --early build/ndc_top/1_synth.v --out $(CI_DIR)/ndc_top.early
+
+ci: ci-model ci-function ci-equivalence ci-early
 	$(MAKE) LEVEL=ndc_band check-floorplan check-floorplan-bad
 
 clean-level:
