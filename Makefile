@@ -31,6 +31,7 @@ SCAN        := $(BUILD_DIR)/5_1_scan
 CTS         := $(BUILD_DIR)/5_2_cts
 ROUTE       := $(BUILD_DIR)/5_3_route
 FINAL       := $(BUILD_DIR)/6_final
+LAYOUT_DEF   = $(lastword $(wildcard $(PLACE).def $(FINAL).def))
 
 # Level settings
 # level.mk gives TOP, RTL_FILES and MACRO_LEFS, MACRO_LIBS where the level has macros.
@@ -62,7 +63,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: all level flow $(STAGES) picture floorplan-picture ci ci-model ci-function ci-early ci-flow ci-equivalence check-floorplan check-floorplan-bad \
+.PHONY: all level flow $(STAGES) picture floorplan-picture doc-picture ci ci-model ci-function ci-early ci-flow ci-equivalence check-floorplan check-floorplan-bad \
         clean-level FORCE
 
 # Every level from RTL to its placed layout and views
@@ -254,6 +255,14 @@ check-floorplan-bad: $(PLACE).odb
 	else \
 	    echo "check-floorplan-bad: the check failed on the doctored layout, as it must"; \
 	fi
+
+# Small layout pictures for the documents, at 0.2 um a pixel
+doc-picture: doc/images/$(TOP)_layout.png
+
+doc/images/$(TOP)_layout.png: FORCE
+	@test -f $(LAYOUT_DEF) || { echo "doc-picture: $(LAYOUT_DEF) is not built"; exit 1; }
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(LAYOUT_DEF) PNG_FILE=$@ RESOLUTION=0.2 \
+	    openroad -no_init -no_splash -exit $(FLOW_DIR)/scripts/picture.tcl > $(LOG_DIR)/doc_picture.log 2>&1
 
 # Continuous integration
 # Sign-off's function checks run at both levels, the models and unit benches run, the band
