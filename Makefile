@@ -264,6 +264,10 @@ doc/images/$(TOP)_layout.png: FORCE
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(LAYOUT_DEF) PNG_FILE=$@ RESOLUTION=0.2 \
 	    openroad -no_init -no_splash -exit $(FLOW_DIR)/scripts/picture.tcl > $(LOG_DIR)/doc_picture.log 2>&1
 
+# Own checks and netlist simulations
+include flow/checks/checks.mk
+include tests/tests.mk
+
 # Continuous integration
 # Sign-off's function checks run at both levels, the models and unit benches run, the band
 # runs through global placement and its netlist from there is proved against the RTL, and

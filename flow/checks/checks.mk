@@ -1,0 +1,1 @@
+# Own sign-off checks
