@@ -145,13 +145,14 @@ def fit_case(name, settings, bands, clean):
 def tones_case(generator):
     """Band 3 with two of four tones and the lambda floor
 
-    The square term is beyond the 10-bit range, so the quantizer clips it and
-    the fit ends with an error although no element saturates.
+    The square term and tap 1 of the cube are beyond the 10-bit range, so the
+    quantizer clips both high and the fit ends with an error although no
+    element saturates.
     """
     count = LANES * STREAM_CYCLES
     increments = [37 * PHASE_STEP, 101 * PHASE_STEP, 0, 0]
     clean = [a + b for a, b in zip(tone(9000, increments[0], 0, count), tone(7000, increments[1], 1 << 29, count))]
-    coefficients = [row[:TAPS] for row in [[700, -20, 8], [-36, 12, -6], [0, 0, 0]]]
+    coefficients = [row[:TAPS] for row in [[700, -20, 8], [-36, 900, -6], [0, 0, 0]]]
     zeros = [0] * count
     own = distort(clean, zeros, coefficients)
     bands = [[generator.randint(-20000, 20000) for _ in range(count)] for _ in range(3)] + [own]
