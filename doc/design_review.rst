@@ -40,7 +40,9 @@ records by their run name.
        16 um corner hop had no hold margin at FF.
      - serious
      - Registers at the nb pins with 150 ps on each side, 250 ps of wire, uncertainty,
-       skew and OCV reserved, 162 ps spare. Hold delay at the notch corner.
+       skew and OCV reserved, 162 ps spare. Hold delay at the notch corner. After the
+       first routed partition (run R4) the capturing side holds 230 ps, for its hold
+       delay cells, and 82 ps stay spare.
      - the flat timing run, all three hops at SS (setup) and FF (hold)
    * - DR3
      - 350 + 220 = 570 ps of clk_s insertion became 598.5 ps with the 5% late derate,
