@@ -15,6 +15,9 @@ CTS_ARGS = -max_skew 15
 # Simulation
 SIM_RUN = poppy sim
 
+# Netlist simulation without cell timing
+SIM_NETLIST = $(SIM_RUN) -nospecify --threads $(THREADS)
+
 # Equivalence of the last netlist of the flow with the RTL
 # The checker refuses paths through links, so it runs in the real build folder.
 EQCHECK_DIR = $(shell readlink -f build)/$(LEVEL)/eqcheck
