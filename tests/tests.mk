@@ -1,1 +1,58 @@
 # Netlist simulations
+
+SIM_DIR := build/sims
+
+# Simulator command for netlists
+SIM_NETLIST ?= $(SIM_RUN)
+export SIM_NETLIST
+
+# Cell models of every threshold voltage
+# The kit models only the RVT cells. The LVT and SLVT cells behave the same, so their models
+# are copies with the suffix changed, and one copy of the common primitives is kept.
+ASAP7_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS := $(SIM_DIR)/cells/primitives.v $(SIM_DIR)/cells/cells_R.v $(SIM_DIR)/cells/cells_L.v \
+               $(SIM_DIR)/cells/cells_SL.v
+
+$(SIM_DIR)/cells/primitives.v: $(wildcard $(ASAP7_CELLS)/*.v)
+	@mkdir -p $(@D)
+	awk '/^primitive/ { keep = !($$2 in seen); seen[$$2] = 1 } keep { print } /^endprimitive/ { keep = 0 }' \
+	    $(ASAP7_CELLS)/asap7sc7p5t_*.v > $@
+
+$(SIM_DIR)/cells/cells_%.v: $(wildcard $(ASAP7_CELLS)/*.v)
+	@mkdir -p $(@D)
+	awk '/^primitive/ { skip = 1 } skip { if (/^endprimitive/) skip = 0; next } { gsub(/_ASAP7_75t_R/, "_ASAP7_75t_$*"); print }' \
+	    $(ASAP7_CELLS)/asap7sc7p5t_*.v $(ASAP7_CELLS)/empty.v > $@
+
+.PHONY: scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad
+
+# Scan shift through every chain of the level
+scan-shift: $(CELL_MODELS)
+	python3 tests/scan/scan_shift.py --level $(LEVEL) --out $(SIM_DIR)/$(LEVEL)/scan --cells $(CELL_MODELS)
+
+# Show the scan shift failing on a partition netlist with two broken chains
+scan-shift-bad: $(CELL_MODELS)
+	if python3 tests/scan/scan_shift.py --level $(LEVEL) --out $(SIM_DIR)/$(LEVEL)/scan_bad --cells $(CELL_MODELS) \
+	        --break-chains; then \
+	    echo "scan-shift-bad: the simulation passed a doctored netlist"; exit 1; \
+	else \
+	    echo "scan-shift-bad: the simulation failed on the doctored netlist, as it must"; \
+	fi
+
+# Reset from an unknown state, then traffic, with every control output known
+# RST_S_LAG moves the fall of the partition's rst_s relative to div_rst.
+RST_S_LAG ?= 10
+reset-xcheck: $(CELL_MODELS)
+	python3 tests/reset/reset_xcheck.py --level $(LEVEL) --out $(SIM_DIR)/$(LEVEL)/reset --cells $(CELL_MODELS) \
+	    --rst-s-lag $(RST_S_LAG)
+
+# Show the reset check failing when one control register loses its reset
+# Each entry names the register, the register that holds its reset, and that register's value in reset.
+RESET_BAD_ndc_band := u_capture.busy u_divider.rst_h 1
+RESET_BAD_ndc_top  := 'u_apb.quiet_count[0]' u_clock_reset.u_preset_sync.q 0
+reset-xcheck-bad: $(CELL_MODELS)
+	if python3 tests/reset/reset_xcheck.py --level $(LEVEL) --out $(SIM_DIR)/$(LEVEL)/reset_bad --cells $(CELL_MODELS) \
+	        --drop-reset $(RESET_BAD_$(LEVEL)); then \
+	    echo "reset-xcheck-bad: the simulation passed a doctored netlist"; exit 1; \
+	else \
+	    echo "reset-xcheck-bad: the simulation failed on the doctored netlist, as it must"; \
+	fi
