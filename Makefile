@@ -39,6 +39,8 @@ SDC_FILE   ?= constraints/$(LEVEL).func.sdc
 VIEWS_SDC  ?= $(firstword $(wildcard constraints/$(LEVEL).views.sdc) $(SDC_FILE))
 MACRO_LEFS :=
 MACRO_LIBS :=
+MACRO_GDS  :=
+GDS_ALLOW_EMPTY :=
 SYNTH_BLACKBOXES :=
 SHIFT_SDC  ?= constraints/$(LEVEL).shift.sdc
 include $(LEVEL_DIR)/level.mk
@@ -52,7 +54,10 @@ export LEVEL TOP THREADS FLOW_DIR LEVEL_DIR BUILD_DIR LOG_DIR REPORT_DIR VIEW_DI
 export SDC_FILE VIEWS_SDC MACRO_LEFS MACRO_LIBS RTL_FILES SYNTH_VTS SYNTH_BLACKBOXES CTS_ARGS
 
 # Inputs common to every layout stage
-FLOW_COMMON := $(FLOW_DIR)/common.tcl $(filter-out %/targets.tcl %/picture.tcl,$(wildcard $(LEVEL_DIR)/*.tcl)) $(LEVEL_DIR)/level.mk \
+# A level's hooks for the stages after placement count only from their own stage on.
+LATE_HOOKS  := $(addprefix $(LEVEL_DIR)/,scan_stitch.tcl cts.tcl repair.tcl route.tcl finish.tcl report_final.tcl)
+FLOW_COMMON := $(FLOW_DIR)/common.tcl $(filter-out %/targets.tcl %/picture.tcl $(LATE_HOOKS),$(wildcard $(LEVEL_DIR)/*.tcl)) \
+               $(LEVEL_DIR)/level.mk \
                $(SDC_FILE) $(MACRO_LEFS) $(MACRO_LIBS)
 
 # Rewrite a stage stamp only when the hash of its inputs changes
@@ -91,10 +96,13 @@ gds: $(FINAL).gds
 final-report: $(REPORT_DIR)/6_final_func_SS.rpt
 final-picture: $(REPORT_DIR)/6_final.png
 
-# Views of the partitions that this level reads
+# Views and layouts of the partitions that this level reads
 # The partition's own make decides whether they are up to date.
 $(filter build/%,$(MACRO_LEFS) $(MACRO_LIBS)): FORCE
 	env -u SDC_FILE -u VIEWS_SDC -u SYNTH_VTS $(MAKE) LEVEL=$(word 2,$(subst /, ,$@)) views
+
+$(filter build/%,$(MACRO_GDS)): FORCE
+	env -u SDC_FILE -u VIEWS_SDC -u SYNTH_VTS $(MAKE) LEVEL=$(word 2,$(subst /, ,$@)) gds
 
 # Synthesis
 $(STAMP_DIR)/synth.sha: $(MACRO_LIBS) FORCE
@@ -170,15 +178,16 @@ $(VIEW_DIR)/$(TOP).lef: $(STAMP_DIR)/views.sha
 
 # Scan chains stitched by location
 $(STAMP_DIR)/scan.sha: $(PLACE).odb FORCE
-	$(call stamp, $(PLACE).odb $(FLOW_COMMON) $(FLOW_DIR)/scripts/scan_stitch.tcl)
+	$(call stamp, $(PLACE).odb $(FLOW_COMMON) $(FLOW_DIR)/scripts/scan_stitch.tcl $(wildcard $(LEVEL_DIR)/scan_stitch.tcl))
 
 $(SCAN).odb: $(STAMP_DIR)/scan.sha
 	$(call pnr_stage,scan_stitch,5_1_scan,$(PLACE).odb)
 
 # Clock tree, then timing repair in each mode with both corners loaded
-# A repair pass gives its constraints, its checks and its hold margin in ps.
+# A repair pass gives its constraints, its checks and its hold margin in ps. A level may set
+# its own margins.
 REPAIR_CORNERS := SS FF
-HOLD_MARGINS   := 2 15
+HOLD_MARGINS   ?= 2 15
 define repair_pass
 	REPAIR_CORNERS="$(REPAIR_CORNERS)" SDC_FILE=$(1) REPAIR_CHECKS="$(2)" HOLD_MARGIN=$(3) \
 	    INPUT_DB=$(CTS).odb OUTPUT=$(CTS) $(PNR_RUN) $(FLOW_DIR)/scripts/repair.tcl 2>&1 \
@@ -187,7 +196,8 @@ endef
 
 $(STAMP_DIR)/cts.sha: $(SCAN).odb FORCE
 	$(call stamp, $(SCAN).odb $(FLOW_COMMON) $(SHIFT_SDC) $(FLOW_DIR)/scripts/cts.tcl \
-	    $(FLOW_DIR)/scripts/repair.tcl, $(CTS_ARGS) $(REPAIR_CORNERS) $(HOLD_MARGINS))
+	    $(FLOW_DIR)/scripts/repair.tcl $(wildcard $(LEVEL_DIR)/cts.tcl $(LEVEL_DIR)/repair.tcl), \
+	    $(CTS_ARGS) $(REPAIR_CORNERS) $(HOLD_MARGINS))
 
 $(CTS).odb: $(STAMP_DIR)/cts.sha
 	$(call pnr_stage,cts,5_2_cts,$(SCAN).odb)
@@ -198,27 +208,27 @@ $(CTS).odb: $(STAMP_DIR)/cts.sha
 
 # Global route, antennas and detailed route
 $(STAMP_DIR)/route.sha: $(CTS).odb FORCE
-	$(call stamp, $(CTS).odb $(FLOW_COMMON) $(FLOW_DIR)/scripts/route.tcl)
+	$(call stamp, $(CTS).odb $(FLOW_COMMON) $(FLOW_DIR)/scripts/route.tcl $(wildcard $(LEVEL_DIR)/route.tcl))
 
 $(ROUTE).odb: $(STAMP_DIR)/route.sha
 	$(call pnr_stage,route,5_3_route,$(CTS).odb)
 
 # Fill, final checks, final layout, netlist and parasitics
 $(STAMP_DIR)/finish.sha: $(ROUTE).odb FORCE
-	$(call stamp, $(ROUTE).odb $(FLOW_COMMON) $(FLOW_DIR)/scripts/finish.tcl)
+	$(call stamp, $(ROUTE).odb $(FLOW_COMMON) $(FLOW_DIR)/scripts/finish.tcl $(wildcard $(LEVEL_DIR)/finish.tcl))
 
 $(FINAL).odb: $(STAMP_DIR)/finish.sha
 	$(call pnr_stage,finish,6_final,$(ROUTE).odb)
 
-# GDS merged from the final DEF and the cell layouts
-$(FINAL).gds: $(FINAL).odb $(FLOW_DIR)/scripts/merge_gds.py
+# GDS merged from the final DEF, the cell layouts and those of the partitions
+$(FINAL).gds: $(FINAL).odb $(FLOW_DIR)/scripts/merge_gds.py $(MACRO_GDS)
 	@echo "flow: GDS of $(TOP)"
-	klayout -zz -rd design=$(TOP) -rd def_file=$(FINAL).def -rd gds_file=$@ -r $(FLOW_DIR)/scripts/merge_gds.py \
+	MACRO_GDS="$(MACRO_GDS)" GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" klayout -zz -rd design=$(TOP) -rd def_file=$(FINAL).def -rd gds_file=$@ -r $(FLOW_DIR)/scripts/merge_gds.py \
 	    2>&1 | tee $(LOG_DIR)/6_final_gds.log
 
 # Routed timing and clocks, one session for each mode and corner
 FINAL_REPORTS := $(SDC_FILE):SS $(SDC_FILE):FF $(SDC_FILE):TT $(SHIFT_SDC):SS $(SHIFT_SDC):FF
-$(REPORT_DIR)/6_final_func_SS.rpt: $(FINAL).odb $(FLOW_DIR)/scripts/report_final.tcl
+$(REPORT_DIR)/6_final_func_SS.rpt: $(FINAL).odb $(FLOW_DIR)/scripts/report_final.tcl $(wildcard $(LEVEL_DIR)/report_final.tcl)
 	for report in $(FINAL_REPORTS); do \
 	    IFS=: read sdc corner <<< "$$report"; \
 	    echo "flow: routed timing of $(TOP) at $$corner with $$sdc"; \

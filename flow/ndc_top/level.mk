@@ -49,6 +49,17 @@ MACRO_LIBS := $(PARTITION_VIEWS)/ndc_band_SS.lib \
               $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib \
               $(ASAP7_DIR)/lib/NLDM/fakeram_256x64.lib
 
+# Layouts merged into the GDS
+# The kit ships no layout of the SRAMs, so their cells stay empty there.
+MACRO_GDS       := build/ndc_band/6_final.gds
+GDS_ALLOW_EMPTY := fakeram_256x(64|128)
+
+# Hold margins of the functional and the shift repair, in ps
+# Routed and extracted, the large trees come out 30 to 50 ps earlier than their estimates, and
+# the pclk delay chain and the partition pins less so. Scan paths between these trees lost up
+# to 24 ps of shift hold, against the 15 ps margin that serves the partition.
+HOLD_MARGINS := 2 25
+
 # Threshold voltages open to synthesis
 SYNTH_VTS ?= LVT RVT
 

@@ -17,9 +17,13 @@ foreach inst [instances_of fakeram_256x128] {
 }
 
 # Stack the kernel SRAMs in the middle column
+# The stack leaves a gap of 0.96 um on the M4 pitch. Abutted, the lower SRAM's top VDD rail
+# stands 48 nm from the upper one's bottom VSS rail, where wide M4 needs 72 nm, and the pins
+# at those corners have no room for their wires.
+set kernel_gap 0.96
 set level 0
 foreach inst [instances_of fakeram_256x64] {
-    set y [expr {$sram_y + $level * $kernel_height}]
+    set y [expr {$sram_y + $level * ($kernel_height + $kernel_gap)}]
     place_macro -macro_name [$inst getName] -location [list $sram_x(2) $y] -orientation $column_orientation(2)
     $inst setPlacementStatus FIRM
     incr level

@@ -18,6 +18,27 @@ set cts_options {}
 if {[info exists ::env(CTS_ARGS)]} {
     set cts_options $::env(CTS_ARGS)
 }
+
+# Return the net at the root of a port clock's register tree
+# A level whose clock passes a mux behind the port gives the mux output instead.
+proc clock_root_net {clock} {
+    return [get_nets -of_objects [get_property $clock sources]]
+}
+
+# Return whether a pin belongs to a macro or a hardened partition
+set macro_names {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        dict set macro_names [string map {\\ {}} [$inst getName]] 1
+    }
+}
+
+proc on_macro {pin} {
+    return [dict exists $::macro_names [get_full_name [get_cells -of_objects $pin]]]
+}
+
+# Clock insertion inside each hardened partition, in ps by master
+set macro_insertion {}
 level_hook cts
 
 # Return whether a pin belongs to a buffer or an inverter
@@ -73,11 +94,12 @@ foreach clock [all_clocks] {
 }
 
 # Return the arrivals of a clock at its registers, midway between early and late
-# With equal early and late derates the midpoint is the arrival before derate.
+# With equal early and late derates the midpoint is the arrival before derate. Macro clock
+# pins are left out, because a partition's own registers lie behind its pin.
 proc clock_arrivals {clock} {
     set arrivals {}
     foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
-        if {![dict exists $::dividers [get_full_name $pin]]} {
+        if {![dict exists $::dividers [get_full_name $pin]] && ![on_macro $pin]} {
             lappend arrivals [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
         }
     }
@@ -86,6 +108,11 @@ proc clock_arrivals {clock} {
 
 proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Return the mean arrival at the pins, midway between early and late
+proc pin_arrival {pins} {
+    return [mean [lmap pin $pins {expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}}]]
 }
 
 # Print the insertion and skew of every clock
@@ -99,13 +126,22 @@ proc report_insertion {stage} {
             [tcl::mathfunc::max {*}$arrivals] [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
     }
     puts [format "cts: %-6s all clocks skew %.1f ps" $stage [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+    foreach clock [all_clocks] {
+        foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+            if {![on_macro $pin]} {
+                continue
+            }
+            set master [get_property [get_cells -of_objects $pin] ref_name]
+            set inside ""
+            if {[dict exists $::macro_insertion $master]} {
+                set inside [format ", registers inside at %.1f ps" [expr {[pin_arrival $pin] + [dict get $::macro_insertion $master]}]]
+            }
+            puts [format "cts: %-6s %-8s macro pin %s, arrival %.1f ps%s" $stage [get_full_name $clock] \
+                [get_full_name $pin] [pin_arrival $pin] $inside]
+        }
+    }
 }
 report_insertion tree
-
-# Return the mean arrival at the pins, midway between early and late
-proc pin_arrival {pins} {
-    return [mean [lmap pin $pins {expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}}]]
-}
 
 # Return the database instance of a timer pin
 proc pin_instance {pin} {
@@ -143,8 +179,8 @@ proc tree_root {net} {
 
 # Speed up each divider and its mux
 # The divider, its inverter and its mux take about as long as the port clock's tree, so they
-# get LVT cells and the divider is clocked straight from the port.
-set master_net [get_nets -of_objects [get_ports $clock_port]]
+# get LVT cells and the divider is clocked straight from the root of the port clock's tree.
+set master_net [clock_root_net [get_clocks $clock_port]]
 set db_master_net [odb::dbBlock_findNet [ord::get_db_block] [get_full_name $master_net]]
 set divider_cells {}
 foreach clock [all_clocks] {
@@ -168,18 +204,19 @@ estimate_parasitics -placement
 report_insertion tapped
 
 # Bring every clock to one insertion
-# The port clock gets delay ahead of its tree, and each divided clock ahead of its own tree.
+# Each port clock gets delay ahead of its tree, and each divided clock ahead of its own tree.
 # The target rises to the divided clocks' arrival when they cannot come earlier.
 set clock_delay_buffers {}
 foreach clock [all_clocks] {
     set insertion_target [expr {max($insertion_target, [mean [clock_arrivals $clock]])}]
 }
-delay_root [get_clocks $clock_port] [tree_root $master_net] $clock_port
 foreach clock [all_clocks] {
     if {[get_property $clock is_generated]} {
-        set source_net [get_nets -of_objects [get_property $clock sources]]
-        delay_root $clock [tree_root $source_net] [get_full_name $clock]
+        set root_net [get_nets -of_objects [get_property $clock sources]]
+    } else {
+        set root_net [clock_root_net $clock]
     }
+    delay_root $clock [tree_root $root_net] [get_full_name $clock]
 }
 
 # Return the nets of a clock tree from its source net down
@@ -238,6 +275,37 @@ foreach cell $divider_cells {
         [get_full_name $best] $best_gap]
 }
 estimate_parasitics -placement
+
+# Bring the registers inside each hardened partition to the target
+# The tree builder balances a partition's clock pin by the insertion in its view, which can
+# differ from the partition's routed tree by 10 to 20 ps. Buffers beside the pin's driver make
+# up what is missing, each stopping once half a buffer's delay is left.
+foreach clock [all_clocks] {
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {![on_macro $pin] || ![dict exists $macro_insertion $master]} {
+            continue
+        }
+        set pin_target [expr {$insertion_target - [dict get $macro_insertion $master]}]
+        set name [get_full_name [get_cells -of_objects $pin]]
+        set count 0
+        set step 20.0
+        set arrival [pin_arrival $pin]
+        while {$pin_target - $arrival > $step / 2} {
+            set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            set location [lmap value [lrange [[pin_instance $driver] getLocation] 0 1] {expr {$value / 1000.0}}]
+            lappend clock_delay_buffers [insert_buffer -buffer_cell $delay_buffer -load_pins $pin \
+                -location $location -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay_net]
+            estimate_parasitics -placement
+            set previous $arrival
+            set arrival [pin_arrival $pin]
+            set step [expr {$arrival - $previous}]
+            incr count
+        }
+        puts [format "cts: %d delay buffers ahead of %s, arrival %.1f ps for %.1f ps" $count [get_full_name $pin] \
+            $arrival $pin_target]
+    }
+}
 report_insertion balanced
 
 # Keep the balance through repair

@@ -6,6 +6,21 @@ open_checkpoint SS
 set report_dir $::env(REPORT_DIR)
 set name $::env(OUTPUT)
 
+# Return whether a point lies inside the die polygon, by a ray to the east
+proc inside_die {x y} {
+    set points [[[ord::get_db_block] getDieAreaPolygon] getPoints]
+    set inside 0
+    set count [llength $points]
+    for {set i 0} {$i < $count} {incr i} {
+        lassign [lindex $points $i] x0 y0
+        lassign [lindex $points [expr {($i + 1) % $count}]] x1 y1
+        if {($y0 > $y) != ($y1 > $y) && $x < $x0 + double($x1 - $x0) * ($y - $y0) / ($y1 - $y0)} {
+            set inside [expr {!$inside}]
+        }
+    }
+    return $inside
+}
+
 # Fill every gap in the rows
 # Plain fillers only, because decap cells added after routing can break spacing to the wires.
 # Each threshold voltage has its own fillers, so the implant stays continuous along a row.
@@ -16,6 +31,23 @@ foreach vt {R L SL} {
 filler_placement $fill_cells
 global_connect
 check_layout
+
+# Take off the obstructions over the notch of a polygon outline
+# The floorplan puts them on every layer outside the die, and the router's check then counts
+# each pin on a notch edge as touching metal. The DEF carries no such obstruction, and the die
+# polygon alone bounds the layout.
+set notch_obstructions 0
+foreach obstruction [[ord::get_db_block] getObstructions] {
+    set box [$obstruction getBBox]
+    set points [list [list [$box xCenter] [$box yCenter]] \
+        [list [expr {[$box xMin] + 1}] [expr {[$box yMin] + 1}]] [list [expr {[$box xMax] - 1}] [expr {[$box yMin] + 1}]] \
+        [list [expr {[$box xMin] + 1}] [expr {[$box yMax] - 1}]] [list [expr {[$box xMax] - 1}] [expr {[$box yMax] - 1}]]]
+    if {1 ni [lmap point $points {inside_die {*}$point}]} {
+        odb::dbObstruction_destroy $obstruction
+        incr notch_obstructions
+    }
+}
+puts "finish: $notch_obstructions obstructions outside the die taken off"
 
 # Check the routing with the router's own rules
 drt::check_drc -output_file $report_dir/6_final_drc.rpt

@@ -5,9 +5,18 @@
 # folder, so the LEF and cell GDS files are given here with full paths instead.
 import glob
 import os
+import re
 import sys
 
 import pya
+
+
+# Stop with a message and a failing exit code
+# KLayout drops the message that sys.exit carries and then exits with 0.
+def fail(message):
+    print(message, file=sys.stderr, flush=True)
+    sys.exit(1)
+
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
@@ -21,8 +30,8 @@ lefdef = options.lefdef_config
 lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
 lef_files += sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
 cell_gds = sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_220121a.gds")))
-lef_files += os.environ.get("MACRO_LEFS", "").split()
-cell_gds += os.environ.get("MACRO_GDS", "").split()
+lef_files += [os.path.abspath(path) for path in os.environ.get("MACRO_LEFS", "").split()]
+cell_gds += [os.path.abspath(path) for path in os.environ.get("MACRO_GDS", "").split()]
 lefdef.lef_files = lef_files
 lefdef.macro_layout_files = cell_gds
 lefdef.macro_resolution_mode = 2
@@ -33,16 +42,45 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)
 if top is None:
-    sys.exit(f"gds: {def_file} has no cell {design}")
+    fail(f"gds: {def_file} has no cell {design}")
 print(f"gds: read {def_file} with {len(cell_gds)} cell layouts")
 
 # Fail on a cell that no layout filled
+# Macros whose kit ships no layout may stay empty where GDS_ALLOW_EMPTY names them.
+allowed = os.environ.get("GDS_ALLOW_EMPTY", "")
 empty = []
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and cell.is_empty() and not cell.name.startswith("VIA"):
         empty.append(cell.name)
+left_empty = [name for name in empty if allowed and re.fullmatch(allowed, name)]
+if left_empty:
+    print(f"gds: {', '.join(sorted(left_empty))} left empty, as the kit has no layout of them")
+empty = [name for name in empty if name not in left_empty]
 if empty:
-    sys.exit(f"gds: {len(empty)} cells have no layout, such as {', '.join(sorted(empty)[:5])}")
+    fail(f"gds: {len(empty)} cells have no layout, such as {', '.join(sorted(empty)[:5])}")
+
+# Join the copies of cells that a partition's layout brings along
+# The reader renames a partition's own cells that clash with the kit's (INVx1_ASAP7_75t_R$1).
+# Each copy whose shapes equal the original's is replaced by it, so every cell keeps its
+# library name.
+joined = 0
+for cell in list(layout.each_cell()):
+    match = re.fullmatch(r"(.+)\$\d+", cell.name)
+    original = layout.cell(match.group(1)) if match else None
+    if original is None:
+        continue
+    same = all(
+        (pya.Region(cell.begin_shapes_rec(layer)) ^ pya.Region(original.begin_shapes_rec(layer))).is_empty()
+        for layer in layout.layer_indexes()
+    )
+    if not same:
+        continue
+    for parent in list(cell.each_parent_inst()):
+        parent.inst().cell_index = original.cell_index()
+    layout.delete_cell(cell.cell_index())
+    joined += 1
+if joined:
+    print(f"gds: joined {joined} copies of cells to their originals")
 
 # Write the merged layout with the cells kept as instances
 layout.write(gds_file)

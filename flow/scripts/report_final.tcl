@@ -7,6 +7,15 @@ set final $::env(BUILD_DIR)/6_final
 set ::env(INPUT_DB) $final.odb
 set ::clock_tree_built 1
 open_checkpoint $corner
+
+# Time each partition by its own view of the corner
+# The checkpoint reads the slow view, whose clock-to-output hides hold at the fast corner.
+foreach file $::env(MACRO_LIBS) {
+    set view [string map [list _SS.lib _$corner.lib] $file]
+    if {$view ne $file && [file exists $view]} {
+        read_liberty $view
+    }
+}
 read_spef $final.spef
 set report_dir $::env(REPORT_DIR)
 set summary [open $report_dir/6_final_${mode}_$corner.rpt w]
@@ -61,14 +70,26 @@ foreach clock [all_clocks] {
         }
     }
 }
+set macro_names {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        dict set macro_names [string map {\\ {}} [$inst getName]] 1
+    }
+}
 set all {}
+set macro_pins {}
 foreach clock [all_clocks] {
     set arrivals {}
     foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
         if {[get_full_name $pin] in $dividers} {
             continue
         }
-        lappend arrivals [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+        if {[dict exists $macro_names [get_full_name [get_cells -of_objects $pin]]]} {
+            lappend macro_pins [list [get_full_name $clock] [get_full_name $pin] $arrival]
+            continue
+        }
+        lappend arrivals $arrival
     }
     if {[llength $arrivals] == 0} {
         continue
@@ -81,4 +102,11 @@ foreach clock [all_clocks] {
         [expr {$most - $least}] [llength $arrivals]]
 }
 summary_line [format "all clocks skew %.1f ps" [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+
+# Report the clock arrival at the pins of macros and partitions
+# A partition's own registers lie behind its pin by the partition's insertion.
+foreach entry $macro_pins {
+    lassign $entry clock pin arrival
+    summary_line [format "%-8s arrival %.1f ps at %s" $clock $arrival $pin]
+}
 close $summary

@@ -5,6 +5,11 @@ open_checkpoint SS
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Scan ports of the chains that this level stitches
+set scan_in_ports scan_in*
+set scan_out_ports scan_out*
+level_hook scan_stitch
+
 # Find the registers that feed a generated clock
 # Their output is a clock net, so they keep their own scan input and stay off the chains.
 set clock_registers {}
@@ -47,8 +52,8 @@ foreach inst [$block getInsts] {
 puts "scan: [llength $flops] scan flops, [llength $clock_registers] left out as clock dividers ($clock_registers)"
 
 # Split the flops into a west and an east chain
-set scan_inputs [lsort -dictionary [lmap port [get_ports scan_in*] {get_full_name $port}]]
-set scan_outputs [lsort -dictionary [lmap port [get_ports scan_out*] {get_full_name $port}]]
+set scan_inputs [lsort -dictionary [lmap port [get_ports $scan_in_ports] {get_full_name $port}]]
+set scan_outputs [lsort -dictionary [lmap port [get_ports $scan_out_ports] {get_full_name $port}]]
 if {[llength $scan_inputs] != 2 || [llength $scan_outputs] != 2} {
     error "scan: two scan inputs and two scan outputs expected"
 }
@@ -107,9 +112,50 @@ proc fix_chain_ends {order} {
     return $order
 }
 
+# Find the registers of the port clocks other than the main one
+# The main clock has the most registers. The constraints relate another port clock only to the
+# main clock, so a hop from its registers into a divided clock would be timed at an edge
+# relation that no one meant. Each chain therefore takes them as one run at its head and then
+# enters the main clock at one of its own registers.
+set main_clock ""
+set main_count -1
+foreach clock [all_clocks] {
+    set count [llength [all_registers -clock $clock -edge_triggered]]
+    if {![get_property $clock is_generated] && $count > $main_count} {
+        set main_clock [get_full_name $clock]
+        set main_count $count
+    }
+}
+set other_registers {}
+foreach clock [all_clocks] {
+    if {![get_property $clock is_generated] && [get_full_name $clock] ne $main_clock} {
+        foreach cell [all_registers -clock $clock -edge_triggered] {
+            dict set other_registers [get_full_name $cell] 1
+        }
+    }
+}
+
+# Order one chain, the other port clocks' run first
+proc order_group {group far_x near_x} {
+    set others {}
+    set main {}
+    foreach flop $group {
+        if {[dict exists $::other_registers [timing_name [lindex $flop 0]]]} {
+            lappend others $flop
+        } else {
+            lappend main $flop
+        }
+    }
+    set order [fix_chain_ends [order_chain $main $far_x $near_x]]
+    if {[llength $others] > 0} {
+        set order [concat [fix_chain_ends [order_chain $others $far_x $near_x]] $order]
+        puts "scan: [llength $others] registers of other port clocks lead the chain"
+    }
+    return $order
+}
+
 set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
-set chains [list [fix_chain_ends [order_chain [lindex $groups 0] 0.0 $split_x]] \
-    [fix_chain_ends [order_chain [lindex $groups 1] $die_width $split_x]]]
+set chains [list [order_group [lindex $groups 0] 0.0 $split_x] [order_group [lindex $groups 1] $die_width $split_x]]
 
 # Stitch each chain
 # Each flop takes the output of the one before it, and the chain's output buffer takes the

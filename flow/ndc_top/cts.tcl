@@ -1,0 +1,46 @@
+# Top clock tree
+
+# Aim every register at the partitions' arrival
+# A partition's registers sit about 200 ps behind its clock pin, and the tree builder balances
+# them against the top's registers by the insertion delay in the partition's view.
+set insertion_target 530.0
+
+# Start each port clock's register tree behind its root mux
+proc clock_root_net {clock} {
+    set root_muxes {clk_s u_clock_reset.u_root_mux pclk u_clock_reset.u_pclk_mux}
+    set name [get_full_name $clock]
+    if {![dict exists $root_muxes $name]} {
+        return [get_nets -of_objects [get_property $clock sources]]
+    }
+    return [get_nets -of_objects [clock_mux_output [dict get $root_muxes $name]]]
+}
+
+# Partition insertion behind its clock pin
+# The routed partition's own report gives its registers about 200 ps at SS, against 207 ps in
+# its view, so each partition pin aims 200 ps ahead of the target.
+set macro_insertion {ndc_band 200.0}
+
+# Keep the channel hops plain
+# The hops from band 1 to band 0 and from band 3 to band 2 cross a channel without rows, as
+# wire alone. Placement repair buffers them on both sides of the channel, so those buffers go
+# here and no later repair may add any. The capturing band holds the hops' hold margin.
+foreach receiver {u_band0 u_band2} {
+    set hop_buffers {}
+    foreach pin [get_pins $receiver/nb_in*] {
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        while {![string match u_band*/nb_out* [get_full_name $driver]]} {
+            set cell [get_cells -of_objects $driver]
+            if {![get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+                error "cts: [get_full_name $pin] is driven through [get_full_name $cell], not a buffer"
+            }
+            lappend hop_buffers [get_full_name $cell]
+            set input [get_pins -of_objects $cell -filter "direction == input"]
+            set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+        }
+    }
+    if {[llength $hop_buffers] > 0} {
+        remove_buffers {*}$hop_buffers
+    }
+    set_dont_touch [get_nets -of_objects [get_pins $receiver/nb_in*]]
+    puts "cts: [llength $hop_buffers] buffers taken off the neighbor hops into $receiver"
+}
