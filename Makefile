@@ -68,7 +68,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: all level flow $(STAGES) picture floorplan-picture doc-picture ci ci-model ci-function ci-early ci-flow ci-equivalence check-floorplan check-floorplan-bad \
+.PHONY: all level flow $(STAGES) picture floorplan-picture doc-picture signoff ci ci-model ci-function ci-early ci-flow ci-equivalence check-floorplan check-floorplan-bad \
         clean-level FORCE
 
 # Every level from RTL to its placed layout and views
@@ -277,6 +277,21 @@ doc/images/$(TOP)_layout.png: FORCE
 # Own checks and netlist simulations
 include flow/checks/checks.mk
 include tests/tests.mk
+
+# Whole sign-off
+# Both levels are rebuilt to GDS and judged by the sign-off command, the partition first,
+# then by the project's own simulations and checks. Every step runs even when an earlier one
+# fails, and the target fails if any did.
+signoff:
+	$(MAKE) LEVEL=ndc_band gds views final-report
+	$(MAKE) LEVEL=ndc_top gds final-report
+	status=0; \
+	signoff run signoff/ndc_band.toml || status=1; \
+	signoff run signoff/ndc_top.toml || status=1; \
+	$(MAKE) LEVEL=ndc_band scan-shift reset-xcheck || status=1; \
+	$(MAKE) LEVEL=ndc_top scan-shift reset-xcheck || status=1; \
+	$(MAKE) flat-timing check-targets || status=1; \
+	exit $$status
 
 # Continuous integration
 # Sign-off's function checks run at both levels, the models and unit benches run, the band

@@ -1,1 +1,95 @@
-# Own sign-off checks
+# Project checks across the hierarchy
+
+FLAT_DIR      := build/flat
+CHECKS_DIR    := flow/checks
+FLAT_SESSIONS := func:SS func:FF shift:SS shift:FF
+
+# Timer settings of the tool layer, when it gives any
+export FLAT_TIMER_SETTINGS
+
+.PHONY: flat-timing flat-timing-bad check-targets check-targets-bad
+
+# Flat timing, one session for each mode and corner
+# Every session runs, and the target fails when any of them fails.
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@status=0; \
+	for session in $(FLAT_SESSIONS); do \
+	    IFS=: read mode corner <<< "$$session"; \
+	    echo "flat-timing: $$mode mode at $$corner"; \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_DIR=$(FLAT_DIR) $(PNR_RUN) $(CHECKS_DIR)/flat_timing.tcl 2>&1 \
+	        | tee $(FLAT_DIR)/flat_$${mode}_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# Clock, latency and Vt targets on the flat design, channels and utilization on the layouts
+check-targets:
+	@mkdir -p $(FLAT_DIR)
+	@status=0; \
+	echo "check-targets: flat design"; \
+	FLAT_MODE=func FLAT_CORNER=SS FLAT_DIR=$(FLAT_DIR) $(PNR_RUN) $(CHECKS_DIR)/flat_targets.tcl 2>&1 \
+	    | tee $(FLAT_DIR)/targets_flat.log || status=1; \
+	for level in ndc_band ndc_top; do \
+	    echo "check-targets: layout of $$level"; \
+	    LAYOUT_LEVEL=$$level $(PNR_RUN) $(CHECKS_DIR)/layout_targets.tcl 2>&1 \
+	        | tee $(FLAT_DIR)/targets_$$level.log || status=1; \
+	done; \
+	exit $$status
+
+# Doctored inputs
+# A doctored top netlist keeps the name of the stage it was made from, so the session reads
+# that stage's parasitics and clocks with it.
+BAD_DIR     := $(FLAT_DIR)/doctored
+DOCTOR      := tclsh $(CHECKS_DIR)/doctor_targets.tcl
+TOP_NETLIST  = $(firstword $(shell ls -t $(wildcard build/ndc_top/6_final.v build/ndc_top/5_2_cts.v \
+                   build/ndc_top/5_1_scan.v build/ndc_top/4_place.v) 2>/dev/null))
+TOP_LAYOUT   = $(firstword $(shell ls -t $(wildcard build/ndc_top/6_final.def build/ndc_top/5_2_cts.def \
+                   build/ndc_top/4_place.def) 2>/dev/null))
+BAND_FINAL  := build/ndc_band/6_final
+
+# Run one check on a doctored input and require the named verdicts to fail
+# $(1) is the case, $(2) the environment, $(3) the script and $(4) the verdict patterns.
+define expect_failure
+	@echo "$@: $(1)"
+	@if $(2) $(PNR_RUN) $(3) > $(BAD_DIR)/$(1).log 2>&1; then \
+	    echo "$@: $(1) passed a doctored input"; exit 1; \
+	fi
+	@for pattern in $(4); do \
+	    grep -E "$$pattern" $(BAD_DIR)/$(1).log || { echo "$@: no '$$pattern' in $(BAD_DIR)/$(1).log"; exit 1; }; \
+	done
+endef
+
+RESET_FAILURE := 'div_rst reaches the div_rst registers on stages 2, 3'
+
+flat-timing-bad:
+	@test -n "$(TOP_NETLIST)" || { echo "flat-timing-bad: no top netlist in build/ndc_top"; exit 1; }
+	@mkdir -p $(BAD_DIR)/reset
+	$(DOCTOR) reset $(TOP_NETLIST) $(BAD_DIR)/reset/$(notdir $(TOP_NETLIST))
+	$(call expect_failure,reset,FLAT_MODE=func FLAT_CORNER=SS FLAT_DIR=$(BAD_DIR)/flat \
+	    FLAT_TOP_NETLIST=$(BAD_DIR)/reset/$(notdir $(TOP_NETLIST)),$(CHECKS_DIR)/flat_timing.tcl,\
+	    $(RESET_FAILURE))
+	@echo "flat-timing-bad: the flat timing failed on the doctored netlist, as it must"
+
+check-targets-bad:
+	@test -n "$(TOP_NETLIST)" -a -n "$(TOP_LAYOUT)" || { echo "$@: no top layout in build/ndc_top"; exit 1; }
+	@mkdir -p $(BAD_DIR)/latency $(BAD_DIR)/clock
+	$(DOCTOR) channel $(TOP_LAYOUT) $(BAD_DIR)/top_moved.def
+	$(DOCTOR) utilization $(BAND_FINAL).def $(BAD_DIR)/band_cut.def
+	$(DOCTOR) slvt $(BAND_FINAL).v $(BAD_DIR)/band_slvt.v
+	$(DOCTOR) latency $(BAND_FINAL).v $(BAD_DIR)/band_bypassed.v
+	$(DOCTOR) top $(TOP_NETLIST) $(BAD_DIR)/latency/$(notdir $(TOP_NETLIST)) ndc_band_bypassed
+	$(DOCTOR) clock $(BAND_FINAL).v $(BAD_DIR)/band_late.v
+	$(DOCTOR) top $(TOP_NETLIST) $(BAD_DIR)/clock/$(notdir $(TOP_NETLIST)) ndc_band_late
+	$(call expect_failure,channel,LAYOUT_LEVEL=ndc_top LAYOUT_DEF=$(BAD_DIR)/top_moved.def,\
+	    $(CHECKS_DIR)/layout_targets.tcl,'channel u_band1 - u_band0 +FAIL')
+	$(call expect_failure,utilization,LAYOUT_LEVEL=ndc_band LAYOUT_DEF=$(BAD_DIR)/band_cut.def,\
+	    $(CHECKS_DIR)/layout_targets.tcl,'utilization ndc_band +FAIL')
+	$(call expect_failure,slvt,FLAT_MODE=func FLAT_CORNER=SS FLAT_DIR=$(BAD_DIR)/flat \
+	    FLAT_BAND_NETLIST=$(BAD_DIR)/band_slvt.v,$(CHECKS_DIR)/flat_targets.tcl,'SLVT share u_band0 +FAIL')
+	$(call expect_failure,latency,FLAT_MODE=func FLAT_CORNER=SS FLAT_DIR=$(BAD_DIR)/flat \
+	    FLAT_TOP_NETLIST=$(BAD_DIR)/latency/$(notdir $(TOP_NETLIST)) FLAT_BAND_NETLIST=$(BAD_DIR)/band_bypassed.v,\
+	    $(CHECKS_DIR)/flat_targets.tcl,'latency band1 against band0 +FAIL')
+	$(call expect_failure,clock,FLAT_MODE=func FLAT_CORNER=SS FLAT_DIR=$(BAD_DIR)/flat \
+	    FLAT_TOP_NETLIST=$(BAD_DIR)/clock/$(notdir $(TOP_NETLIST)) FLAT_BAND_NETLIST=$(BAD_DIR)/band_late.v,\
+	    $(CHECKS_DIR)/flat_targets.tcl,'insertion clk_s +FAIL .* at u_band1/' 'skew within clk_s +FAIL .*u_band1/')
+	@echo "check-targets-bad: every check failed on its doctored input, as it must"

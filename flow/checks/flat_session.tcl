@@ -1,0 +1,112 @@
+# Flat design session
+
+source [file join [file dirname [info script]] .. common.tcl]
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set flat_dir $::env(FLAT_DIR)
+file mkdir $flat_dir
+
+# Stop on a missing input
+proc require_file {file what} {
+    if {![file exists $file]} {
+        puts "flat: $what $file is missing"
+        exit 1
+    }
+    puts [format "flat: %-22s %s (%s)" $what $file [clock format [file mtime $file] -format {%Y-%m-%d %H:%M}]]
+}
+
+# Pick the newest top netlist
+# A routed top brings its parasitics and its clock tree. Before the tree is built the clocks
+# stay ideal at both levels, and top nets before routing carry no parasitics.
+set top_stages {6_final 5_2_cts 5_1_scan 4_place}
+if {[info exists ::env(FLAT_TOP_NETLIST)]} {
+    set top_netlist $::env(FLAT_TOP_NETLIST)
+    set top_stage [file rootname [file tail $top_netlist]]
+} else {
+    set newest 0
+    foreach stage $top_stages {
+        set file build/ndc_top/$stage.v
+        if {[file exists $file] && [file mtime $file] > $newest} {
+            set newest [file mtime $file]
+            set top_stage $stage
+        }
+    }
+    if {$newest == 0} {
+        puts "flat: no top netlist in build/ndc_top ([join $top_stages {, }])"
+        exit 1
+    }
+    set top_netlist build/ndc_top/$top_stage.v
+}
+set band_netlist build/ndc_band/6_final.v
+if {[info exists ::env(FLAT_BAND_NETLIST)]} {
+    set band_netlist $::env(FLAT_BAND_NETLIST)
+}
+set band_spef build/ndc_band/6_final.spef
+set top_spef build/ndc_top/6_final.spef
+set sdc_file constraints/ndc_flat.$mode.sdc
+set clock_tree_built [expr {$top_stage in {6_final 5_2_cts}}]
+
+# Report the inputs
+puts "flat: $mode mode at $corner, top stage $top_stage"
+require_file $top_netlist "top netlist"
+require_file $band_netlist "band netlist"
+require_file $band_spef "band parasitics"
+if {$top_stage eq "6_final"} {
+    require_file $top_spef "top parasitics"
+} else {
+    puts [format "flat: %-22s %s" "top parasitics" "none before routing, so top nets are timed without wires"]
+}
+require_file $sdc_file "constraints"
+puts [format "flat: %-22s %s" clocks [expr {$clock_tree_built ? "propagated" : "ideal, because the top has no clock tree yet"}]]
+
+# Read one corner, the SRAM views serve every corner
+foreach file [liberty_files $corner {LVT RVT SLVT}] {
+    read_liberty $file
+}
+foreach sram {fakeram_256x128 fakeram_256x64} {
+    read_liberty $platform_dir/lib/NLDM/$sram.lib
+}
+
+# Link the top over the band netlist
+read_verilog $top_netlist
+read_verilog $band_netlist
+link_design ndc_top
+set bands {}
+foreach inst [get_cells -quiet {u_band?}] {
+    lappend bands [get_full_name $inst]
+}
+set bands [lsort $bands]
+if {$bands ne {u_band0 u_band1 u_band2 u_band3}} {
+    puts "flat: expected u_band0 to u_band3, found [join $bands {, }]"
+    exit 1
+}
+
+# Apply the timer settings of the tool layer
+# The tool layer can hold the delay model of the flat session to the one of the level sessions.
+if {[info exists ::env(FLAT_TIMER_SETTINGS)] && $::env(FLAT_TIMER_SETTINGS) ne ""} {
+    require_file $::env(FLAT_TIMER_SETTINGS) "timer settings"
+    source $::env(FLAT_TIMER_SETTINGS)
+} else {
+    puts [format "flat: %-22s %s" "timer settings" "none, the timer's defaults"]
+}
+
+# Read the parasitics of each level
+foreach band $bands {
+    read_spef -path $band $band_spef
+}
+if {$top_stage eq "6_final"} {
+    read_spef $top_spef
+}
+
+# Read the constraints
+# clock_tree_built makes the constraints propagate the clocks and count the port budgets
+# from the mean clock arrival.
+read_constraints $sdc_file
+
+# Propagate the band clocks too
+# The flat constraints create them after the top constraints have propagated every clock that
+# existed then, so they would stay ideal.
+if {$clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+set_thread_count $::env(THREADS)
