@@ -57,3 +57,18 @@ the trainer's factor store and the kernel loader's kern_data registers. The rout
 out 30 to 50 ps earlier than the tree stage estimated, and unevenly between clk_q and clk_h.
 Both misses stand in ``signoff/pending``. The whole sign-off run of the top is recorded in
 run R11.
+
+The scan shift and four-state reset simulations of the routed top netlist, with the routed
+partition netlists, at commit 5f80c33 (``make scan-shift reset-xcheck LEVEL=ndc_top``)::
+
+    chain  through            length measured  polarity  measured   result
+        0  u_band0 chain 0      1283     1283  inverting inverting  PASS
+        ...
+        7  u_band3 chain 1      1284     1284  true      true       PASS
+        8  top chain 0          4594     4594  true      true       PASS
+        9  top chain 1          4595     4595  inverting inverting  PASS
+    scan-shift: 10 chains, 0 failed, simulator exit 0, 22 s
+    reset-xcheck: PASS
+
+Every one of the ten chains shifts with its length and polarity, and no band*_dout_valid,
+apb_pready, apb_pslverr or irq is unknown after reset or through the traffic that follows.
