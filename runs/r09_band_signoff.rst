@@ -34,3 +34,7 @@ rests in part on random cycles: 603 of 7,971 compare points of the basis cubes w
 
 A run of the same layout one hour earlier, with the first testbench, failed bench, coverage,
 gatesim and mutants on the reset_apb run, and passed every layout, timing and deck check.
+
+A second whole run at commit 8969164, whose GDS merge replaces the duplicate standard-cell
+copies that the partition's GDS carried, gave SIGNOFF PASS again with the same figures. Its
+``--record`` wrote ``runs/signoff.csv``.
