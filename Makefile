@@ -294,9 +294,9 @@ signoff:
 	exit $$status
 
 # Continuous integration
-# Sign-off's function checks run at both levels, the models and unit benches run, the band
-# runs through global placement and its netlist from there is proved against the RTL, and
-# an early sign-off run holds each level's constraints to its limits.
+# Sign-off's function checks and coverage run at both levels, the models and unit benches
+# run, the band runs through global placement and its netlist from there is proved against
+# the RTL, and an early sign-off run holds each level's constraints to its limits.
 CI_DIR := build/ci
 CI_JOBS ?= 4
 
@@ -306,8 +306,8 @@ ci-model:
 	OUT=$(CI_DIR)/trainer_unit sh tests/unit/trainer/run.sh
 
 ci-function:
-	signoff run signoff/ndc_band.toml -j $(CI_JOBS) --only lock,design,bench,mutants --out $(CI_DIR)/ndc_band.function
-	signoff run signoff/ndc_top.toml -j $(CI_JOBS) --only lock,design,bench,mutants --out $(CI_DIR)/ndc_top.function
+	signoff run signoff/ndc_band.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/ndc_band.function
+	signoff run signoff/ndc_top.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/ndc_top.function
 
 ci-flow:
 	$(MAKE) LEVEL=ndc_band gplace

@@ -32,10 +32,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
 # Bound the asynchronous resets
 # rst_n and presetn enter two-flop synchronizers, so their delay is bounded and hold is not
-# checked. The zero input delay only gives the timer a start point for the bound, and the
-# ports stay asynchronous.
-set_input_delay 0 -clock scan_clk [get_ports rst_n]
-set_input_delay 0 -clock scan_clk [get_ports presetn]
+# checked.
 set_max_delay -ignore_clock_latency 888.888 -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

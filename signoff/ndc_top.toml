@@ -61,12 +61,6 @@ modes = ["func"]
 reason = "asynchronous reset inputs, each taken through a two-flop synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "held inactive while the chains shift, and the synchronizer flops then take their scan inputs"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.req", "u_apb.reset_seen"]
 modes = ["func"]
