@@ -266,12 +266,13 @@ check-floorplan-bad: $(PLACE).odb
 	    echo "check-floorplan-bad: the check failed on the doctored layout, as it must"; \
 	fi
 
-# Small layout pictures for the documents, at 0.2 um a pixel
+# Small layout pictures for the documents, at 0.2 um a pixel unless DOC_RESOLUTION says
+DOC_RESOLUTION ?= 0.2
 doc-picture: doc/images/$(TOP)_layout.png
 
 doc/images/$(TOP)_layout.png: FORCE
 	@test -f $(LAYOUT_DEF) || { echo "doc-picture: $(LAYOUT_DEF) is not built"; exit 1; }
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(LAYOUT_DEF) PNG_FILE=$@ RESOLUTION=0.2 \
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(LAYOUT_DEF) PNG_FILE=$@ RESOLUTION=$(DOC_RESOLUTION) \
 	    openroad -no_init -no_splash -exit $(FLOW_DIR)/scripts/picture.tcl > $(LOG_DIR)/doc_picture.log 2>&1
 
 # Own checks and netlist simulations
