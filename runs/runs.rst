@@ -70,6 +70,37 @@ clocks and placement parasitics apply up to placement. Area is the standard-cell
      - 0
      - 2,386
 
+   * - R9
+     - b095b2e
+     - ndc_band
+     - sign-off, SIGNOFF PASS
+     - +1.8
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 2,371
+   * - R10
+     - 8969164
+     - ndc_top
+     - GDS, flat timing
+     - +55.0 (flat -112.3)
+     - 0 (flat -435.6)
+     - +11.1
+     - 0
+     - 0 (router)
+     - 5,856 and hold buffers
+   * - R11
+     - 8969164
+     - ndc_top
+     - sign-off, not passed
+     - slack passes
+     - 0
+     - slack passes
+     - 0
+     - LVS fails
+     - see R10
+
 Records:
 
 - R1: ``r01_band_first_synthesis.rst``, the choice of TAPS
@@ -77,5 +108,9 @@ Records:
 - R3: ``r03_top_placement.rst``
 - R4: ``r04_band_first_route.rst``
 - R5: ``r05_band_route.rst``
-- the trainer's precision check: ``r06_trainer_precision.rst``
-- the testbench and mutation runs: ``r07_bench_mutants.rst``
+- R6, the trainer's precision check: ``r06_trainer_precision.rst``
+- R7, the testbench and mutation runs: ``r07_bench_mutants.rst``
+- R8, the partition's scan shift and reset simulations: ``r08_netlist_simulations.rst``
+- R9: ``r09_band_signoff.rst``
+- R10, the top's route, flat timing and target checks: ``r10_top_route_flat.rst``
+- R11: ``r11_top_signoff.rst``
