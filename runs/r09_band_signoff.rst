@@ -24,8 +24,8 @@ partition's build or its checks read.
              setup_slack_ns=0.001793 hold_slack_ns=0.001203 ...
     SIGNOFF PASS ndc_band: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
 
-The sign-off slack equals the flow's own final report of run R5 (+1.8 ps setup at SS,
-+0.8 ps hold at FF). The partition's static IR drop is 0.119% (0.83 mV) against its 1.0%
+The sign-off setup slack, +1.8 ps at SS, equals the flow's own final report of run R5, and
+its hold slack is +1.2 ps against the flow's +0.8 ps at FF. The partition's static IR drop is 0.119% (0.83 mV) against its 1.0%
 share of the budget, fed over its M5 pin shapes, and its power is 7.75 mW on the workload, of
 which 1.48 mW is clock power. The mean clock arrival is 198 ps for clk_s and 210 ps for clk_h
 at SS, and the clock slew at the typical corner is 24.9 ps against 60 ps. The equivalence to the RTL
