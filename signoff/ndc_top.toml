@@ -1,4 +1,4 @@
-include = "signoff/ndc_top.limits.toml"
+include = ["signoff/ndc_top.limits.toml", "signoff/ndc_top.bumps.toml"]
 design = "designs/ndc_top.json"
 patience = 3
 
