@@ -23,7 +23,8 @@ limits, after the partition's own whole run on the same GDS had passed (run R9).
             fail synth/test=workload: fails from seed1, seed2, seed3, ones: ... core never left reset
 
 Timing, the clock tree, the electrical rules, routing and the equivalence of the final
-netlist to the RTL pass at the top. Four checks failed, for three causes.
+netlist to the RTL pass at the top. Crossings, LVS, gatesim, power and IR drop failed, for three
+causes, and DRC for those and a fourth.
 
 The crossings entry that named the resets in shift mode matched nothing, because shift mode
 is not searched for crossings and the functional entry takes both resets once the functional
@@ -47,7 +48,25 @@ nor the partition. Replacing the cell's contents by a copy of the partition's tr
 same result in a trial, so the cause is not found yet. LVS did not trace the connections
 because of it, and DRC of the top rests on the same GDS.
 
-The mutation check, DRC and the record of the figures had not finished when this record was
-written. The mutation check gives 25 of 30 at the top in CI (run R7 and every CI run since),
-and DRC of the top rests on the GDS that LVS found wrong, so its verdict proves nothing about
-the partitions inside.
+The run ended::
+
+    FAIL  drc          2 of 11 items passed, 2800 s
+            fail rule/M2.A.1: 839 of 'Min. area of M2 : 504nm2' ...
+            fail rule/M2.S.6: 769 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+            fail rule/M6.W.2: 89 of 'Max. vertical width of M6 : 640nm' ...
+            fail rule/M7.W.2: 562 of 'Max. horizontal width of M7 : 640nm' ...
+            fail rule/V6.S.1-2-3: 31045 of 'Min. spacing between V6 : 45nm' ...
+    OPEN  mutants      1 of 2 items passed, 2842 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    figures: synth_cells=26039 die_area_um2=56453 core_area_um2=55432 cell_area_um2=6912.6
+             setup_slack_ns=0.07728 hold_slack_ns=0.004637 ...
+    SIGNOFF FAIL ndc_top (not signed off): 22 passed; failed: gatesim, crossings, power, ir, drc, lvs; open: mutants
+
+DRC fails on the top's own metal as well as on the partition cell. The V6 markers are the
+power grid's vias between M6 and M7 straps, which stand closer than the deck's 45 nm and need
+a cut pitch of their own in the grid script. The M6 and M7 width markers are straps wider
+than 640 nm, and the M2 and M3 area and corner markers gather at the partitions' edges,
+where the partition cell's shapes differ from its layout. The deck ran on 116 of the die's
+576 windows, so the counts are a sample. ``--record`` wrote the top's figures to
+``runs/signoff.csv``.
