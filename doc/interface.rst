@@ -514,8 +514,8 @@ The fields behave as follows.
 Register access
 ===============
 
-ID is answered on the APB side with no wait state, even while the core is in reset. Every
-other access, called a core access below, is a four-phase handshake into the clk_s core.
+ID is answered on the APB side with no wait state, even while the core is in reset, except
+in the first two pclk cycles after presetn rises (see Resets). Every other access, called a core access below, is a four-phase handshake into the clk_s core.
 
 1. In the setup phase the APB side latches the operation, address and write data, holds
    them stable and raises the request.
