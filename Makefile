@@ -259,12 +259,16 @@ check-floorplan: $(PLACE).odb
 check-floorplan-bad: $(PLACE).odb
 	@mkdir -p $(BUILD_DIR)/doctored
 	python3 $(FLOW_DIR)/checks/doctor_def.py $(PLACE).def $(BUILD_DIR)/doctored/4_place.def
-	if CHECK_DEF=$(BUILD_DIR)/doctored/4_place.def $(PNR_RUN) $(FLOW_DIR)/checks/floorplan_check.tcl \
-	        2>&1 | tee $(LOG_DIR)/check_floorplan_bad.log; then \
-	    echo "check-floorplan-bad: the check passed a doctored layout"; exit 1; \
-	else \
-	    echo "check-floorplan-bad: the check failed on the doctored layout, as it must"; \
-	fi
+	python3 $(FLOW_DIR)/checks/doctor_def.py --crowd $(FLOORPLAN).def $(BUILD_DIR)/doctored/2_floorplan.def
+	status=0; CHECK_DEF=$(BUILD_DIR)/doctored/4_place.def START_DEF=$(BUILD_DIR)/doctored/2_floorplan.def \
+	    $(PNR_RUN) $(FLOW_DIR)/checks/floorplan_check.tcl > $(LOG_DIR)/check_floorplan_bad.log 2>&1 || status=$$?; \
+	    cat $(LOG_DIR)/check_floorplan_bad.log; \
+	    if [ $$status -eq 0 ]; then echo "check-floorplan-bad: the check passed a doctored layout"; exit 1; fi
+	for verdict in 'utilization +FAIL' 'pin-sides +FAIL' 'keep-outs +FAIL'; do \
+	    grep -Eq "check: $$verdict" $(LOG_DIR)/check_floorplan_bad.log || \
+	        { echo "check-floorplan-bad: no '$$verdict' on the doctored layout"; exit 1; }; \
+	done
+	@echo "check-floorplan-bad: the check failed on the doctored layout, as it must"
 
 # Small layout pictures for the documents, at 0.2 um a pixel unless DOC_RESOLUTION says
 DOC_RESOLUTION ?= 0.2

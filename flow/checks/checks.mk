@@ -22,7 +22,7 @@ flat-timing:
 	done; \
 	exit $$status
 
-# Clock, latency and Vt targets on the flat design, channels and utilization on the layouts
+# Clock, latency and Vt targets on the flat design, channels on the layouts
 check-targets:
 	@mkdir -p $(FLAT_DIR)
 	@status=0; \
@@ -74,7 +74,6 @@ check-targets-bad:
 	@test -n "$(TOP_NETLIST)" -a -n "$(TOP_LAYOUT)" || { echo "$@: no top layout in build/ndc_top"; exit 1; }
 	@mkdir -p $(BAD_DIR)/latency $(BAD_DIR)/clock
 	$(DOCTOR) channel $(TOP_LAYOUT) $(BAD_DIR)/top_moved.def
-	$(DOCTOR) utilization $(BAND_FINAL).def $(BAD_DIR)/band_cut.def
 	$(DOCTOR) slvt $(BAND_FINAL).v $(BAD_DIR)/band_slvt.v
 	$(DOCTOR) latency $(BAND_FINAL).v $(BAD_DIR)/band_bypassed.v
 	$(DOCTOR) top $(TOP_NETLIST) $(BAD_DIR)/latency/$(notdir $(TOP_NETLIST)) ndc_band_bypassed
@@ -82,8 +81,6 @@ check-targets-bad:
 	$(DOCTOR) top $(TOP_NETLIST) $(BAD_DIR)/clock/$(notdir $(TOP_NETLIST)) ndc_band_late
 	$(call expect_failure,channel,LAYOUT_LEVEL=ndc_top LAYOUT_DEF=$(BAD_DIR)/top_moved.def,\
 	    $(CHECKS_DIR)/layout_targets.tcl,'channel u_band1 - u_band0 +FAIL')
-	$(call expect_failure,utilization,LAYOUT_LEVEL=ndc_band LAYOUT_DEF=$(BAD_DIR)/band_cut.def,\
-	    $(CHECKS_DIR)/layout_targets.tcl,'utilization ndc_band +FAIL')
 	$(call expect_failure,slvt,FLAT_MODE=func FLAT_CORNER=SS FLAT_DIR=$(BAD_DIR)/flat \
 	    FLAT_BAND_NETLIST=$(BAD_DIR)/band_slvt.v,$(CHECKS_DIR)/flat_targets.tcl,'SLVT share u_band0 +FAIL')
 	$(call expect_failure,latency,FLAT_MODE=func FLAT_CORNER=SS FLAT_DIR=$(BAD_DIR)/flat \

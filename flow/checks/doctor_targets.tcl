@@ -64,21 +64,6 @@ switch $kind {
         set text [string map [list $match $moved] $text]
         puts "doctor: u_band1 moved 3 um north"
     }
-    utilization {
-        # Cut the ten highest rows from the core, leaving every cell in place
-        set rows [regexp -all -inline -line {^ROW \S+ \S+ \d+ (\d+) .*;$} $text]
-        set heights [lsort -integer -unique [lmap {line y} $rows {set y}]]
-        set cut [lrange $heights end-9 end]
-        set kept {}
-        foreach line [split $text "\n"] {
-            if {[regexp {^ROW \S+ \S+ \d+ (\d+) } $line -> y] && $y in $cut} {
-                continue
-            }
-            lappend kept $line
-        }
-        set text [join $kept "\n"]
-        puts "doctor: [llength $cut] of [llength $heights] rows cut from the top of the core"
-    }
     slvt {
         # Swap every RVT inverter and buffer to its SLVT twin
         set count [regsub -all -line {^(\s*(INV|BUF)[A-Za-z0-9]*_ASAP7_75t_)R } $text {\1SL } text]

@@ -142,45 +142,56 @@ proc outline_span {along across position} {
     return [list $along $across $position [tcl::mathfunc::min {*}$ends] [tcl::mathfunc::max {*}$ends]]
 }
 
-# Check utilization
-# The core measure takes cells over the core less every macro. The placeable measure counts
-# macros other than partitions as cells, and also leaves out blockages and the port margins.
-if {![info exists utilization_measure]} {
-    set utilization_measure core
+# Check the starting utilization
+# The floorplan's netlist, before taps and repair buffers, gives the cell area, with SRAMs
+# counted as cells. Partitions and the hard blockages (the plain channels) leave the core.
+set start_def $::env(BUILD_DIR)/2_floorplan.def
+if {[info exists ::env(START_DEF)]} {
+    set start_def $::env(START_DEF)
 }
-set cell_area 0.0
-foreach inst $cells {
-    set master [$inst getMaster]
-    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+set start_area 0.0
+set start_cells 0
+set in_components 0
+set def_channel [open $start_def]
+while {[gets $def_channel line] >= 0} {
+    if {[string match "COMPONENTS *" $line]} {
+        set in_components 1
+    } elseif {[string match "END COMPONENTS*" $line]} {
+        set in_components 0
+    } elseif {$in_components && [regexp {^\s*- (\S+) (\S+)} $line -> name master_name]} {
+        set master [[ord::get_db] findMaster $master_name]
+        if {$master eq "NULL"} {
+            error "check: $start_def names the unknown master $master_name"
+        }
+        if {[string match TAPCELL* $master_name] || $master_name in $partition_masters} {
+            continue
+        }
+        set start_area [expr {$start_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+        incr start_cells
+    }
+}
+close $def_channel
+if {$start_cells == 0} {
+    error "check: $start_def holds no cells"
 }
 set free_area $core_area
 foreach inst $macros {
-    set box [$inst getBBox]
-    set area [expr {[$box getDX] * [$box getDY] / $dbu / $dbu}]
-    if {$utilization_measure eq "placeable" && [[$inst getMaster] getName] ni $partition_masters} {
-        set cell_area [expr {$cell_area + $area}]
-    } else {
-        set free_area [expr {$free_area - $area}]
+    if {[[$inst getMaster] getName] in $partition_masters} {
+        set box [$inst getBBox]
+        set free_area [expr {$free_area - [$box getDX] * [$box getDY] / $dbu / $dbu}]
     }
 }
-if {$utilization_measure eq "placeable"} {
-    # Skip the blockage that the layout reader puts over a notch, which lies outside the core.
-    foreach blockage [$block getBlockages] {
-        set box [$blockage getBBox]
-        if {[inside_polygon $core_points [$box xCenter] [$box yCenter]]} {
-            set free_area [expr {$free_area - [$box getDX] * [$box getDY] / $dbu / $dbu}]
-        }
-    }
-    foreach edge $margin_edges {
-        lassign [die_edge $edge] along across position low high
-        set free_area [expr {$free_area - $port_margin * ($high - $low) / $dbu}]
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [inside_polygon $core_points [$box xCenter] [$box yCenter]]} {
+        set free_area [expr {$free_area - [$box getDX] * [$box getDY] / $dbu / $dbu}]
     }
 }
-set utilization [expr {$cell_area / $free_area}]
-lassign $utilization_range least most
-verdict utilization [expr {$utilization >= $least && $utilization <= $most}] \
-    [format "%.1f%% of the %s area, target %.0f%% to %.0f%%" [expr {100 * $utilization}] \
-    [expr {$utilization_measure eq "placeable" ? "placeable" : "free core"}] [expr {100 * $least}] [expr {100 * $most}]]
+set utilization [expr {$start_area / $free_area}]
+verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
+    [format "%.1f%% at the netlist (%d cells, %.1f um2 over %.1f um2), target %.0f%% within %.1f points" \
+    [expr {100 * $utilization}] $start_cells $start_area $free_area [expr {100 * $utilization_target}] \
+    [expr {100 * $utilization_tolerance}]]
 
 # Check keep-outs: cells inside the core, off blockages, macros and their halos
 set outside 0

@@ -67,30 +67,24 @@ foreach inst [$block getInsts] {
 }
 puts "targets: $spacers fill and decap cells left out"
 
-# Judge the level's utilization against the floorplan range
-source flow/$level/targets.tcl
-lassign $utilization_range least most
+# Report the routed utilization
+# The starting figure is judged by the floorplan check, on the netlist at the floorplan.
 if {$level eq "ndc_band"} {
     set core [$block getCoreArea]
     set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
     set cell_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master getType] ne "CORE_WELLTAP"} {
+        if {[$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
             set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
         }
     }
-    set utilization [expr {$cell_area / $core_area}]
-    set detail [format "%.1f um2 of cells over a core of %.1f um2" $cell_area $core_area]
+    puts [format "check: routed utilization %s %.1f%% (%.1f um2 of cells over a core of %.1f um2)" \
+        $level [expr {100 * $cell_area / $core_area}] $cell_area $core_area]
 } else {
     set ::env(LEVEL_DIR) flow/ndc_top
     source flow/ndc_top/utilization.tcl
-    set utilization [expr {($cell_area + $sram_area) / $placeable_area}]
-    set detail [format "%.1f um2 of cells and SRAMs over a placeable area of %.1f um2" \
-        [expr {$cell_area + $sram_area}] $placeable_area]
 }
-verdict "utilization $level" [expr {$utilization >= $least && $utilization <= $most}] \
-    [format "%.1f%%, range %.0f%% to %.0f%%, %s" [expr {100 * $utilization}] [expr {100 * $least}] [expr {100 * $most}] $detail]
 
 # Measure the plain channels between stacked partitions
 set channel_limit 12.0

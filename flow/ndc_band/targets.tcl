@@ -1,7 +1,10 @@
 # Band floorplan and scan targets
 
-# Utilization of the placed cells over the core, taps left out
-set utilization_range {0.55 0.64}
+# Starting utilization of the netlist's cells over the core, taps left out
+# The outline is rounded to two rows and eight sites, which moves the figure by under a point.
+set utilization_target 0.58
+set utilization_tolerance 0.01
+set partition_masters {}
 
 # Pin sides by function
 # Each entry is a port pattern, the edge, and the stretch of that edge as shares of its length,

@@ -45,16 +45,15 @@ set hub_height [snap_up [expr {max($south_margin + $arm_stack + $port_margin, \
     $hub_south_strip + $capture_height + $hub_top_strip)}] $die_grid]
 
 # Raise the hub until the top cells and SRAMs fit the target utilization
-# The plain channels and the port margins hold no logic, so they are left out of the placeable area.
+# The plain channels between partitions are hard blockages, so they leave the free area along
+# with the partitions. The port margins and the strip west of the west arm hold cells.
 set channel_area [expr {2 * $band_width * $partition_channel}]
 while 1 {
     set die_height [snap_up [expr {$hub_height + $west_arm_height}] $die_grid]
     set core_area_um2 [expr {($die_width - 2 * $core_inset) * ($hub_height - 2 * $core_inset) \
         + ($hub_width - 2 * $core_inset) * ($die_height - $hub_height)}]
-    set margin_area [expr {$port_margin * ($die_height + ($die_height - $hub_height) \
-        + ($die_width - $hub_width) + $hub_height)}]
-    set placeable_area [expr {$core_area_um2 - $band_area - $channel_area - $margin_area}]
-    set top_utilization [expr {($sram_area + $top_cell_area) / $placeable_area}]
+    set free_area [expr {$core_area_um2 - $band_area - $channel_area}]
+    set top_utilization [expr {($sram_area + $top_cell_area) / $free_area}]
     if {$top_utilization <= $top_target_utilization} {
         break
     }
@@ -87,7 +86,7 @@ set core_area [list \
 
 puts [format "outline: die %.2f x %.2f um, notch corner (%.2f, %.2f), partition %.3f x %.3f um" \
     $die_width $die_height $hub_width $hub_height $band_width $band_height]
-puts [format "outline: SRAM %.1f um2, top cells %.1f um2, placeable %.1f um2, utilization %.1f%%" \
-    $sram_area $top_cell_area $placeable_area [expr {100.0 * $top_utilization}]]
-puts [format "outline: core less partitions %.1f um2, utilization %.1f%%" [expr {$core_area_um2 - $band_area}] \
-    [expr {100.0 * ($sram_area + $top_cell_area) / ($core_area_um2 - $band_area)}]]
+puts [format "outline: SRAM %.1f um2, top cells %.1f um2, core %.1f um2, partitions %.1f um2, channels %.1f um2" \
+    $sram_area $top_cell_area $core_area_um2 $band_area $channel_area]
+puts [format "outline: utilization %.1f%% of the core less partitions and channels, die %.1f um2" \
+    [expr {100.0 * $top_utilization}] [expr {$die_width * $hub_height + $hub_width * ($die_height - $hub_height)}]]

@@ -1,11 +1,10 @@
 # Top floorplan and scan targets
 
-# Utilization, top cells and SRAMs over the core less partitions, plain channels and port margins
-# The port margins run along these edges, port_margin wide.
-set utilization_range {0.45 0.60}
-set utilization_measure placeable
+# Starting utilization, top cells and SRAMs over the core less partitions and plain channels
+# The hub grows in steps of one die grid (about 0.3 points), so the outline lands within a point.
+set utilization_target 0.52
+set utilization_tolerance 0.01
 set partition_masters {ndc_band}
-set margin_edges {left notch_vertical notch_horizontal right}
 
 # Pin sides by function
 # Each entry is a port pattern, the edge, and the stretch of that edge as shares of its length,

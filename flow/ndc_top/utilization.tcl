@@ -15,7 +15,6 @@ set count [llength $corners]
 set twice_area 0.0
 set perimeter 0.0
 set left_turns 0
-set turns {}
 for {set i 0} {$i < $count} {incr i} {
     lassign [lindex $corners $i] x0 y0
     lassign [lindex $corners [expr {($i + 1) % $count}]] x1 y1
@@ -24,15 +23,8 @@ for {set i 0} {$i < $count} {incr i} {
     set perimeter [expr {$perimeter + abs($x1 - $x0) + abs($y1 - $y0)}]
     set left [expr {($x1 - $x0) * ($y2 - $y1) - ($y1 - $y0) * ($x2 - $x1) > 0}]
     incr left_turns $left
-    lappend turns [list $left $x1 $y1]
 }
 set convex [expr {$twice_area > 0 ? $left_turns : $count - $left_turns}]
-foreach turn $turns {
-    lassign $turn left x y
-    if {$left != ($twice_area > 0)} {
-        set notch_x $x
-    }
-}
 set die_area_um2 [expr {abs($twice_area) / 2.0}]
 set concave [expr {$count - $convex}]
 set core_area_um2 [expr {$die_area_um2 - $perimeter * $core_inset + ($convex - $concave) * $core_inset * $core_inset}]
@@ -56,8 +48,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Find the plain channels and the port margins
-# Port margins run along the west edge, both notch edges and the south arm's east edge.
+# Find the plain channels
 set channel_area 0.0
 foreach {lower upper} {u_band0 u_band1 u_band2 u_band3} {
     set lower_box [[$block findInst $lower] getBBox]
@@ -65,12 +56,8 @@ foreach {lower upper} {u_band0 u_band1 u_band2 u_band3} {
     set channel_area [expr {$channel_area + [ord::dbu_to_microns [$lower_box dx]] \
         * [ord::dbu_to_microns [expr {[$upper_box yMin] - [$lower_box yMax]}]]}]
 }
-set die [$block getDieArea]
-set die_width [ord::dbu_to_microns [$die xMax]]
-set die_height [ord::dbu_to_microns [$die yMax]]
-set margin_area [expr {$port_margin * (2 * $die_height + $die_width - $notch_x)}]
 
-# Report both measures, also into the placed summary when it is open
+# Report the measure, also into the placed summary when it is open
 proc utilization_line {text} {
     puts "utilization: $text"
     if {[info exists ::summary]} {
@@ -78,11 +65,8 @@ proc utilization_line {text} {
     }
 }
 
-set free_area [expr {$core_area_um2 - $band_area}]
-set placeable_area [expr {$free_area - $channel_area - $margin_area}]
-utilization_line [format "core %.1f um2, partitions %.1f um2, channels %.1f um2, margins %.1f um2" \
-    $core_area_um2 $band_area $channel_area $margin_area]
+set free_area [expr {$core_area_um2 - $band_area - $channel_area}]
+utilization_line [format "core %.1f um2, partitions %.1f um2, channels %.1f um2" $core_area_um2 $band_area $channel_area]
 utilization_line [format "SRAMs %.1f um2, top cells %.1f um2, taps %.1f um2" $sram_area $cell_area $tap_area]
-utilization_line [format "over the placeable area %.1f%% (target %.0f%%), over the core less partitions %.1f%%" \
-    [expr {100.0 * ($cell_area + $sram_area) / $placeable_area}] [expr {100.0 * $top_target_utilization}] \
-    [expr {100.0 * ($cell_area + $sram_area) / $free_area}]]
+utilization_line [format "over the core less partitions and channels %.1f%% (target %.0f%% at the netlist)" \
+    [expr {100.0 * ($cell_area + $sram_area) / $free_area}] [expr {100.0 * $top_target_utilization}]]
