@@ -18,7 +18,7 @@ set hub_top_strip 6.0
 set hub_south_strip 12.0
 set core_inset 1.08
 
-# Top utilization, top cells and SRAMs over the core less the partitions
+# Top utilization, top cells and SRAMs over the core less the partitions and plain channels
 set top_target_utilization 0.52
 
 # Placement grids in microns
@@ -28,9 +28,11 @@ set partition_grid 0.192
 set sram_grid_y 2.16
 
 # Power straps and bumps
-set strap_width 1.2
-set strap_pitch 5.4
-set strap_offset 2.0
+# A via stack takes the width of the strap above it, and M6 and M7 shapes must stay within
+# 0.64 um across, so the straps are 0.6 um wide at half the pitch of a 1.2 um grid.
+set strap_width 0.6
+set strap_pitch 2.7
+set strap_offset 1.0
 set bump_pitch 54.0
 set bump_pad 16.0
 
