@@ -8,7 +8,7 @@ through it (area and pin counts against the floorplan, timing budgets across bou
 and corners, the clock and power plans, and the design's own hazards), recomputed its
 budgets and kept only faults they could show with a failing case. The plan was then fixed,
 and Ironstone-NDC specification is the result. DR1 to DR20 come from that review. DR21 to
-DR25 are later findings that changed the architecture, recorded in the same form.
+DR26 are later findings that changed the architecture, recorded in the same form.
 
 A finding is serious when the design as planned would compute a wrong result or miss a
 limit, and minor when a limit, margin or definition was off without a wrong result. Bench
@@ -209,3 +209,13 @@ records by their run name.
      - Both input-stage copies are zeroed when din_valid is low. Capture stores every
        cycle, with invalid samples as zero.
      - saturation, with din_valid low in mid-stream
+   * - DR26
+     - The top was sized over a placeable area that left out the port margins and the
+       25.9 um strip west of the west arm, which hold cells. By the measure over the core
+       less partitions and plain channels it started at 45%, and the die was about
+       3,500 um² larger than 52% gives.
+     - minor
+     - The outline counts the margins and the strip as free area. The hub is 14.6 um lower,
+       the die 238.14 x 221.94 um, and the top starts at 52.0%. The floorplan check holds the
+       starting figure to 52% within one point.
+     - the floorplan check (make check-floorplan), sign-off goal die_area_um2

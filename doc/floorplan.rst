@@ -45,7 +45,7 @@ strips and grids are set in ``settings.tcl``.
      - 16.72 x 84, 16.72 x 42 um
      - fakeram_256x128, fakeram_256x64
    * - top cell area
-     - 5,003.1 um²
+     - 5,041.3 um²
      - netlist after the scan flop swap
    * - port margin, plain channel, SRAM pin channel
      - 6, 10, 14 um
@@ -73,25 +73,26 @@ The script runs these steps.
    die's east edge, which makes the die 238.14 um wide.
 4. Find the least hub height, 105.3 um, from the south arm's stack and the SRAM row.
 5. Raise the hub in steps of 0.54 um until the SRAMs and the top cells fill at most 52% of
-   the placeable area, which holds at 142.02 um (DR20).
+   the core less the partitions and the plain channels, which holds at 127.44 um (DR20,
+   DR26). The port margins and the strip west of the west arm hold cells and count as free.
 6. Hang the south arm from the notch edge, with band 1 6 um below it and band 0 one channel
    lower, and stand the west arm on the hub. The die is the hub height plus the west arm's
-   94.5 um, 236.52 um in all.
+   94.5 um, 221.94 um in all.
 
 The stage log prints the outcome, and the same steps run again whenever synthesis changes
 the cell area or the partition is resized.
 
 ::
 
-   outline: die 238.14 x 236.52 um, notch corner (131.76, 142.02), partition 99.792 x 41.580 um
-   outline: SRAM 7022.4 um2, top cells 5003.1 um2, placeable 23181.6 um2, utilization 51.9%
-   outline: core less partitions 28654.0 um2, utilization 42.0%
+   outline: die 238.14 x 221.94 um, notch corner (131.76, 127.44), partition 99.792 x 41.580 um
+   outline: SRAM 7022.4 um2, top cells 5041.3 um2, core 41810.8 um2, partitions 16597.4 um2, channels 1995.8 um2
+   outline: utilization 52.0% of the core less partitions and channels, die 42799.9 um2
 
-The first line gives the six-vertex die (0, 0), (238.14, 0), (238.14, 142.02),
-(131.76, 142.02), (131.76, 236.52) and (0, 236.52). The script takes the channels at their
-nominal 10 um, so its placeable area is 14 um² larger than the one measured on the placed
-layout. The two utilization measures and the reason the second one starts below 52% are
-given in Ironstone-NDC specification (Utilization). The floorplan check uses the first.
+The first line gives the six-vertex die (0, 0), (238.14, 0), (238.14, 127.44),
+(131.76, 127.44), (131.76, 221.94) and (0, 221.94), 52,853 um² over its bounding box. The
+script takes the channels at their nominal 10 um, so its free area is 14 um² larger than
+the one measured on the placed layout. The floorplan check measures the same figure on the
+floorplan's netlist and holds it to 52% within one point.
 
 
 Placement of the partitions and SRAMs
@@ -109,43 +110,43 @@ southwest corner.
      - Size
      - Orientation
    * - die, notch corner
-     - (0, 0) to (238.14, 236.52), notch from (131.76, 142.02)
+     - (0, 0) to (238.14, 221.94), notch from (131.76, 127.44)
      - L, six vertices
      -
    * - u_band3
-     - (25.920, 193.728)
+     - (25.920, 179.136)
      - 99.792 x 41.58
      - R0
    * - u_band2
-     - (25.920, 142.080)
+     - (25.920, 127.488)
      - 99.792 x 41.58
      - R0
    * - u_band1
-     - (131.904, 94.272)
+     - (131.904, 79.680)
      - 99.792 x 41.58
      - R0
    * - u_band0
-     - (131.904, 42.624)
+     - (131.904, 28.032)
      - 99.792 x 41.58
      - R0
    * - capture SRAM of band 3 (column 0)
-     - (14.000, 51.840)
+     - (14.000, 36.720)
      - 16.72 x 84
      - R0
    * - capture SRAM of band 2 (column 1)
-     - (30.720, 51.840)
+     - (30.720, 36.720)
      - 16.72 x 84
      - MY
    * - kernel SRAMs 0 and 1 (column 2)
-     - (61.440, 51.840) and (61.440, 93.840)
+     - (61.440, 36.720) and (61.440, 79.680)
      - 16.72 x 42
      - R0
    * - capture SRAM of band 1 (column 3)
-     - (78.160, 51.840)
+     - (78.160, 36.720)
      - 16.72 x 84
      - MY
    * - capture SRAM of band 0 (column 4)
-     - (108.880, 51.840)
+     - (108.880, 36.720)
      - 16.72 x 84
      - R0
 
@@ -181,11 +182,11 @@ each of them.
      - 6.18 um
      - band 2 control and capture pins
    * - hub south part (south edge to the SRAM row)
-     - 51.84 um
+     - 36.72 um
      - trainer, APB, reset sequencer, clock root and dividers
    * - south strip under band 0
-     - 42.624 um
-     - top logic, the height added for utilization
+     - 28.032 um
+     - trainer rows and repair buffers, the height added for utilization
 
 The partitions sit on a 0.192 um grid, the common pitch of M4 to M7, so that their pins
 stay on the top's tracks. The SRAMs sit on the M4 track pitch, which puts their west-edge
@@ -216,27 +217,27 @@ horizontal edges on M5, 0.084 um deep and on tracks.
      - Stretch (um)
    * - band3_din, band3_din_valid
      - west
-     - y 207.5 to 213.7, level with band 3's din pins
+     - y 192.9 to 199.1, level with band 3's din pins
    * - band2_din, band2_din_valid
      - west
-     - y 155.9 to 162.0
+     - y 141.3 to 147.4
    * - band1_din, band1_din_valid
      - west (hub)
-     - y 108.1 to 114.2, crossing the hub to band 1
+     - y 93.5 to 99.6, crossing the hub to band 1
    * - band0_din, band0_din_valid
      - west (hub)
-     - y 56.4 to 62.6, crossing the hub to band 0
+     - y 41.8 to 48.0, crossing the hub to band 0
    * - clk_s, rst_n
      - west (hub)
-     - y 25.9 and 27.9, beside the clock root
+     - y 18.3 and 20.4, beside the clock root
    * - band3_dout, band3_dout_valid
      - notch, vertical edge (x = 131.76)
-     - y 219.5 to 225.7
+     - y 204.9 to 211.1
    * - band2_dout, band2_dout_valid
      - notch, vertical edge
-     - y 167.9 to 174.0
+     - y 153.3 to 159.4
    * - band1_dout, band1_dout_valid
-     - notch, horizontal edge (y = 142.02)
+     - notch, horizontal edge (y = 127.44)
      - x 224.6 to 230.7
    * - band0_dout, band0_dout_valid
      - notch, horizontal edge
@@ -284,18 +285,24 @@ straps to the top as M5 pins, and the SRAMs have theirs on M4.
      - rails on every row
      - M1 to M2
    * - M9
-     - 1.2 um straps, one VDD and one VSS every 5.4 um, VDD centred at x = 3.68 + 5.4k um
+     - 0.6 um straps, one VDD and one VSS every 2.7 um
      - M2 rails by via stacks of up to four columns, M8, SRAM M4 pins
    * - M8
-     - 1.2 um straps every 5.4 um per net, over each partition only
+     - 0.6 um straps every 2.7 um per net, over each partition only
      - partition M5 straps, M9
 
 M8 and M2 both run horizontally, so the rails can only reach the grid under the M9 straps.
 M8 straps across the hub would leave the rails between them without a connection, which
 the grid generator refuses, and so M8 is drawn only over the partitions, whose M5 straps
-need a horizontal layer to reach M9. M9 straps wider than 1.2 um make the grid generator
-drop the rail stacks, and a strap pitch of 10.8 um left the rows of the 6 um notch margin
-without a VDD strap. The 5.4 um pitch puts both nets over every margin.
+need a horizontal layer to reach M9.
+
+A via stack takes the width of the strap above it on every layer it passes. The rules
+allow M6 and M7 shapes at most 0.64 um across (M6.W.2, M7.W.2), so the straps are 0.6 um
+wide, at half the pitch that 1.2 um straps had, which keeps the same metal. The grid
+generator's default arrays also set V6 cuts 34 nm apart and V8 cuts closer than the GDS
+allows, against 45 nm in the rules (V6.S.1-2-3). Every stack therefore keeps its cuts at a
+0.114 um pitch, and the partitions' M5 to M8 stacks at 0.078 um, which leaves 46 nm between
+V6 cuts.
 
 The bumps stand on a checkerboard centred on the die, with sites 27 um apart. Sites
 alternate between VDD and VSS, so each net has a bump every 54 um along both axes. A site is

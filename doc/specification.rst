@@ -512,11 +512,11 @@ through each. The figures below are die coordinates in microns.
 
 ::
 
-   y=236.52 +-----------------+
+   y=221.94 +-----------------+
             | u_band3         |    notch: recombination filter
             |  channel        |    (bands 3 and 2 out on the vertical edge)
             | u_band2         |
-   y=142.02 +-----------------+-------------------------+
+   y=127.44 +-----------------+-------------------------+
             |                 | u_band1                 |  (bands 1 and 0 out on
             | hub: SRAM row,  |  channel                |   the horizontal edge)
             | trainer, APB,   | u_band0                 |
@@ -542,8 +542,8 @@ partitions and the top's cell area. Cell areas are taken after the scan flop swa
      - partition cell area (14,251 cells at TAPS = 3)
      - 2,237.8 um²
    * - A_t
-     - top cell area
-     - 5,003.1 um²
+     - top cell area after the scan flop swap
+     - 5,041.3 um²
    * - A_sram
      - 4 x 16.72 x 84 + 2 x 16.72 x 42
      - 7,022.4 um²
@@ -585,19 +585,21 @@ ends with the east margin, so the die needs 131.904 + 99.792 + 6 = 237.696 um an
 The west arm holds two partitions, their channel and a north inset, 2 x 41.58 + 10 + 1.08 =
 94.24 um, which is 94.5 um on the die grid. The hub's height H must hold the south arm's
 stack with its margins (6 + 93.16 + 6 = 105.16 um) and the SRAM row with a 12 um south strip
-and a 6 um top strip (102 um). H is then raised until the placeable area, the core less the
-partition footprints, the plain channels and the port margins, holds the SRAMs and the top
-cells at 52% (DR20). The core is inset by 1.08 um, and the port margins run along the west
-edge (H + 94.5 um), both notch edges (94.5 and 106.38 um) and the east edge (H).
+and a 6 um top strip (102 um). H is then raised until the free area, the core less the
+partition footprints and the plain channels, holds the SRAMs and the top cells at 52%
+(DR20, DR26). The plain channels are hard blockages and hold no cells. The port margins and
+the strip west of the west arm hold port buffers and top logic, so they count as free area.
+The core is inset by 1.08 um.
 
-    core area      = 235.98 (H - 2.16) + 129.6 x 94.5
+    core area = 235.98 (H - 2.16) + 129.6 x 94.5 = 235.98 H + 11,737.5 um²
 
-    placeable area = core area - 4 x 4,149.4 - 2 x 99.792 x c - m (2H + 295.38) = 223.98 H - 8,628 um²
+    free area = core area - 4 x 4,149.4 - 2 x 99.792 x c = 235.98 H - 6,855.7 um²
 
-    (A_sram + A_t) / 0.52 = 23,126 um², so H >= 141.77 um, 142.02 um on the die grid.
+    (A_sram + A_t) / 0.52 = 23,199.4 um², so H >= 127.36 um, 127.44 um on the die grid.
 
-The added height lands in the south strip under band 0 and in the hub's south part, where
-the top's logic is placed.
+The die is then 238.14 x 221.94 um over its bounding box (52,853 um²), and the L itself
+covers 42,800 um². The added height lands in the south strip under band 0 and in the hub's
+south part, where the top's logic is placed.
 
 .. list-table::
    :header-rows: 1
@@ -607,61 +609,55 @@ the top's logic is placed.
      - Size
      - Origin (x, y)
    * - hub
-     - 131.76 x 142.02 um
+     - 131.76 x 127.44 um
      - (0, 0)
    * - west arm
      - 131.76 x 94.5 um
-     - (0, 142.02)
+     - (0, 127.44)
    * - south arm
-     - 106.38 x 142.02 um
+     - 106.38 x 127.44 um
      - (131.76, 0)
    * - notch
      - 106.38 x 94.5 um
-     - (131.76, 142.02)
+     - (131.76, 127.44)
    * - u_band3
      - 99.792 x 41.58 um
-     - (25.920, 193.728)
+     - (25.920, 179.136)
    * - u_band2
      - 99.792 x 41.58 um
-     - (25.920, 142.080)
+     - (25.920, 127.488)
    * - u_band1
      - 99.792 x 41.58 um
-     - (131.904, 94.272)
+     - (131.904, 79.680)
    * - u_band0
      - 99.792 x 41.58 um
-     - (131.904, 42.624)
+     - (131.904, 28.032)
 
 Utilization
 -----------
 
-Utilization is the project's own measure. For a partition it is the cell area over its
-core. The top has two measures, both over the same core of 45,251.4 um².
+Utilization is the project's own measure, taken on the netlist after the scan flop swap,
+before taps and repair buffers. For a partition it is the cell area over its core, and it
+starts at 58.0%. For the top it is the area of the top cells and the SRAMs over the core
+less the partitions and the plain channels, which are hard blockages. Taps count in neither.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 16 17 17
+   :widths: 46 18 18 18
 
-   * - Top cells and SRAMs over
-     - Area
+   * - Top cells and SRAMs over the core less partitions and channels
+     - Free area
      - Floorplan
      - Placed
-   * - the placeable area (core less partitions, plain channels and port margins)
-     - 23,168 um²
-     - 51.9%
+   * - core 41,810.8 um², partitions 16,597.4 um², channels 2,009.4 um²
+     - 23,204 um²
+     - 52.0%
      - 55.4%
-   * - the core less the partitions
-     - 28,654 um²
-     - 42.0%
-     - 44.8%
 
-The outline is sized by the placeable measure, and the floorplan check holds the placed top
-to it (45% to 60%). By the second measure, the plan's original definition of top
-utilization, the top starts below the 52% starting target, at 42.0%. The reason is that it
-counts the plain channels (2,009 um²) and the port margins (3,477 um²) as free area,
-although they hold no cells. The SRAM row fixes the hub's width and the partitions fix the arms, so the
-hub's height is the only free size. Setting it for 52% by the plan's measure (H = 118.8 um)
-would put the cells at about 67% of the area where they can stand. Placement raises both
-figures, because repair adds about 800 um² of buffers and larger cells.
+The floorplan check holds the starting figure of each level to its target within one point
+(58% in the partition, 52% at the top). Placement raises the figure, because repair adds
+about 800 um² of buffers and larger cells, and the routed figure is reported by the target
+check without a limit.
 
 Placement and routing
 ---------------------
@@ -960,5 +956,6 @@ control output is unknown after reset. The flat timing run times the design acro
 hierarchy, including the three neighbor hops, the div_rst and rst_s chains and the
 kern_apply registers, so that the dividers leave reset in phase and the swap reaches the
 four bands on one edge. The scan shift simulation runs through every chain on the
-stitched netlist. The floorplan check holds the placed design to the utilization,
-keep-outs, pin sides, macro orientation, chains and routing layers given here.
+stitched netlist. The floorplan check holds the floorplan's netlist to the starting
+utilization and the placed design to the keep-outs, pin sides, macro orientation, chains
+and routing layers given here.
