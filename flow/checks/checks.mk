@@ -7,7 +7,7 @@ FLAT_SESSIONS := func:SS func:FF shift:SS shift:FF
 # Timer settings of the tool layer, when it gives any
 export FLAT_TIMER_SETTINGS
 
-.PHONY: flat-timing flat-timing-bad check-targets check-targets-bad
+.PHONY: flat-timing flat-timing-bad check-targets check-targets-bad crossing-report crossing-report-bad
 
 # Flat timing, one session for each mode and corner
 # Every session runs, and the target fails when any of them fails.
@@ -33,6 +33,20 @@ check-targets:
 	    echo "check-targets: layout of $$level"; \
 	    LAYOUT_LEVEL=$$level $(PNR_RUN) $(CHECKS_DIR)/layout_targets.tcl 2>&1 \
 	        | tee $(FLAT_DIR)/targets_$$level.log || status=1; \
+	done; \
+	exit $$status
+
+# Crossings among clk_s, clk_h and clk_q, one functional session at SS and one at FF
+# CROSSING_LEVEL=ndc_band reports the routed partition alone.
+CROSSING_LEVEL ?= flat
+crossing-report:
+	@mkdir -p $(FLAT_DIR)
+	@status=0; \
+	for corner in SS FF; do \
+	    echo "crossing-report: $(CROSSING_LEVEL) at $$corner"; \
+	    CROSSING_LEVEL=$(CROSSING_LEVEL) FLAT_MODE=func FLAT_CORNER=$$corner FLAT_DIR=$(FLAT_DIR) \
+	        $(PNR_RUN) $(CHECKS_DIR)/crossing_report.tcl 2>&1 | tee $(FLAT_DIR)/crossing_$(CROSSING_LEVEL)_$$corner.log \
+	        || status=1; \
 	done; \
 	exit $$status
 
@@ -93,3 +107,12 @@ check-targets-bad:
 	    FLAT_TOP_NETLIST=$(BAD_DIR)/clock/$(notdir $(TOP_NETLIST)) FLAT_BAND_NETLIST=$(BAD_DIR)/band_late.v,\
 	    $(CHECKS_DIR)/flat_targets.tcl,'insertion clk_s +FAIL .* at u_band1/' 'skew within clk_s +FAIL .*u_band1/')
 	@echo "check-targets-bad: every check failed on its doctored input, as it must"
+
+# Show the crossing report failing on a false path from clk_h to clk_s
+crossing-report-bad:
+	@mkdir -p $(BAD_DIR)
+	echo 'set_false_path -from [get_clocks clk_h] -to [get_clocks clk_s]' > $(BAD_DIR)/crossing_false_path.sdc
+	$(call expect_failure,crossing,CROSSING_LEVEL=$(CROSSING_LEVEL) CROSSING_EXTRA_SDC=$(BAD_DIR)/crossing_false_path.sdc \
+	    FLAT_MODE=func FLAT_CORNER=SS FLAT_DIR=$(BAD_DIR)/flat,$(CHECKS_DIR)/crossing_report.tcl,\
+	    'clk_h +-> clk_s .* FAIL' 'setup times no functional path')
+	@echo "crossing-report-bad: the crossing report failed on the false path, as it must"
