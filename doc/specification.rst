@@ -408,14 +408,323 @@ bypass muxes give ``clk_h = test_mode ? clk_s_int : h`` and ``clk_q = test_mode 
 q``, and the generated clocks are defined at the mux outputs, not at the divider
 registers. ``pclk_int = test_mode ? scan_clk : pclk``.
 
-clk_s, clk_h and clk_q are timed together at their real edge relation, with no clock group
-and no false path among them. pclk crosses to the core only through the request and
-acknowledge handshake, the core-reset flag and irq, each through ``ndc_sync``.
+clk_s, clk_h and clk_q are timed together at their real edge relation, with no clock group,
+false path or multicycle path among them. pclk crosses to the core only through the request
+and acknowledge handshake, the core-reset flag and irq, each through ``ndc_sync``.
 
 Every partition pin is timed on clk_s (DR9). The capture writer and the shadow set run on
 the band's clk_h and meet the pins through clk_s registers that load on the clk_h phase,
 which the band's divider gives. A timing model has arcs only for clocks that enter at its
 pins, so this keeps cap_* and kern_* timed at the top.
+
+Clock crossings
+---------------
+
+The clk_s edges are numbered from edge 0, the first edge after div_rst falls, on which every
+divider rises. clk_h then rises on the even edges and clk_q on the edges with n mod 4 = 0,
+and the phase of edge n is n mod 4. h_phase, q_phase and the band's phase register follow
+the dividers, so a register enabled by h_phase (or by the band's phase) loads on the odd
+edges, in the middle of a clk_h period.
+
+A clk_s register that clk_h or clk_q logic reads must change only on odd edges, or be held
+by a qualifier on every edge on which its destination takes it. The divided clocks come
+from clk_s registers, so a zero-delay simulation raises them after the clk_s registers of
+the same edge have updated. A destination then takes the new value in simulation and the
+old one in the hardware. No rule is needed in the other directions. A clk_h or clk_q
+register that clk_s logic reads gives its old value in both, and clk_h and clk_q rise in the
+same simulation step, so the crossings between them behave as in the hardware.
+
+The timer checks setup from the latest launching edge before the capturing edge and hold
+on the shared edge, so every hold requirement is 0. The setup uncertainty is that of the
+capturing clock. The band clk_h clocks exist in the flat design, and each is in phase with
+the top's clk_h.
+
+.. list-table:: Edge relations
+   :header-rows: 1
+   :widths: 16 16 22 22 12 12
+
+   * - From
+     - To
+     - Launch edge
+     - Capture edge
+     - Setup (ps)
+     - Hold (ps)
+   * - clk_s
+     - clk_h, band clk_h
+     - clk_s at 888.888 ps
+     - clk_h at 1,777.776 ps
+     - 888.888
+     - 0
+   * - clk_h, band clk_h
+     - clk_s
+     - clk_h at 0
+     - clk_s at 888.888 ps
+     - 888.888
+     - 0
+   * - clk_s
+     - clk_q
+     - clk_s at 2,666.664 ps
+     - clk_q at 3,555.552 ps
+     - 888.888
+     - 0
+   * - clk_q
+     - clk_s
+     - clk_q at 0
+     - clk_s at 888.888 ps
+     - 888.888
+     - 0
+   * - clk_h
+     - clk_q
+     - clk_h at 1,777.776 ps
+     - clk_q at 3,555.552 ps
+     - 1,777.776
+     - 0
+   * - clk_q
+     - clk_h
+     - clk_q at 0
+     - clk_h at 1,777.776 ps
+     - 1,777.776
+     - 0
+
+No path runs between the top's clk_h or clk_q and a band clk_h, or between two band clk_h
+clocks, because every band pin is registered on clk_s.
+
+The table below lists every crossing. Names inside a band are those of ``ndc_band``, and
+``u_bandN/`` marks them in the top. The phase is that of the edge on which the source
+changes. A source marked "any" is held by its qualifier instead. The scan chains also link
+flops of different clocks. Their scan inputs are timed at the same relations in the
+functional mode but carry no data there, so they are not listed.
+
+.. list-table:: Crossings among clk_s, clk_h and clk_q
+   :header-rows: 1
+   :widths: 9 10 22 22 21 8 8
+
+   * - Level
+     - From, to
+     - Source
+     - Destination
+     - Qualifier
+     - Phase
+     - Setup, hold (ps)
+   * - band
+     - clk_s, clk_h
+     - u_divider.rst_h
+     - u_capture.armed, busy, source, count, u_coef.shadow
+     - synchronous reset
+     - 1, 3
+     - 888.888, 0
+   * - band
+     - clk_s, clk_h
+     - u_capture.start_q, source_q
+     - u_capture.armed, source
+     - writer idle, start_q for source_q
+     - 1, 3
+     - 888.888, 0
+   * - band
+     - clk_s, clk_h
+     - u_coef.load_q, data_q
+     - u_coef.shadow
+     - load_q for data_q
+     - 1, 3
+     - 888.888, 0
+   * - band
+     - clk_h, clk_s
+     - u_capture.source
+     - u_capture.first_half (even edges), cap_wdata (odd edges)
+     - phase
+     - 0, 2
+     - 888.888, 0
+   * - band
+     - clk_h, clk_s
+     - u_capture.busy, count
+     - u_capture.cap_we, cap_ce, cap_addr
+     - none, every edge
+     - 0, 2
+     - 888.888, 0
+   * - band
+     - clk_h, clk_s
+     - u_coef.shadow
+     - u_coef.coef
+     - apply_q
+     - 0, 2
+     - 888.888, 0
+   * - boundary
+     - clk_s, clk_h
+     - u_bandN/u_capture.cap_wdata
+     - u_ram_captureN wd_in
+     - cap_ce and cap_we
+     - 1, 3
+     - 888.888, 0
+   * - boundary
+     - clk_s, clk_h
+     - u_bandN/u_capture.cap_addr
+     - u_ram_captureN addr_in, through the capture control's port mux
+     - cap_ce
+     - 1, 3
+     - 888.888, 0
+   * - boundary
+     - clk_s, clk_h
+     - u_bandN/u_capture.cap_we, cap_ce
+     - u_ram_captureN ce_in, we_in and the port mux select
+     - none
+     - 1, 3, and any on a core reset (open, below)
+     - 888.888, 0
+   * - boundary
+     - clk_h, clk_s
+     - u_kernel.kern_data, kern_load
+     - u_bandN/u_coef.data_q, load_q
+     - phase
+     - 0, 2
+     - 888.888, 0
+   * - top
+     - clk_s, clk_h
+     - u_clock_reset.rst_capture_h, rst_kernel_h
+     - clk_h registers of u_capture and u_kernel
+     - synchronous reset
+     - 1, 3
+     - 888.888, 0
+   * - top
+     - clk_s, clk_q
+     - u_clock_reset.rst_trainer, rst_kernel_h
+     - u_trainer, u_kernel.swap_request
+     - synchronous reset
+     - 1, 3
+     - 888.888, 0
+   * - top
+     - clk_s, clk_h
+     - u_core.cap_read_req
+     - u_capture.read_ce, read_issued, read_address, read_band, read_slice, read_for_trainer,
+       host_ack
+     - none
+     - 1, 3
+     - 888.888, 0
+   * - top
+     - clk_s, clk_h
+     - u_core.cap_address, cap_read_slice
+     - u_capture.read_address, read_band, read_slice, read_ce
+     - cap_read_req
+     - any
+     - 888.888, 0
+   * - top
+     - clk_s, clk_h
+     - u_core.kern_req
+     - u_kernel.ram_ce, ram_we, ram_addr, ram_wdata, host_read_issued, host_ack
+     - none
+     - 1, 3
+     - 888.888, 0
+   * - top
+     - clk_s, clk_h
+     - u_core.kern_write, kern_band, kern_set, kern_data
+     - u_kernel.ram_we, ram_ce, ram_addr, ram_wdata, host_rdata, host_read_issued, host_ack
+     - kern_req
+     - any
+     - 888.888, 0
+   * - top
+     - clk_s, clk_h
+     - u_core.swap_set
+     - u_kernel.ram_addr
+     - a swap's reads, while swap busy
+     - any
+     - 888.888, 0
+   * - top
+     - clk_s, clk_h
+     - u_core.fit_band, fit_set (through the trainer's kern_wr_set)
+     - u_capture.read_band, read_ce, u_kernel.ram_ce, ram_we, ram_addr
+     - trainer busy, while fit busy
+     - any
+     - 888.888, 0
+   * - top
+     - clk_s, clk_q
+     - u_core.swap_start, fit_start
+     - u_kernel.swap_request, u_trainer.u_control.state, loaded, error
+     - none, one clk_q period
+     - 1
+     - 888.888, 0
+   * - top
+     - clk_s, clk_q
+     - u_core.fit_length, fit_lambda, fit_tone_enable, fit_tone_increment
+     - u_trainer back-substitution, control, regressors, factor store, tone generator
+     - trainer busy, while fit busy
+     - any
+     - 888.888, 0
+   * - top
+     - clk_h, clk_s
+     - u_capture.host_ack, host_rdata, u_kernel.host_ack, host_rdata
+     - u_core.state, ack, ack_rdata, cap_read_req, kern_req, kern_data
+     - h_phase for the acknowledges
+     - 0, 2
+     - 888.888, 0
+   * - top
+     - clk_h, clk_s
+     - u_kernel.apply_request
+     - u_kernel.apply_request_last, apply_pulse
+     - none
+     - 0, 2
+     - 888.888, 0
+   * - top
+     - clk_q, clk_s
+     - u_trainer.u_control.state, done, error
+     - u_core.fit_running_seen, fit_done_last, fit_flag, fit_failed, and through the automatic
+       swap swap_busy, swap_set, swap_pending, active_set, irq_status
+     - none
+     - 0
+     - 888.888, 0
+   * - top
+     - clk_q, clk_h
+     - u_kernel.swap_request
+     - u_kernel.request_last and, through the swap start, the read and port registers
+     - none
+     - 0
+     - 1,777.776, 0
+   * - top
+     - clk_q, clk_h
+     - u_trainer.u_regressors.cap_rd_req, fetched (cap_rd_index)
+     - u_capture.read_ce, read_issued, read_address, read_sample, read_band, read_slice,
+       read_for_trainer, cap_rd_ack
+     - none
+     - 0
+     - 1,777.776, 0
+   * - top
+     - clk_q, clk_h
+     - u_trainer.u_control.kern_wr_req, u_trainer.u_back_substitution.beta (kern_wr_data)
+     - u_kernel.ram_ce, ram_we, ram_addr, ram_wdata, trainer_writing, kern_wr_ack
+     - none
+     - 0
+     - 1,777.776, 0
+   * - top
+     - clk_h, clk_q
+     - u_capture.cap_rd_ack, cap_rd_own, cap_rd_nb, u_kernel.kern_wr_ack
+     - u_trainer regressors (fetch_state, fetched, own_next, neighbor_next, cap_rd_req), control
+       (state, kern_wr_req, done)
+     - none
+     - 0, 2
+     - 1,777.776, 0
+
+The core's registers and the clk_h and clk_q resets leave the same stage of the reset
+chain. A source that the core reset clears on an even edge therefore meets a destination
+that is reset on that edge too, so cap_read_req, kern_req, swap_start and fit_start need no
+other qualifier in reset.
+
+The band's cap_we and cap_ce break the rule. They are reset by the band's rst, which rises
+on any edge, and not by rst_h. When rst rises on an odd edge during a capture, cap_we and
+cap_ce fall on the next edge, which is a clk_h edge of the capture SRAM. The hardware then
+writes one more word, and the simulation does not. Ironstone-NDC interface (Resets) allows
+either value in that word, but the simulated SRAM no longer matches the hardware. This is
+open until the RTL changes.
+
+cap_start, cap_source, corr_enable, kern_apply, div_rst and rst_s reach the band pins on
+clk_s and are not crossings. cap_start changes on even edges and the band registers it on
+odd ones.
+
+Two checks cover the list. The crossing tests in ``tests/unit/crossing`` bind a monitor into
+the top during every testbench run. It counts the phase on which each source above changes
+and fails on a change that a destination edge takes while its qualifier holds. A separate
+bench drives a core reset into a capture on each phase and compares the capture SRAM with a
+copy loaded in hardware order, and its odd-phase case fails on the open crossing. The
+crossing report (``make crossing-report``) times every pair of clocks in the flat design at
+SS and FF. It fails when a pair of the list has no functional path, when the timer's setup
+or hold requirement differs from the table, and when a pair outside the list times a
+functional path.
 
 Reset sequence
 --------------
