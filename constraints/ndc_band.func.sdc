@@ -60,6 +60,12 @@ create_generated_clock -name clk_h -source [get_ports clk_s] -divide_by 2 \
 set_clock_uncertainty -setup 53.334 [get_clocks clk_h]
 set_clock_uncertainty -hold 8 [get_clocks clk_h]
 
+# Keep clk_s and clk_h at their edge relation
+# clk_h rises on every second clk_s edge, so both directions are checked for setup over one
+# clk_s period (888.888 ps) and for hold on the shared edge (0 ps). They take no clock group,
+# false path or multicycle. The clk_s registers that clk_h reads change mid-period, and the
+# check still assumes the worst edge.
+
 # Check for a timing view session
 # ndc_band.views.sdc sets ndc_band_views and then reads this file.
 set views [expr {[info exists ::ndc_band_views] && $::ndc_band_views}]

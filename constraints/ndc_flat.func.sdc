@@ -19,3 +19,8 @@ foreach band {0 1 2 3} {
     set_clock_uncertainty -setup 53.334 [get_clocks band${band}_clk_h]
     set_clock_uncertainty -hold 8 [get_clocks band${band}_clk_h]
 }
+
+# Keep the band clk_h at its edge relation with clk_s
+# Each is in phase with the top's clk_h and meets clk_s at one clk_s period for setup and on
+# the shared edge for hold, as in the partition. No path runs between a band clk_h and the
+# top's clk_h or clk_q, because every band pin is registered on clk_s.

@@ -70,6 +70,13 @@ set_clock_uncertainty -hold 8 [get_clocks clk_h]
 set_clock_uncertainty -setup 106.667 [get_clocks clk_q]
 set_clock_uncertainty -hold 8 [get_clocks clk_q]
 
+# Keep clk_s, clk_h and clk_q at their edge relations
+# All three rise together on every fourth clk_s edge. Setup is checked over one clk_s period
+# (888.888 ps) between clk_s and either divided clock, and over one clk_h period
+# (1,777.776 ps) between clk_h and clk_q. Hold is checked on the shared edge (0 ps). They take
+# no clock group, false path or multicycle. The clk_s registers that the divided clocks read
+# change mid-period, and the check still assumes the worst edge.
+
 # Hold the functional mode
 # test_mode = 0 selects clk_s, pclk and the dividers at the clock muxes, and scan_en = 0
 # keeps the scan path out. scan_clk and scan_in stay low outside scan test.
