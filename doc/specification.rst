@@ -724,7 +724,8 @@ copy loaded in hardware order, and its odd-phase case fails on the open crossing
 crossing report (``make crossing-report``) times every pair of clocks in the flat design at
 SS and FF. It fails when a pair of the list has no functional path, when the timer's setup
 or hold requirement differs from the table, and when a pair outside the list times a
-functional path.
+functional path. When you add a crossing, add it to this table and to the monitor, and a new
+pair of clocks to the report's list as well.
 
 Reset sequence
 --------------

@@ -32,14 +32,15 @@ module crossing_watch #(
         end
     end
 
-    // Count changes by the phase of the edge that made them
-    // {quarter, half} after edge n is 11, 10, 01, 00 for n mod 4 = 0, 1, 2, 3. Index 4 counts
-    // the edges on which the dividers are held. Counting starts once the source and the
-    // dividers are known.
+    // Name the group
     function automatic string label();
         return BAND < 0 ? NAME : $sformatf("band %0d %s", BAND, NAME);
     endfunction
 
+    // Count changes by the phase of the edge that made them
+    // {quarter, half} after edge n is 11, 10, 01, 00 for n mod 4 = 0, 1, 2, 3. Index 4 counts
+    // the edges on which the dividers are held. Counting starts once the source and the
+    // dividers are known.
     always @(negedge clk_s) begin
         int phase;
 
