@@ -151,7 +151,7 @@ class Band:
         else:
             first_half = selected
         outputs["cap_addr"] = self.count
-        outputs["cap_we"] = 0 if self.rst else self.busy
+        outputs["cap_we"] = self.busy
         outputs["cap_ce"] = outputs["cap_we"]
 
         # Copy the shadow set on apply

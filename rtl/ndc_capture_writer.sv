@@ -78,14 +78,12 @@ module ndc_capture_writer
     end
 
     // Drive SRAM controls from clk_s pin registers
+    // They follow busy alone, which changes only on clk_h edges, so they change one clk_s
+    // cycle later, mid-period. A clear by rst could land on a clk_h edge and race the
+    // capture SRAM; busy is cleared by rst_h instead.
     always_ff @(posedge clk_s) begin
-        if (rst) begin
-            cap_we <= 1'b0;
-            cap_ce <= 1'b0;
-        end else begin
-            cap_we <= busy;
-            cap_ce <= busy;
-        end
+        cap_we <= busy;
+        cap_ce <= busy;
     end
 
     always_ff @(posedge clk_s) begin
