@@ -55,10 +55,10 @@ MACRO_GDS       := build/ndc_band/6_final.gds
 GDS_ALLOW_EMPTY := fakeram_256x(64|128)
 
 # Hold margins of the functional and the shift repair, in ps
-# Routed and extracted, the large trees come out 30 to 50 ps earlier than their estimates, and
-# the pclk delay chain and the partition pins less so. Scan paths between these trees lost up
-# to 24 ps of shift hold, against the 15 ps margin that serves the partition.
-HOLD_MARGINS := 2 25
+# The shift margin covers the largest gap between the repair's estimate and sign-off's FF hold
+# on the routed top, 19.0 ps over the 8,042 endpoints within 30 ps of a miss (p99 9.8 ps,
+# run R13). Most scan hops sit near 25 ps, so a margin at that figure buffered nearly every hop.
+HOLD_MARGINS := 2 20
 
 # Threshold voltages open to synthesis
 SYNTH_VTS ?= LVT RVT
