@@ -21,7 +21,7 @@ VIEW_DIR   := $(BUILD_DIR)/views
 
 # Stages and their checkpoints
 # Every layout checkpoint is written as .odb and as .def.
-STAGES      := synth floorplan pdn gplace place report views scan cts route finish gds final-report
+STAGES      := synth floorplan pdn gplace place report views scan cts route eco finish gds final-report
 SYNTH_NET   := $(BUILD_DIR)/1_synth.v
 FLOORPLAN   := $(BUILD_DIR)/2_floorplan
 PDN         := $(BUILD_DIR)/3_pdn
@@ -30,6 +30,7 @@ PLACE       := $(BUILD_DIR)/4_place
 SCAN        := $(BUILD_DIR)/5_1_scan
 CTS         := $(BUILD_DIR)/5_2_cts
 ROUTE       := $(BUILD_DIR)/5_3_route
+ECO         := $(BUILD_DIR)/5_4_eco
 FINAL       := $(BUILD_DIR)/6_final
 LAYOUT_DEF   = $(lastword $(wildcard $(PLACE).def $(FINAL).def))
 
@@ -68,7 +69,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: all level flow $(STAGES) picture floorplan-picture doc-picture signoff ci ci-model ci-function ci-early ci-flow ci-equivalence check-floorplan check-floorplan-bad \
+.PHONY: all level flow $(STAGES) picture floorplan-picture doc-picture signoff ci ci-model ci-crossing ci-function-band ci-function-top \
+        ci-equivalence ci-early-band ci-early-top ci-floorplan ci-function ci-early ci-flow check-floorplan check-floorplan-bad \
         clean-level FORCE
 
 # Every level from RTL to its placed layout and views
@@ -91,6 +93,7 @@ picture: $(REPORT_DIR)/4_place.png
 scan: $(SCAN).odb
 cts: $(CTS).odb
 route: $(ROUTE).odb
+eco: $(ECO).odb
 finish: $(FINAL).odb
 gds: $(FINAL).gds
 final-report: $(REPORT_DIR)/6_final_func_SS.rpt
@@ -213,12 +216,19 @@ $(STAMP_DIR)/route.sha: $(CTS).odb FORCE
 $(ROUTE).odb: $(STAMP_DIR)/route.sha
 	$(call pnr_stage,route,5_3_route,$(CTS).odb)
 
+# Timing ECO on the routed layout, which sizes the cells of the last misses
+$(STAMP_DIR)/eco.sha: $(ROUTE).odb FORCE
+	$(call stamp, $(ROUTE).odb $(FLOW_COMMON) $(FLOW_DIR)/scripts/eco.tcl)
+
+$(ECO).odb: $(STAMP_DIR)/eco.sha
+	$(call pnr_stage,eco,5_4_eco,$(ROUTE).odb)
+
 # Fill, final checks, final layout, netlist and parasitics
-$(STAMP_DIR)/finish.sha: $(ROUTE).odb FORCE
-	$(call stamp, $(ROUTE).odb $(FLOW_COMMON) $(FLOW_DIR)/scripts/finish.tcl $(wildcard $(LEVEL_DIR)/finish.tcl))
+$(STAMP_DIR)/finish.sha: $(ECO).odb FORCE
+	$(call stamp, $(ECO).odb $(FLOW_COMMON) $(FLOW_DIR)/scripts/finish.tcl $(wildcard $(LEVEL_DIR)/finish.tcl))
 
 $(FINAL).odb: $(STAMP_DIR)/finish.sha
-	$(call pnr_stage,finish,6_final,$(ROUTE).odb)
+	$(call pnr_stage,finish,6_final,$(ECO).odb)
 
 # GDS merged from the final DEF, the cell layouts and those of the partitions
 $(FINAL).gds: $(FINAL).odb $(FLOW_DIR)/scripts/merge_gds.py $(MACRO_GDS)
@@ -300,33 +310,50 @@ signoff:
 
 # Continuous integration
 # Sign-off's function checks and coverage run at both levels, the models and unit benches
-# run, the band runs through global placement and its netlist from there is proved against
-# the RTL, and an early sign-off run holds each level's constraints to its limits.
+# run, the band is placed and its globally placed netlist is proved against the RTL, and an
+# early sign-off run holds each level's constraints to its limits. The parts run side by
+# side, each at a pinned job or thread count, and only the band's placement is shared.
 CI_DIR := build/ci
 CI_JOBS ?= 4
+CI_PARTS := ci-model ci-crossing ci-function-band ci-function-top ci-equivalence ci-early-band ci-early-top ci-floorplan
 
 ci-model:
 	python3 model/check_trainer_precision.py
 	OUT=$(CI_DIR)/band_unit sh tests/unit/band/run.sh
 	OUT=$(CI_DIR)/trainer_unit sh tests/unit/trainer/run.sh
 
-ci-function:
+ci-crossing:
+	$(MAKE) -C tests/unit/crossing OUT=$(abspath $(CI_DIR))/crossing all bench-bad
+
+ci-function-band:
 	signoff run signoff/ndc_band.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/ndc_band.function
+
+ci-function-top:
 	signoff run signoff/ndc_top.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/ndc_top.function
 
+ci-function: ci-function-band ci-function-top
+
 ci-flow:
-	$(MAKE) LEVEL=ndc_band gplace
+	$(MAKE) LEVEL=ndc_band THREADS=4 place
 
 ci-equivalence: ci-flow
-	$(MAKE) LEVEL=ndc_band equivalence
+	$(MAKE) LEVEL=ndc_band THREADS=2 equivalence
 
-ci-early: ci-flow
-	signoff run signoff/ndc_band.toml -j $(CI_JOBS) --early build/ndc_band/4_1_gplace.def --out $(CI_DIR)/ndc_band.early
-	$(MAKE) LEVEL=ndc_top synth
-	signoff run signoff/ndc_top.toml -j $(CI_JOBS) --early build/ndc_top/1_synth.v --out $(CI_DIR)/ndc_top.early
+ci-early-band: ci-flow
+	signoff run signoff/ndc_band.toml -j 2 --early build/ndc_band/4_1_gplace.def --out $(CI_DIR)/ndc_band.early
 
-ci: ci-model ci-function ci-equivalence ci-early
+ci-early-top:
+	$(MAKE) LEVEL=ndc_top THREADS=2 synth
+	signoff run signoff/ndc_top.toml -j 2 --early build/ndc_top/1_synth.v --out $(CI_DIR)/ndc_top.early
+
+ci-early: ci-early-band ci-early-top
+
+ci-floorplan: ci-flow
 	$(MAKE) LEVEL=ndc_band check-floorplan check-floorplan-bad
+
+ci:
+	$(MAKE) -j $(words $(CI_PARTS)) --output-sync=line $(CI_PARTS)
+	@echo "ci: every part passed"
 
 clean-level:
 	rm -rf $(BUILD_DIR)

@@ -131,6 +131,20 @@ proc setup_timing {} {
     set_dont_use [concat $::dont_use_cells $::slvt_cells]
 }
 
+# Time each partition by its own view of each corner
+# A checkpoint reads the slow view for every corner, and its clock-to-output hides hold at the
+# fast one. A view read for one corner gives that corner its delays.
+proc read_corner_views {corners} {
+    foreach corner $corners {
+        foreach file $::env(MACRO_LIBS) {
+            set view [string map [list _SS.lib _$corner.lib] $file]
+            if {$view ne $file && [file exists $view]} {
+                read_liberty {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $view
+            }
+        }
+    }
+}
+
 # Open the previous checkpoint of a layout stage
 proc open_checkpoint {corners} {
     read_db $::env(INPUT_DB)

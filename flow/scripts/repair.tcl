@@ -8,18 +8,7 @@ set checks $::env(REPAIR_CHECKS)
 set hold_margin $::env(HOLD_MARGIN)
 set ::clock_tree_built 1
 open_checkpoint $corners
-
-# Time each partition by its own view of each corner
-# The checkpoint reads the slow view for every corner, and its clock-to-output hides hold
-# at the fast one. A view read for one corner gives that corner its delays.
-foreach corner $corners {
-    foreach file $::env(MACRO_LIBS) {
-        set view [string map [list _SS.lib _$corner.lib] $file]
-        if {$view ne $file && [file exists $view]} {
-            read_liberty {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $view
-        }
-    }
-}
+read_corner_views $corners
 estimate_parasitics -placement
 puts "repair: $checks at $corners with [file tail $::env(SDC_FILE)], hold margin $hold_margin ps"
 report_worst_slack -max -digits 1

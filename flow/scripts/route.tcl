@@ -3,18 +3,7 @@
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
 open_checkpoint {SS FF}
-
-# Time each partition by its own view of each corner
-# The checkpoint reads the slow view for every corner, and its clock-to-output hides hold
-# at the fast one. A view read for one corner gives that corner its delays.
-foreach corner {SS FF} {
-    foreach file $::env(MACRO_LIBS) {
-        set view [string map [list _SS.lib _$corner.lib] $file]
-        if {$view ne $file && [file exists $view]} {
-            read_liberty -corner $corner $view
-        }
-    }
-}
+read_corner_views {SS FF}
 set report_dir $::env(REPORT_DIR)
 level_hook route
 
