@@ -43,6 +43,7 @@ MACRO_LIBS :=
 MACRO_GDS  :=
 GDS_ALLOW_EMPTY :=
 SYNTH_BLACKBOXES :=
+CTS_INPUTS :=
 SHIFT_SDC  ?= constraints/$(LEVEL).shift.sdc
 include $(LEVEL_DIR)/level.mk
 VIEW_SOURCE ?= $(PLACE)
@@ -199,7 +200,7 @@ endef
 
 $(STAMP_DIR)/cts.sha: $(SCAN).odb FORCE
 	$(call stamp, $(SCAN).odb $(FLOW_COMMON) $(SHIFT_SDC) $(FLOW_DIR)/scripts/cts.tcl \
-	    $(FLOW_DIR)/scripts/repair.tcl $(wildcard $(LEVEL_DIR)/cts.tcl $(LEVEL_DIR)/repair.tcl), \
+	    $(FLOW_DIR)/scripts/repair.tcl $(wildcard $(LEVEL_DIR)/cts.tcl $(LEVEL_DIR)/repair.tcl) $(CTS_INPUTS), \
 	    $(CTS_ARGS) $(REPAIR_CORNERS) $(HOLD_MARGINS))
 
 $(CTS).odb: $(STAMP_DIR)/cts.sha

@@ -16,9 +16,16 @@ proc clock_root_net {clock} {
 }
 
 # Partition insertion behind its clock pin
-# The routed partition's own report gives its registers about 200 ps at SS, against 207 ps in
-# its view, so each partition pin aims 200 ps ahead of the target.
-set macro_insertion {ndc_band 200.0}
+# Each partition pin aims ahead of the target by the mean clk_s arrival that the routed
+# partition's own report gives at SS, which can differ from its view by 10 to 30 ps.
+set band_report build/ndc_band/reports/6_final_func_SS.rpt
+set report [open $band_report]
+if {![regexp -line {^clk_s +insertion +([0-9.]+) ps mean} [read $report] -> band_insertion]} {
+    error "cts: no clk_s insertion in $band_report"
+}
+close $report
+set macro_insertion [list ndc_band $band_insertion]
+puts "cts: partition registers $band_insertion ps behind the clock pin"
 
 # Keep the channel hops plain
 # The hops from band 1 to band 0 and from band 3 to band 2 cross a channel without rows, as

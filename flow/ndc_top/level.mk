@@ -54,6 +54,9 @@ MACRO_LIBS := $(PARTITION_VIEWS)/ndc_band_SS.lib \
 MACRO_GDS       := build/ndc_band/6_final.gds
 GDS_ALLOW_EMPTY := fakeram_256x(64|128)
 
+# The partition's routed clock arrival, which the tree stage aims at
+CTS_INPUTS := build/ndc_band/reports/6_final_func_SS.rpt
+
 # Hold margins of the functional and the shift repair, in ps
 # The shift margin covers the largest gap between the repair's estimate and sign-off's FF hold
 # on the routed top, 19.0 ps over the 8,042 endpoints within 30 ps of a miss (p99 9.8 ps,
