@@ -86,7 +86,7 @@ pdn: $(PDN).odb
 gplace: $(GPLACE).odb
 place: $(PLACE).odb
 report: $(REPORT_DIR)/4_place_timing.rpt
-views: $(VIEW_DIR)/$(TOP).lef
+views: $(VIEW_DIR)/$(TOP).lef $(VIEW_LIBS)
 picture: $(REPORT_DIR)/4_place.png
 scan: $(SCAN).odb
 cts: $(CTS).odb
@@ -164,16 +164,20 @@ doc/images/$(TOP)_floorplan.png: $(PDN).odb $(LEVEL_DIR)/picture.tcl
 	    openroad -no_init -no_splash -exit $(LEVEL_DIR)/picture.tcl 2>&1 | tee $(LOG_DIR)/3_pdn_picture.log
 
 # Abstract and timing views, one session a corner
+# A routed source is read with its extracted parasitics, which must be there.
 VIEW_CORNERS := SS FF TT
+VIEW_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
+VIEW_SPEF     = $(if $(filter $(FINAL),$(VIEW_SOURCE)),$(FINAL).spef)
 $(STAMP_DIR)/views.sha: $(VIEW_SOURCE).odb FORCE
-	$(call stamp, $(VIEW_SOURCE).odb $(VIEWS_SDC) $(FLOW_COMMON) $(FLOW_DIR)/scripts/write_views.tcl)
+	$(call stamp, $(VIEW_SOURCE).odb $(VIEW_SPEF) $(VIEWS_SDC) $(FLOW_COMMON) $(FLOW_DIR)/scripts/write_views.tcl \
+	    $(FLOW_DIR)/scripts/handoff_common.tcl)
 
-$(VIEW_DIR)/$(TOP).lef: $(STAMP_DIR)/views.sha
+$(VIEW_DIR)/$(TOP).lef $(VIEW_LIBS) &: $(STAMP_DIR)/views.sha
 	@mkdir -p $(VIEW_DIR)
 	for corner in $(VIEW_CORNERS); do \
 	    echo "flow: views of $(TOP) at $$corner"; \
-	    VIEW_CORNER=$$corner VIEW_DB=$(VIEW_SOURCE).odb $(PNR_RUN) $(FLOW_DIR)/scripts/write_views.tcl 2>&1 \
-	        | tee $(LOG_DIR)/5_views_$$corner.log; \
+	    VIEW_CORNER=$$corner VIEW_DB=$(VIEW_SOURCE).odb VIEW_SPEF=$(VIEW_SPEF) \
+	        $(PNR_RUN) $(FLOW_DIR)/scripts/write_views.tcl 2>&1 | tee $(LOG_DIR)/5_views_$$corner.log; \
 	done
 
 # Scan chains stitched by location
