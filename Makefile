@@ -283,6 +283,9 @@ doc/images/$(TOP)_layout.png: FORCE
 include flow/checks/checks.mk
 include tests/tests.mk
 
+# Hand-off views of both levels and their checks
+include flow/handoff.mk
+
 # Whole sign-off
 # Both levels are rebuilt to GDS and judged by the sign-off command, the partition first,
 # then by the project's own simulations and checks. Every step runs even when an earlier one
