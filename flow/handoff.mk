@@ -152,3 +152,34 @@ check-views-bad-level:
 	    echo "$@: the comparison passed without a model table"; exit 1; \
 	fi
 	@echo "$@: the check failed on the doctored model and on the missing one, as it must"
+
+# Show the check of the plain constraints failing
+# One copy of the partition's functional file reads the sign-off command's procedures again,
+# and another asks 100 ps more of every din input, which its WNS must show.
+HANDOFF_BAD := $(HANDOFF_DIR)/doctored
+
+.PHONY: handoff-bad handoff-bad-level
+
+handoff-bad:
+	env -u SDC_FILE -u VIEWS_SDC -u SHIFT_SDC -u SYNTH_VTS $(MAKE) LEVEL=ndc_band handoff-bad-level
+
+# Run the check of the plain constraints on one doctored file, which it must fail
+# $(1) is the case and $(2) the message that the failure must print.
+define expect_handoff_failure
+	@echo "$@: $(1)"
+	@if HANDOFF_LEVEL_DIR=$(HANDOFF_LEVEL_DIR) HANDOFF_SDC=$(HANDOFF_BAD)/$(1).sdc HANDOFF_TIMING=$(HANDOFF_LOG_DIR)/func.timing \
+	        HANDOFF_LEFS="$(call HANDOFF_MACRO,$(MACRO_LEFS))" HANDOFF_LIBS="$(call HANDOFF_MACRO,$(MACRO_LIBS))" \
+	        $(PNR_RUN) $(FLOW_DIR)/scripts/handoff_verify.tcl > $(HANDOFF_BAD)/$(1).log 2>&1; then \
+	    echo "$@: the check passed $(HANDOFF_BAD)/$(1).sdc"; exit 1; \
+	fi
+	@grep -E '$(2)' $(HANDOFF_BAD)/$(1).log || { echo "$@: no '$(2)' in $(HANDOFF_BAD)/$(1).log"; exit 1; }
+endef
+
+handoff-bad-level: $(HANDOFF_BASE).func.sdc
+	@mkdir -p $(HANDOFF_BAD)
+	{ echo "source /opt/signoff/sdc.tcl"; cat $<; } > $(HANDOFF_BAD)/sourcing.sdc
+	sed -E '/get_ports \{din\[/ s/^(set_input_delay) 672\.0+ (.* -max )/\1 772.000000 \2/' $< > $(HANDOFF_BAD)/din_late.sdc
+	@! cmp -s $< $(HANDOFF_BAD)/din_late.sdc || { echo "$@: no din input delay was changed"; exit 1; }
+	$(call expect_handoff_failure,sourcing,still reads other files)
+	$(call expect_handoff_failure,din_late,FAIL clk_s +setup)
+	@echo "$@: the check failed on both doctored files, as it must"

@@ -17,13 +17,14 @@ foreach file [list $netlist $spef $plain_sdc $::env(HANDOFF_TIMING) {*}$::env(HA
 
 # Fail on a file that the constraints would read
 set file [open $plain_sdc]
-set text [read $file]
-close $file
-foreach pattern {{^\s*source\M} {/opt/signoff} {sdc\.tcl} {\mflow/} {\mconstraints/}} {
-    if {[regexp -line -- $pattern $text line]} {
-        error "handoff: $plain_sdc still reads other files: $line"
+set number 0
+while {[gets $file line] >= 0} {
+    incr number
+    if {[regexp {^\s*source\M|/opt/signoff|sdc\.tcl|\mflow/|\mconstraints/} $line]} {
+        error "handoff: $plain_sdc still reads other files, line $number: $line"
     }
 }
+close $file
 
 # Link the netlist over the hand-off views
 read_lef $tech_lef
