@@ -11,7 +11,7 @@ HANDOFF_LIBS      := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BASE)_$(corne
 HANDOFF_FILES     := $(HANDOFF_BASE).gds $(HANDOFF_BASE).lef $(HANDOFF_BASE).v $(HANDOFF_LIBS) \
                      $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BASE)_$(corner).spef) \
                      $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BASE).$(mode).sdc) \
-                     $(HANDOFF_BASE).pins.rpt
+                     $(HANDOFF_BASE).pins.rpt $(HANDOFF_BASE).scan_chains.rpt
 
 # Views of the partitions in the hand-off, for the check of the top's plain constraints
 HANDOFF_MACRO = $(foreach file,$(1),$(if $(filter build/%/views/$(notdir $(file)),$(file)),$(HANDOFF_DIR)/$(word 2,$(subst /, ,$(file)))/$(notdir $(file)),$(file)))
@@ -77,6 +77,11 @@ $(HANDOFF_BASE).%.sdc: $(FINAL).odb $(MACRO_LIBS) $(SDC_FILE) $(SHIFT_SDC) $(FLO
 	HANDOFF_SOURCE_SDC=$(if $(filter func,$*),$(SDC_FILE),$(SHIFT_SDC)) HANDOFF_SDC=$@ \
 	HANDOFF_TIMING=$(HANDOFF_LOG_DIR)/$*.timing \
 	    $(PNR_RUN) $(FLOW_DIR)/scripts/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_LOG_DIR)/sdc_$*.log
+
+# Scan chain order and polarity, which pattern generation reads
+$(HANDOFF_BASE).scan_chains.rpt: $(SCAN).odb
+	@mkdir -p $(@D)
+	cp $(REPORT_DIR)/5_1_scan_chains.rpt $@
 
 # Pin map by edge
 $(HANDOFF_BASE).pins.rpt: $(FINAL).odb $(FLOW_DIR)/scripts/handoff_pins.tcl
