@@ -1,0 +1,606 @@
+=========================
+Ironstone-NDC integration
+=========================
+
+Ironstone-NDC is the cross-band distortion canceller of a four-band digitizer, built in
+ASAP7 and timed at 1,125 MHz. It takes four 64-bit sample streams on the west edge of an
+L-shaped die and returns the corrected streams on the two inner edges of the notch at its
+northeast corner, where the recombination filter abuts it. A host controls it through an
+APB3 slave on the south edge. The top level ``ndc_top`` holds four copies of the hardened
+partition ``ndc_band``, six SRAMs, the clock dividers, the reset sequencer, the register
+file and the trainer.
+
+The partition is signed off and the top is not yet, as Open items describes. Every figure
+names the run that made it. The runs are listed in Runs, and each has a record of its own.
+The top's layout is still changing, so its figures sit in tables with a run column and will
+be replaced from the final layout.
+
+
+Outline and pins
+================
+
+The die is a rectangle with its northeast corner cut out. The notch is free of cells, rows
+and wires of the block, and the filter sits in it. The partitions are placed R0, so samples
+flow west to east through each of them. The west arm holds ``u_band3`` above ``u_band2``,
+and the south arm holds ``u_band1`` above ``u_band0``. The SRAMs and the top's logic fill
+the hub in the southwest. Coordinates are in microns from the die's southwest corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Item
+     - Value
+     - Run
+   * - die bounding box
+     - 238.14 x 237.06 um (56,453 um²)
+     - R10, R11
+   * - die outline, six vertices
+     - (0, 0), (238.14, 0), (238.14, 142.56), (131.76, 142.56), (131.76, 237.06),
+       (0, 237.06)
+     - R10
+   * - notch
+     - 106.38 x 94.5 um, from (131.76, 142.56) to the die's northeast corner
+     - R10
+   * - core
+     - the outline moved in by 1.08 um
+     - R10
+   * - ``u_band0`` to ``u_band3``
+     - 99.792 x 41.58 um each, lower left corners at (131.904, 43.200), (131.904, 94.848),
+       (25.920, 142.656) and (25.920, 194.304)
+     - R10
+   * - routing layers
+     - signals on M1 to M7, supply on M8 and M9
+     - R10
+
+Every port is a pin on the die's edge, 0.084 um deep and on a routing track. Pins on
+vertical edges are on M4 and pins on horizontal edges on M5. The band inputs stand level
+with the partition pins that they feed, so each band's ports cover a stretch of about 6 um.
+The stretches below are the centres of the first and last pin of each group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 24 8 36
+
+   * - Ports
+     - Edge
+     - Layer
+     - Stretch, run R10
+   * - band3_din, band3_din_valid
+     - west
+     - M4
+     - y 208.092 to 214.236
+   * - band2_din, band2_din_valid
+     - west
+     - M4
+     - y 156.444 to 162.588
+   * - band1_din, band1_din_valid
+     - west
+     - M4
+     - y 108.636 to 114.780
+   * - band0_din, band0_din_valid
+     - west
+     - M4
+     - y 56.988 to 63.132
+   * - clk_s, rst_n
+     - west
+     - M4
+     - y 25.932 and 27.900
+   * - pclk, presetn, apb_*, irq
+     - south
+     - M5
+     - x 2.220 to 55.404
+   * - scan_clk, test_mode, scan_en, scan_in, scan_out
+     - south
+     - M5
+     - x 79.116 to 129.516
+   * - band3_dout, band3_dout_valid
+     - notch, vertical edge (x = 131.76)
+     - M4
+     - y 220.092 to 226.236
+   * - band2_dout, band2_dout_valid
+     - notch, vertical edge
+     - M4
+     - y 168.444 to 174.588
+   * - band1_dout, band1_dout_valid
+     - notch, horizontal edge (y = 142.56)
+     - M5
+     - x 224.556 to 230.700
+   * - band0_dout, band0_dout_valid
+     - notch, horizontal edge
+     - M5
+     - x 230.796 to 236.988
+
+In each band group the valid pin is the last, above or east of the data pins. ``make handoff``
+writes the position of every pin group of the routed layout to
+``build/handoff/ndc_top/ndc_top.pins.rpt``, and the pin shapes themselves are in the LEF.
+The ports, their widths and their functions are given in Ironstone-NDC interface (Top
+ports).
+
+
+Abutment with the recombination filter
+======================================
+
+The filter takes the corrected streams across the notch's two inner edges. Bands 3 and 2
+leave on the vertical edge and bands 1 and 0 on the horizontal edge, so the filter's input
+pins must face these stretches on the same layers. Band 0's outputs rise through the south
+arm's east margin past band 1, which puts its pins at the east end of the horizontal edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Notch edge
+     - Bands and layer
+     - What the block keeps inside its edge
+   * - vertical, x = 131.76 from y 142.56 to 237.06
+     - 3 and 2, on M4
+     - a 6.048 um margin east of the west arm's partitions with the output port buffers
+   * - horizontal, y = 142.56 from x 131.76 to 238.14
+     - 1 and 0, on M5
+     - a 6.132 um margin north of band 1 with the output port buffers
+
+The pins end on the die's edge, and your wires must meet them there. They must not be moved
+inward, because the notch edge is the boundary between the two blocks. The block's own
+router reports each notch pin as a short and an end-of-line fault against the notch, which
+holds no metal of the block. The sign-off routing check, which judges the layout without
+that obstruction, passed on the top in run R11.
+
+Each dout pin is driven by a port buffer in the margin, from a register inside its
+partition. The filter's share of the output path is the 310 ps given below, counted from the
+block's mean clock arrival. If your M9 grid continues over the filter, align it with the
+block's straps, whose positions are given under Power.
+
+
+Clocks
+======
+
+clk_s is the main clock. The block divides it by two and four inside for clk_h and clk_q,
+and every partition divides its own clk_h from its clk_s pin. pclk runs the APB side only
+and is asynchronous to clk_s. scan_clk replaces both in shift mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 16 48
+
+   * - Clock
+     - Source
+     - Period
+     - Use
+   * - clk_s
+     - port, west edge
+     - 888.888 ps
+     - band datapaths and every band port, core registers, reset sequencer
+   * - clk_h
+     - clk_s divided by 2, inside
+     - 1,777.776 ps
+     - capture writers, shadow sets, the six SRAMs, loader
+   * - clk_q
+     - clk_s divided by 4, inside
+     - 3,555.552 ps
+     - trainer, swap control
+   * - pclk
+     - port, south edge
+     - 10 ns
+     - APB side of the register file
+   * - scan_clk
+     - port, south edge
+     - 10 ns
+     - every register in shift mode
+
+The block's trees bring every clk_s, clk_h and clk_q sink, at the top and in the partitions,
+to one arrival of about 530 ps before derate. The bands' din and dout registers are clk_s
+sinks inside the partitions, so the port budgets below count from that arrival. The table
+gives the measured insertion and skew. Insertion is at SS, as the mean of early and late
+arrival unless it says derated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 48 14 14
+
+   * - Figure
+     - Measured
+     - Limit
+     - Run
+   * - clk_s insertion, top registers
+     - 492.6 ps mean, 489.5 to 495.1 ps, skew 5.5 ps over 498 registers
+     -
+     - R10
+   * - clk_s insertion, every sink with derate
+     - 548.2 ps
+     - 595 ps
+     - R10
+   * - clk_h insertion
+     - 499.3 ps mean at the top's registers, skew 8.1 ps, 554.6 ps at every sink with
+       derate
+     - 714 ps
+     - R10
+   * - clk_q insertion, every sink with derate
+     - 537.1 ps
+     - 714 ps
+     - R10
+   * - skew within a clock and at crossings
+     - at most 100 ps on every pair but clk_q to clk_h, 100.4 ps
+     - 100 ps
+     - R10
+   * - clk_s insertion inside a partition
+     - 198 ps mean (clk_h 210 ps), clock slew at TT 24.9 ps
+     - 60 ps slew
+     - R9
+   * - pclk and scan_clk insertion
+     - not recorded
+     -
+     -
+
+Balance the digitizer's launching registers and the filter's capturing registers against
+the block's mean clk_s arrival. Any skew between them and that arrival comes out of your
+share of the port budget. The top's timing model carries the insertion of clk_s and pclk as
+its clock tree arcs, so your tree builder can read it there.
+
+
+Port budgets
+============
+
+Port delays count from the mean clock arrival at the registers behind the port. Each band
+path from a port to its partition register, or back, has one clk_s cycle, shared between
+you, the top's wires and the partition as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 20 14 14 14
+
+   * - Ports
+     - Clock
+     - Your share
+     - Top
+     - Partition
+     - Spare
+   * - bandN_din, bandN_din_valid
+     - clk_s
+     - 400 ps input delay
+     - 260 ps
+     - 190 ps
+     - 12 ps
+   * - bandN_dout, bandN_dout_valid
+     - clk_s
+     - 310 ps output delay
+     - 350 ps
+     - 150 ps
+     - 52 ps
+   * - apb_paddr, apb_psel, apb_penable, apb_pwrite, apb_pwdata
+     - pclk
+     - 5 ns input delay
+     - 4.7 ns
+     -
+     -
+   * - apb_prdata, apb_pready, apb_pslverr, irq
+     - pclk
+     - 5 ns output delay
+     - 4.7 ns
+     -
+     -
+   * - scan_in, scan_en, scan_out (shift mode)
+     - scan_clk
+     - 5 ns input or output delay
+     - 4.7 ns
+     -
+     -
+   * - rst_n, presetn
+     - none
+     - asynchronous
+     -
+     -
+     -
+   * - test_mode
+     - none
+     - static
+     -
+     -
+     -
+
+The setup uncertainty of clk_s (26.7 ps) is taken before the shares are split. The minimum
+delays equal the maximum ones in the functional mode, and are 0 in shift mode, so the scan
+inputs keep a real hold check. The constraints drive every input with BUFx4_ASAP7_75t_R and
+load every output with 5 fF, because the specification names no driver or load. Time your
+own drivers and loads with the hand-off models, which are written without port drivers.
+Every APB output comes from a register, since an input-to-output path cannot close with
+5 ns outside on each side of a 10 ns period.
+
+
+Resets
+======
+
+The block has two reset domains. rst_n resets the core (every clk_s, clk_h and clk_q
+register, the bands included) and presetn resets the APB side. Both are active low,
+asynchronous and synchronized inside by two flops. Every register has a synchronous reset,
+so clk_s must run while rst_n is low and pclk while presetn is low.
+
+At power-up, assert both resets with both clocks running, hold rst_n low for at least two
+clk_s cycles and presetn for at least two pclk cycles, then release them. The core's
+sequencer then runs on its own:
+
+1. rst_s, the logic reset, asserts while the dividers still run.
+2. div_rst, which holds the top's and the four bands' dividers, asserts at least 8 clk_s
+   cycles later.
+3. On release, div_rst falls first, and every divider leaves reset on the same edge.
+4. rst_s falls at least 8 cycles after div_rst, on a clk_q edge, after at least 16 cycles
+   in all.
+
+The sequence completes however short the rst_n pulse is, and a new rst_n low restarts it.
+Each band accepts din again from the clk_s edge after its rst_s pin falls, at most 64 clk_s
+cycles after rst_n rises. A core access ends with pslverr until the core-reset handshake
+has completed, at most 16 pclk cycles after rst_n rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - What it does alone
+   * - rst_n
+     - Returns every core register to its reset value, stops any capture, swap or fit,
+       zeroes both coefficient sets of every band and drops din until rst_s falls, so
+       dout_valid stays low. The SRAMs keep their contents. The APB side stays live, answers
+       ID and ends every core access with pslverr until the core is back. irq falls within 4
+       pclk cycles.
+   * - presetn
+     - Resets the APB state machine, its registered outputs, the irq register and its half
+       of the core-reset handshake. pready, pslverr, prdata and irq are held low. The core,
+       the bands, the SRAMs and any running capture, swap or fit carry on, and din and dout
+       are unaffected. An access that starts within two pclk cycles after presetn rises
+       gets at most two wait states.
+   * - both
+     - Each side recovers as above, and the core-reset handshake starts again.
+
+The outcome of every access during and after each reset is given in Ironstone-NDC
+interface (Resets), and the sequencer's rules in Ironstone-NDC specification (Reset
+sequence).
+
+
+Register map
+============
+
+The register file is an APB3 slave with 32-bit data and 12-bit byte addresses, from ID at
+offset 0x000 to KERN_CMD at 0x06C. ID reads 0x4E44_4301 and is answered with no wait state
+even while the core is in reset. Every other access is a handshake into the clk_s core and
+ends within 16 pclk cycles. The registers, their fields and reset values are given in
+Ironstone-NDC interface (Register map), the handshake in Register access of the same
+document, and the outcome of competing requests in its section Conflicts.
+
+
+Scan
+====
+
+The block has ten scan chains, two in each partition and two at the top, on the ten bits
+of scan_in and scan_out. Bits 2N and 2N+1 carry chains 0 and 1 of ``u_bandN``, and bits 8
+and 9 the top's two chains. The scan flop has only an inverted output, so a chain inverts
+when it holds an odd number of flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 16 16 12
+
+   * - Bits
+     - Chain
+     - Flops
+     - scan_out
+     - Run
+   * - 0, 2, 4, 6
+     - chain 0 of u_band0 to u_band3
+     - 1,283
+     - inverted
+     - R8, R10
+   * - 1, 3, 5, 7
+     - chain 1 of u_band0 to u_band3
+     - 1,284
+     - true
+     - R8, R10
+   * - 8
+     - top chain 0
+     - 4,594
+     - true
+     - R10
+   * - 9
+     - top chain 1
+     - 4,595
+     - inverted
+     - R10
+
+The order and the inversion of every flop are in the hand-off's scan chain report of each
+level, which pattern generation reads. A flop at position k of a chain holds the bit shifted
+in k positions earlier, inverted k times. The dividers' flops keep their loop and are not
+on any chain.
+
+To shift the chains:
+
+1. Assert rst_n and presetn, and hold clk_s and pclk low.
+2. Raise test_mode. It is static and may change only while both resets are asserted. It
+   passes scan_clk through every clock mux, the dividers' bypass muxes included.
+3. Raise scan_en and shift on scan_clk at a period of 10 ns or more, with 5 ns of input and
+   output delay on scan_in, scan_en and scan_out.
+4. To leave, drop scan_en, drop test_mode with both resets still asserted, start clk_s and
+   pclk, and release the resets as at power-up.
+
+The functional ports have no defined behavior in shift mode. Only the shift itself is
+constrained and timed. A capture cycle, with scan_en low on scan_clk, is not covered by the
+constraints.
+
+
+Power
+=====
+
+The block takes VDD and VSS from bumps on its M9 straps. The top's grid runs on M9 over the
+whole die and on M8 over the partitions only, and joins the cell rails, the partitions' M5
+strap pins and the SRAMs' M4 pins. The supply is 0.63 V at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 56 14
+
+   * - Item
+     - Value
+     - Run
+   * - M9 straps
+     - 1.2 um wide, one VDD and one VSS every 5.4 um, VDD centred at x = 3.08 + 5.4k
+     - R10
+   * - M8 straps
+     - 1.2 um wide, every 5.4 um for each net, over the partitions only
+     - R10
+   * - bump sites
+     - a checkerboard centred on the die, 27 um apart, alternating VDD and VSS, so each net
+       has a bump every 54 um along both axes
+     - R10
+   * - bumps kept
+     - 33 VDD and 32 VSS, each where its 16 um pad lies wholly on straps of its net
+     - R10
+
+Each bump feeds the drop analysis at nine points, at the middle and near both pad edges of
+each of the three straps under it. The points of run R10 are those of the top's sign-off
+configuration, and the power grid stage writes them again for every outline.
+
+The static drop limit of 3% per rail is split between the levels, because their drops add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 34 14
+
+   * - Level
+     - Share
+     - At 0.63 V
+     - Measured
+     - Run
+   * - top
+     - 2.0%
+     - 12.6 mV
+     - not measured, the workload failed in the netlist run
+     - R11
+   * - partition
+     - 1.0%
+     - 6.3 mV
+     - 0.119% (0.83 mV)
+     - R9
+   * - total
+     - 3.0%
+     - 18.9 mV
+     -
+     -
+
+A partition draws 7.75 mW on the workload, 1.48 mW of it in its clock (run R9). The top's
+analysis counts 3 mW for each capture SRAM and 1.5 mW for each kernel SRAM. The top's own
+power has not been measured.
+
+
+Views
+=====
+
+``make handoff`` builds both levels from RTL to GDS where they are not built yet, and puts
+each level's views in ``build/handoff/<level>/``. Nothing there is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Content
+   * - ``<level>.gds``
+     - layout. The top's merges the partitions' layouts, and the SRAM cells are empty,
+       because the kit ships no layout of them
+   * - ``<level>.lef``
+     - abstract
+   * - ``<level>_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing models, one for each corner
+   * - ``<level>.v``
+     - routed netlist without fill cells
+   * - ``<level>_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - extracted parasitics. ASAP7 has one set of extraction rules, so the three are equal
+   * - ``<level>.func.sdc``, ``<level>.shift.sdc``
+     - constraints of each mode as plain SDC
+   * - ``<level>.pins.rpt``, ``<level>.scan_chains.rpt``
+     - pin map by edge, scan chain order and polarity
+   * - ``MANIFEST``
+     - the commit and a checksum of every file
+
+Each timing model is written from the routed layout with its parasitics, in a session of
+its own corner, and without port drivers, because the model writer would count a driver
+into every arc. The partition's models leave test_mode and scan_en free, so one model of
+each corner serves both of the top's modes. They are the very files that the top was timed
+with. The top's models hold the functional mode (test_mode and scan_en at 0), and time each
+partition by its model of the same corner.
+
+The plain SDC is written from the routed level at SS with the parasitics read before the
+constraints, as sign-off reads them. Each port budget is then a delay from a named
+reference register's clock pin, and the file reads nothing else. The target times each
+level again from the hand-off files alone and fails unless every clock's worst slack, total
+negative slack and endpoint count equal those of the source constraints. Note that the
+reference registers were chosen at SS.
+
+Two checks come with the views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Target
+     - What it checks
+   * - ``make check-views``
+     - Each corner's partition model against the routed partition, with every port at zero
+       delay from the clock edge. It compares the setup and hold time of every input and
+       the clock-to-output delay of every output, at no slew with 5 fF and at 40 ps with
+       10 fF, and fails on a difference over 3 ps or a missing file.
+   * - ``make check-views-bad``, ``make handoff-bad``
+     - Show both checks failing, on a model whose dout[0] is 20 ps late, on a missing
+       model, on plain SDC that reads a file, and on plain SDC that asks 100 ps more of
+       every din input.
+
+
+Open items
+==========
+
+The partition is signed off (SIGNOFF PASS, run R9). The top is not. Its whole sign-off run
+passed timing, clocks, electrical rules, routing and equivalence, and the items below are
+open. The misses of sign-off and of the project's own checks stand in the project's list of
+pending items with the same figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 56 16
+
+   * - Item
+     - Figure
+     - Run
+   * - LVS of the top
+     - the partition cell in the top's GDS has 16,402 child instances against 236,509 in
+       the partition's GDS, so connections were not traced
+     - R11
+   * - DRC of the top
+     - 9 of 11 items fail: V6.S.1-2-3 (31,045 markers, the grid's M6 to M7 vias), M7.W.2
+       (562) and M6.W.2 (89) on wide straps, M2.A.1 (839), M2.S.6 (769), M3.S.6 (224),
+       M3.A.1 (161) and M2.S.2 (1), and the partition cell as for LVS
+     - R11
+   * - gatesim, power and IR drop of the top
+     - failed on a simulator fault of the testbench, fixed at commit 0eff33f and not run
+       again
+     - R11
+   * - top die area
+     - 56,453 um² against the specification's goal of 53,300 um²
+     - R11
+   * - flat clk_s setup
+     - -112.3 ps at 12 endpoints inside u_band3, against +1.8 ps in the partition's own
+       sign-off
+     - R10
+   * - skew clk_q to clk_h
+     - 100.4 ps against 100 ps
+     - R10
+   * - mutants caught at the top
+     - 25 of 30 against 26
+     - R7
+   * - SRAM views
+     - typical only, so every figure that involves an SRAM is an estimate
+     -
+   * - clk_h and clk_q logic reading clk_s registers
+     - synthesis warns where the divided clocks rise, and the crossings have not been
+       reviewed one by one
+     -
+
+Note that at TAPS = 3 a kernel set takes two SRAM words, so the two kernel SRAMs hold 64
+sets of each band, not 128.
