@@ -546,7 +546,8 @@ Two checks come with the views.
      - Each corner's partition model against the routed partition, with every port at zero
        delay from the clock edge. It compares the setup and hold time of every input and
        the clock-to-output delay of every output, at no slew with 5 fF and at 40 ps with
-       10 fF, and fails on a difference over 3 ps or a missing file.
+       10 fF, and fails on a difference over 3 ps or a missing file. ``make handoff`` runs
+       it last.
    * - ``make check-views-bad``, ``make handoff-bad``
      - Show both checks failing, on a model whose dout[0] is 20 ps late, on a missing
        model, on plain SDC that reads a file, and on plain SDC that asks 100 ps more of

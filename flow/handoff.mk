@@ -18,12 +18,13 @@ HANDOFF_MACRO = $(foreach file,$(1),$(if $(filter build/%/views/$(notdir $(file)
 
 .PHONY: handoff handoff-level check-views check-views-level check-views-bad check-views-bad-level
 
-# Every level in build order
+# Every level in build order, then the check of the partition's models
 # Defaults exported by this level are dropped, so each level takes its own constraints.
 handoff:
 	for level in $(LEVELS); do \
 	    env -u SDC_FILE -u VIEWS_SDC -u SHIFT_SDC -u SYNTH_VTS $(MAKE) LEVEL=$$level handoff-level; \
 	done
+	$(MAKE) check-views
 	@echo "handoff: $(LEVELS) in $(HANDOFF_DIR)"
 
 # Check the plain constraints on the hand-off files alone, then list every file with its sum
