@@ -7,14 +7,15 @@ set source_sdc $::env(HANDOFF_SOURCE_SDC)
 set plain_sdc $::env(HANDOFF_SDC)
 
 # Open the routed layout at the slow corner
-# Sign-off reads the parasitics before the constraints, so the mean clock arrival that picks
-# each reference pin is the extracted one. The same order here picks the same pins.
+# The constraints are read before the parasitics, as the flow's reports and sign-off read
+# them. The mean clock arrival that picks each reference pin then comes out the same, and
+# so do the slacks.
 read_db $final.odb
 load_libraries SS
-source $platform_dir/setRC.tcl
-read_spef $final.spef
 set ::clock_tree_built 1
 read_constraints $source_sdc
+source $platform_dir/setRC.tcl
+read_spef $final.spef
 
 # Write the constraints as plain SDC
 # Every query and budget is resolved to ports, leaf pins and numbers, so the file needs
