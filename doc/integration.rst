@@ -527,9 +527,9 @@ each corner serves both of the top's modes. They are the very files that the top
 with. The top's models hold the functional mode (test_mode and scan_en at 0), and time each
 partition by its model of the same corner.
 
-The plain SDC is written from the routed level at SS with the parasitics read before the
-constraints, as sign-off reads them. Each port budget is then a delay from a named
-reference register's clock pin, and the file reads nothing else. The target times each
+The plain SDC is written from the routed level at SS, with the constraints read before the
+parasitics as the flow's reports and sign-off read them. Each port budget is then a delay
+from a named reference register's clock pin, and the file reads nothing else. The target times each
 level again from the hand-off files alone and fails unless every clock's worst slack, total
 negative slack and endpoint count equal those of the source constraints. Note that the
 reference registers were chosen at SS.
