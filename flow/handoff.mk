@@ -29,6 +29,7 @@ handoff:
 
 # Check the plain constraints on the hand-off files alone, then list every file with its sum
 handoff-level: $(HANDOFF_FILES)
+	@mkdir -p $(HANDOFF_LOG_DIR)
 	for mode in $(HANDOFF_MODES); do \
 	    echo "handoff: check of $(TOP).$$mode.sdc"; \
 	    HANDOFF_LEVEL_DIR=$(HANDOFF_LEVEL_DIR) HANDOFF_SDC=$(HANDOFF_BASE).$$mode.sdc \
