@@ -26,7 +26,7 @@ if {$side eq "layout"} {
     read_constraints_without_drivers $::env(CHECK_SDC)
     source $platform_dir/setRC.tcl
     read_spef $::env(CHECK_SPEF)
-    puts "check-views: [file tail $::env(CHECK_DB)] at $corner with [file tail $::env(CHECK_SDC)]"
+    puts "check-views: $::env(CHECK_DB) at $corner with $::env(CHECK_SDC) and $::env(CHECK_SPEF)"
 }
 
 # Time the model in a wrapper that passes every pin to a port
@@ -66,7 +66,7 @@ if {$side eq "model"} {
     set_timing_derate -late -cell_delay 1.05
     set_timing_derate -early -net_delay 0.95
     set_timing_derate -late -net_delay 1.05
-    puts "check-views: [file tail $::env(CHECK_LIB)] in a wrapper of [dict size $widths] ports"
+    puts "check-views: $::env(CHECK_LIB) in a wrapper of [dict size $widths] ports"
 }
 
 # Put every port at zero delay from the clock edge
