@@ -34,7 +34,7 @@ handoff-level: $(HANDOFF_FILES)
 	    echo "handoff: check of $(TOP).$$mode.sdc"; \
 	    HANDOFF_LEVEL_DIR=$(HANDOFF_LEVEL_DIR) HANDOFF_SDC=$(HANDOFF_BASE).$$mode.sdc \
 	    HANDOFF_TIMING=$(HANDOFF_LOG_DIR)/$$mode.timing \
-	    HANDOFF_LEFS="$(call HANDOFF_MACRO,$(MACRO_LEFS))" HANDOFF_LIBS="$(call HANDOFF_MACRO,$(MACRO_LIBS))" \
+	    HANDOFF_MACRO_LEFS="$(call HANDOFF_MACRO,$(MACRO_LEFS))" HANDOFF_MACRO_LIBS="$(call HANDOFF_MACRO,$(MACRO_LIBS))" \
 	        $(PNR_RUN) $(FLOW_DIR)/scripts/handoff_verify.tcl 2>&1 | tee $(HANDOFF_LOG_DIR)/verify_$$mode.log; \
 	done
 	{ echo "# $(TOP) hand-off from commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . ':!build' || echo ', with uncommitted changes')"; \
@@ -175,7 +175,7 @@ handoff-bad:
 define expect_handoff_failure
 	@echo "$@: $(1)"
 	@if HANDOFF_LEVEL_DIR=$(HANDOFF_LEVEL_DIR) HANDOFF_SDC=$(HANDOFF_BAD)/$(1).sdc HANDOFF_TIMING=$(HANDOFF_LOG_DIR)/func.timing \
-	        HANDOFF_LEFS="$(call HANDOFF_MACRO,$(MACRO_LEFS))" HANDOFF_LIBS="$(call HANDOFF_MACRO,$(MACRO_LIBS))" \
+	        HANDOFF_MACRO_LEFS="$(call HANDOFF_MACRO,$(MACRO_LEFS))" HANDOFF_MACRO_LIBS="$(call HANDOFF_MACRO,$(MACRO_LIBS))" \
 	        $(PNR_RUN) $(FLOW_DIR)/scripts/handoff_verify.tcl > $(HANDOFF_BAD)/$(1).log 2>&1; then \
 	    echo "$@: the check passed $(HANDOFF_BAD)/$(1).sdc"; exit 1; \
 	fi

@@ -9,7 +9,7 @@ set plain_sdc $::env(HANDOFF_SDC)
 # Fail on a missing hand-off file
 set netlist $handoff_dir/$top.v
 set spef $handoff_dir/${top}_SS.spef
-foreach file [list $netlist $spef $plain_sdc $::env(HANDOFF_TIMING) {*}$::env(HANDOFF_LEFS) {*}$::env(HANDOFF_LIBS)] {
+foreach file [list $netlist $spef $plain_sdc $::env(HANDOFF_TIMING) {*}$::env(HANDOFF_MACRO_LEFS) {*}$::env(HANDOFF_MACRO_LIBS)] {
     if {![file exists $file]} {
         error "handoff: $file is missing"
     }
@@ -28,13 +28,13 @@ close $file
 
 # Link the netlist over the hand-off views
 read_lef $tech_lef
-foreach lef [concat $cell_lefs $::env(HANDOFF_LEFS)] {
+foreach lef [concat $cell_lefs $::env(HANDOFF_MACRO_LEFS)] {
     read_lef $lef
 }
 foreach lib [liberty_files SS {LVT RVT SLVT}] {
     read_liberty $lib
 }
-foreach lib $::env(HANDOFF_LIBS) {
+foreach lib $::env(HANDOFF_MACRO_LIBS) {
     read_liberty $lib
 }
 read_verilog $netlist
