@@ -71,13 +71,18 @@ file delete $report_dir/groups_setup.rpt $report_dir/groups_hold.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report_dir/setup.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report_dir/hold.rpt
 
-# Sum the slack of each clock's endpoints
+# Sum the slack of each path group
+# Besides a group for each clock, the timer keeps groups for gating checks, recovery and removal
+# and delay bounds, which the clocks' groups leave out, so every group but the unconstrained
+# one is judged.
 summary_line "$mode mode at $corner, top $top_stage, band 6_final, 5% derates, $judged judged"
-summary_line "slack per clock"
-foreach clock [all_clocks] {
-    set name [get_full_name $clock]
+summary_line "slack per path group"
+foreach name [sta::path_group_names] {
+    if {$name eq "unconstrained"} {
+        continue
+    }
     foreach delay {max min} check {setup hold} {
-        set ends [find_timing_paths -path_group $name -path_delay $delay -group_path_count 1000000 \
+        set ends [find_timing_paths -path_group [list $name] -path_delay $delay -group_path_count 1000000 \
             -endpoint_path_count 1 -slack_max 1e9]
         if {[llength $ends] == 0} {
             continue
