@@ -4,9 +4,6 @@ FLAT_DIR      := build/flat
 CHECKS_DIR    := flow/checks
 FLAT_SESSIONS := func:SS func:FF shift:SS shift:FF
 
-# Timer settings of the tool layer, when it gives any
-export FLAT_TIMER_SETTINGS
-
 .PHONY: flat-timing flat-timing-bad check-targets check-targets-bad crossing-report crossing-report-bad
 
 # Flat timing, one session for each mode and corner

@@ -81,15 +81,6 @@ if {$bands ne {u_band0 u_band1 u_band2 u_band3}} {
     exit 1
 }
 
-# Apply the timer settings of the tool layer
-# The tool layer can hold the delay model of the flat session to the one of the level sessions.
-if {[info exists ::env(FLAT_TIMER_SETTINGS)] && $::env(FLAT_TIMER_SETTINGS) ne ""} {
-    require_file $::env(FLAT_TIMER_SETTINGS) "timer settings"
-    source $::env(FLAT_TIMER_SETTINGS)
-} else {
-    puts [format "flat: %-22s %s" "timer settings" "none, the timer's defaults"]
-}
-
 # Read the parasitics of each level
 foreach band $bands {
     read_spef -path $band $band_spef
