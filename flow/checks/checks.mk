@@ -71,15 +71,24 @@ define expect_failure
 endef
 
 RESET_FAILURE := 'div_rst reaches the div_rst registers on stages 2, 3'
+TIE_FAILURE   := 'u_band3 nb_in is driven at 0, 1, neither tied to 0 nor free'
+
+# Tie u_band3's nb_in high on every pin that has a tie cell of its own
+# One pin shares its tie with the scan outputs and stays low, so the band is tied to both values.
+TIE_HIGH := sed -E 's/TIELOx1_ASAP7_75t_L (u_band3_[0-9]+) \(\.L\(/TIEHIx1_ASAP7_75t_L \1 (.H(/'
 
 flat-timing-bad:
 	@test -n "$(TOP_NETLIST)" || { echo "flat-timing-bad: no top netlist in build/ndc_top"; exit 1; }
-	@mkdir -p $(BAD_DIR)/reset
+	@mkdir -p $(BAD_DIR)/reset $(BAD_DIR)/tie
 	$(DOCTOR) reset $(TOP_NETLIST) $(BAD_DIR)/reset/$(notdir $(TOP_NETLIST))
 	$(call expect_failure,reset,FLAT_MODE=func FLAT_CORNER=SS FLAT_DIR=$(BAD_DIR)/flat \
 	    FLAT_TOP_NETLIST=$(BAD_DIR)/reset/$(notdir $(TOP_NETLIST)),$(CHECKS_DIR)/flat_timing.tcl,\
 	    $(RESET_FAILURE))
-	@echo "flat-timing-bad: the flat timing failed on the doctored netlist, as it must"
+	$(TIE_HIGH) $(TOP_NETLIST) > $(BAD_DIR)/tie/$(notdir $(TOP_NETLIST))
+	$(call expect_failure,tie,FLAT_MODE=func FLAT_CORNER=SS FLAT_DIR=$(BAD_DIR)/flat \
+	    FLAT_TOP_NETLIST=$(BAD_DIR)/tie/$(notdir $(TOP_NETLIST)),$(CHECKS_DIR)/flat_timing.tcl,\
+	    $(TIE_FAILURE))
+	@echo "flat-timing-bad: the flat timing failed on each doctored netlist, as it must"
 
 check-targets-bad:
 	@test -n "$(TOP_NETLIST)" -a -n "$(TOP_LAYOUT)" || { echo "$@: no top layout in build/ndc_top"; exit 1; }

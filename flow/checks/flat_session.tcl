@@ -100,4 +100,98 @@ read_constraints $sdc_file
 if {$clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
+
+# Find the bands whose nb_in is tied off
+# The top ties the nb_in pins of u_band3 to 0. A band tied to anything else, or on some pins
+# only, is stopped here, because the neighbor term below is proved for a tie to 0 alone.
+set tied_bands {}
+foreach band $bands {
+    set values {}
+    foreach pin [get_fanin -to [get_pins $band/nb_in*] -flat -pin_levels 1] {
+        if {[get_property $pin direction] eq "output"} {
+            lappend values [sta::pin_sim_logic_value $pin]
+        }
+    }
+    set values [lsort -unique $values]
+    if {$values eq "0"} {
+        lappend tied_bands $band
+    } elseif {"0" in $values || "1" in $values} {
+        puts "flat: $band nb_in is driven at [join $values {, }], neither tied to 0 nor free"
+        exit 1
+    }
+}
+
+# Hold the neighbor term of a tied-off band at 0
+# With nb_in at 0 the band's neighbor registers, neighbor_basis, product_early, product, the
+# product term's history, its tap products and its term sums are all 0 from the seventh clk_s
+# edge on, whatever the other inputs do. The timer stops its constants at the first of these
+# registers, yet its model of gate inputs that switch together follows the tie through them and
+# times the zero nets as one signal switching, which put the band's kernel 112 ps short.
+set neighbor_term {
+    {^u_input\.neighbor\[} {^u_basis\.neighbor_basis\[} {^u_basis\.product_early\[}
+    {^u_basis\.product\[} {^u_kernel\.g_history\.history\[2\]} {^u_kernel\.tap_product\[\d+\]\[2\]}
+    {^u_kernel\.term_sum\[\d+\]\[2\]}
+}
+if {$mode eq "func"} {
+    foreach band $tied_bands {
+        set groups {}
+        foreach cell [all_registers -cells -edge_triggered] {
+            set name [get_full_name $cell]
+            if {![string match $band/* $name]} {
+                continue
+            }
+            foreach pattern $neighbor_term {
+                if {[regexp $pattern [string range $name [string length $band/] end]]} {
+                    dict lappend groups $pattern $cell
+                    break
+                }
+            }
+        }
+        set held {}
+        foreach pattern $neighbor_term {
+            if {![dict exists $groups $pattern]} {
+                puts "flat: no register of $band matches $pattern"
+                exit 1
+            }
+            lappend held {*}[dict get $groups $pattern]
+        }
+
+        # Hold the outputs first, then check the data inputs against them
+        # A data input that the timer's constants put at 1 would contradict the proof.
+        foreach cell $held {
+            foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+                switch [get_property $pin lib_pin_name] {
+                    Q { set_case_analysis 0 $pin }
+                    QN { set_case_analysis 1 $pin }
+                    default {
+                        puts "flat: [get_full_name $pin] is neither Q nor QN"
+                        exit 1
+                    }
+                }
+            }
+        }
+        set data_pins {}
+        foreach cell $held {
+            lappend data_pins {*}[get_pins -of_objects $cell -filter "lib_pin_name == D"]
+        }
+        set confirmed 0
+        foreach pin $data_pins {
+            switch [sta::pin_sim_logic_value $pin] {
+                0 { incr confirmed }
+                1 {
+                    puts "flat: [get_full_name $pin] is at 1, against the neighbor term of $band at 0"
+                    exit 1
+                }
+            }
+        }
+        if {[llength $data_pins] != [llength $held]} {
+            puts "flat: [llength $data_pins] data inputs on [llength $held] registers of $band"
+            exit 1
+        }
+        set_case_analysis 0 $data_pins
+        puts [format "flat: %-22s %s" "$band neighbor term" \
+            "nb_in tied to 0, [llength $held] registers held at 0, $confirmed of them at 0 by the timer's constants"]
+    }
+}
+
 set_thread_count $::env(THREADS)
