@@ -5,7 +5,8 @@ Run R13 ran the flat timing run, its doctored inputs and the target checks (``ma
 flat-timing flat-timing-bad check-targets``) on the top rebuilt from the flow files of commit
 f6e800c (its ``6_final`` of 11:06) and the routed partition whose own slack check gives the
 figures of run R9 (``signoff run signoff/ndc_band.toml --only slack``: setup +1.8 ps, hold
-+1.2 ps). Before is the flat run as of commit feb5f76, after is commit 345e516.
++1.2 ps). Before is the flat run of commit feb5f76, which main still carries at b5657e8, and
+after is commit e3c0a3b.
 
 .. list-table::
    :header-rows: 1
@@ -14,7 +15,7 @@ figures of run R9 (``signoff run signoff/ndc_band.toml --only slack``: setup +1.
    * - Session
      - Judged figure
      - Before (feb5f76)
-     - After (345e516)
+     - After (e3c0a3b)
    * - func at SS
      - clk_s setup
      - -112.3 ps, TNS -435.6 ps, 12 of 20,947 endpoints, FAIL
@@ -102,7 +103,10 @@ it is A2 (C1 + C2), and C1 is the same clock as A2. The divider can never reach 
 the timer infers a gating check on C2 against A2, which asks the divider to hold until the
 clock falls. Sign-off's timer infers no check on these cells, and its shift reports have no
 gated clock group. The flat shift sessions now turn the inferred checks off on the twelve cells
-of the six muxes.
+of the six muxes. The same command in the partition's shift constraints, tried in a copy of the
+project, removed the check from the flow's own report at FF and passed sign-off's slack,
+exceptions, constrained and sdc checks, with six exceptions counted where runs/signoff.csv
+records five.
 
 Open and unchecked
 ------------------
@@ -116,3 +120,7 @@ Open and unchecked
   45% to 60%, on the new outline. Every other target check passed.
 - The top's own shift report at FF has a scan_clk hold miss of -1.4 ps from ``scan_in[0]`` into
   ``u_band0``, timed by the partition's view. The flat run times that path at more than +2.0 ps.
+- The partition was rebuilt at 11:26 after the run, from the RTL of commit b31d8d1. That
+  partition alone with nb_in held at 0 misses by up to 92.2 ps on 15 neighbor-term endpoints,
+  and with the 444 registers held it meets with +2.9 ps. The flat run has not been repeated on
+  it, because no top has been routed around it yet.
