@@ -45,8 +45,10 @@ reported arc by arc in the flat session, in the partition alone linked from its 
 its own parasitics, and in an openroad session of the partition on the sign-off run's layout
 and extraction. The nets are the same, every one of them annotated in all three, and the
 clock skew of the path is the same in band 3 and band 0 of the flat session (7.5 ps). The first
-arc that differs is the fifth full adder on the path, and every arc after it is slower in band 3
-alone:
+arc that differs between the flat session and the partition is the first full adder,
+``_23514_``, and every arc after it is slower in band 3 alone. The OA33 before it is slower in
+both of the router's sessions than in sign-off's, in every band, because its A1 and B1 share one
+net. Loads are those of the flow's parasitics, which the fresh extraction matches within 1 fF:
 
 ::
 
