@@ -122,11 +122,8 @@ foreach band $bands {
 }
 
 # Hold the neighbor term of a tied-off band at 0
-# With nb_in at 0 the band's neighbor registers, neighbor_basis, product_early, product, the
-# product term's history, its tap products and its term sums are all 0 from the seventh clk_s
-# edge on, whatever the other inputs do. The timer stops its constants at the first of these
-# registers, yet its model of gate inputs that switch together follows the tie through them and
-# times the zero nets as one signal switching, which put the band's kernel 112 ps short.
+# With nb_in at 0 every register below is 0 from the seventh clk_s edge on. Unheld, the timer
+# times the zero nets behind them as one signal switching, and the band's kernel misses.
 set neighbor_term {
     {^u_input\.neighbor\[} {^u_basis\.neighbor_basis\[} {^u_basis\.product_early\[}
     {^u_basis\.product\[} {^u_kernel\.g_history\.history\[2\]} {^u_kernel\.tap_product\[\d+\]\[2\]}
