@@ -81,15 +81,6 @@ if {$bands ne {u_band0 u_band1 u_band2 u_band3}} {
     exit 1
 }
 
-# Apply the timer settings of the tool layer
-# The tool layer can hold the delay model of the flat session to the one of the level sessions.
-if {[info exists ::env(FLAT_TIMER_SETTINGS)] && $::env(FLAT_TIMER_SETTINGS) ne ""} {
-    require_file $::env(FLAT_TIMER_SETTINGS) "timer settings"
-    source $::env(FLAT_TIMER_SETTINGS)
-} else {
-    puts [format "flat: %-22s %s" "timer settings" "none, the timer's defaults"]
-}
-
 # Read the parasitics of each level
 foreach band $bands {
     read_spef -path $band $band_spef
@@ -108,5 +99,105 @@ read_constraints $sdc_file
 # existed then, so they would stay ideal.
 if {$clock_tree_built} {
     set_propagated_clock [all_clocks]
+}
+
+# Find the bands whose nb_in is tied off
+# The top ties the nb_in pins of u_band3 to 0. A band tied to anything else, or on some pins
+# only, is stopped here, because the neighbor term below is proved for a tie to 0 alone.
+set tied_bands {}
+foreach band $bands {
+    set values {}
+    foreach pin [get_fanin -to [get_pins $band/nb_in*] -flat -pin_levels 1] {
+        if {[get_property $pin direction] eq "output"} {
+            lappend values [sta::pin_sim_logic_value $pin]
+        }
+    }
+    set values [lsort -unique $values]
+    if {$values eq "0"} {
+        lappend tied_bands $band
+    } elseif {"0" in $values || "1" in $values} {
+        puts "flat: $band nb_in is driven at [join $values {, }], neither tied to 0 nor free"
+        exit 1
+    }
+}
+
+# Hold the neighbor term of a tied-off band at 0
+# With nb_in at 0 every register below is 0 from the seventh clk_s edge on. Unheld, the timer
+# times the zero nets behind them as one signal switching, and the band's kernel misses.
+set neighbor_term {
+    {^u_input\.neighbor\[} {^u_basis\.neighbor_basis\[} {^u_basis\.product_early\[}
+    {^u_basis\.product\[} {^u_kernel\.g_history\.history\[2\]} {^u_kernel\.tap_product\[\d+\]\[2\]}
+    {^u_kernel\.term_sum\[\d+\]\[2\]}
+}
+if {$mode eq "func"} {
+    foreach band $tied_bands {
+        set groups {}
+        foreach cell [all_registers -cells -edge_triggered] {
+            set name [get_full_name $cell]
+            if {![string match $band/* $name]} {
+                continue
+            }
+            foreach pattern $neighbor_term {
+                if {[regexp $pattern [string range $name [string length $band/] end]]} {
+                    dict lappend groups $pattern $cell
+                    break
+                }
+            }
+        }
+        set held {}
+        foreach pattern $neighbor_term {
+            if {![dict exists $groups $pattern]} {
+                puts "flat: no register of $band matches $pattern"
+                exit 1
+            }
+            lappend held {*}[dict get $groups $pattern]
+        }
+
+        # Hold the outputs first, then check the data inputs against them
+        # A data input that the timer's constants put at 1 would contradict the proof.
+        foreach cell $held {
+            foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+                switch [get_property $pin lib_pin_name] {
+                    Q { set_case_analysis 0 $pin }
+                    QN { set_case_analysis 1 $pin }
+                    default {
+                        puts "flat: [get_full_name $pin] is neither Q nor QN"
+                        exit 1
+                    }
+                }
+            }
+        }
+        set data_pins {}
+        foreach cell $held {
+            lappend data_pins {*}[get_pins -of_objects $cell -filter "lib_pin_name == D"]
+        }
+        set confirmed 0
+        foreach pin $data_pins {
+            switch [sta::pin_sim_logic_value $pin] {
+                0 { incr confirmed }
+                1 {
+                    puts "flat: [get_full_name $pin] is at 1, against the neighbor term of $band at 0"
+                    exit 1
+                }
+            }
+        }
+        if {[llength $data_pins] != [llength $held]} {
+            puts "flat: [llength $data_pins] data inputs on [llength $held] registers of $band"
+            exit 1
+        }
+        set_case_analysis 0 $data_pins
+        puts [format "flat: %-22s %s" "$band neighbor term" \
+            "nb_in tied to 0, [llength $held] registers held at 0, $confirmed of them at 0 by the timer's constants"]
+    }
+}
+
+# Take no inferred gating check at the clock muxes in shift mode
+# test_mode = 1 leaves each mux cell as clock AND (clock OR divider), where the divider output
+# never reaches the mux output. The timer still infers a gating check on it against the clock,
+# which misses by a clock phase, while sign-off infers none there.
+if {$mode eq "shift"} {
+    set mux_cells [get_cells {u_clock_reset.u_clk_h_mux/* u_clock_reset.u_clk_q_mux/* u_band?/u_divider.u_clock_mux/*}]
+    set_disable_inferred_clock_gating $mux_cells
+    puts [format "flat: %-22s %s" "clock muxes" "no inferred gating check on [llength $mux_cells] cells"]
 }
 set_thread_count $::env(THREADS)
