@@ -12,6 +12,12 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# Take no inferred gating check at the clk_h mux
+# test_mode = 1 leaves the mux cell as clk_s AND (clk_s OR half), so half never reaches clk_h,
+# but the router's timer infers a gating check on half against clk_s that misses by a clock
+# phase. Sign-off's timer infers none there.
+set_disable_inferred_clock_gating [get_cells u_divider.u_clock_mux/*]
+
 # Drive and load the pins
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]

@@ -15,6 +15,12 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 0 [get_ports clk_s]
 set_case_analysis 0 [get_ports pclk]
 
+# Take no inferred gating check at the divider muxes
+# test_mode = 1 leaves each mux cell as scan_clk AND (scan_clk OR divider), so the divider never
+# reaches the divided clock, but the router's timer infers a gating check on the divider
+# against scan_clk that misses by a clock phase. Sign-off's timer infers none there.
+set_disable_inferred_clock_gating [get_cells {u_clock_reset.u_clk_h_mux/* u_clock_reset.u_clk_q_mux/*}]
+
 # Drive and load the ports
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]

@@ -191,13 +191,4 @@ if {$mode eq "func"} {
     }
 }
 
-# Take no inferred gating check at the clock muxes in shift mode
-# test_mode = 1 leaves each mux cell as clock AND (clock OR divider), where the divider output
-# never reaches the mux output. The timer still infers a gating check on it against the clock,
-# which misses by a clock phase, while sign-off infers none there.
-if {$mode eq "shift"} {
-    set mux_cells [get_cells {u_clock_reset.u_clk_h_mux/* u_clock_reset.u_clk_q_mux/* u_band?/u_divider.u_clock_mux/*}]
-    set_disable_inferred_clock_gating $mux_cells
-    puts [format "flat: %-22s %s" "clock muxes" "no inferred gating check on [llength $mux_cells] cells"]
-}
 set_thread_count $::env(THREADS)
