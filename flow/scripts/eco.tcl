@@ -17,84 +17,82 @@ set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 puts [format "eco: routed setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
 
-# Keep the routed layout when it meets the margin
+# Mend the layout only where it misses the margin
 # The margin covers the small gap seen between this timer and sign-off's on the partition.
 set setup_margin 2.0
 if {$setup_slack >= $setup_margin} {
     puts "eco: nothing to mend"
-    save_checkpoint
-    return
-}
-
-# Note where every cell stands and what it is
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-# Size cells on the failing paths
-global_route -start_incremental
-# Sizes and threshold swaps only, so the netlist keeps its structure and few wires move.
-# SLVT is open to these cells alone, as in the route stage's repair.
-unset_dont_use $slvt_cells
-repair_timing -setup -setup_margin $setup_margin -sequence {size vt_swap swap} -skip_last_gasp
-set_dont_use $slvt_cells
-repair_timing -hold -hold_margin 0.0 -hold_missed_only
-
-# Legalize the changed cells alone
-# Every other cell is locked in place, so only the resized ones and their neighbours in the
-# row can move.
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-    set key [$inst getName]
-    if {![dict exists $before $key]} {
-        lappend changed $inst
-    } elseif {[lindex [dict get $before $key] 0] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+} else {
+    # Note where every cell stands and what it is
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement
-foreach inst [$block getInsts] {
-    set key [$inst getName]
-    if {[dict exists $before $key] && [lindex [dict get $before $key] 1] ne [$inst getLocation] && $inst ni $changed} {
-        lappend changed $inst
-    }
-}
-puts "eco: [llength $changed] cells changed or moved"
 
-# Route the nets of the changed cells again
-set nets {}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $nets} {
-            lappend nets $net
+    # Size cells on the failing paths
+    # Sizes and threshold swaps only, so the netlist keeps its structure and few wires move.
+    # SLVT is open to these cells alone, as in the route stage's repair.
+    global_route -start_incremental
+    unset_dont_use $slvt_cells
+    repair_timing -setup -setup_margin $setup_margin -sequence {size vt_swap swap} -skip_last_gasp
+    set_dont_use $slvt_cells
+    repair_timing -hold -hold_margin 0.0 -hold_missed_only
+
+    # Legalize the changed cells alone
+    # Every other cell is locked in place, so only the resized ones and their neighbours in the
+    # row can move.
+    set changed {}
+    set locked {}
+    foreach inst [$block getInsts] {
+        set key [$inst getName]
+        if {![dict exists $before $key]} {
+            lappend changed $inst
+        } elseif {[lindex [dict get $before $key] 0] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
-}
-foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
-}
-global_route -end_incremental
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $::env(REPORT_DIR)/5_4_eco_drc.rpt -verbose 1
-puts "eco: [llength $nets] nets routed again"
+    check_placement
+    foreach inst [$block getInsts] {
+        set key [$inst getName]
+        if {[dict exists $before $key] && [lindex [dict get $before $key] 1] ne [$inst getLocation] && $inst ni $changed} {
+            lappend changed $inst
+        }
+    }
+    puts "eco: [llength $changed] cells changed or moved"
 
-# Time the mended layout
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $name.routed.spef
-read_spef $name.routed.spef
-puts [format "eco: mended setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+    # Route the nets of the changed cells again
+    set nets {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $nets} {
+                lappend nets $net
+            }
+        }
+    }
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    lassign [split $signal_layers -] bottom_layer top_layer
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -output_drc $::env(REPORT_DIR)/5_4_eco_drc.rpt -verbose 1
+    puts "eco: [llength $nets] nets routed again"
+
+    # Time the mended layout
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $name.routed.spef
+    read_spef $name.routed.spef
+    puts [format "eco: mended setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+}
 
 save_checkpoint
