@@ -60,10 +60,12 @@ if empty:
     fail(f"gds: {len(empty)} cells have no layout, such as {', '.join(sorted(empty)[:5])}")
 
 # Join the copies of cells that a partition's layout brings along
-# The reader renames a partition's own cells that clash with the kit's (INVx1_ASAP7_75t_R$1).
-# Each copy whose shapes equal the original's is replaced by it, so every cell keeps its
-# library name.
+# The reader renames each cell of a partition whose name the top already holds, such as the
+# kit's logic, tap and fill cells and the LEF vias (INVx1_ASAP7_75t_R$1, VIA_VIA12$1). Each
+# copy whose shapes equal the original's is replaced by it, so every cell keeps its library
+# name.
 joined = 0
+moved = 0
 for cell in list(layout.each_cell()):
     match = re.fullmatch(r"(.+)\$\d+", cell.name)
     original = layout.cell(match.group(1)) if match else None
@@ -75,12 +77,24 @@ for cell in list(layout.each_cell()):
     )
     if not same:
         continue
+    # Move each instance of the copy over to the original before the copy goes
+    # ParentInstArray.inst() is the parent seen from the child, a detached object, and
+    # delete_cell drops every instance that still points at the copy.
     for parent in list(cell.each_parent_inst()):
-        parent.inst().cell_index = original.cell_index()
+        instance = parent.child_inst()
+        moved += instance.size()
+        instance.cell_index = original.cell_index()
+    if not cell.is_top():
+        fail(f"gds: {cell.name} is still placed after its instances were moved to {original.name}")
     layout.delete_cell(cell.cell_index())
     joined += 1
 if joined:
-    print(f"gds: joined {joined} copies of cells to their originals")
+    print(f"gds: joined {joined} copies of cells to their originals, {moved} instances moved")
+
+# Fail on a copy that differs from the cell whose name it shares
+renamed = sorted(cell.name for cell in layout.each_cell() if re.fullmatch(r".+\$\d+", cell.name))
+if renamed:
+    fail(f"gds: {len(renamed)} cells differ from the cells whose names they share, such as {', '.join(renamed[:5])}")
 
 # Write the merged layout with the cells kept as instances
 layout.write(gds_file)
