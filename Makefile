@@ -221,10 +221,16 @@ $(FINAL).odb: $(STAMP_DIR)/finish.sha
 	$(call pnr_stage,finish,6_final,$(ROUTE).odb)
 
 # GDS merged from the final DEF, the cell layouts and those of the partitions
-$(FINAL).gds: $(FINAL).odb $(FLOW_DIR)/scripts/merge_gds.py $(MACRO_GDS)
+# Each partition's cell must then equal the top cell of the partition's own GDS. A failed
+# comparison deletes the merged GDS, and its log stays.
+$(FINAL).gds: $(FINAL).odb $(FLOW_DIR)/scripts/merge_gds.py $(FLOW_DIR)/scripts/compare_gds_cell.py $(MACRO_GDS)
 	@echo "flow: GDS of $(TOP)"
 	MACRO_GDS="$(MACRO_GDS)" GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" klayout -zz -rd design=$(TOP) -rd def_file=$(FINAL).def -rd gds_file=$@ -r $(FLOW_DIR)/scripts/merge_gds.py \
 	    2>&1 | tee $(LOG_DIR)/6_final_gds.log
+	for partition in $(filter build/%,$(MACRO_GDS)); do \
+	    klayout -zz -rd gds_file=$@ -rd reference_gds=$$partition -rd cell=$$(basename $$(dirname $$partition)) \
+	        -r $(FLOW_DIR)/scripts/compare_gds_cell.py; \
+	done 2>&1 | tee $(LOG_DIR)/6_final_gds_compare.log
 
 # Routed timing and clocks, one session for each mode and corner
 FINAL_REPORTS := $(SDC_FILE):SS $(SDC_FILE):FF $(SDC_FILE):TT $(SHIFT_SDC):SS $(SHIFT_SDC):FF
