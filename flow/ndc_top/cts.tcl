@@ -15,6 +15,9 @@ proc clock_root_net {clock} {
     return [get_nets -of_objects [clock_mux_output [dict get $root_muxes $name]]]
 }
 
+# Give the divider registers their own clock driver
+set divider_clock_buffer BUFx6f_ASAP7_75t_L
+
 # Partition insertion behind its clock pin
 # Each partition pin aims ahead of the target by the mean clk_s arrival that the routed
 # partition's own report gives at SS, which can differ from its view by 10 to 30 ps.

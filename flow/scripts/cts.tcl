@@ -200,6 +200,23 @@ foreach clock [all_clocks] {
         lappend divider_cells $cell
     }
 }
+
+# Drive the divider registers from a buffer of their own where the level names one
+# At the top the root mux, a small cell, drove the tree's root buffer and both divider
+# registers, and the slew at the registers reached 70 ps at TT against 60 ps.
+set divider_clock_buffers {}
+if {[info exists divider_clock_buffer]} {
+    set divider_clock_pins {}
+    foreach cell $divider_cells {
+        if {[get_property $cell is_sequential]} {
+            lappend divider_clock_pins [get_pins -of_objects $cell -filter "is_register_clock"]
+        }
+    }
+    set location [lmap value [lrange [[pin_instance [lindex $divider_clock_pins 0]] getLocation] 0 1] {expr {$value / 1000.0}}]
+    lappend divider_clock_buffers [insert_buffer -buffer_cell $divider_clock_buffer -load_pins $divider_clock_pins \
+        -location $location -buffer_name divider_clock -net_name divider_clock_net]
+    puts "cts: [llength $divider_clock_pins] divider registers behind their own $divider_clock_buffer"
+}
 estimate_parasitics -placement
 report_insertion tapped
 
@@ -309,7 +326,7 @@ foreach clock [all_clocks] {
 report_insertion balanced
 
 # Keep the balance through repair
-set_dont_touch [concat $divider_cells $clock_delay_buffers]
+set_dont_touch [concat $divider_cells $divider_clock_buffers $clock_delay_buffers]
 
 # Repair slew and load, then legalize
 # Setup and hold are repaired next, with both corners loaded.
