@@ -191,13 +191,17 @@ $(STAMP_DIR)/scan.sha: $(PLACE).odb FORCE
 $(SCAN).odb: $(STAMP_DIR)/scan.sha
 	$(call pnr_stage,scan_stitch,5_1_scan,$(PLACE).odb)
 
-# Clock tree, then timing repair in each mode with both corners loaded
-# A repair pass gives its constraints, its checks and its hold margin in ps. A level may set
-# its own margins.
+# Clock tree, then timing repair in each mode
+# A repair pass gives its constraints, its checks, its hold margin in ps and its corners. A
+# level may set its own margins. The functional pass loads both corners, so that hold repair
+# never takes the slow corner's setup slack. The shift pass repairs hold alone, at the fast
+# corner alone, because with both loaded an input budget's reference clock takes the slow
+# corner's latency and the ports' shift hold came out up to 28 ps better than at FF alone.
 REPAIR_CORNERS := SS FF
+SHIFT_CORNERS  := FF
 HOLD_MARGINS   ?= 2 15
 define repair_pass
-	REPAIR_CORNERS="$(REPAIR_CORNERS)" SDC_FILE=$(1) REPAIR_CHECKS="$(2)" HOLD_MARGIN=$(3) \
+	REPAIR_CORNERS="$(4)" SDC_FILE=$(1) REPAIR_CHECKS="$(2)" HOLD_MARGIN=$(3) \
 	    INPUT_DB=$(CTS).odb OUTPUT=$(CTS) $(PNR_RUN) $(FLOW_DIR)/scripts/repair.tcl 2>&1 \
 	    | tee $(LOG_DIR)/5_2_repair_$(word 2,$(subst ., ,$(notdir $(1)))).log
 endef
@@ -205,13 +209,13 @@ endef
 $(STAMP_DIR)/cts.sha: $(SCAN).odb FORCE
 	$(call stamp, $(SCAN).odb $(FLOW_COMMON) $(SHIFT_SDC) $(FLOW_DIR)/scripts/cts.tcl \
 	    $(FLOW_DIR)/scripts/repair.tcl $(wildcard $(LEVEL_DIR)/cts.tcl $(LEVEL_DIR)/repair.tcl) $(CTS_INPUTS), \
-	    $(CTS_ARGS) $(REPAIR_CORNERS) $(HOLD_MARGINS))
+	    $(CTS_ARGS) $(REPAIR_CORNERS) $(SHIFT_CORNERS) $(HOLD_MARGINS))
 
 $(CTS).odb: $(STAMP_DIR)/cts.sha
 	$(call pnr_stage,cts,5_2_cts,$(SCAN).odb)
 	@date +%s > $(LOG_DIR)/5_2_repair.start
-	$(call repair_pass,$(SDC_FILE),setup hold,$(word 1,$(HOLD_MARGINS)))
-	$(call repair_pass,$(SHIFT_SDC),hold,$(word 2,$(HOLD_MARGINS)))
+	$(call repair_pass,$(SDC_FILE),setup hold,$(word 1,$(HOLD_MARGINS)),$(REPAIR_CORNERS))
+	$(call repair_pass,$(SHIFT_SDC),hold,$(word 2,$(HOLD_MARGINS)),$(SHIFT_CORNERS))
 	@echo "flow: repair took $$(( $$(date +%s) - $$(cat $(LOG_DIR)/5_2_repair.start) )) s"
 
 # Global route, antennas and detailed route
