@@ -29,5 +29,7 @@ add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch 0.114
 
 # Join the SRAMs' M4 pins to M9
+# Five cuts across a strap leave a 480 nm M5 landing, an even multiple of the M5 width that
+# the rules bar (M5.W.3), so the arrays stop at four, as under the rails.
 define_pdn_grid -macro -name srams -cells {fakeram_256x128 fakeram_256x64} -voltage_domains CORE
-add_pdn_connect -grid srams -layers {M4 M9} -cut_pitch 0.114
+add_pdn_connect -grid srams -layers {M4 M9} -max_columns 4 -cut_pitch 0.114
