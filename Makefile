@@ -315,15 +315,18 @@ include flow/handoff.mk
 # Both levels are rebuilt to GDS and judged by the sign-off command, the partition first,
 # then by the project's own simulations and checks. Every step runs even when an earlier one
 # fails, and the target fails if any did.
+# Sign-off of both levels, then the project's own checks
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv with the run's figures.
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) LEVEL=ndc_band gds views final-report
 	$(MAKE) LEVEL=ndc_top gds final-report
 	status=0; \
-	signoff run signoff/ndc_band.toml || status=1; \
-	signoff run signoff/ndc_top.toml || status=1; \
+	signoff run signoff/ndc_band.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/ndc_top.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) LEVEL=ndc_band scan-shift reset-xcheck || status=1; \
 	$(MAKE) LEVEL=ndc_top scan-shift reset-xcheck || status=1; \
-	$(MAKE) flat-timing check-targets || status=1; \
+	$(MAKE) flat-timing check-targets crossing-report || status=1; \
 	exit $$status
 
 # Continuous integration
