@@ -100,6 +100,46 @@ clocks and placement parasitics apply up to placement. Area is the standard-cell
      - 0
      - LVS fails
      - see R10
+   * - R12
+     - b31d8d1
+     - ndc_band
+     - crossing unit test, RTL fix
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - R13
+     - de66c39
+     - flat
+     - flat timing, both modes
+     - +5.5
+     - 0
+     - +2.0
+     - not run
+     - not run
+     - not run
+   * - R14
+     - daea3c8
+     - ndc_top
+     - GDS merge, LVS
+     - not run
+     - not run
+     - not run
+     - not run
+     - LVS passes
+     - not run
+   * - R15
+     - f6e800c
+     - ndc_top
+     - GDS, sign-off timing and DRC
+     - +82.6 (+98.7 sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - 0
+     - 3 rules beyond stock
+     - 5,839 and 7,022 of SRAM
 
 Records:
 
@@ -114,3 +154,7 @@ Records:
 - R9: ``r09_band_signoff.rst``
 - R10, the top's route, flat timing and target checks: ``r10_top_route_flat.rst``
 - R11: ``r11_top_signoff.rst``
+- R12, the capture reset race and its fix: ``r12_capture_reset_race.rst``
+- R13, the flat timing run's band 3 miss and the shift gating checks: ``r13_flat_timing.rst``
+- R14, the top's GDS merge and LVS: ``r14_top_gds_merge.rst``
+- R15, the top on its 52% outline and the narrower straps: ``r15_top_outline_grid.rst``
