@@ -60,7 +60,10 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=errors",
-      "+test=shift"
+      "+test=shift",
+      "+test=dividers",
+      "+test=swaps",
+      "+test=reset_kernel"
     ]
   },
   "spec": "doc/specification.rst",

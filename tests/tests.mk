@@ -56,3 +56,13 @@ reset-xcheck-bad: $(CELL_MODELS)
 	else \
 	    echo "reset-xcheck-bad: the simulation failed on the doctored netlist, as it must"; \
 	fi
+
+.PHONY: bench-probes bench-probes-bad
+
+# Testbench runs with the divider and coefficient probes bound into the RTL
+bench-probes:
+	python3 tests/probes/bench_probes.py --out $(SIM_DIR)/bench_probes
+
+# Show the probes failing on a top whose band 3 divider leaves reset a cycle late
+bench-probes-bad:
+	python3 tests/probes/bench_probes.py --out $(SIM_DIR)/bench_probes_bad --doctor
