@@ -752,8 +752,16 @@ are not affected, and din and dout carry on.
      - pslverr, no effect
    * - core access pending when rst_n falls
      - completes normally if the core executed it before the reset (a register write is
-       then cleared by the reset, a KERN_CMD write stays in the SRAM). Otherwise it ends
-       with pslverr and has had no effect
+       then cleared by the reset). Otherwise it ends with pslverr and has had no effect
+   * - KERN_CMD write pending when rst_n falls
+     - completes normally if its word was passed to the kernel SRAM no later than the clk_s
+       edge on which the reset reaches the core, and the word stays in the SRAM. Otherwise
+       it ends with pslverr and the word is unchanged
+   * - KERN_CMD read pending when rst_n falls
+     - completes normally only if its word reached KERN_DATA on an edge before the one on
+       which the reset reaches the core. A read whose word arrives on that edge or later
+       ends with pslverr. The reset clears KERN_DATA, so KERN_DATA reads 0 after the reset
+       whatever the outcome, and the SRAM word is unchanged
    * - core access in the first cycle after rst_n rises
      - pslverr, as is every core access until the core-reset flag handshake has completed
        (no later than 16 pclk cycles after rst_n rises). Later accesses complete normally

@@ -882,7 +882,11 @@ its own prediction from this specification, checks capture words and kernel sets
 the model and also checks each partition where it stands. A
 run is selected with ``+test=NAME``. Each run reports its progress, has a watchdog, and
 prints ``BENCH PASS`` as its last line. There are at most 12 runs, together under 40 s in
-Verilator.
+Verilator. The runs use the top ports alone, so they also run on the netlists. A second
+build of the same testbench binds probes into the RTL (``make bench-probes``), which
+compare the five dividers on every clk_s cycle and check that kern_apply reaches the
+coefficient registers of all four bands on one edge, six cycles before the first output
+of the new set.
 
 .. list-table::
    :header-rows: 1
@@ -933,6 +937,21 @@ Verilator.
      - test_mode and scan_en high with random scan inputs, entered and left in reset, then
        functional traffic with a swap and a capture
      - clock bypass, and the chains once they are stitched
+   * - dividers
+     - rst_n in mid-traffic, in mid-capture and at five points of a kernel swap, after the
+       reset at power-on
+     - a raw capture after each reset that starts on the same input cycle in every band,
+       every band switching on the same output cycle or not at all
+   * - swaps
+     - five swaps in a row in traffic, a swap during a corrected capture, rst_n at 13
+       points across a swap's apply and a swap in the first accesses after a reset
+     - one switch cycle for all four bands at every swap, the corrected capture changing
+       set in the same word of every band
+   * - reset_kernel
+     - rst_n one clk_s cycle later each time across a KERN_CMD write and across a
+       KERN_CMD read, both started at a fixed point of the clk_s and clk_h cycles
+     - the outcome rules of Ironstone-NDC interface (Resets), KERN_DATA zero after every
+       reset, the first normal end of a read five cycles after that of a write
 
 .. list-table::
    :header-rows: 1
