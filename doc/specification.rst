@@ -938,10 +938,10 @@ of the new set.
        functional traffic with a swap and a capture
      - clock bypass, and the chains once they are stitched
    * - dividers
-     - rst_n in mid-traffic, in mid-capture and at five points of a kernel swap, after the
-       reset at power-on
-     - a raw capture after each reset that starts on the same input cycle in every band,
-       every band switching on the same output cycle or not at all
+     - the reset at power-on, then rst_n in mid-traffic, in mid-capture and at five points
+       of a kernel swap, each followed by a raw capture
+     - each capture starting on the same input cycle in every band, every band taking the
+       cut swap on the same output cycle or not at all
    * - swaps
      - five swaps in a row in traffic, a swap during a corrected capture, rst_n at 13
        points across a swap's apply and a swap in the first accesses after a reset
