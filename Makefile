@@ -225,12 +225,20 @@ $(STAMP_DIR)/route.sha: $(CTS).odb FORCE
 $(ROUTE).odb: $(STAMP_DIR)/route.sha
 	$(call pnr_stage,route,5_3_route,$(CTS).odb)
 
-# Timing ECO on the routed layout, which sizes the cells of the last misses
+# Timing ECO on the routed layout, which mends the last misses of each mode
+# A pass gives its constraints, its checks, its corners and the layout it starts from.
+define eco_pass
+	ECO_CHECKS="$(2)" ECO_CORNERS="$(3)" SDC_FILE=$(1) INPUT_DB=$(4) OUTPUT=$(ECO) \
+	    $(PNR_RUN) $(FLOW_DIR)/scripts/eco.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_$(word 2,$(subst ., ,$(notdir $(1)))).log
+endef
+
 $(STAMP_DIR)/eco.sha: $(ROUTE).odb FORCE
-	$(call stamp, $(ROUTE).odb $(FLOW_COMMON) $(FLOW_DIR)/scripts/eco.tcl)
+	$(call stamp, $(ROUTE).odb $(FLOW_COMMON) $(SHIFT_SDC) $(FLOW_DIR)/scripts/eco.tcl, $(REPAIR_CORNERS) $(SHIFT_CORNERS))
 
 $(ECO).odb: $(STAMP_DIR)/eco.sha
-	$(call pnr_stage,eco,5_4_eco,$(ROUTE).odb)
+	@echo "flow: eco of $(TOP)"
+	$(call eco_pass,$(SDC_FILE),setup hold,$(REPAIR_CORNERS),$(ROUTE).odb)
+	$(call eco_pass,$(SHIFT_SDC),hold,$(SHIFT_CORNERS),$(ECO).odb)
 
 # Fill, final checks, final layout, netlist and parasitics
 $(STAMP_DIR)/finish.sha: $(ECO).odb FORCE

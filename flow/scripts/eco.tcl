@@ -1,9 +1,11 @@
 # Timing ECO on the routed layout
 
 source $::env(FLOW_DIR)/common.tcl
+set corners $::env(ECO_CORNERS)
+set checks $::env(ECO_CHECKS)
 set ::clock_tree_built 1
-open_checkpoint {SS FF}
-read_corner_views {SS FF}
+open_checkpoint $corners
+read_corner_views $corners
 set block [ord::get_db_block]
 set name $::env(OUTPUT)
 
@@ -15,12 +17,16 @@ write_spef $name.routed.spef
 read_spef $name.routed.spef
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
-puts [format "eco: routed setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+puts [format "eco: %s at %s, routed setup %.1f ps, hold %.1f ps" [file tail $::env(SDC_FILE)] $corners \
+    $setup_slack $hold_slack]
 
-# Mend the layout only where it misses the margin
-# The margin covers the small gap seen between this timer and sign-off's on the partition.
+# Mend the layout only where it misses
+# The setup margin covers the small gap seen between this timer and sign-off's on the
+# partition. This timer's hold at FF came out up to 8 ps under sign-off's, so hold needs none.
 set setup_margin 2.0
-if {$setup_slack >= $setup_margin} {
+set setup_miss [expr {"setup" in $checks && $setup_slack < $setup_margin}]
+set hold_miss [expr {"hold" in $checks && $hold_slack < 0.0}]
+if {!$setup_miss && !$hold_miss} {
     puts "eco: nothing to mend"
 } else {
     # Note where every cell stands and what it is
@@ -29,14 +35,18 @@ if {$setup_slack >= $setup_margin} {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
 
-    # Size cells on the failing paths
-    # Sizes and threshold swaps only, so the netlist keeps its structure and few wires move.
-    # SLVT is open to these cells alone, as in the route stage's repair.
+    # Size cells on the failing setup paths, and buffer the hold misses
+    # Sizes and threshold swaps only for setup, so the netlist keeps its structure and few
+    # wires move. SLVT is open to these cells alone, as in the route stage's repair.
     global_route -start_incremental
-    unset_dont_use $slvt_cells
-    repair_timing -setup -setup_margin $setup_margin -sequence {size vt_swap swap} -skip_last_gasp
-    set_dont_use $slvt_cells
-    repair_timing -hold -hold_margin 0.0 -hold_missed_only
+    if {$setup_miss} {
+        unset_dont_use $slvt_cells
+        repair_timing -setup -setup_margin $setup_margin -sequence {size vt_swap swap} -skip_last_gasp
+        set_dont_use $slvt_cells
+    }
+    if {"hold" in $checks} {
+        repair_timing -hold -hold_margin 0.0 -hold_missed_only
+    }
 
     # Legalize the changed cells alone
     # Every other cell is locked in place, so only the resized ones and their neighbours in the
