@@ -39,13 +39,13 @@ strips and grids are set in ``settings.tcl``.
      - Value
      - Source
    * - partition (W_p x H_p)
-     - 99.792 x 41.58 um
-     - the partition's abstract (run R2)
+     - 100.224 x 41.58 um
+     - the partition's abstract (run R16)
    * - capture SRAM, kernel SRAM
      - 16.72 x 84, 16.72 x 42 um
      - fakeram_256x128, fakeram_256x64
    * - top cell area
-     - 5,041.3 um²
+     - 5,027.6 um²
      - netlist after the scan flop swap
    * - port margin, plain channel, SRAM pin channel
      - 6, 10, 14 um
@@ -66,30 +66,30 @@ The script runs these steps.
    the west, and columns 1 and 3 are MY with their pins to the east, so a 14 um channel lies
    west of columns 0, 2 and 4. The row ends at x = 125.6 um, and with the east margin the
    hub is 131.76 um wide on the die grid.
-2. Place the west arm's partitions against the notch margin, at x = 25.92 um on the
+2. Place the west arm's partitions against the notch margin, at x = 25.536 um on the
    partition grid, because the hop from band 2 to band 1 turns the notch corner. The spare
    width lies on the west side, where the band inputs enter.
 3. Start the south arm at the hub's east edge (x = 131.904 um) and end it 6 um short of the
    die's east edge, which makes the die 238.14 um wide.
 4. Find the least hub height, 105.3 um, from the south arm's stack and the SRAM row.
 5. Raise the hub in steps of 0.54 um until the SRAMs and the top cells fill at most 52% of
-   the core less the partitions and the plain channels, which holds at 127.44 um (DR20,
+   the core less the partitions and the plain channels, which holds at 127.98 um (DR20,
    DR26). The port margins and the strip west of the west arm hold cells and count as free.
 6. Hang the south arm from the notch edge, with band 1 6 um below it and band 0 one channel
    lower, and stand the west arm on the hub. The die is the hub height plus the west arm's
-   94.5 um, 221.94 um in all.
+   94.5 um, 222.48 um in all.
 
 The stage log prints the outcome, and the same steps run again whenever synthesis changes
 the cell area or the partition is resized.
 
 ::
 
-   outline: die 238.14 x 221.94 um, notch corner (131.76, 127.44), partition 99.792 x 41.580 um
-   outline: SRAM 7022.4 um2, top cells 5041.3 um2, core 41810.8 um2, partitions 16597.4 um2, channels 1995.8 um2
-   outline: utilization 52.0% of the core less partitions and channels, die 42799.9 um2
+   outline: die 238.14 x 222.48 um, notch corner (131.76, 127.98), partition 100.224 x 41.580 um
+   outline: SRAM 7022.4 um2, top cells 5027.6 um2, core 41938.2 um2, partitions 16669.3 um2, channels 2004.5 um2
+   outline: utilization 51.8% of the core less partitions and channels, die 42928.5 um2
 
-The first line gives the six-vertex die (0, 0), (238.14, 0), (238.14, 127.44),
-(131.76, 127.44), (131.76, 221.94) and (0, 221.94), 52,853 um² over its bounding box. The
+The first line gives the six-vertex die (0, 0), (238.14, 0), (238.14, 127.98),
+(131.76, 127.98), (131.76, 222.48) and (0, 222.48), 52,981 um² over its bounding box. The
 script takes the channels at their nominal 10 um, so its free area is 14 um² larger than
 the one measured on the placed layout. The floorplan check measures the same figure on the
 floorplan's netlist and holds it to 52% within one point.
@@ -110,24 +110,24 @@ southwest corner.
      - Size
      - Orientation
    * - die, notch corner
-     - (0, 0) to (238.14, 221.94), notch from (131.76, 127.44)
+     - (0, 0) to (238.14, 222.48), notch from (131.76, 127.98)
      - L, six vertices
      -
    * - u_band3
-     - (25.920, 179.136)
-     - 99.792 x 41.58
+     - (25.536, 179.712)
+     - 100.224 x 41.58
      - R0
    * - u_band2
-     - (25.920, 127.488)
-     - 99.792 x 41.58
+     - (25.536, 128.064)
+     - 100.224 x 41.58
      - R0
    * - u_band1
-     - (131.904, 79.680)
-     - 99.792 x 41.58
+     - (131.904, 80.256)
+     - 100.224 x 41.58
      - R0
    * - u_band0
-     - (131.904, 28.032)
-     - 99.792 x 41.58
+     - (131.904, 28.608)
+     - 100.224 x 41.58
      - R0
    * - capture SRAM of band 3 (column 0)
      - (14.000, 36.720)
@@ -167,25 +167,25 @@ each of them.
      - 14.0 um
      - SRAM hold buffers, capture and kernel logic
    * - notch margin east of bands 3 and 2
-     - 6.048 um
+     - 6.0 um
      - output port buffers
    * - notch margin north of band 1
-     - 6.168 um
+     - 6.144 um
      - output port buffers
    * - east margin of the south arm
-     - 6.444 um
+     - 6.012 um
      - band 0 outputs rising to the notch
    * - west margin of the west arm
-     - 25.92 um
+     - 25.536 um
      - input port buffers of bands 3 and 2
    * - hub top strip (SRAM row to the west arm)
-     - 6.18 um
+     - 7.26 um
      - band 2 control and capture pins
    * - hub south part (south edge to the SRAM row)
      - 36.72 um
      - trainer, APB, reset sequencer, clock root and dividers
    * - south strip under band 0
-     - 28.032 um
+     - 28.608 um
      - trainer rows and repair buffers, the height added for utilization
 
 The partitions sit on a 0.192 um grid, the common pitch of M4 to M7, so that their pins
@@ -217,27 +217,27 @@ horizontal edges on M5, 0.084 um deep and on tracks.
      - Stretch (um)
    * - band3_din, band3_din_valid
      - west
-     - y 192.9 to 199.1, level with band 3's din pins
+     - y 193.5 to 199.6, level with band 3's din pins
    * - band2_din, band2_din_valid
      - west
-     - y 141.3 to 147.4
+     - y 141.9 to 148.0
    * - band1_din, band1_din_valid
      - west (hub)
-     - y 93.5 to 99.6, crossing the hub to band 1
+     - y 94.0 to 100.2, crossing the hub to band 1
    * - band0_din, band0_din_valid
      - west (hub)
-     - y 41.8 to 48.0, crossing the hub to band 0
+     - y 42.4 to 48.5, crossing the hub to band 0
    * - clk_s, rst_n
      - west (hub)
      - y 18.3 and 20.4, beside the clock root
    * - band3_dout, band3_dout_valid
      - notch, vertical edge (x = 131.76)
-     - y 204.9 to 211.1
+     - y 205.5 to 211.6
    * - band2_dout, band2_dout_valid
      - notch, vertical edge
-     - y 153.3 to 159.4
+     - y 153.9 to 160.0
    * - band1_dout, band1_dout_valid
-     - notch, horizontal edge (y = 127.44)
+     - notch, horizontal edge (y = 127.98)
      - x 224.6 to 230.7
    * - band0_dout, band0_dout_valid
      - notch, horizontal edge
@@ -316,17 +316,16 @@ writes these points, in the form of the sign-off configuration's power sources, 
 Results
 =======
 
-The figures below come from the placed layout at SS with 5% derates, ideal clocks and
-placement parasitics, with the partition at 99.792 x 41.58 um. The partitions are timed by
-their own SS timing model, written from the partition's placed layout, and the SRAMs by
-their typical view, so every figure is an estimate. The utilization lines of the placed
-layout read as follows.
+The figures below come from the placed top of run R16 at SS with 5% derates, ideal clocks
+and placement parasitics. The partitions are timed by their own SS timing model and the
+SRAMs by their typical view, so every figure is an estimate. The utilization lines of the
+placed layout read as follows.
 
 ::
 
-   utilization: core 45251.4 um2, partitions 16597.4 um2, channels 2009.4 um2, margins 3476.5 um2
-   utilization: SRAMs 7022.4 um2, top cells 5804.2 um2, taps 173.0 um2
-   utilization: over the placeable area 55.4% (target 52%), over the core less partitions 44.8%
+   utilization: core 41938.2 um2, partitions 16669.3 um2, channels 2018.1 um2
+   utilization: SRAMs 7022.4 um2, top cells 5829.8 um2, taps 163.3 um2
+   utilization: over the core less partitions and channels 55.3% (target 52% at the netlist)
 
 .. list-table::
    :header-rows: 1
@@ -335,48 +334,26 @@ layout read as follows.
    * - Figure
      - Floorplan
      - Placed
-   * - top cells and SRAMs over the placeable area (target 52%)
-     - 51.9%
-     - 55.4%
-   * - top cells and SRAMs over the core less the partitions
-     - 42.0%
-     - 44.8%
-   * - clk_s worst slack (band 0 din input)
+   * - top cells and SRAMs over the core less partitions and channels (target 52%)
+     - 51.8%
+     - 55.3%
+   * - clk_s worst slack (worst input, band 0 din)
      -
-     - +136.1 ps
+     - +211.8 ps (+297.9 ps)
    * - clk_h worst slack
      -
-     - +268.9 ps
-   * - clk_q worst slack (trainer tone generator)
+     - +322.6 ps
+   * - clk_q worst slack
      -
-     - +193.8 ps
+     - +215.6 ps
    * - pclk worst slack
      -
-     - +3,915 ps
-   * - neighbor hops 3 to 2, 2 to 1 (corner), 1 to 0
+     - +3,981.6 ps
+   * - worst output (scan_out)
      -
-     - +554, +681, +548 ps
-   * - worst output (band0_dout, through the east margin)
-     -
-     - +288.8 ps
+     - +216.5 ps
 
-The floorplan check passes on this layout with 55.4% of the placeable area against its
-range of 45% to 60%, and with no cell on a keep-out, no pin off its stretch and no macro
-in a wrong orientation.
-
-A first static drop estimate was made at TT on the placed layout of the earlier, 0.432 um
-wider partition, with the SRAMs at 3 mW and 1.5 mW and the top cells at default activity,
-but without partition power. Of all supply pins, 99.9% lie within 1.2% of the supply. The
-worst drop (2.1% on VDD, 3.5% on VSS) sits at the unbuffered clock muxes in the channel
-west of the kernel SRAMs, which still drive their whole clock net before the clock tree is
-built. It has not been repeated on the present outline.
-
-
-What is not checked yet
-=======================
-
-- The static drop with the partitions' workload power, from the bumps above. The estimate
-  tool could not model a partition's current at its strap connections, and gave no usable
-  figure with partition power.
-- Hold at FF, clock insertion and skew, which need the clock tree.
-- Routing, and with it the router checker's reports at the notch pins.
+The floorplan check passes on this layout, with the floorplan's netlist at 51.8% against
+52% within one point, no cell on a keep-out, no pin off its stretch and no macro in a wrong
+orientation. The routed figures, the static drop and the decks are given in the run records
+of the top and in the README.

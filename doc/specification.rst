@@ -822,11 +822,11 @@ through each. The figures below are die coordinates in microns.
 
 ::
 
-   y=221.94 +-----------------+
+   y=222.48 +-----------------+
             | u_band3         |    notch: recombination filter
             |  channel        |    (bands 3 and 2 out on the vertical edge)
             | u_band2         |
-   y=127.44 +-----------------+-------------------------+
+   y=127.98 +-----------------+-------------------------+
             |                 | u_band1                 |  (bands 1 and 0 out on
             | hub: SRAM row,  |  channel                |   the horizontal edge)
             | trainer, APB,   | u_band0                 |
@@ -849,11 +849,11 @@ partitions and the top's cell area. Cell areas are taken after the scan flop swa
      - Meaning
      - Value
    * - A_p
-     - partition cell area (14,251 cells at TAPS = 3)
-     - 2,237.8 um²
+     - partition cell area after the scan flop swap (14,329 cells at TAPS = 3)
+     - 2,243.0 um²
    * - A_t
      - top cell area after the scan flop swap
-     - 5,041.3 um²
+     - 5,027.6 um²
    * - A_sram
      - 4 x 16.72 x 84 + 2 x 16.72 x 42
      - 7,022.4 um²
@@ -869,11 +869,11 @@ partitions and the top's cell area. Cell areas are taken after the scan flop swa
 
 The partition's core is 2.5 times as wide as it is tall and holds its cells at 58%.
 
-    W x H = A_p / 0.58 = 3,858 um², so W = 98.2 um and H = 39.3 um
+    W x H = A_p / 0.58 = 3,867 um², so W = 98.3 um and H = 39.3 um
 
 On the grid of 8 sites and two rows, with a core inset of 0.864 um at the sides and
-1.08 um at top and bottom, the partition is 99.792 x 41.58 um and its core 98.064 x 39.42 um,
-where the cells start at 57.9%. The estimate of 120 x 45 um assumed 24,000 cells, which no
+1.08 um at top and bottom, the partition is 100.224 x 41.58 um (4,167 um²) and its core
+98.496 x 39.42 um, where the cells start at 57.8%. The estimate of 120 x 45 um assumed 24,000 cells, which no
 allowed TAPS reaches. The west edge carries 129 pins in two groups of about 6 um each, and
 the 238 pins of the southwest group (kern_data, cap_wdata and the control pins) take the
 west 42% of the south edge.
@@ -885,11 +885,11 @@ the east margin for the corner hop and the inputs of bands 1 and 0, the hub's wi
 
     W_hub = 3g + 5 x 16.72 + m = 42 + 83.6 + 6 = 131.6 um, so 131.76 um on the 0.54 um die grid.
 
-A partition with both margins needs only 99.792 + 2m = 111.8 um, so the SRAM row sets the
+A partition with both margins needs only 100.224 + 2m = 112.2 um, so the SRAM row sets the
 width of the hub and of the west arm. The west arm's partitions stand against the notch
-margin, and the remaining 25.9 um lies on the west side, where their inputs enter. The
+margin, and the remaining 25.5 um lies on the west side, where their inputs enter. The
 south arm starts at the hub's east edge (131.904 um on the partitions' 0.192 um grid) and
-ends with the east margin, so the die needs 131.904 + 99.792 + 6 = 237.696 um and is
+ends with the east margin, so the die needs 131.904 + 100.224 + 6 = 238.128 um and is
 238.14 um wide on the die grid.
 
 The west arm holds two partitions, their channel and a north inset, 2 x 41.58 + 10 + 1.08 =
@@ -903,12 +903,12 @@ The core is inset by 1.08 um.
 
     core area = 235.98 (H - 2.16) + 129.6 x 94.5 = 235.98 H + 11,737.5 um²
 
-    free area = core area - 4 x 4,149.4 - 2 x 99.792 x c = 235.98 H - 6,855.7 um²
+    free area = core area - 4 x 4,167.3 - 2 x 100.224 x c = 235.98 H - 6,936.3 um²
 
-    (A_sram + A_t) / 0.52 = 23,199.4 um², so H >= 127.36 um, 127.44 um on the die grid.
+    (A_sram + A_t) / 0.52 = 23,173.1 um², so H >= 127.59 um, 127.98 um on the die grid.
 
-The die is then 238.14 x 221.94 um over its bounding box (52,853 um²), and the L itself
-covers 42,800 um². The added height lands in the south strip under band 0 and in the hub's
+The die is then 238.14 x 222.48 um over its bounding box (52,981 um²), and the L itself
+covers 42,929 um². The top starts at 51.8%. The added height lands in the south strip under band 0 and in the hub's
 south part, where the top's logic is placed.
 
 .. list-table::
@@ -919,36 +919,36 @@ south part, where the top's logic is placed.
      - Size
      - Origin (x, y)
    * - hub
-     - 131.76 x 127.44 um
+     - 131.76 x 127.98 um
      - (0, 0)
    * - west arm
      - 131.76 x 94.5 um
-     - (0, 127.44)
+     - (0, 127.98)
    * - south arm
-     - 106.38 x 127.44 um
+     - 106.38 x 127.98 um
      - (131.76, 0)
    * - notch
      - 106.38 x 94.5 um
-     - (131.76, 127.44)
+     - (131.76, 127.98)
    * - u_band3
-     - 99.792 x 41.58 um
-     - (25.920, 179.136)
+     - 100.224 x 41.58 um
+     - (25.536, 179.712)
    * - u_band2
-     - 99.792 x 41.58 um
-     - (25.920, 127.488)
+     - 100.224 x 41.58 um
+     - (25.536, 128.064)
    * - u_band1
-     - 99.792 x 41.58 um
-     - (131.904, 79.680)
+     - 100.224 x 41.58 um
+     - (131.904, 80.256)
    * - u_band0
-     - 99.792 x 41.58 um
-     - (131.904, 28.032)
+     - 100.224 x 41.58 um
+     - (131.904, 28.608)
 
 Utilization
 -----------
 
 Utilization is the project's own measure, taken on the netlist after the scan flop swap,
 before taps and repair buffers. For a partition it is the cell area over its core, and it
-starts at 58.0%. For the top it is the area of the top cells and the SRAMs over the core
+starts at 57.8%. For the top it is the area of the top cells and the SRAMs over the core
 less the partitions and the plain channels, which are hard blockages. Taps count in neither.
 
 .. list-table::
@@ -959,10 +959,10 @@ less the partitions and the plain channels, which are hard blockages. Taps count
      - Free area
      - Floorplan
      - Placed
-   * - core 41,810.8 um², partitions 16,597.4 um², channels 2,009.4 um²
-     - 23,204 um²
-     - 52.0%
-     - 55.4%
+   * - core 41,938.2 um², partitions 16,669.3 um², channels 2,018.1 um²
+     - 23,251 um²
+     - 51.8%
+     - 55.3%
 
 The floorplan check holds the starting figure of each level to its target within one point
 (58% in the partition, 52% at the top). Placement raises the figure, because repair adds
