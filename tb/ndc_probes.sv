@@ -36,9 +36,9 @@ module ndc_divider_probe
   always @(posedge clk_s)
     edge_count++;
 
-  // Compare the five dividers after every clk_s edge
-  // Checking starts once a whole div_rst pulse has been seen, because the dividers
-  // are free before the first reset, and stops while test_mode is high.
+  // Compare the dividers after every clk_s edge
+  // Start once a whole div_rst pulse has been seen, because the dividers run free before
+  // the first reset, and stop while test_mode is high.
   always @(negedge clk_s) begin
     probe_present = 1'b1;
     if (test_mode) begin
@@ -78,7 +78,7 @@ module ndc_divider_probe
           fail("clk_q did not change on a rising clk_h edge");
       end
 
-      // Check that the active sets load on one edge in all four bands
+      // Check the coefficient loads
       if (band_rst !== {4{band_rst[0]}})
         fail($sformatf("coefficient reset %b in bands 3 to 0", band_rst));
       if (apply !== {4{apply[0]}})

@@ -59,10 +59,10 @@ reset-xcheck-bad: $(CELL_MODELS)
 
 .PHONY: bench-probes bench-probes-bad
 
-# Testbench runs with the divider and coefficient probes bound into the RTL
+# Run the testbench with probes in the RTL
 bench-probes:
 	python3 tests/probes/bench_probes.py --out $(SIM_DIR)/bench_probes
 
-# Show the probes failing on a top whose band 3 divider leaves reset a cycle late
+# Show the probes failing on a late band divider
 bench-probes-bad:
 	python3 tests/probes/bench_probes.py --out $(SIM_DIR)/bench_probes_bad --doctor

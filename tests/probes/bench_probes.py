@@ -7,7 +7,7 @@ import re
 import subprocess
 import sys
 import time
-from concurrent.futures import ThreadPoolExecutor
+from concurrent.futures import ThreadPoolExecutor, as_completed
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
@@ -16,7 +16,7 @@ RUNS = ROOT / "tb/runs.txt"
 PROBES = ROOT / "tb/ndc_probes.sv"
 SRAM_MODELS = [ROOT / "tb/models/fakeram_256x128.sv", ROOT / "tb/models/fakeram_256x64.sv"]
 
-# Band 3 takes div_rst one clk_s cycle after the other bands in the doctored top
+# Delay band 3's div_rst by one clk_s cycle
 LATE_DIVIDER = """    logic band3_div_rst_late;
 
     always_ff @(posedge clk_root) begin
@@ -66,6 +66,8 @@ def build(out, doctor):
 
 def verdict(text):
     """None for a pass, else the reason."""
+
+    # Drop the simulator's closing report
     body = text.split("\n- ", 1)[0] if "BENCH PASS" in text else text
     lines = [line for line in body.splitlines() if line.strip() and not line.startswith("FIGURE ")]
     if "BENCH FAIL" in text or not lines or lines[-1].strip() != "BENCH PASS":
@@ -85,8 +87,8 @@ def run(program, out, plusargs, seed):
                            f"+verilator+seed+{seed}"], cwd=ROOT, capture_output=True, text=True)
     log.write_text(done.stdout + done.stderr)
     reason = verdict(done.stdout) or (f"exit status {done.returncode}" if done.returncode else None)
-    compared = re.search(r"^probes: .*$", done.stdout, re.M)
-    return plusargs, reason, time.time() - started, compared[0] if compared else ""
+    summary = re.search(r"^probes: .*$", done.stdout, re.M)
+    return plusargs, reason, time.time() - started, summary[0] if summary else ""
 
 
 def main():
@@ -94,8 +96,9 @@ def main():
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--doctor", action="store_true", help="delay band 3's div_rst by one cycle; the run must fail")
+    parser.add_argument("--doctor", action="store_true", help="delay band 3's div_rst by one cycle, which the run must fail")
     args = parser.parse_args()
+    sys.stdout.reconfigure(line_buffering=True)
     args.out.mkdir(parents=True, exist_ok=True)
 
     program = build(args.out, args.doctor)
@@ -104,11 +107,14 @@ def main():
         runs = ["+test=dividers"]
 
     # Run every line of runs.txt from a random register state
+    results = []
     with ThreadPoolExecutor(args.jobs) as pool:
-        results = list(pool.map(lambda plusargs: run(program, args.out, plusargs, args.seed), runs))
-    for plusargs, reason, seconds, compared in results:
-        print(f"bench-probes: {plusargs:<20} {'PASS' if reason is None else 'FAIL'}  {seconds:5.1f} s  "
-              f"{reason or compared}")
+        jobs = [pool.submit(run, program, args.out, plusargs, args.seed) for plusargs in runs]
+        for job in as_completed(jobs):
+            plusargs, reason, seconds, summary = job.result()
+            print(f"bench-probes: {plusargs:<20} {'PASS' if reason is None else 'FAIL'}  {seconds:5.1f} s  "
+                  f"{reason or summary}")
+            results.append(job.result())
     failed = sum(reason is not None for _, reason, _, _ in results)
     print(f"{len(results) - failed} passed, {failed} failed")
 
