@@ -57,7 +57,7 @@ reset-xcheck-bad: $(CELL_MODELS)
 	    echo "reset-xcheck-bad: the simulation failed on the doctored netlist, as it must"; \
 	fi
 
-.PHONY: bench-probes bench-probes-bad
+.PHONY: bench-probes bench-probes-bad bench-probes-neighbor-bad
 
 # Run the testbench with probes in the RTL
 bench-probes:
@@ -65,4 +65,8 @@ bench-probes:
 
 # Show the probes failing on a late band divider
 bench-probes-bad:
-	python3 tests/probes/bench_probes.py --out $(SIM_DIR)/bench_probes_bad --doctor
+	python3 tests/probes/bench_probes.py --out $(SIM_DIR)/bench_probes_bad --doctor late-divider
+
+# Show the neighbor probe failing on a band 3 nb_in tied to a nonzero value
+bench-probes-neighbor-bad:
+	python3 tests/probes/bench_probes.py --out $(SIM_DIR)/bench_probes_neighbor_bad --doctor tied-neighbor
