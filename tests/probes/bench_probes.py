@@ -227,7 +227,7 @@ def verdict(text, registers):
     compared = re.search(r"^probes: dividers compared on (\d+) clk_s cycles", text, re.M)
     if not compared or int(compared[1]) == 0:
         return "the probes compared no cycle"
-    neighbor = re.search(r"^probes: neighbor term, (\d+) registers at 0 on (\d+) clk_s cycles", text, re.M)
+    neighbor = re.search(r"^probes: neighbor term, (\d+) registers checked on (\d+) clk_s cycles", text, re.M)
     if not neighbor or int(neighbor[2]) == 0:
         return "the neighbor probe checked no cycle"
     if int(neighbor[1]) != registers:
@@ -244,7 +244,7 @@ def run(program, out, plusargs, seed, registers):
     log.write_text(done.stdout + done.stderr)
     reason = verdict(done.stdout, registers) or (f"exit status {done.returncode}" if done.returncode else None)
     dividers = re.search(r"^probes: dividers compared on (\d+)", done.stdout, re.M)
-    neighbor = re.search(r"^probes: neighbor term, \d+ registers at 0 on (\d+)", done.stdout, re.M)
+    neighbor = re.search(r"^probes: neighbor term, \d+ registers checked on (\d+)", done.stdout, re.M)
     cycles = [int(dividers[1]) if dividers else 0, int(neighbor[1]) if neighbor else 0]
     probe_errors = [line for line in done.stdout.splitlines() if line.startswith("ERROR") and " probe: " in line]
     return plusargs, reason, time.time() - started, cycles, probe_errors
