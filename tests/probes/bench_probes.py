@@ -32,7 +32,7 @@ LATE_DIVIDER = """    logic band3_div_rst_late;
 
     ndc_band u_band3 ("""
 
-# Doctored tops and the probe error each must raise
+# Doctored tops, with the run that shows each
 DOCTORS = {
     "late-divider": ("+test=dividers", "band 3 takes div_rst one cycle late"),
     "tied-neighbor": ("+test=workload", "band 3's nb_in is tied to 0x4000 in every lane"),
@@ -174,7 +174,7 @@ def neighbor_term(out):
             fail(f"no register of the band matches {pattern}")
         print(f"bench-probes: {pattern:<34} {len(matched[pattern]):4d} registers")
     names = [name for pattern in patterns for name in matched[pattern]]
-    print(f"bench-probes: {TIED_BAND} neighbor term, {len(names)} registers held by "
+    print(f"bench-probes: {TIED_BAND} neighbor term, {len(names)} registers matched by the neighbor_term list of "
           f"{FLAT_SESSION.relative_to(ROOT)}")
 
     # Write the list, bit 0 first in the names and last in the concatenation
@@ -185,7 +185,8 @@ def neighbor_term(out):
              f"{FLAT_SESSION.relative_to(ROOT)}.",
              f"`define NEIGHBOR_REGISTERS {len(names)}",
              "`define NEIGHBOR_TERM { \\"]
-    lines += [f"    {TIED_BAND}.{name}{',' if position else ''} \\" for position, name in reversed(list(enumerate(names)))]
+    lines += [f"    {TIED_BAND}.{name}{',' if position else ''} \\"
+              for position, name in reversed(list(enumerate(names)))]
     lines += ["}", "`define NEIGHBOR_NAMES '{ \\"]
     lines += [f'    "{name}"{"," if position < len(names) - 1 else ""} \\' for position, name in enumerate(names)]
     lines += ["}", ""]
