@@ -760,8 +760,8 @@ are not affected, and din and dout carry on.
    * - KERN_CMD read pending when rst_n falls
      - completes normally only if its word reached KERN_DATA on an edge before the one on
        which the reset reaches the core. A read whose word arrives on that edge or later
-       ends with pslverr. The reset clears KERN_DATA, so KERN_DATA reads 0 after the reset
-       whatever the outcome, and the SRAM word is unchanged
+       ends with pslverr. KERN_DATA reads 0 after the reset whatever the outcome, because
+       the reset clears it, and the SRAM word is unchanged
    * - core access in the first cycle after rst_n rises
      - pslverr, as is every core access until the core-reset flag handshake has completed
        (no later than 16 pclk cycles after rst_n rises). Later accesses complete normally

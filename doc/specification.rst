@@ -1189,10 +1189,11 @@ the model and also checks each partition where it stands. A
 run is selected with ``+test=NAME``. Each run reports its progress, has a watchdog, and
 prints ``BENCH PASS`` as its last line. There are at most 12 runs, together under 40 s in
 Verilator. The runs use the top ports alone, so they also run on the netlists. A second
-build of the same testbench binds probes into the RTL (``make bench-probes``), which
-compare the five dividers on every clk_s cycle and check that kern_apply reaches the
-coefficient registers of all four bands on one edge, six cycles before the first output
-of the new set.
+build of the testbench (``make bench-probes``) binds probes into the RTL. They compare the
+five dividers on every clk_s cycle and check that kern_apply reaches the coefficient
+registers of all four bands on one edge, six cycles before the first output of the new set.
+They also check that every register of band 3's neighbor term, which the flat timing holds
+at 0, is 0 on every clk_s cycle from the seventh edge after reset.
 
 .. list-table::
    :header-rows: 1
