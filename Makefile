@@ -70,7 +70,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: all level flow $(STAGES) picture floorplan-picture doc-picture signoff ci ci-model ci-crossing ci-function-band ci-function-top \
+.PHONY: all level flow $(STAGES) picture floorplan-picture doc-picture signoff ci ci-model ci-crossing ci-probes ci-function-band ci-function-top \
         ci-equivalence ci-early-band ci-early-top ci-floorplan ci-function ci-early ci-flow check-floorplan check-floorplan-bad \
         clean-level FORCE
 
@@ -344,7 +344,7 @@ signoff:
 # side, each at a pinned job or thread count, and only the band's placement is shared.
 CI_DIR := build/ci
 CI_JOBS ?= 4
-CI_PARTS := ci-model ci-crossing ci-function-band ci-function-top ci-equivalence ci-early-band ci-early-top ci-floorplan
+CI_PARTS := ci-model ci-crossing ci-probes ci-function-band ci-function-top ci-equivalence ci-early-band ci-early-top ci-floorplan
 
 ci-model:
 	python3 model/check_trainer_precision.py
@@ -353,6 +353,9 @@ ci-model:
 
 ci-crossing:
 	$(MAKE) -C tests/unit/crossing OUT=$(abspath $(CI_DIR))/crossing all bench-bad
+
+ci-probes:
+	$(MAKE) bench-probes bench-probes-bad bench-probes-neighbor-bad
 
 ci-function-band:
 	signoff run signoff/ndc_band.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/ndc_band.function
