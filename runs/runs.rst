@@ -140,6 +140,16 @@ clocks and placement parasitics apply up to placement. Area is the standard-cell
      - 0
      - 3 rules beyond stock
      - 5,839 and 7,022 of SRAM
+   * - R16
+     - d056bc0
+     - both
+     - GDS, top DRC and LVS
+     - +2.8 band, +76.4 top
+     - 0
+     - +1.5 band, +5.7 top shift
+     - 0
+     - 0 beyond stock
+     - 2,243 band, 5,830 top
 
 Records:
 
@@ -158,3 +168,4 @@ Records:
 - R13, the flat timing run's band 3 miss and the shift gating checks: ``r13_flat_timing.rst``
 - R14, the top's GDS merge and LVS: ``r14_top_gds_merge.rst``
 - R15, the top on its 52% outline and the narrower straps: ``r15_top_outline_grid.rst``
+- R16, the layouts rebuilt after the capture fix, with the ECO stage: ``r16_rebuilt_layouts.rst``
