@@ -19,7 +19,8 @@ flat-timing:
 	done; \
 	exit $$status
 
-# Clock, latency and Vt targets on the flat design, channels on the layouts
+# Clock, latency and Vt targets on the flat design, channels on the layouts, IR drop on the
+# sign-off reports
 check-targets:
 	@mkdir -p $(FLAT_DIR)
 	@status=0; \
@@ -31,6 +32,8 @@ check-targets:
 	    LAYOUT_LEVEL=$$level $(PNR_RUN) $(CHECKS_DIR)/layout_targets.tcl 2>&1 \
 	        | tee $(FLAT_DIR)/targets_$$level.log || status=1; \
 	done; \
+	echo "check-targets: IR drop of both levels"; \
+	python3 $(CHECKS_DIR)/ir_budget.py 2>&1 | tee $(FLAT_DIR)/targets_ir.log || status=1; \
 	exit $$status
 
 # Crossings among clk_s, clk_h and clk_q, one functional session at SS and one at FF
@@ -52,17 +55,21 @@ crossing-report:
 # that stage's parasitics and clocks with it.
 BAD_DIR     := $(FLAT_DIR)/doctored
 DOCTOR      := tclsh $(CHECKS_DIR)/doctor_targets.tcl
+DOCTOR_IR   := python3 $(CHECKS_DIR)/doctor_ir.py
 TOP_NETLIST  = $(firstword $(shell ls -t $(wildcard build/ndc_top/6_final.v build/ndc_top/5_2_cts.v \
                    build/ndc_top/5_1_scan.v build/ndc_top/4_place.v) 2>/dev/null))
 TOP_LAYOUT   = $(firstword $(shell ls -t $(wildcard build/ndc_top/6_final.def build/ndc_top/5_2_cts.def \
                    build/ndc_top/4_place.def) 2>/dev/null))
 BAND_FINAL  := build/ndc_band/6_final
+BAND_SIGNOFF := build/signoff/ndc_band/report.json
+TOP_SIGNOFF  := build/signoff/ndc_top/report.json
 
 # Run one check on a doctored input and require the named verdicts to fail
-# $(1) is the case, $(2) the environment, $(3) the script and $(4) the verdict patterns.
+# $(1) is the case, $(2) the environment, $(3) the script, $(4) the verdict patterns and $(5)
+# the program that runs the script, when it is not the layout tool.
 define expect_failure
 	@echo "$@: $(1)"
-	@if $(2) $(PNR_RUN) $(3) > $(BAD_DIR)/$(1).log 2>&1; then \
+	@if $(2) $(or $(5),$(PNR_RUN)) $(3) > $(BAD_DIR)/$(1).log 2>&1; then \
 	    echo "$@: $(1) passed a doctored input"; exit 1; \
 	fi
 	@for pattern in $(4); do \
@@ -92,7 +99,10 @@ flat-timing-bad:
 
 check-targets-bad:
 	@test -n "$(TOP_NETLIST)" -a -n "$(TOP_LAYOUT)" || { echo "$@: no top layout in build/ndc_top"; exit 1; }
+	@test -f $(TOP_SIGNOFF) -a -f $(BAND_SIGNOFF) || { echo "$@: no sign-off reports in build/signoff"; exit 1; }
 	@mkdir -p $(BAD_DIR)/latency $(BAD_DIR)/clock
+	$(DOCTOR_IR) drop $(TOP_SIGNOFF) $(BAD_DIR)/top_drop.json
+	$(DOCTOR_IR) unload $(TOP_SIGNOFF) $(BAND_SIGNOFF) $(BAD_DIR)/top_unloaded.json
 	$(DOCTOR) channel $(TOP_LAYOUT) $(BAD_DIR)/top_moved.def
 	$(DOCTOR) slvt $(BAND_FINAL).v $(BAD_DIR)/band_slvt.v
 	$(DOCTOR) latency $(BAND_FINAL).v $(BAD_DIR)/band_bypassed.v
@@ -109,6 +119,12 @@ check-targets-bad:
 	$(call expect_failure,clock,FLAT_MODE=func FLAT_CORNER=SS FLAT_DIR=$(BAD_DIR)/flat \
 	    FLAT_TOP_NETLIST=$(BAD_DIR)/clock/$(notdir $(TOP_NETLIST)) FLAT_BAND_NETLIST=$(BAD_DIR)/band_late.v,\
 	    $(CHECKS_DIR)/flat_targets.tcl,'insertion clk_s +FAIL .* at u_band1/' 'skew within clk_s +FAIL .*u_band1/')
+	$(call expect_failure,ir,IR_TOP_REPORT=$(BAD_DIR)/top_drop.json,$(CHECKS_DIR)/ir_budget.py,\
+	    'ir VDD +FAIL',python3)
+	$(call expect_failure,ir_load,IR_TOP_REPORT=$(BAD_DIR)/top_unloaded.json,$(CHECKS_DIR)/ir_budget.py,\
+	    'partition load ndc_top +FAIL',python3)
+	$(call expect_failure,ir_missing,IR_BAND_REPORT=$(BAD_DIR)/missing/report.json,$(CHECKS_DIR)/ir_budget.py,\
+	    'ir VDD +FAIL +not measured in ndc_band' 'ir VSS +FAIL +not measured in ndc_band',python3)
 	@echo "check-targets-bad: every check failed on its doctored input, as it must"
 
 # Show the crossing report failing on a false path from clk_h to clk_s
