@@ -150,6 +150,16 @@ clocks and placement parasitics apply up to placement. Area is the standard-cell
      - 0
      - 0 beyond stock
      - 2,243 band, 5,830 top
+   * - R18
+     - d056bc0
+     - ndc_top
+     - sign-off gatesim, power, IR drop
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 Records:
 
@@ -169,3 +179,4 @@ Records:
 - R14, the top's GDS merge and LVS: ``r14_top_gds_merge.rst``
 - R15, the top on its 52% outline and the narrower straps: ``r15_top_outline_grid.rst``
 - R16, the layouts rebuilt after the capture fix, with the ECO stage: ``r16_rebuilt_layouts.rst``
+- R18, the top's power and IR drop with the partitions' load: ``r18_top_power_ir.rst``
