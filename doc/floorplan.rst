@@ -306,11 +306,11 @@ V6 cuts.
 
 The bumps stand on a checkerboard centred on the die, with sites 27 um apart. Sites
 alternate between VDD and VSS, so each net has a bump every 54 um along both axes. A site is
-kept only where its 16 um pad lies wholly on straps of its net, which leaves 33 VDD and 32
-VSS bumps. Each bump feeds the drop analysis at nine points, at the middle and near both pad
-edges of each of the three straps of its net under the pad. ``flow/ndc_top/bumps.tcl``
-writes these points, in the form of the sign-off configuration's power sources, to
-``build/ndc_top/bumps.toml``.
+kept only where its 16 um pad lies wholly on straps of its net, which leaves 28 VDD and 28
+VSS bumps. Each bump feeds the drop analysis at 18 points, at the middle and near both pad
+edges of each of the six straps of its net under the pad. ``flow/ndc_top/bumps.tcl`` writes
+these points, in the form of the sign-off configuration's power sources, to
+``build/ndc_top/bumps.toml``, and the sign-off configuration holds a copy.
 
 
 Results
