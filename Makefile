@@ -55,6 +55,10 @@ include tools/tools.mk
 export LEVEL TOP THREADS FLOW_DIR LEVEL_DIR BUILD_DIR LOG_DIR REPORT_DIR VIEW_DIR
 export SDC_FILE VIEWS_SDC MACRO_LEFS MACRO_LIBS RTL_FILES SYNTH_VTS SYNTH_BLACKBOXES CTS_ARGS
 
+# Make another level from this one
+# The level's own settings are exported to the stages, so they are cleared first.
+LEVEL_MAKE = env -u SDC_FILE -u VIEWS_SDC -u SHIFT_SDC -u SYNTH_VTS $(MAKE)
+
 # Inputs common to every layout stage
 # A level's hooks for the stages after placement count only from their own stage on.
 LATE_HOOKS  := $(addprefix $(LEVEL_DIR)/,scan_stitch.tcl cts.tcl repair.tcl route.tcl finish.tcl report_final.tcl)
@@ -77,7 +81,7 @@ endef
 # Every level from RTL to its placed layout and views
 # Defaults exported by this level are dropped, so each level takes its own constraints.
 all:
-	for level in $(LEVELS); do env -u SDC_FILE -u VIEWS_SDC -u SYNTH_VTS $(MAKE) LEVEL=$$level level; done
+	for level in $(LEVELS); do $(LEVEL_MAKE) LEVEL=$$level level; done
 
 level: flow views picture
 
@@ -103,10 +107,10 @@ final-picture: $(REPORT_DIR)/6_final.png
 # Views and layouts of the partitions that this level reads
 # The partition's own make decides whether they are up to date.
 $(filter build/%,$(MACRO_LEFS) $(MACRO_LIBS)): FORCE
-	env -u SDC_FILE -u VIEWS_SDC -u SYNTH_VTS $(MAKE) LEVEL=$(word 2,$(subst /, ,$@)) views
+	$(LEVEL_MAKE) LEVEL=$(word 2,$(subst /, ,$@)) views
 
 $(filter build/%,$(MACRO_GDS)): FORCE
-	env -u SDC_FILE -u VIEWS_SDC -u SYNTH_VTS $(MAKE) LEVEL=$(word 2,$(subst /, ,$@)) gds
+	$(LEVEL_MAKE) LEVEL=$(word 2,$(subst /, ,$@)) gds
 
 # Synthesis
 $(STAMP_DIR)/synth.sha: $(MACRO_LIBS) FORCE
@@ -327,13 +331,13 @@ include flow/handoff.mk
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv with the run's figures.
 SIGNOFF_FLAGS ?=
 signoff:
-	$(MAKE) LEVEL=ndc_band gds views final-report
-	$(MAKE) LEVEL=ndc_top gds final-report
+	$(LEVEL_MAKE) LEVEL=ndc_band gds views final-report
+	$(LEVEL_MAKE) LEVEL=ndc_top gds final-report
 	status=0; \
 	signoff run signoff/ndc_band.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/ndc_top.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) LEVEL=ndc_band scan-shift reset-xcheck || status=1; \
-	$(MAKE) LEVEL=ndc_top scan-shift reset-xcheck || status=1; \
+	$(LEVEL_MAKE) LEVEL=ndc_band scan-shift reset-xcheck || status=1; \
+	$(LEVEL_MAKE) LEVEL=ndc_top scan-shift reset-xcheck || status=1; \
 	$(MAKE) flat-timing check-targets crossing-report || status=1; \
 	exit $$status
 
@@ -366,22 +370,22 @@ ci-function-top:
 ci-function: ci-function-band ci-function-top
 
 ci-flow:
-	$(MAKE) LEVEL=ndc_band THREADS=4 place
+	$(LEVEL_MAKE) LEVEL=ndc_band THREADS=4 place
 
 ci-equivalence: ci-flow
-	$(MAKE) LEVEL=ndc_band THREADS=2 equivalence
+	$(LEVEL_MAKE) LEVEL=ndc_band THREADS=2 equivalence
 
 ci-early-band: ci-flow
 	signoff run signoff/ndc_band.toml -j 2 --early build/ndc_band/4_1_gplace.def --out $(CI_DIR)/ndc_band.early
 
 ci-early-top:
-	$(MAKE) LEVEL=ndc_top THREADS=2 synth
+	$(LEVEL_MAKE) LEVEL=ndc_top THREADS=2 synth
 	signoff run signoff/ndc_top.toml -j 2 --early build/ndc_top/1_synth.v --out $(CI_DIR)/ndc_top.early
 
 ci-early: ci-early-band ci-early-top
 
 ci-floorplan: ci-flow
-	$(MAKE) LEVEL=ndc_band check-floorplan check-floorplan-bad
+	$(LEVEL_MAKE) LEVEL=ndc_band check-floorplan check-floorplan-bad
 
 ci:
 	$(MAKE) -j $(words $(CI_PARTS)) --output-sync=line $(CI_PARTS)
