@@ -68,10 +68,13 @@ FLOW_COMMON := $(FLOW_DIR)/common.tcl $(filter-out %/targets.tcl %/picture.tcl $
 
 # Rewrite a stage stamp only when the hash of its inputs changes
 # Make then reruns a stage on changed content, never on a newer date alone.
+# Write a stage's input hash, and touch the stamp only when the hash changes
+# Several makes of one level can check a stamp at once (make ci), so each writes a file of its
+# own and moves it into place.
 define stamp
 	@mkdir -p $(STAMP_DIR) $(LOG_DIR) $(REPORT_DIR)
-	@{ echo '$(strip $(2))'; sha256sum $(sort $(1)); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
+	@new=$@.new.$$$$; { echo '$(strip $(2))'; sha256sum $(sort $(1)); } | sha256sum > $$new; \
+	    if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
 .PHONY: all level flow $(STAGES) picture floorplan-picture doc-picture signoff ci ci-model ci-crossing ci-probes ci-function-band ci-function-top \
@@ -378,7 +381,7 @@ ci-equivalence: ci-flow
 ci-early-band: ci-flow
 	signoff run signoff/ndc_band.toml -j 2 --early build/ndc_band/4_1_gplace.def --out $(CI_DIR)/ndc_band.early
 
-ci-early-top:
+ci-early-top: ci-flow
 	$(LEVEL_MAKE) LEVEL=ndc_top THREADS=2 synth
 	signoff run signoff/ndc_top.toml -j 2 --early build/ndc_top/1_synth.v --out $(CI_DIR)/ndc_top.early
 
