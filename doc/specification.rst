@@ -705,12 +705,11 @@ chain. A source that the core reset clears on an even edge therefore meets a des
 that is reset on that edge too, so cap_read_req, kern_req, swap_start and fit_start need no
 other qualifier in reset.
 
-The band's cap_we and cap_ce break the rule. They are reset by the band's rst, which rises
-on any edge, and not by rst_h. When rst rises on an odd edge during a capture, cap_we and
-cap_ce fall on the next edge, which is a clk_h edge of the capture SRAM. The hardware then
-writes one more word, and the simulation does not. Ironstone-NDC interface (Resets) allows
-either value in that word, but the simulated SRAM no longer matches the hardware. This is
-open until the RTL changes.
+The band's cap_we and cap_ce broke the rule while the band's rst cleared them, since rst
+rises on any edge. When rst rose on an odd edge during a capture, both fell on the next edge,
+a clk_h edge of the capture SRAM, and the hardware wrote one more word than the simulation.
+They now follow busy alone, which changes only on clk_h edges and is cleared by rst_h, so
+they change one clk_s cycle later, on an odd edge (run R12).
 
 cap_start, cap_source, corr_enable, kern_apply, div_rst and rst_s reach the band pins on
 clk_s and are not crossings. cap_start changes on even edges and the band registers it on
@@ -720,12 +719,77 @@ Two checks cover the list. The crossing tests in ``tests/unit/crossing`` bind a 
 the top during every testbench run. It counts the phase on which each source above changes
 and fails on a change that a destination edge takes while its qualifier holds. A separate
 bench drives a core reset into a capture on each phase and compares the capture SRAM with a
-copy loaded in hardware order, and its odd-phase case fails on the open crossing. The
+copy loaded in hardware order, and its odd-phase case failed on cap_we until the fix. The
 crossing report (``make crossing-report``) times every pair of clocks in the flat design at
 SS and FF. It fails when a pair of the list has no functional path, when the timer's setup
 or hold requirement differs from the table, and when a pair outside the list times a
 functional path. When you add a crossing, add it to this table and to the monitor, and a new
 pair of clocks to the report's list as well.
+
+No clock group, false path or multicycle lies between clk_s, clk_h, clk_q and the band clk_h
+clocks in any constraint file, so every path among them is timed at the edge relation
+above. The table gives the flat timing of the final layouts (run R17): the endpoints that
+each pair times (functional and scan-in), the worst setup slack at SS and the worst hold
+slack at FF. Pairs that the table leaves out time no path.
+
+.. list-table:: Timed crossings in the final layouts
+   :header-rows: 1
+   :widths: 16 16 20 16 16 16
+
+   * - From
+     - To
+     - Endpoints
+     - Launch, capture (ps)
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - clk_s
+     - clk_h
+     - 801 + 58
+     - 888.888, 1,777.776
+     - +203.9
+     - +7.0
+   * - clk_s
+     - clk_q
+     - 878 + 28
+     - 2,666.664, 3,555.552
+     - +126.7
+     - +23.3
+   * - clk_s
+     - each band clk_h
+     - 101 + 56 to 59
+     - 888.888, 1,777.776
+     - +231.6
+     - +16.4
+   * - clk_h
+     - clk_s
+     - 468 + 56
+     - 0, 888.888
+     - +79.8
+     - +40.5
+   * - clk_h
+     - clk_q
+     - 46 + 72
+     - 1,777.776, 3,555.552
+     - +1,074.8
+     - +36.1
+   * - clk_q
+     - clk_s
+     - 21 + 30
+     - 0, 888.888
+     - +123.0
+     - +66.2
+   * - clk_q
+     - clk_h
+     - 181 + 70
+     - 0, 1,777.776
+     - +348.5
+     - +9.1
+   * - each band clk_h
+     - clk_s
+     - 228 + 59
+     - 0, 888.888
+     - +221.4
+     - +32.4
 
 Reset sequence
 --------------

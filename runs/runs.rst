@@ -150,6 +150,16 @@ clocks and placement parasitics apply up to placement. Area is the standard-cell
      - 0
      - 0 beyond stock
      - 2,243 band, 5,830 top
+   * - R17
+     - c5617ab
+     - both
+     - sign-off, SIGNOFF PASS at both levels
+     - +4.4 band, +81.4 top
+     - 0
+     - +2.0 band, +13.8 top
+     - 0
+     - 0 beyond stock
+     - 2,387 band, 6,587 top
    * - R18
      - d056bc0
      - ndc_top
@@ -157,6 +167,26 @@ clocks and placement parasitics apply up to placement. Area is the standard-cell
      - not run
      - not run
      - not run
+     - not run
+     - not run
+     - not run
+   * - R19
+     - c5617ab
+     - both
+     - hand-off views
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - R20
+     - c5617ab
+     - flat
+     - crossing report, reset and swap timing
+     - +79.8 (clk_h to clk_s)
+     - 0
+     - +7.0 (clk_s to clk_h)
      - not run
      - not run
      - not run
@@ -179,4 +209,7 @@ Records:
 - R14, the top's GDS merge and LVS: ``r14_top_gds_merge.rst``
 - R15, the top on its 52% outline and the narrower straps: ``r15_top_outline_grid.rst``
 - R16, the layouts rebuilt after the capture fix, with the ECO stage: ``r16_rebuilt_layouts.rst``
+- R17, the release sign-off run: ``r17_release_signoff.rst``
 - R18, the top's power and IR drop with the partitions' load: ``r18_top_power_ir.rst``
+- R19, the hand-off views: ``r19_handoff.rst``
+- R20, the crossings, dividers and kernel swaps: ``r20_results.rst``
