@@ -10,10 +10,10 @@ APB3 slave on the south edge. The top level ``ndc_top`` holds four copies of the
 partition ``ndc_band``, six SRAMs, the clock dividers, the reset sequencer, the register
 file and the trainer.
 
-The partition is signed off and the top is not yet, as Open items describes. Every figure
-names the run that made it. The runs are listed in Runs, and each has a record of its own.
-The top's layout is still changing, so its figures sit in tables with a run column and will
-be replaced from the final layout.
+The layouts described here are those of run R16 (commit d056bc0), and the flow's own
+reports of that run give the geometry, the clock trees and the scan chains. The release run
+R17 (commit c3a2847) rebuilds the same layouts and judges both levels. Every figure names
+the run that made it, and each run has a record of its own.
 
 
 Outline and pins
@@ -27,31 +27,31 @@ the hub in the southwest. Coordinates are in microns from the die's southwest co
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 46 20
+   :widths: 30 54 16
 
    * - Item
      - Value
      - Run
    * - die bounding box
-     - 238.14 x 237.06 um (56,453 um²)
-     - R10, R11
+     - 238.14 x 222.48 um (52,981 um²)
+     - R16
    * - die outline, six vertices
-     - (0, 0), (238.14, 0), (238.14, 142.56), (131.76, 142.56), (131.76, 237.06),
-       (0, 237.06)
-     - R10
+     - (0, 0), (238.14, 0), (238.14, 127.98), (131.76, 127.98), (131.76, 222.48),
+       (0, 222.48)
+     - R16
    * - notch
-     - 106.38 x 94.5 um, from (131.76, 142.56) to the die's northeast corner
-     - R10
+     - 106.38 x 94.5 um, from (131.76, 127.98) to the die's northeast corner
+     - R16
    * - core
      - the outline moved in by 1.08 um
-     - R10
+     - R16
    * - ``u_band0`` to ``u_band3``
-     - 99.792 x 41.58 um each, lower left corners at (131.904, 43.200), (131.904, 94.848),
-       (25.920, 142.656) and (25.920, 194.304)
-     - R10
+     - 100.224 x 41.58 um each, lower left corners at (131.904, 28.608),
+       (131.904, 80.256), (25.536, 128.064) and (25.536, 179.712)
+     - R16
    * - routing layers
-     - signals on M1 to M7, supply on M8 and M9
-     - R10
+     - signals on M1 to M7, over the partitions on M6 and M7 only, supply on M8 and M9
+     - R16
 
 Every port is a pin on the die's edge, 0.084 um deep and on a routing track. Pins on
 vertical edges are on M4 and pins on horizontal edges on M5. The band inputs stand level
@@ -65,31 +65,31 @@ The stretches below are the centres of the first and last pin of each group.
    * - Ports
      - Edge
      - Layer
-     - Stretch, run R10
+     - Stretch, run R16
    * - band3_din, band3_din_valid
      - west
      - M4
-     - y 208.092 to 214.236
+     - y 193.500 to 199.644
    * - band2_din, band2_din_valid
      - west
      - M4
-     - y 156.444 to 162.588
+     - y 141.852 to 147.996
    * - band1_din, band1_din_valid
      - west
      - M4
-     - y 108.636 to 114.780
+     - y 94.044 to 100.188
    * - band0_din, band0_din_valid
      - west
      - M4
-     - y 56.988 to 63.132
+     - y 42.396 to 48.540
    * - clk_s, rst_n
      - west
      - M4
-     - y 25.932 and 27.900
+     - y 18.348 and 20.364
    * - pclk, presetn, apb_*, irq
      - south
      - M5
-     - x 2.220 to 55.404
+     - x 2.220 to 55.692
    * - scan_clk, test_mode, scan_en, scan_in, scan_out
      - south
      - M5
@@ -97,13 +97,13 @@ The stretches below are the centres of the first and last pin of each group.
    * - band3_dout, band3_dout_valid
      - notch, vertical edge (x = 131.76)
      - M4
-     - y 220.092 to 226.236
+     - y 205.500 to 211.644
    * - band2_dout, band2_dout_valid
      - notch, vertical edge
      - M4
-     - y 168.444 to 174.588
+     - y 153.852 to 159.996
    * - band1_dout, band1_dout_valid
-     - notch, horizontal edge (y = 142.56)
+     - notch, horizontal edge (y = 127.98)
      - M5
      - x 224.556 to 230.700
    * - band0_dout, band0_dout_valid
@@ -124,7 +124,8 @@ Abutment with the recombination filter
 The filter takes the corrected streams across the notch's two inner edges. Bands 3 and 2
 leave on the vertical edge and bands 1 and 0 on the horizontal edge, so the filter's input
 pins must face these stretches on the same layers. Band 0's outputs rise through the south
-arm's east margin past band 1, which puts its pins at the east end of the horizontal edge.
+arm's 6.012 um east margin past band 1, which puts its pins at the east end of the
+horizontal edge.
 
 .. list-table::
    :header-rows: 1
@@ -133,18 +134,19 @@ arm's east margin past band 1, which puts its pins at the east end of the horizo
    * - Notch edge
      - Bands and layer
      - What the block keeps inside its edge
-   * - vertical, x = 131.76 from y 142.56 to 237.06
+   * - vertical, x = 131.76 from y 127.98 to 222.48
      - 3 and 2, on M4
-     - a 6.048 um margin east of the west arm's partitions with the output port buffers
-   * - horizontal, y = 142.56 from x 131.76 to 238.14
+     - a 6.0 um margin east of the west arm's partitions with the output port buffers
+   * - horizontal, y = 127.98 from x 131.76 to 238.14
      - 1 and 0, on M5
-     - a 6.132 um margin north of band 1 with the output port buffers
+     - a 6.144 um margin north of band 1 with the output port buffers
 
 The pins end on the die's edge, and your wires must meet them there. They must not be moved
 inward, because the notch edge is the boundary between the two blocks. The block's own
-router reports each notch pin as a short and an end-of-line fault against the notch, which
-holds no metal of the block. The sign-off routing check, which judges the layout without
-that obstruction, passed on the top in run R11.
+router counts the notch as an obstruction and reports each of the 260 notch pins as a short
+and an end-of-line fault against it, 520 markers in run R16, which no wire can mend. The
+sign-off routing check judges the layout without that obstruction and passed on the top in
+run R16.
 
 Each dout pin is driven by a port buffer in the margin, from a register inside its
 partition. The filter's share of the output path is the 310 ps given below, counted from the
@@ -188,49 +190,47 @@ and is asynchronous to clk_s. scan_clk replaces both in shift mode.
      - 10 ns
      - every register in shift mode
 
-The block's trees bring every clk_s, clk_h and clk_q sink, at the top and in the partitions,
-to one arrival of about 530 ps before derate. The bands' din and dout registers are clk_s
-sinks inside the partitions, so the port budgets below count from that arrival. The table
-gives the measured insertion and skew. Insertion is at SS, as the mean of early and late
-arrival unless it says derated.
+The block's trees aim every clk_s, clk_h and clk_q sink, at the top and in the partitions,
+at one arrival of about 530 ps before derate. The top's tree reaches the partitions' clk_s
+pins early enough that the partition's own tree ends at the same arrival as the top's
+registers. The bands' din and dout registers are clk_s sinks inside the partitions, so the
+port budgets below count from that arrival. The table gives the routed trees at SS, as the
+mean of early and late arrival.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 48 14 14
+   :widths: 26 60 14
 
-   * - Figure
-     - Measured
-     - Limit
+   * - Clock and sinks
+     - Insertion at SS
      - Run
-   * - clk_s insertion, top registers
-     - 492.6 ps mean, 489.5 to 495.1 ps, skew 5.5 ps over 498 registers
-     -
-     - R10
-   * - clk_s insertion, every sink with derate
-     - 548.2 ps
-     - 595 ps
-     - R10
-   * - clk_h insertion
-     - 499.3 ps mean at the top's registers, skew 8.1 ps, 554.6 ps at every sink with
-       derate
-     - 714 ps
-     - R10
-   * - clk_q insertion, every sink with derate
-     - 537.1 ps
-     - 714 ps
-     - R10
-   * - skew within a clock and at crossings
-     - at most 100 ps on every pair but clk_q to clk_h, 100.4 ps
-     - 100 ps
-     - R10
-   * - clk_s insertion inside a partition
-     - 198 ps mean (clk_h 210 ps), clock slew at TT 24.9 ps
-     - 60 ps slew
-     - R9
-   * - pclk and scan_clk insertion
-     - not recorded
-     -
-     -
+   * - clk_s, top registers
+     - 507.1 ps mean, 502.8 to 509.0 ps, skew 6.2 ps over 498 registers
+     - R16
+   * - clk_s, partition pins
+     - 273.1 ps (``u_band2``) to 282.6 ps (``u_band0``)
+     - R16
+   * - clk_s, inside a partition
+     - 233.5 ps mean from the pin, 230.6 to 236.4 ps, skew 5.8 ps over 2,466 registers
+     - R16
+   * - clk_h, top registers
+     - 522.0 ps mean, 518.5 to 524.8 ps, skew 6.3 ps over 673 registers, SRAM clock pins
+       521.3 to 527.7 ps
+     - R16
+   * - clk_h, inside a partition
+     - 216.8 ps mean from the clk_s pin, skew 1.8 ps over 101 registers
+     - R16
+   * - clk_q, top registers
+     - 512.1 ps mean, 507.5 to 517.4 ps, skew 9.9 ps over 7,924 registers
+     - R16
+   * - pclk, top registers
+     - 530.9 ps mean, 529.9 to 531.8 ps, skew 1.9 ps over 94 registers
+     - R16
+   * - scan_clk, shift mode
+     - 482.0 ps mean over 9,191 registers, the partitions' pins at 263.1 to 272.6 ps
+     - R16
+
+The same reports give the top's clk_s registers 370.2 ps at TT and 293.0 ps at FF.
 
 Balance the digitizer's launching registers and the filter's capturing registers against
 the block's mean clk_s arrival. Any skew between them and that arrival comes out of your
@@ -374,7 +374,8 @@ Scan
 The block has ten scan chains, two in each partition and two at the top, on the ten bits
 of scan_in and scan_out. Bits 2N and 2N+1 carry chains 0 and 1 of ``u_bandN``, and bits 8
 and 9 the top's two chains. The scan flop has only an inverted output, so a chain inverts
-when it holds an odd number of flops.
+when it holds an odd number of flops. The lengths below are those of the scan chain reports
+of both levels in run R16.
 
 .. list-table::
    :header-rows: 1
@@ -389,27 +390,27 @@ when it holds an odd number of flops.
      - chain 0 of u_band0 to u_band3
      - 1,283
      - inverted
-     - R8, R10
+     - R16
    * - 1, 3, 5, 7
      - chain 1 of u_band0 to u_band3
      - 1,284
      - true
-     - R8, R10
+     - R16
    * - 8
      - top chain 0
      - 4,594
      - true
-     - R10
+     - R16
    * - 9
      - top chain 1
      - 4,595
      - inverted
-     - R10
+     - R16
 
 The order and the inversion of every flop are in the hand-off's scan chain report of each
 level, which pattern generation reads. A flop at position k of a chain holds the bit shifted
-in k positions earlier, inverted k times. The dividers' flops keep their loop and are not
-on any chain.
+in k positions earlier, inverted k times. The dividers' counting flops (one in each
+partition and two at the top) keep their loop and are not on any chain.
 
 To shift the chains:
 
@@ -435,59 +436,53 @@ strap pins and the SRAMs' M4 pins. The supply is 0.63 V at the slow corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 56 14
+   :widths: 24 62 14
 
    * - Item
      - Value
      - Run
    * - M9 straps
-     - 1.2 um wide, one VDD and one VSS every 5.4 um, VDD centred at x = 3.08 + 5.4k
-     - R10
+     - 0.6 um wide and vertical, one VDD and one VSS every 2.7 um, VDD centred at
+       x = 2.08 + 2.7k and VSS 1.35 um east of it
+     - R16
    * - M8 straps
-     - 1.2 um wide, every 5.4 um for each net, over the partitions only
-     - R10
+     - 0.6 um wide and horizontal, every 2.7 um for each net, over the partitions only
+     - R16
    * - bump sites
-     - a checkerboard centred on the die, 27 um apart, alternating VDD and VSS, so each net
-       has a bump every 54 um along both axes
-     - R10
+     - a checkerboard of 16 um pads 27 um apart, centred at x = 11.1 + 27i (i = 0 to 8)
+       and y = 16.7 + 27j (j = 0 to 7), VDD where i + j is even and VSS where it is odd
+     - R16
    * - bumps kept
-     - 33 VDD and 32 VSS, each where its 16 um pad lies wholly on straps of its net
-     - R10
+     - 28 VDD and 28 VSS, each where its pad lies wholly on straps of its net, which drops
+       the 16 sites over the notch and along its horizontal edge
+     - R16
 
-Each bump feeds the drop analysis at nine points, at the middle and near both pad edges of
-each of the three straps under it. The points of run R10 are those of the top's sign-off
-configuration, and the power grid stage writes them again for every outline.
+Each bump feeds the drop analysis at 18 points, at the middle and 1 um inside both pad
+edges of each of the six straps of its net under the pad. The power grid stage writes the
+points for every outline, and those of run R16 are the ones in the top's sign-off
+configuration (``signoff/ndc_top.bumps.toml``).
 
 The static drop limit of 3% per rail is split between the levels, because their drops add.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 16 16 34 14
+   :widths: 34 33 33
 
    * - Level
      - Share
      - At 0.63 V
-     - Measured
-     - Run
    * - top
      - 2.0%
      - 12.6 mV
-     - not measured, the workload failed in the netlist run
-     - R11
    * - partition
      - 1.0%
      - 6.3 mV
-     - 0.119% (0.83 mV)
-     - R9
    * - total
      - 3.0%
      - 18.9 mV
-     -
-     -
 
-A partition draws 7.75 mW on the workload, 1.48 mW of it in its clock (run R9). The top's
-analysis counts 3 mW for each capture SRAM and 1.5 mW for each kernel SRAM. The top's own
-power has not been measured.
+The top's analysis counts 3 mW for each capture SRAM and 1.5 mW for each kernel SRAM, and
+loads each partition with its own workload power at its strap connections.
 
 
 Views
@@ -529,10 +524,10 @@ partition by its model of the same corner.
 
 The plain SDC is written from the routed level at SS, with the constraints read before the
 parasitics as the flow's reports and sign-off read them. Each port budget is then a delay
-from a named reference register's clock pin, and the file reads nothing else. The target times each
-level again from the hand-off files alone and fails unless every clock's worst slack, total
-negative slack and endpoint count equal those of the source constraints. Note that the
-reference registers were chosen at SS.
+from a named reference register's clock pin, and the file reads nothing else. The target
+times each level again from the hand-off files alone and fails unless every clock's worst
+slack, total negative slack and endpoint count equal those of the source constraints. Note
+that the reference registers were chosen at SS.
 
 Two checks come with the views.
 
@@ -557,11 +552,6 @@ Two checks come with the views.
 Open items
 ==========
 
-The partition is signed off (SIGNOFF PASS, run R9). The top is not. Its whole sign-off run
-passed timing, clocks, electrical rules, routing and equivalence, and the items below are
-open. The misses of sign-off and of the project's own checks stand in the project's list of
-pending items with the same figures.
-
 .. list-table::
    :header-rows: 1
    :widths: 28 56 16
@@ -569,39 +559,18 @@ pending items with the same figures.
    * - Item
      - Figure
      - Run
-   * - LVS of the top
-     - the partition cell in the top's GDS has 16,402 child instances against 236,509 in
-       the partition's GDS, so connections were not traced
-     - R11
-   * - DRC of the top
-     - 9 of 11 items fail: V6.S.1-2-3 (31,045 markers, the grid's M6 to M7 vias), M7.W.2
-       (562) and M6.W.2 (89) on wide straps, M2.A.1 (839), M2.S.6 (769), M3.S.6 (224),
-       M3.A.1 (161) and M2.S.2 (1), and the partition cell as for LVS
-     - R11
-   * - gatesim, power and IR drop of the top
-     - failed on a simulator fault of the testbench, fixed at commit 0eff33f and not run
-       again
-     - R11
-   * - top die area
-     - 56,453 um² against the specification's goal of 53,300 um²
-     - R11
-   * - flat clk_s setup
-     - -112.3 ps at 12 endpoints inside u_band3, against +1.8 ps in the partition's own
-       sign-off
-     - R10
-   * - skew clk_q to clk_h
-     - 100.4 ps against 100 ps
-     - R10
-   * - mutants caught at the top
-     - 25 of 30 against 26
-     - R7
+   * - clock tree estimate
+     - The tree stage's estimate runs 40 to 50 ps late against the routed trees at SS
+       (clk_s 543.0 against 494.7 ps, partition pins 344.5 against 306.8 ps). It moves the
+       partition pins and the top's registers by nearly the same share, so the tree's
+       balance moved by about 10 ps, and the estimate was not changed.
+     - R15
    * - SRAM views
-     - typical only, so every figure that involves an SRAM is an estimate
+     - The kit gives the SRAMs a typical timing view only, which sign-off derates by 10%,
+       so every figure that involves an SRAM is an estimate. Their GDS cells are empty,
+       because the kit ships no layout of them.
      -
-   * - clk_h and clk_q logic reading clk_s registers
-     - synthesis warns where the divided clocks rise, and the crossings have not been
-       reviewed one by one
+   * - kernel sets
+     - At TAPS = 3 a kernel set takes two SRAM words, so the two kernel SRAMs hold 64 sets
+       of each band, not 128.
      -
-
-Note that at TAPS = 3 a kernel set takes two SRAM words, so the two kernel SRAMs hold 64
-sets of each band, not 128.
