@@ -10,10 +10,11 @@ APB3 slave on the south edge. The top level ``ndc_top`` holds four copies of the
 partition ``ndc_band``, six SRAMs, the clock dividers, the reset sequencer, the register
 file and the trainer.
 
-The layouts described here are those of run R16 (commit d056bc0), and the flow's own
-reports of that run give the geometry, the clock trees and the scan chains. The release run
-R17 (commit c3a2847) rebuilds the same layouts and judges both levels. Every figure names
-the run that made it, and each run has a record of its own.
+Both levels are signed off on the layouts of run R16 (commit d056bc0), as Sign-off
+describes. The flow's own reports of run R16 give the geometry, the clock trees and the scan
+chains, and the release run R17 (commit c5617ab) gives the sign-off figures and those of the
+project's checks across the hierarchy. Every figure names the run that made it, and each
+run has a record of its own.
 
 
 Outline and pins
@@ -146,7 +147,7 @@ inward, because the notch edge is the boundary between the two blocks. The block
 router counts the notch as an obstruction and reports each of the 260 notch pins as a short
 and an end-of-line fault against it, 520 markers in run R16, which no wire can mend. The
 sign-off routing check judges the layout without that obstruction and passed on the top in
-run R16.
+run R17.
 
 Each dout pin is driven by a port buffer in the margin, from a register inside its
 partition. The filter's share of the output path is the 310 ps given below, counted from the
@@ -230,7 +231,86 @@ mean of early and late arrival.
      - 482.0 ps mean over 9,191 registers, the partitions' pins at 263.1 to 272.6 ps
      - R16
 
-The same reports give the top's clk_s registers 370.2 ps at TT and 293.0 ps at FF.
+Sign-off takes the mean arrival at the registers of each clock at every corner, and the port
+budgets count from it. These are the figures to balance against.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Mean arrival, run R17
+     - SS
+     - TT
+     - FF
+     - Mode
+   * - clk_s
+     - 505.9 ps
+     - 370.2 ps
+     - 293.9 ps
+     - func
+   * - clk_h
+     - 516.9 ps
+     - 372.8 ps
+     - 292.4 ps
+     - func
+   * - clk_q
+     - 509.9 ps
+     - 367.8 ps
+     - 289.4 ps
+     - func
+   * - pclk
+     - 526.6 ps
+     - 388.0 ps
+     - 306.3 ps
+     - func
+   * - scan_clk
+     - 482.1 ps
+     - 351.8 ps
+     - 279.2 ps
+     - shift
+   * - clk_s inside a partition, from its pin
+     - 232.7 ps
+     - 172.8 ps
+     - 138.4 ps
+     - func
+
+The target checks time the flat design at SS and hold the trees to the specification's
+limits. Insertion is the latest arrival at any sink, with the late derate and the clock
+port's driver.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 12 12
+
+   * - Figure
+     - Measured
+     - Limit
+     - Run
+   * - clk_s insertion
+     - 552.0 ps over 10,368 sinks
+     - 595 ps
+     - R17
+   * - clk_h and clk_q insertion
+     - 577.0 ps (at a kernel SRAM) and 569.1 ps, the bands' clk_h 534.3 to 542.5 ps
+     - 714 ps
+     - R17
+   * - skew within a clock
+     - at most 46.1 ps (clk_s)
+     - 100 ps
+     - R17
+   * - skew at crossings
+     - at most 86.8 ps (clk_q to clk_h), clk_h to clk_s 86.6 ps
+     - 100 ps
+     - R17
+   * - clock slew at TT
+     - 24.8 ps at the top, 24.4 ps in the partition
+     - 60 ps
+     - R17
+
+The crossing report times the 42 pairs among clk_s, clk_h, clk_q and the four band clk_h in
+the flat design and passed at SS and FF in run R17. The 14 pairs that carry paths keep
+at least +79.8 ps of setup at SS (clk_h to clk_s) and +7.0 ps of hold at FF (clk_s to
+clk_h), and the other 28 carry none, as the specification's list of crossings requires.
 
 Balance the digitizer's launching registers and the filter's capturing registers against
 the block's mean clk_s arrival. Any skew between them and that arrival comes out of your
@@ -306,6 +386,10 @@ own drivers and loads with the hand-off models, which are written without port d
 Every APB output comes from a register, since an input-to-output path cannot close with
 5 ns outside on each side of a 10 ns period.
 
+With these budgets the worst functional setup path of the top at SS is a band input,
+band0_din[7] into ``u_band0``, which sets the top's setup slack given under Sign-off. Every
+output meets setup with at least +239.5 ps at SS (run R17).
+
 
 Resets
 ======
@@ -329,7 +413,9 @@ sequencer then runs on its own:
 The sequence completes however short the rst_n pulse is, and a new rst_n low restarts it.
 Each band accepts din again from the clk_s edge after its rst_s pin falls, at most 64 clk_s
 cycles after rst_n rises. A core access ends with pslverr until the core-reset handshake
-has completed, at most 16 pclk cycles after rst_n rises.
+has completed, at most 16 pclk cycles after rst_n rises. The four-state reset simulation of
+both routed netlists, which starts every register unknown, finds no control output unknown
+after the reset (run R17).
 
 .. list-table::
    :header-rows: 1
@@ -410,7 +496,9 @@ of both levels in run R16.
 The order and the inversion of every flop are in the hand-off's scan chain report of each
 level, which pattern generation reads. A flop at position k of a chain holds the bit shifted
 in k positions earlier, inverted k times. The dividers' counting flops (one in each
-partition and two at the top) keep their loop and are not on any chain.
+partition and two at the top) keep their loop and are not on any chain. The scan shift
+simulation of the routed netlists found every chain at the length and polarity of the table
+(run R17).
 
 To shift the chains:
 
@@ -462,27 +550,53 @@ edges of each of the six straps of its net under the pad. The power grid stage w
 points for every outline, and those of run R16 are the ones in the top's sign-off
 configuration (``signoff/ndc_top.bumps.toml``).
 
-The static drop limit of 3% per rail is split between the levels, because their drops add.
+Sign-off loads the analysis with the power of the workload run at the typical corner
+(0.7 V). The top counts each partition with the power of the partition's own sign-off run,
+placed at its strap connections, and each SRAM with what its typical view and the
+specification give (3 mW for a capture SRAM, 1.5 mW for a kernel SRAM).
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 30 56 14
+
+   * - Level
+     - Power on the workload
+     - Run
+   * - partition
+     - 7.751 mW, 1.496 mW of it in the clock
+     - R17
+   * - top
+     - 66.97 mW, 55.85 mW of it in the partitions and SRAMs
+     - R17
+
+The static drop limit of 3% per rail is split between the levels, because their drops add.
+The worst drop of the top lies in the top cells between ``u_band1`` and the hub, at
+(129.573, 80.46) on VSS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 28 28 14
 
    * - Level
      - Share
-     - At 0.63 V
+     - VDD
+     - VSS
+     - Run
    * - top
      - 2.0%
-     - 12.6 mV
+     - 0.469% (3.28 mV)
+     - 0.992% (6.95 mV)
+     - R17
    * - partition
      - 1.0%
-     - 6.3 mV
+     - 0.121% (0.848 mV)
+     - 0.131% (0.916 mV)
+     - R17
    * - total
      - 3.0%
-     - 18.9 mV
-
-The top's analysis counts 3 mW for each capture SRAM and 1.5 mW for each kernel SRAM, and
-loads each partition with its own workload power at its strap connections.
+     - 0.590%
+     - 1.123%
+     - R17
 
 
 Views
@@ -529,6 +643,10 @@ times each level again from the hand-off files alone and fails unless every cloc
 slack, total negative slack and endpoint count equal those of the source constraints. Note
 that the reference registers were chosen at SS.
 
+The hand-off of run R17 passed both. Every partition model came within 1.35 ps of the
+routed partition over 3,760 values at each corner, and the plain SDC of both levels and
+modes gave the source constraints' timing.
+
 Two checks come with the views.
 
 .. list-table::
@@ -547,6 +665,54 @@ Two checks come with the views.
      - Show both checks failing, on a model whose dout[0] is 20 ps late, on a missing
        model, on plain SDC that reads a file, and on plain SDC that asks 100 ps more of
        every din input.
+
+
+Sign-off
+========
+
+The release run R17 rebuilt both levels from RTL, and the layouts were those of run R16
+(the same DEF at both levels). It judged the partition and then the top with the sign-off
+command, and ran the project's own checks across the hierarchy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 58 14
+
+   * - Check
+     - Result
+     - Run
+   * - sign-off, partition
+     - SIGNOFF PASS, 27 checks, setup +4.4 ps at SS, hold +2.0 ps at FF
+     - R17
+   * - sign-off, top
+     - SIGNOFF PASS, 29 checks, setup +81.4 ps at SS, hold +13.8 ps at FF (shift mode)
+     - R17
+   * - flat timing, functional
+     - every path group met, worst setup +10.3 ps (clk_s) at SS, worst hold +7.0 ps (clk_h)
+       at FF
+     - R17
+   * - flat timing, shift
+     - scan_clk setup +3,864.5 ps at SS and hold +8.1 ps at FF
+     - R17
+   * - neighbor hops
+     - setup at least +384.5 ps at SS, hold at least +73.5 ps at FF
+     - R17
+   * - kern_apply
+     - reaches the four bands on one edge, spread 46.0 ps at SS, setup at least +525.1 ps,
+       hold at least +60.3 ps at FF
+     - R17
+   * - div_rst and rst_s chains
+     - div_rst reaches every divider on stage 4, and the div_rst and rst_s registers of the
+       top and the bands on stage 3, setup at least +271.7 ps at SS, hold at least +47.9 ps
+       at FF
+     - R17
+   * - latency and SLVT share
+     - 11 register stages from din to dout in every band, SLVT 16.6% of all cells
+       (limit 28%)
+     - R17
+   * - die area
+     - 52,981 um² against the specification's goal of 53,300 um²
+     - R17
 
 
 Open items
@@ -568,9 +734,16 @@ Open items
    * - SRAM views
      - The kit gives the SRAMs a typical timing view only, which sign-off derates by 10%,
        so every figure that involves an SRAM is an estimate. Their GDS cells are empty,
-       because the kit ships no layout of them.
-     -
+       because the kit ships no layout of them, and DRC and LVS of the top take them as
+       their LEF pins.
+     - R17
    * - kernel sets
      - At TAPS = 3 a kernel set takes two SRAM words, so the two kernel SRAMs hold 64 sets
        of each band, not 128.
      -
+   * - what sign-off samples
+     - The DRC deck ran on 36 of the partition's 55 windows and 111 of the top's 552. ASAP7
+       has no LVS deck, so LVS traces metal and vias to the cells' pins and extracts no
+       device. The comparison with the RTL rests on 20,000 random cycles for 609 of 7,971
+       compare points in the partition and 279 of 29,498 at the top.
+     - R17
