@@ -308,9 +308,8 @@ port's driver.
      - R17
 
 The crossing report times the 42 pairs among clk_s, clk_h, clk_q and the four band clk_h in
-the flat design and passed at SS and FF in run R17. The 14 pairs that carry paths keep
-at least +79.8 ps of setup at SS (clk_h to clk_s) and +7.0 ps of hold at FF (clk_s to
-clk_h), and the other 28 carry none, as the specification's list of crossings requires.
+the flat design, and passed at SS and FF in run R17. The endpoints, edges and slack of each
+pair that carries paths are given in Ironstone-NDC specification (Clock crossings).
 
 Balance the digitizer's launching registers and the filter's capturing registers against
 the block's mean clk_s arrival. Any skew between them and that arrival comes out of your
@@ -643,9 +642,9 @@ times each level again from the hand-off files alone and fails unless every cloc
 slack, total negative slack and endpoint count equal those of the source constraints. Note
 that the reference registers were chosen at SS.
 
-The hand-off of run R17 passed both. Every partition model came within 1.35 ps of the
-routed partition over 3,760 values at each corner, and the plain SDC of both levels and
-modes gave the source constraints' timing.
+The hand-off of run R19, made in the build of run R17 (commit c5617ab), passed both. Every
+partition model came within 1.35 ps of the routed partition over 3,760 values at each
+corner, and the plain SDC of both levels and modes gave the source constraints' timing.
 
 Two checks come with the views.
 
