@@ -11,10 +11,10 @@ partition ``ndc_band``, six SRAMs, the clock dividers, the reset sequencer, the 
 file and the trainer.
 
 Both levels are signed off on the layouts of run R16 (commit d056bc0), as Sign-off
-describes. The flow's own reports of run R16 give the geometry, the clock trees and the scan
+describes. The flow's reports of run R16 give the geometry, the clock trees and the scan
 chains, and the release run R17 (commit c5617ab) gives the sign-off figures and those of the
 project's checks across the hierarchy. Every figure names the run that made it, and each
-run has a record of its own.
+run is recorded.
 
 
 Outline and pins
@@ -143,8 +143,8 @@ horizontal edge.
      - a 6.144 um margin north of band 1 with the output port buffers
 
 The pins end on the die's edge, and your wires must meet them there. They must not be moved
-inward, because the notch edge is the boundary between the two blocks. The block's own
-router counts the notch as an obstruction and reports each of the 260 notch pins as a short
+inward, because the notch edge is the boundary between the two blocks. The router of the
+flow counts the notch as an obstruction and reports each of the 260 notch pins as a short
 and an end-of-line fault against it, 520 markers in run R16, which no wire can mend. The
 sign-off routing check judges the layout without that obstruction and passed on the top in
 run R17.
@@ -193,7 +193,7 @@ and is asynchronous to clk_s. scan_clk replaces both in shift mode.
 
 The block's trees aim every clk_s, clk_h and clk_q sink, at the top and in the partitions,
 at one arrival of about 530 ps before derate. The top's tree reaches the partitions' clk_s
-pins early enough that the partition's own tree ends at the same arrival as the top's
+pins early enough that the partition's tree ends at the same arrival as the top's
 registers. The bands' din and dout registers are clk_s sinks inside the partitions, so the
 port budgets below count from that arrival. The table gives the routed trees at SS, as the
 mean of early and late arrival.
@@ -550,7 +550,7 @@ points for every outline, and those of run R16 are the ones in the top's sign-of
 configuration (``signoff/ndc_top.bumps.toml``).
 
 Sign-off loads the analysis with the power of the workload run at the typical corner
-(0.7 V). The top counts each partition with the power of the partition's own sign-off run,
+(0.7 V). The top counts each partition with the power of the partition's sign-off run,
 placed at its strap connections, and each SRAM with what its typical view and the
 specification give (3 mW for a capture SRAM, 1.5 mW for a kernel SRAM).
 
@@ -671,7 +671,7 @@ Sign-off
 
 The release run R17 rebuilt both levels from RTL, and the layouts were those of run R16
 (the same DEF at both levels). It judged the partition and then the top with the sign-off
-command, and ran the project's own checks across the hierarchy.
+command, and ran the project's checks across the hierarchy.
 
 .. list-table::
    :header-rows: 1
