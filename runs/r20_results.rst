@@ -12,7 +12,8 @@ path or a multicycle between clk_s, clk_h, clk_q and the band clk_h clocks, so t
 multicycle and no enable to assert. The crossing report of the flat design (``make
 crossing-report``, run by ``make signoff``) timed every pair at SS and FF and compared the
 timer's requirement with the edge relations of Ironstone-NDC specification (Clock
-crossings). It passed on 42 pairs, eight of which time paths.
+crossings). It passed on 42 pairs, 14 of which time paths (each band clk_h counts as a clock of its
+own).
 
 ::
 
