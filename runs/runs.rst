@@ -190,6 +190,16 @@ clocks and placement parasitics apply up to placement. Area is the standard-cell
      - not run
      - not run
      - not run
+   * - R21
+     - 3fa0ad2
+     - both
+     - sign-off, SIGNOFF PASS at both levels, record compared
+     - +4.4 band, +81.4 top
+     - 0
+     - +2.0 band, +13.8 top
+     - 0
+     - 0 beyond stock
+     - 2,387 band, 6,587 top
 
 Records:
 
@@ -213,3 +223,4 @@ Records:
 - R18, the top's power and IR drop with the partitions' load: ``r18_top_power_ir.rst``
 - R19, the hand-off views: ``r19_handoff.rst``
 - R20, the crossings, dividers and kernel swaps: ``r20_results.rst``
+- R21, the release run at the release commit, with the record check: ``r21_release_confirmation.rst``
