@@ -184,8 +184,9 @@ records by their run name.
        four partitions draw through the top's grid, so the top's share was understated.
      - serious
      - The top's analysis is loaded with each partition's workload power at its strap
-       connections, and the partition's analysis is fed only at those points.
-     - the top's IR-drop run (not built yet)
+       connections. The partition's sign-off analysis feeds its whole M5 pins, and a trial
+       fed only at those connections gave 0.128% and 0.141% against 1.0%.
+     - the top's IR-drop run (runs R17, R18), the project's IR budget check
    * - DR23
      - Band 1's input crossed the hub and then the whole partition to the nb_out register
        at its east pins in its first cycle, about 250 um in the 462 ps left after the
