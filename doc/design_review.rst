@@ -2,11 +2,11 @@
 Ironstone-NDC design review
 ===========================
 
-The plan of Ironstone-NDC was reviewed before any design work by reviewers who had no part
-in it and worked from the requirements and the plan alone. They worked concrete cases
+The plan of Ironstone-NDC was reviewed before any design work, from the requirements and the
+plan alone and apart from the work that wrote the plan. The review worked concrete cases
 through it (area and pin counts against the floorplan, timing budgets across boundaries
 and corners, the clock and power plans, and the design's own hazards), recomputed its
-budgets and kept only faults they could show with a failing case. The plan was then fixed,
+budgets and kept only faults it could show with a failing case. The plan was then fixed,
 and Ironstone-NDC specification is the result. DR1 to DR20 come from that review. DR21 to
 DR26 are later findings that changed the architecture, recorded in the same form.
 
@@ -53,7 +53,7 @@ records by their run name.
        Nominal skew of 30 ps and 20 ps with 50 ps kept for OCV.
      - the insertion-delay and skew check on the routed design at SS with derates
    * - DR4
-     - With top flops at the pins' 350 ps they saw 220 ps of skew to partition flops on
+     - With top flops at the pins' 350 ps the flops saw 220 ps of skew to partition flops on
        kern_apply. Placed at 570 ps, the top's clk_h reached 700 to 760 ps of insertion
        and up to 190 ps of skew to the partitions' clk_h.
      - serious

@@ -1246,11 +1246,10 @@ samples and must agree with the double-precision coefficients within one step of
 10-bit coefficient (DR21). With three taps it needs a λ of at least 2^-6 (Trainer
 arithmetic, Model and checks).
 
-The testbench in tb/ is self-checking and is written from this specification by an
-engineer other than the RTL's author. It drives the top, checks every dout sample against
-its own prediction from this specification, checks capture words and kernel sets against
-the model and also checks each partition where it stands. A
-run is selected with ``+test=NAME``. Each run reports its progress, has a watchdog, and
+The testbench in tb/ is self-checking and is written from this specification, not from the
+RTL. It drives the top and checks every dout sample against its own prediction from this
+specification, and capture words and kernel sets against the model, never against the
+RTL's values. It also checks each partition where it stands. A run is selected with ``+test=NAME``. Each run reports its progress, has a watchdog, and
 prints ``BENCH PASS`` as its last line. There are at most 12 runs, together under 40 s in
 Verilator. The runs use the top ports alone, so they also run on the netlists. A second
 build of the testbench (``make bench-probes``) binds probes into the RTL. They compare the
