@@ -509,9 +509,43 @@ To shift the chains:
 4. To leave, drop scan_en, drop test_mode with both resets still asserted, start clk_s and
    pclk, and release the resets as at power-up.
 
-The functional ports have no defined behavior in shift mode. Only the shift itself is
-constrained and timed. A capture cycle, with scan_en low on scan_clk, is not covered by the
-constraints.
+The functional ports have no defined behavior in shift mode. The block has two modes, func
+and shift, and no capture mode, so a capture cycle is not timed as such.
+
+Capture cycles
+--------------
+
+A capture cycle is a scan_clk pulse with test_mode high and scan_en low. Every register then
+sees scan_clk. The clk_s registers and the partitions' clk_s pins take it through the root
+mux, the APB registers through the pclk mux, and the clk_h and clk_q registers, the capture
+and kernel SRAMs and each partition's clk_h registers through the dividers' bypass muxes. In
+func the trees of these clocks are balanced to one arrival, but in test mode clk_h and clk_q
+start at the root clock's tree instead of at a divider register, and pclk comes from scan_clk
+in place of its own pin. Hold is at risk wherever two registers that are asynchronous or on
+different divided clocks in func share scan_clk in capture. These are the clk_s to pclk
+synchronizers of the register file, the clk_s to clk_h and clk_q crossings and the SRAM
+ports.
+
+At 100 MHz a capture cycle needs these paths to meet setup in 10 ns at SS and hold at FF on
+scan_clk. The shift mode's constraints happen to time most of them. scan_en reaches only the
+scan flops' select pins, so with scan_en held at 1 the timer still checks every flop's data
+pin on scan_clk, with the library's unconditional check. The shift mode's worst hold in run
+R21 is such a path (u_core.reset_flag into the register file's synchronizer, +13.8 ps at FF,
+as in run R17), and the flat run's shift hold is +8.1 ps (R17). The following are not timed, and you must allow
+for them in your test patterns:
+
+- scan_en's own fall before the capture edge and rise after it, through its buffer tree to
+  every select pin, because the shift mode holds scan_en at 1 by case analysis,
+- the library's data-pin checks that apply with the select pin low, which the unconditional
+  check stands in for,
+- capture at any other scan_clk period, and launch-on-capture at the functional frequency.
+
+Paths into and out of the SRAMs are timed from their typical view with the 10% derate of
+func.
+
+Keep at least one scan_clk period between a change of scan_en and the next scan_clk edge. The
+SRAMs are written whenever a capture or shift cycle leaves their enables high, so their
+contents are undefined after scan.
 
 
 Power
