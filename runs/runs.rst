@@ -224,3 +224,7 @@ Records:
 - R19, the hand-off views: ``r19_handoff.rst``
 - R20, the crossings, dividers and kernel swaps: ``r20_results.rst``
 - R21, the release run at the release commit, with the record check: ``r21_release_confirmation.rst``
+
+Correction: the message of commit c51b636 names the routed top whose hold gap set the shift
+hold margin as run R13. That top is run R15's (``r15_top_outline_grid.rst``), and R13 is the
+flat timing run.
