@@ -13,10 +13,24 @@ PNR_RUN = laypnr -no_init -no_splash -threads $(THREADS) -exit
 CTS_ARGS = -max_skew 15
 
 # Simulation
-SIM_RUN = poppy sim
+# The simulator takes every core for its build and its run unless told, so a run is held to
+# SIM_THREADS. Tests that start several runs side by side keep the default of one.
+SIM_THREADS ?= 1
+SIM_RUN = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+
+# Random start of the unit under test
+# A test puts its seed for {seed} and the unit's module for {unit}. Every register and memory
+# below the unit then starts from a value drawn from the seed, and the testbench around it
+# stays four-state. The seed also seeds the testbench's own random calls.
+SIM_RANDOM_START = --seed {seed} --two-state=random:{seed} --two-state-module {unit}
 
 # Netlist simulation without cell timing
-SIM_NETLIST = $(SIM_RUN) -nospecify --threads $(THREADS)
+SIM_NETLIST = poppy sim -nospecify --threads $(THREADS) --build-threads $(THREADS)
+
+# Check that the simulator runs
+.PHONY: simulator-version
+simulator-version:
+	@$(SIM_RUN) --version
 
 # Equivalence of the last netlist of the flow with the RTL
 # The checker refuses paths through links, so it runs in the real build folder.
