@@ -355,8 +355,7 @@ CI_PARTS := ci-model ci-crossing ci-probes ci-function-band ci-function-top ci-e
 
 ci-model:
 	python3 model/check_trainer_precision.py
-	OUT=$(CI_DIR)/band_unit sh tests/unit/band/run.sh
-	OUT=$(CI_DIR)/trainer_unit sh tests/unit/trainer/run.sh
+	$(MAKE) UNIT_DIR=$(CI_DIR) band-unit band-unit-bad trainer-unit trainer-unit-bad
 
 ci-crossing:
 	$(MAKE) -C tests/unit/crossing OUT=$(abspath $(CI_DIR))/crossing all bench-bad

@@ -57,6 +57,27 @@ reset-xcheck-bad: $(CELL_MODELS)
 	    echo "reset-xcheck-bad: the simulation failed on the doctored netlist, as it must"; \
 	fi
 
+# Simulator command for the RTL
+export SIM_RUN SIM_RANDOM_START
+
+.PHONY: band-unit band-unit-bad trainer-unit trainer-unit-bad
+
+# Band and trainer RTL against their models, from a random register state
+UNIT_DIR ?= $(SIM_DIR)
+band-unit:
+	OUT=$(UNIT_DIR)/band_unit sh tests/unit/band/run.sh
+
+trainer-unit:
+	OUT=$(UNIT_DIR)/trainer_unit sh tests/unit/trainer/run.sh
+
+# Show the band bench failing on a kernel that rounds its replica at a quarter step
+band-unit-bad:
+	OUT=$(UNIT_DIR)/band_unit_bad sh tests/unit/band/run.sh --doctor
+
+# Show the trainer bench failing on a quantizer that rounds on the wrong bit
+trainer-unit-bad:
+	OUT=$(UNIT_DIR)/trainer_unit_bad sh tests/unit/trainer/run.sh --doctor
+
 .PHONY: bench-probes bench-probes-bad bench-probes-neighbor-bad
 
 # Run the testbench with probes in the RTL

@@ -197,6 +197,7 @@ module tb_trainer_unit;
             $display("BENCH PASS");
         end else begin
             $display("BENCH FAIL (%0d)", failures);
+            $fatal(1, "trainer unit failed");
         end
         $finish;
     end
