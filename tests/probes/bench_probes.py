@@ -3,7 +3,9 @@
 
 import argparse
 import json
+import os
 import re
+import shlex
 import subprocess
 import sys
 import time
@@ -43,6 +45,15 @@ def fail(message):
     print(f"bench-probes: {message}")
     print("bench-probes: FAIL")
     sys.exit(1)
+
+
+def simulator_command():
+    """The simulator command and its random start of the top, from the environment."""
+    command = shlex.split(os.environ.get("SIM_RUN", ""))
+    start = os.environ.get("SIM_RANDOM_START", "")
+    if not command or not start:
+        fail("SIM_RUN or SIM_RANDOM_START is not set, run the probe build through make")
+    return command, start
 
 
 def doctored_top(out, doctor):
@@ -119,6 +130,8 @@ def bit_suffixes(nodes, address):
 
 def band_registers(out):
     """Every register bit of the band RTL, named as synthesis keeps it."""
+
+    # Read the band's syntax tree with the open simulator, because the simulator writes none
     design = json.loads(BAND_DESIGN.read_text())
     folder = out / "band_tree"
     command = ["verilator", "--json-only", "--top-module", design["top"], "--Mdir", str(folder), *LINT_OPTIONS,
@@ -194,32 +207,23 @@ def neighbor_term(out):
     return len(names)
 
 
-def build(out, doctor):
+def file_list(out, doctor):
+    """Write the sources of the probe build to a file list and return it with the top."""
     design = json.loads(DESIGN.read_text())
     rtl = [ROOT / name for name in design["files"]]
     if doctor:
         top = doctored_top(out, doctor)
         rtl = [top if path.name == "ndc_top.sv" else path for path in rtl]
     bench = [ROOT / name for name in design["bench"]["files"]]
-    sources = rtl + SRAM_MODELS + bench + [PROBES]
-    command = ["verilator", "--binary", "--timing", "-j", "4", "--timescale", "1ns/1ps", "--x-initial", "unique",
-               "--x-assign", "unique", *LINT_OPTIONS, "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD",
-               "-Wno-ZERODLY", "--top-module", design["bench"]["top"], "--Mdir", str(out / "obj"),
-               f"-I{ROOT / 'tb'}", f"-I{out / 'include'}"] + [str(path) for path in sources]
-    print(f"bench-probes: building the testbench with {PROBES.name}{' on a doctored top' if doctor else ''} in {out}")
-    with open(out / "build.log", "w") as log:
-        done = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
-    if done.returncode:
-        fail(f"the build failed, see {out / 'build.log'}")
-    return out / "obj" / f"V{design['bench']['top']}"
+    path = out / "files.f"
+    path.write_text("\n".join(str(name.resolve()) for name in rtl + SRAM_MODELS + bench + [PROBES]) + "\n")
+    return path, design["bench"]["top"]
 
 
 def verdict(text, registers):
     """None for a pass, else the reason."""
 
-    # Drop the simulator's closing report
-    body = text.split("\n- ", 1)[0] if "BENCH PASS" in text else text
-    lines = [line for line in body.splitlines() if line.strip() and not line.startswith("FIGURE ")]
+    lines = [line for line in text.splitlines() if line.strip() and not line.startswith("FIGURE ")]
     if "BENCH FAIL" in text or not lines or lines[-1].strip() != "BENCH PASS":
         errors = [line for line in text.splitlines() if line.startswith("ERROR")]
         return errors[0] if errors else "no BENCH PASS"
@@ -236,14 +240,15 @@ def verdict(text, registers):
     return None
 
 
-def run(program, out, plusargs, seed, registers):
+def run(command, out, plusargs, registers):
     name = plusargs.replace("+", "").replace("=", "_").replace(" ", ".")
     log = out / f"{name}.log"
     started = time.time()
-    done = subprocess.run([str(program), *plusargs.split(), "+probes", "+verilator+rand+reset+2",
-                           f"+verilator+seed+{seed}"], cwd=ROOT, capture_output=True, text=True)
+    done = subprocess.run(command + plusargs.split() + ["+probes"], cwd=ROOT, capture_output=True, text=True)
     log.write_text(done.stdout + done.stderr)
     reason = verdict(done.stdout, registers) or (f"exit status {done.returncode}" if done.returncode else None)
+    if reason == "no BENCH PASS":
+        reason += f", exit status {done.returncode}, see {log}"
     dividers = re.search(r"^probes: dividers compared on (\d+)", done.stdout, re.M)
     neighbor = re.search(r"^probes: neighbor term, \d+ registers checked on (\d+)", done.stdout, re.M)
     cycles = [int(dividers[1]) if dividers else 0, int(neighbor[1]) if neighbor else 0]
@@ -262,16 +267,24 @@ def main():
     sys.stdout.reconfigure(line_buffering=True)
     args.out.mkdir(parents=True, exist_ok=True)
 
+    simulator, start = simulator_command()
     registers = neighbor_term(args.out)
-    program = build(args.out, args.doctor)
+    files, top = file_list(args.out, args.doctor)
     runs = [line.strip() for line in RUNS.read_text().splitlines() if line.strip()]
     if args.doctor:
         runs = [DOCTORS[args.doctor][0]]
 
-    # Run every line of runs.txt from a random register state
+    # Run every line of runs.txt from a random register state of the top
+    # The simulator compiles and runs in one call, so each run compiles the testbench again.
+    start = start.replace("{seed}", str(args.seed)).replace("{unit}", "ndc_top")
+    command = simulator + [f"+incdir+{ROOT / 'tb'}", f"+incdir+{args.out.resolve() / 'include'}", "-f",
+                           str(files.resolve()), "--top-module", top] + shlex.split(start)
+    print(f"bench-probes: simulating the testbench with {PROBES.name}{' on a doctored top' if args.doctor else ''} "
+          f"in {args.out}, {len(runs)} runs")
+    print("bench-probes: " + " ".join(shlex.quote(word) for word in command + ["PLUSARGS", "+probes"]))
     results = []
     with ThreadPoolExecutor(args.jobs) as pool:
-        jobs = [pool.submit(run, program, args.out, plusargs, args.seed, registers) for plusargs in runs]
+        jobs = [pool.submit(run, command, args.out, plusargs, registers) for plusargs in runs]
         for job in as_completed(jobs):
             plusargs, reason, seconds, cycles, _ = job.result()
             summary = f"dividers on {cycles[0]} cycles, neighbor term on {cycles[1]} cycles"
