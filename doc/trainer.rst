@@ -401,6 +401,6 @@ The fitted weights differ from the kernel built into the capture. The basis is c
 the noisy sample, so the cube columns pick up part of the noise, and that bias is the same in
 double precision.
 
-``tests/unit/trainer/run.sh`` runs three short fits through the RTL (three tones, band 3 with
+``make trainer-unit`` runs three short fits through the RTL (three tones, band 3 with
 two tones at the λ floor, and clipped samples that saturate) and compares each kernel word and
 error flag with the model.
