@@ -70,3 +70,31 @@ bench-probes-bad:
 # Show the neighbor probe failing on a band 3 nb_in tied to a nonzero value
 bench-probes-neighbor-bad:
 	python3 tests/probes/bench_probes.py --out $(SIM_DIR)/bench_probes_neighbor_bad --doctor tied-neighbor
+
+.PHONY: mode-change mode-change-bad mode-change-sweep mode-change-netlist mode-change-checks
+
+# Test-mode entry and exit on the RTL, every clock mux quiet at each test_mode change
+# MODE_WINDOW is the run of K, entry and exit alike, that the sweep must find.
+MODE_WINDOW ?= 15 30
+mode-change:
+	SIM_RUN="$(SIM_RUN)" python3 tests/mode/run_mode.py --out $(SIM_DIR)/mode/rtl
+
+# Show the check failing when test mode is left without the reset window
+# Exit status 1 is the judged failure, and anything else means the run itself broke.
+mode-change-bad:
+	status=0; SIM_RUN="$(SIM_RUN)" python3 tests/mode/run_mode.py --out $(SIM_DIR)/mode/doctored --doctor || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "mode-change-bad: the check passed a doctored exit"; exit 1; \
+	elif [ $$status -ne 1 ]; then echo "mode-change-bad: the doctored run could not be judged"; exit 1; \
+	else echo "mode-change-bad: the check failed on the doctored exit, as it must"; fi
+
+# K from 0 to 40 at entry and at exit
+mode-change-sweep:
+	SIM_RUN="$(SIM_RUN)" python3 tests/mode/run_mode.py --out $(SIM_DIR)/mode/sweep --sweep --window $(MODE_WINDOW)
+
+# The same on the routed netlists of both levels
+MODE_NETLISTS ?= build/ndc_top/6_final.v build/ndc_band/6_final.v
+mode-change-netlist: $(CELL_MODELS)
+	python3 tests/mode/run_mode.py --out $(SIM_DIR)/mode/netlist --netlist $(MODE_NETLISTS) --cells $(CELL_MODELS)
+
+# Every RTL run, for continuous integration
+mode-change-checks: mode-change mode-change-bad mode-change-sweep
