@@ -74,7 +74,7 @@ module tb_mode_change;
 
 `ifdef NETLIST
     // The routed netlists flatten each mux into an inverter on select (_02_) and an OA222
-    // (_03_) whose A2 and C1 take clk_b and B2 and C2 take clk_a. The clock tree feeds the
+    // (_03_) whose A2 and C1 take clk_b and B2 and C2 take clk_a. The clock tree can feed the
     // two pins of one input from different leaves, so both are watched.
     `define MUX_CELLS(index, inverter, gate) \
         assign mux_a[index] = gate.B2 | gate.C2; \
