@@ -499,15 +499,33 @@ partition and two at the top) keep their loop and are not on any chain. The scan
 simulation of the routed netlists found every chain at the length and polarity of the table
 (run R17).
 
-To shift the chains:
+test_mode selects the scan clock in eight clock muxes: the root mux, the pclk mux, the top's
+two divider bypass muxes and the bypass mux of each partition's divider. A mux makes an edge
+or a pulse when its select changes while its two inputs differ, and the dividers keep running
+while rst_n is low, because the registers on the divided clocks need their edges to reset.
+Every divider stands at 0 only in the divider reset window that follows a release of rst_n,
+from the 15th to the 30th rising clock edge after it. test_mode may change only inside that
+window, with both resets asserted and every clock stopped low, so that no mux sees inputs that
+differ and no clock or reset in the block can pulse. To shift the chains:
 
-1. Assert rst_n and presetn, and hold clk_s and pclk low.
-2. Raise test_mode. It is static and may change only while both resets are asserted. It
-   passes scan_clk through every clock mux, the dividers' bypass muxes included.
-3. Raise scan_en and shift on scan_clk at a period of 10 ns or more, with 5 ns of input and
-   output delay on scan_in, scan_en and scan_out.
-4. To leave, drop scan_en, drop test_mode with both resets still asserted, start clk_s and
-   pclk, and release the resets as at power-up.
+1. With clk_s and pclk running, assert rst_n and presetn for at least 4 cycles of each clock.
+2. Release rst_n, keep presetn asserted, and give exactly 20 more rising clk_s edges.
+3. Stop clk_s and pclk low, keep scan_clk low, assert rst_n, and raise test_mode.
+4. Raise scan_en and shift on scan_clk at a period of 10 ns or more, with 5 ns of input and
+   output delay on scan_in, scan_en and scan_out. Capture cycles, with scan_en low, may come
+   between shifts.
+5. To leave, drop scan_en. With rst_n asserted, give at least 4 scan_clk pulses, so that the
+   reset synchronizer and the sequencer are in reset whatever the shift left in them.
+6. Release rst_n, give exactly 20 rising scan_clk edges, and stop scan_clk low.
+7. Assert rst_n and drop test_mode. Then start clk_s and pclk and reset the block as at
+   power-up.
+
+Any count from 15 to 30 serves in steps 2 and 6, and 20 leaves margin on both sides. The
+test-mode simulation (``make mode-change``) runs this sequence four times on the RTL, leaving
+the shift with the dividers in each of their phases, and checks that both inputs of all eight
+muxes are low at every change of test_mode. It fails when step 6 is left out, and its sweep of
+the count finds the window of 15 to 30 at entry and at exit, on the RTL and on the routed
+netlists of run R21.
 
 The functional ports have no defined behavior in shift mode. The block has two modes, func
 and shift, and no capture mode, so a capture cycle is not timed as such.
