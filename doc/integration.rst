@@ -525,7 +525,7 @@ test-mode simulation (``make mode-change``) runs this sequence four times on the
 the shift with the dividers in each of their phases, and checks that both inputs of all eight
 muxes are low at every change of test_mode. It fails when step 6 is left out, and its sweep of
 the count finds the window of 15 to 30 at entry and at exit, on the RTL and on the routed
-netlists of run R21.
+netlists (run R22).
 
 The functional ports have no defined behavior in shift mode. The block has two modes, func
 and shift, and no capture mode, so a capture cycle is not timed as such.

@@ -200,6 +200,16 @@ clocks and placement parasitics apply up to placement. Area is the standard-cell
      - 0
      - 0 beyond stock
      - 2,387 band, 6,587 top
+   * - R22
+     - cfcf468
+     - both
+     - test-mode entry and exit simulation, RTL and netlists
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 Records:
 
@@ -224,6 +234,7 @@ Records:
 - R19, the hand-off views: ``r19_handoff.rst``
 - R20, the crossings, dividers and kernel swaps: ``r20_results.rst``
 - R21, the release run at the release commit, with the record check: ``r21_release_confirmation.rst``
+- R22, the test-mode entry and exit sequence: ``r22_test_mode_sequence.rst``
 
 Correction: the message of commit c51b636 names the routed top whose hold gap set the shift
 hold margin as run R13. That top is run R15's (``r15_top_outline_grid.rst``), and R13 is the
