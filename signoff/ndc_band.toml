@@ -1,10 +1,16 @@
 include = "signoff/ndc_band.limits.toml"
 design = "designs/ndc_band.json"
 
+[vars]
+power_run = "test=workload"
+
 [files]
 synth = "build/ndc_band/1_synth.v"
 def = "build/ndc_band/6_final.def"
 gds = "build/ndc_band/6_final.gds"
+
+[power]
+workload = "$power_run"
 
 [[mode]]
 name = "func"

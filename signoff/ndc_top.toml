@@ -4,11 +4,15 @@ patience = 3
 
 [vars]
 band_views = "build/ndc_band/views"
+power_run = "test=workload"
 
 [files]
 synth = "build/ndc_top/1_synth.v"
 def = "build/ndc_top/6_final.def"
 gds = "build/ndc_top/6_final.gds"
+
+[power]
+workload = "$power_run"
 
 [[mode]]
 name = "func"
