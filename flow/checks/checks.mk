@@ -4,7 +4,8 @@ FLAT_DIR      := build/flat
 CHECKS_DIR    := flow/checks
 FLAT_SESSIONS := func:SS func:FF shift:SS shift:FF
 
-.PHONY: flat-timing flat-timing-bad check-targets check-targets-bad crossing-report crossing-report-bad
+.PHONY: flat-timing flat-timing-bad check-targets check-targets-bad crossing-report crossing-report-bad \
+        power-breakdown power-breakdown-bad
 
 # Flat timing, one session for each mode and corner
 # Every session runs, and the target fails when any of them fails.
@@ -47,6 +48,24 @@ crossing-report:
 	    CROSSING_LEVEL=$(CROSSING_LEVEL) FLAT_MODE=func FLAT_CORNER=$$corner FLAT_DIR=$(FLAT_DIR) \
 	        $(PNR_RUN) $(CHECKS_DIR)/crossing_report.tcl 2>&1 | tee $(FLAT_DIR)/crossing_$(CROSSING_LEVEL)_$$corner.log \
 	        || status=1; \
+	done; \
+	exit $$status
+
+# Workload power of each level by unit and kind, with the registers that hold, from the
+# sign-off reports in build/signoff/<level>/
+POWER_DIR := build/power
+power-breakdown:
+	@mkdir -p $(POWER_DIR)
+	@status=0; \
+	for level in ndc_band ndc_top; do \
+	    echo "power-breakdown: $$level"; \
+	    extra=; \
+	    if [ $$level = ndc_top ]; then \
+	        extra="--liberty build/ndc_band/views/ndc_band_TT.lib --partition build/signoff/ndc_band/report.json"; \
+	    fi; \
+	    python3 $(CHECKS_DIR)/power_breakdown.py --level $$level --signoff build/signoff/$$level \
+	        --netlist build/$$level/6_final.v --config signoff/$$level.toml $$extra \
+	        --out $(POWER_DIR)/$$level.rst 2>&1 | tee $(POWER_DIR)/$$level.log || status=1; \
 	done; \
 	exit $$status
 
@@ -135,3 +154,14 @@ crossing-report-bad:
 	    FLAT_MODE=func FLAT_CORNER=SS FLAT_DIR=$(BAD_DIR)/flat,$(CHECKS_DIR)/crossing_report.tcl,\
 	    'clk_h +-> clk_s .* FAIL' 'setup times no functional path')
 	@echo "crossing-report-bad: the crossing report failed on the false path, as it must"
+
+# Show the power breakdown failing on a garbled line of the partition's power table
+power-breakdown-bad:
+	@mkdir -p $(BAD_DIR)/power/power $(BAD_DIR)/power/activity
+	sed '100s/\t[^\t]*$$/\tnan?/' build/signoff/ndc_band/power/instances.tsv > $(BAD_DIR)/power/power/instances.tsv
+	cp build/signoff/ndc_band/activity/activity.tcl build/signoff/ndc_band/report.json $(BAD_DIR)/power/
+	mv $(BAD_DIR)/power/activity.tcl $(BAD_DIR)/power/activity/
+	$(call expect_failure,power,,$(CHECKS_DIR)/power_breakdown.py --level ndc_band --signoff $(BAD_DIR)/power \
+	    --netlist build/ndc_band/6_final.v --config signoff/ndc_band.toml --out $(BAD_DIR)/power/report.rst,\
+	    'FAIL .*instances.tsv:100: unparsed line',python3)
+	@echo "power-breakdown-bad: the power breakdown failed on the garbled line, as it must"
