@@ -151,10 +151,11 @@ def read_netlist(path):
     body = text.split(";")
     for statement in body:
         statement = statement.strip()
-        declaration = re.match(r"^(module\s+\w+\s*\(.*?\)\s*)?(input|output|inout)\s+(\[\d+:\d+\]\s*)?(.+)$",
-                               statement, re.S)
+        declaration = re.match(
+            r"^(module\s+\w+\s*\(.*?\)\s*)?(input|output|inout)\s+(\[\d+:\d+\]\s*)?(.+)$", statement, re.S)
         if declaration:
-            direction, width, name = declaration.group(2), declaration.group(3), declaration.group(4).strip()
+            direction, width = declaration.group(2), declaration.group(3)
+            name = declaration.group(4).strip()
             if width:
                 high, low = (int(x) for x in re.findall(r"\d+", width))
                 for bit in range(min(high, low), max(high, low) + 1):
@@ -212,7 +213,7 @@ def mw(value):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="power of a level's layout on the workload, by unit and kind")
+    parser = argparse.ArgumentParser(description="power of a level's layout by unit and kind")
     parser.add_argument("--level", required=True, choices=sorted(GROUPS))
     parser.add_argument("--signoff", required=True, help="the level's sign-off folder")
     parser.add_argument("--netlist", required=True)
@@ -226,7 +227,8 @@ def main():
     if not flow_home:
         fail("FLOW_HOME is not set")
     kit = f"{flow_home}/platforms/asap7/lib/NLDM"
-    args.liberty += sorted(glob.glob(f"{kit}/asap7sc7p5t_*_TT_*.lib*")) + sorted(glob.glob(f"{kit}/fakeram_256x*.lib"))
+    args.liberty += sorted(glob.glob(f"{kit}/asap7sc7p5t_*_TT_*.lib*"))
+    args.liberty += sorted(glob.glob(f"{kit}/fakeram_256x*.lib"))
 
     print(f"power-breakdown: {args.level}, reading {args.signoff}")
     power = read_instances(f"{args.signoff}/power/instances.tsv")
@@ -420,7 +422,8 @@ def main():
     for name in left:
         units[name] = "repair buffers" if REPAIR_NAMES.match(name) else "glue logic"
         how["no named load or driver"] += 1
-    print("power-breakdown: cells without hierarchy placed " + ", ".join(f"{k} {v}" for k, v in sorted(how.items())))
+    placed = ", ".join(f"{rule} {count}" for rule, count in sorted(how.items()))
+    print(f"power-breakdown: cells without hierarchy placed {placed}")
 
     # Macro power that instances.tsv leaves out
     assumed = read_macro_power(args.config)
@@ -452,12 +455,14 @@ def main():
     for name in registers:
         pins = netlist[name]["pins"]
         clock = [pin for pin in pins if clock_pin(name, pin)]
-        data_out = [pin for pin in pins if library[netlist[name]["cell"]]["pins"][pin]["direction"] == "output"]
+        cell_pins = library[netlist[name]["cell"]]["pins"]
+        data_out = [pin for pin in pins if cell_pins[pin]["direction"] == "output"]
         if len(clock) != 1 or not data_out:
             fail(f"cannot find the clock and output pins of {name}")
         clock_rate[name] = rate(name, clock[0]) / 2
         held[name] = all(rate(name, pin) == 0 for pin in data_out)
-        toggles[name] = max(rate(name, pin) for pin in data_out) / clock_rate[name] if clock_rate[name] else 0.0
+        toggled = max(rate(name, pin) for pin in data_out)
+        toggles[name] = toggled / clock_rate[name] if clock_rate[name] else 0.0
         quiet[name] = held[name] and all(rate(name, pin) == 0 for pin in pins
                                          if pin not in clock and pin not in data_out)
 
@@ -485,7 +490,7 @@ def main():
             sinks = [load for load, pin in loads.get(net, []) if clock_pin(load, pin)]
             if not sinks:
                 continue
-            share = (power[name]["internal"] + power[name]["switching"]) * len(sinks) / len(loads[net]) / len(sinks)
+            share = (power[name]["internal"] + power[name]["switching"]) / len(loads[net])
             for sink in sinks:
                 leaf_share[sink] += share
                 leaf_of[sink] = net
@@ -500,7 +505,8 @@ def main():
         for field in ("internal", "switching", "leakage"):
             row[field] += power[name][field]
         row["macro"] += extra_w.get(name, 0.0)
-    total_w = sum(row["internal"] + row["switching"] + row["leakage"] + row["macro"] for row in by_unit.values())
+    total_w = sum(row["internal"] + row["switching"] + row["leakage"] + row["macro"]
+                  for row in by_unit.values())
     cells_w = sum(item["total"] for item in power.values())
 
     # Power by kind
@@ -569,7 +575,8 @@ def main():
             row["leaf"] += leaf_share.get(name, 0.0)
             row["rate"] = max(row["rate"], clock_rate[name])
     for label, row in groups.items():
-        leaves = {leaf_of[name] for name in registers if held[name] and group_of(name) == label and name in leaf_of}
+        leaves = {leaf_of[name] for name in registers
+                  if held[name] and name in leaf_of and group_of(name) == label}
         row["gates"] = len(leaves)
         row["gate"] = len(leaves) * gate_per_cycle * row["rate"]
         row["saving"] = max(0.0, row["clock_pin"] + row["leaf"] - row["gate"]) if row["held"] else 0.0
@@ -583,9 +590,11 @@ def main():
 
     # Write the report
     text = []
-    text.append(f"Power breakdown of {args.level}\n" + "=" * len(f"Power breakdown of {args.level}") + "\n")
-    text.append(f"Generated by ``flow/checks/power_breakdown.py`` from sign-off's ``power/instances.tsv`` and "
-                f"``activity/activity.tcl`` and the final netlist. Figures are in mW at TT on the workload run.\n")
+    title = f"Power breakdown of {args.level}"
+    text.append(f"{title}\n{'=' * len(title)}\n")
+    text.append("Generated by ``flow/checks/power_breakdown.py`` from sign-off's ``power/instances.tsv``\n"
+                "and ``activity/activity.tcl`` and the final netlist. Figures are in mW at TT on the\n"
+                "power check's run.\n")
     text.append("By unit\n-------\n")
     rows = []
     for unit, row in sorted(by_unit.items(), key=lambda x: -(x[1]["internal"] + x[1]["switching"]
@@ -596,7 +605,7 @@ def main():
     rows.append(["total", sum(r["cells"] for r in by_unit.values()), "", "", "", "", mw(total_w)])
     text.append(table(["unit", "cells", "internal", "switching", "leakage", "macro", "total"], rows,
                       [28, 10, 12, 12, 12, 12, 14]))
-    text.append("\nCells without hierarchy: " + ", ".join(f"{k} {v}" for k, v in sorted(how.items())) + ".\n")
+    text.append(f"\nCells without hierarchy: {placed}.\n")
 
     text.append("By kind\n-------\n")
     order = ["clock network", "register, clock pin (estimated)", "register, rest", "combinational",
