@@ -49,6 +49,21 @@ GROUPS = {
 }
 
 
+# Planned clock gates: name, clock, register pattern, and a unit whose logic stops with them
+PLANS = {
+    "ndc_band": [
+        ("B1", "clk_s", r"^u_coef\.data_q\b", None),
+        ("B2", "clk_h", r"^u_coef\.shadow\b", None),
+        ("B3", "clk_s", r"^u_coef\.coef\b", None),
+        ("B4", "clk_s", r"^u_capture\.(first_half|cap_wdata)\b", None),
+    ],
+    "ndc_top": [
+        ("T1", "clk_q", r"^u_trainer\.", "u_trainer"),
+        ("T2", "clk_h", r"^u_kernel\.kern_data\b", None),
+    ],
+}
+
+
 def fail(message):
     print(f"power-breakdown: FAIL {message}")
     sys.exit(1)
@@ -653,6 +668,34 @@ def main():
                 f"toggles in fewer than {100 * RARE:g}% of its clock cycles. The last column is the clock-pin "
                 f"and leaf clock power of the rarely loaded registers of the group, which an enable-driven "
                 f"gate could also save, less the cycles in which they load.\n")
+    # Predicted saving of the planned gates
+    # On the workload a planned gate stays closed but for a few loads, so its registers lose
+    # their whole dynamic power, clock pin and output toggles alike, and their share of the
+    # leaf clock buffers. A gate whose unit stops as a whole also stops that unit's logic.
+    text.append("\nPredicted saving of the planned gates\n-------------------------------------\n")
+    rows, plan_w = [], 0.0
+    for gate, clock, pattern, unit in PLANS[args.level]:
+        expression = re.compile(pattern)
+        members = [name for name in registers if expression.search(register_name(name))]
+        if not members:
+            fail(f"the planned gate {gate} matches no register ({pattern})")
+        dynamic = sum(power[name]["internal"] + power[name]["switching"] for name in members)
+        leaf = sum(leaf_share.get(name, 0.0) for name in members)
+        logic = 0.0
+        if unit:
+            logic = sum(power[name]["internal"] + power[name]["switching"] for name in netlist
+                        if kinds[name] == "combinational" and units.get(name) == unit)
+        cost = gate_per_cycle * max(clock_rate[name] for name in members)
+        saving = dynamic + leaf + logic - cost
+        plan_w += saving
+        rows.append([gate, clock, len(members), mw(dynamic), mw(leaf), mw(logic), mw(cost), mw(saving),
+                     f"{100 * saving / own_w:.2f}"])
+    rows.append(["total", "", "", "", "", "", "", mw(plan_w), f"{100 * plan_w / own_w:.2f}"])
+    text.append(table(["gate", "clock", "registers", "registers", "leaf clock", "logic", "gate",
+                       "saving", "% of own"], rows, [6, 7, 10, 10, 11, 9, 8, 9, 9]))
+    text.append("\nThe registers column is their whole dynamic power on the run, the gate column one scan "
+                "flop's clock-pin power at the gate's clock rate.\n")
+
     text.append(f"\nThe level's own power is {mw(own_w)} mW "
                 f"(total {mw(total_w)}, less partitions {mw(partitions_w)} and SRAMs {mw(srams_w)}).\n")
 
@@ -668,6 +711,7 @@ def main():
           f"sign-off {signoff_mw:.4f} mW ({difference:+.4f} mW)")
     print(f"power-breakdown: own power {own_w * 1e3:.3f} mW, predicted saving {saving_w * 1e3:.3f} mW "
           f"({100 * saving_w / own_w:.2f}%)")
+    print(f"power-breakdown: planned gates save {plan_w * 1e3:.3f} mW ({100 * plan_w / own_w:.2f}% of own)")
     if abs(difference) > 0.0005 or abs(kind_total - total_w) > 5e-7:
         fail("the breakdown does not add up to sign-off's power")
     print(f"power-breakdown: {args.level} PASS")
