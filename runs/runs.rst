@@ -200,7 +200,7 @@ clocks and placement parasitics apply up to placement. Area is the standard-cell
      - 0
      - 0 beyond stock
      - 2,387 band, 6,587 top
-   * - R22
+   * - R23
      - 3fa0ad2
      - both
      - sign-off power of three bench runs, workload power breakdown
@@ -234,5 +234,5 @@ Records:
 - R19, the hand-off views: ``r19_handoff.rst``
 - R20, the crossings, dividers and kernel swaps: ``r20_results.rst``
 - R21, the release run at the release commit, with the record check: ``r21_release_confirmation.rst``
-- R22, the workload power by unit and kind, the held registers and the power of other runs:
-  ``r22_power_breakdown.rst``
+- R23, the workload power by unit and kind, the held registers, the planned gates and the
+  power of other runs: ``r23_power_breakdown.rst``

@@ -1,7 +1,7 @@
 Workload power breakdown
 ========================
 
-Run R22 splits the workload power of the release layouts (commit 3fa0ad2, run R21) by unit
+Run R23 splits the workload power of the release layouts (commit 3fa0ad2, run R21) by unit
 and by kind, and finds the registers that hold through the workload. The design has no clock
 gate, and the figures give the saving that gates could bring in the next release. Sign-off's
 power check of run R21 is the source: ``power/instances.tsv`` gives each instance's internal,
@@ -416,6 +416,89 @@ gated release must compare its capture figures too. Each was one ``--only power`
 cores that passed (SIGNOFF PARTIAL), and each took at most 4 s longer than its check. The
 workload times are those of the power check within the whole sign-off run R21.
 
+Gates chosen for release 1.1
+----------------------------
+
+The held registers alone leave too much out. The trainer's ring and the capture writer's
+packing registers toggle all through the workload, yet nothing reads them outside a fit or a
+capture, and the coefficient and loader registers load only at a kernel write or swap. The
+gates of the plan (Ironstone-NDC specification, Clock gating) therefore stop whole groups:
+the trainer (T1) and the loader's swap data (T2) at the top, and in each partition the
+kernel data registers (B1), the shadow set (B2), the active set (B3) and the packing
+registers (B4). For each, the breakdown (commit c74f261 of the script) takes as saved the
+registers' whole dynamic power, their share of the leaf clock buffers and, for the trainer,
+the trainer's logic, less one gate::
+
+    power-breakdown: planned gates save 0.820 mW (10.57% of own)     (ndc_band)
+    power-breakdown: planned gates save 7.009 mW (63.04% of own)     (ndc_top)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 14 16 14 12 12 12
+
+   * - Gate
+     - clock
+     - registers
+     - their power
+     - leaf clock
+     - logic
+     - saving
+     - of own
+   * - B1
+     - clk_s
+     - 90
+     - 0.117
+     - 0.046
+     -
+     - 0.162
+     - 2.09%
+   * - B2
+     - clk_h
+     - 90
+     - 0.059
+     - 0.029
+     -
+     - 0.087
+     - 1.12%
+   * - B3
+     - clk_s
+     - 90
+     - 0.138
+     - 0.046
+     -
+     - 0.182
+     - 2.35%
+   * - B4
+     - clk_s
+     - 192
+     - 0.292
+     - 0.097
+     -
+     - 0.388
+     - 5.01%
+   * - T1
+     - clk_q
+     - 7,923
+     - 5.134
+     - 0.921
+     - 0.612
+     - 6.667
+     - 59.97%
+   * - T2
+     - clk_h
+     - 360
+     - 0.235
+     - 0.107
+     -
+     - 0.341
+     - 3.07%
+
+Both levels' gateable shares are over 5% of their own workload power (10.6% and 63.0%), so
+both are gated. The fit and capture set-up registers of the register file (0.345 mW and
+0.024 mW held), the capture control (0.082 mW) and the core's kernel write registers are
+not gated in release 1.1. They sit behind the register file's write decode and the capture
+control's handshakes, whose enables would each need their own case in the plan.
+
 Open and unchecked
 ------------------
 
@@ -423,12 +506,10 @@ Open and unchecked
   moves its ring one slot every clk_q cycle, and its 4,928 ring and 612 diagonal registers
   toggle in 94% of their cycles, so they do not count as held. They draw 4.21 mW, and 3.02 mW
   in train_known. No reset clears the ring, so its content and toggle rate in a run without
-  training rest on the simulator's random start. A gate that stops the whole ring while the
-  trainer is idle keeps its order, but needs an enable in the RTL, and this run does not
-  estimate it.
+  training rest on the simulator's random start, and so does T1's predicted saving.
 - The capture writer's 192 data registers (``first_half`` and ``cap_wdata``) load every
   other clk_s cycle whether or not a capture runs, so only its 23 control registers hold.
-  An enable on ``busy`` would stop them, and this run does not estimate it either.
+  B4 stops them outside a capture.
 - The activity leaves glitches out, and the SRAM figures rest on their Liberty view and the
   specification's assumption. The gate cost is not from the gate's own Liberty, and the tree
   above the leaf buffers is not rebuilt, so the savings are estimates to be confirmed by a
