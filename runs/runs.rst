@@ -210,6 +210,16 @@ clocks and placement parasitics apply up to placement. Area is the standard-cell
      - not run
      - not run
      - not run
+   * - R23
+     - 3fa0ad2
+     - both
+     - sign-off power of three bench runs, workload power breakdown
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 Records:
 
@@ -235,6 +245,8 @@ Records:
 - R20, the crossings, dividers and kernel swaps: ``r20_results.rst``
 - R21, the release run at the release commit, with the record check: ``r21_release_confirmation.rst``
 - R22, the test-mode entry and exit sequence: ``r22_test_mode_sequence.rst``
+- R23, the workload power by unit and kind, the held registers, the planned gates and the
+  power of other runs: ``r23_power_breakdown.rst``
 
 Correction: the message of commit c51b636 names the routed top whose hold gap set the shift
 hold margin as run R13. That top is run R15's (``r15_top_outline_grid.rst``), and R13 is the
