@@ -8,10 +8,14 @@ through it (area and pin counts against the floorplan, timing budgets across bou
 and corners, the clock and power plans, and the design's own hazards), recomputed its
 budgets and kept only faults it could show with a failing case. The plan was then fixed,
 and Ironstone-NDC specification is the result. DR1 to DR20 come from that review. DR21 to
-DR26 are later findings that changed the architecture, recorded in the same form.
+DR26 are later findings that changed the architecture, recorded in the same form. DR27 to
+DR31 come from a review of the clock gating plan of release 1.1, made in the same way from
+the requirements and the clocking plan alone.
 
 A finding is serious when the design as planned would compute a wrong result or miss a
-limit, and minor when a limit, margin or definition was off without a wrong result. Bench
+limit, moderate when it would compute the right result but leave a fault that no check or
+test pattern could show, and minor when a limit, margin or definition was off without a
+wrong result. Bench
 runs are named by their ``+test`` name, as the testbench's run list gives them, and run
 records by their run name.
 
@@ -220,3 +224,47 @@ records by their run name.
        the die 238.14 x 221.94 um, and the top starts at 52.0%. The floorplan check holds the
        starting figure to 52% within one point.
      - the floorplan check (make check-floorplan), sign-off goal die_area_um2
+   * - DR27
+     - The plan's check, that gated registers hold on every edge on which their gate's
+       enable is low, holds by construction. With done left out of the trainer gate's
+       enable, done stayed 1 for good after a fit, and with apply_q left out of the active
+       set's enable a swap never reached coef, while the assertion passed.
+     - moderate
+     - The RTL asserts what each gate relies on: the shadow and active sets' next state
+       equals the present one whenever their gate is closed, the trainer's gate closes only
+       with done, kern_wr_req and cap_rd_req low, and the capture writer's only when no
+       write follows. A lock-step run compares release 1.1 with release 1.0 at the ports
+       and SRAM ports.
+     - the RTL assertions in every testbench run, make lockstep and lockstep-bad
+   * - DR28
+     - With the gates' test enable on test_mode, every gate was open in every shift and
+       capture cycle, so no pattern could reach a gate's enable. A band whose active-set
+       enable was stuck at 0 passed every pattern and never reset or swapped its
+       coefficients in use.
+     - moderate
+     - The test enable is scan_en. Gates are open while the chains shift and follow their
+       own enables, whose sources are scan flops, in capture cycles.
+     - the scan shift simulation (every chain through gated registers)
+   * - DR29
+     - The plan kept gated clocks quiet at a change of test_mode by having every clock
+       stopped, which no reset state gives, because clk_s runs through a core reset.
+     - minor
+     - The reason is the gate's latch. It is closed while the clock is high and the
+       output is low while the clock is low, so no enable or test-enable change can pulse
+       a gated clock. The remaining hazard sits at the clock muxes, and the entry and exit
+       sequence of Scan keeps them quiet.
+     - make mode-change and mode-change-bad
+   * - DR30
+     - The capture writer's packing gate was closed in reset, so first_half and cap_wdata no
+       longer flushed with zeros, and stayed unknown in a four-state simulation until the
+       first capture.
+     - minor
+     - The packing gate's enable includes rst, so the registers flush as in release 1.0.
+     - the four-state reset simulation
+   * - DR31
+     - The gated coefficient registers count 90 bits a band, and the requirements' kernel
+       set has 60, for two taps.
+     - minor
+     - No change for the gating. The design holds three taps, 90 bits a band, and keeps
+       64 sets, as the README lists among the open items.
+     - the synthesis register report

@@ -791,6 +791,123 @@ slack at FF. Pairs that the table leaves out time no path.
      - +221.4
      - +32.4
 
+Clock gating
+------------
+
+Release 1.1 adds integrated clock gates to registers that hold their value for long
+stretches of the workload, where sustained correction runs in all four bands with kernel
+writes and swaps, and no training or capture. Every gate is the wrapper ``ndc_clock_gate``
+(one module in its own file), which instantiates the library's integrated clock gate
+ICGx4_ASAP7_75t_L. The cell latches ``ENA | SE`` while its clock is low and passes the clock
+while the latched value is 1, so a gated register sees exactly the rising edges on which the
+enable was 1 just before the edge. SE is tied to scan_en at every gate, so every gate is
+open while the chains shift, and in a capture cycle (scan_en low) each gate follows its own
+enable, whose sources are all scan flops, so scan patterns reach the enables too (DR28).
+
+Each gate sits in the RTL next to the registers that it drives and is placed by the data
+flow, at the root of its own subtree. The tree builder balances through the gate, so the
+gate's delay (17 to 33 ps at SS for the loads that it sees) is taken from the subtree below
+it and the insertion targets of Clock insertion and skew are unchanged: at most 595 ps for
+clk_s and 714 ps for the divided clocks at every sink, and at most 100 ps of skew within a
+clock and at every crossing, gated sinks included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 22 10 33 26
+
+   * - Gate
+     - Registers
+     - Clock
+     - Enable and its source
+     - In reset
+   * - T1
+     - every register of ``u_trainer``: control with its slot counter, regressors with the
+       tone generator, boundary and internal cells, factor store, row queue,
+       back-substitution, quantizer (about 7,900 flops)
+     - clk_q
+     - ``fit_start | busy | done | rst_trainer``. fit_start is u_core's clk_s register,
+       which changes on odd clk_s edges only. busy (state not idle) and done come from the
+       control registers behind the gate. done is a one-cycle pulse, so it keeps the gate
+       open for the edge that clears it.
+     - open, rst_trainer in the enable
+   * - T2
+     - ``u_kernel.kern_data``, the swap read data for the four bands (360 flops, no reset)
+     - clk_h
+     - ``read_back``, the loader's clk_h register that marks an SRAM read word. Each word
+       still loads under its own index compare.
+     - closed, no reset behind it
+   * - B1
+     - ``u_coef.data_q`` in each partition (90 flops, no reset)
+     - clk_s
+     - ``phase & kern_load``. The register's own enable changes from phase to ``phase &
+       kern_load``. data_q is read only by the shadow set, and only after load_q, which
+       takes kern_load on the same edge.
+     - closed, no reset behind it
+   * - B2
+     - ``u_coef.shadow`` in each partition (90 flops)
+     - band clk_h
+     - ``load_q | rst_h``, both clk_s registers that load on odd edges
+     - open, rst_h in the enable
+   * - B3
+     - ``u_coef.coef``, the active set, in each partition (90 flops)
+     - clk_s
+     - ``apply_q | rst``, both clk_s registers
+     - open, rst in the enable
+   * - B4
+     - ``u_capture.first_half`` and ``u_capture.cap_wdata`` in each partition (192 flops,
+       no reset)
+     - clk_s
+     - ``start_q | armed | busy | rst``. start_q is a clk_s register that loads on odd
+       edges, armed and busy are the writer's clk_h registers. The writer packs the first
+       word while armed, so the gate opens one clk_h period before the first write.
+     - open, so the registers flush with zeros as in Reset sequence (DR30)
+
+Every register behind a gate keeps its own RTL enable, so for B2, B3 and T2 a gate only
+removes edges on which the register would have held. Three groups differ from release 1.0
+on purpose. B1's data_q no longer follows kern_data between kernel loads, and B4's packing
+registers no longer follow the samples outside a capture and reset. Neither register reaches
+a port or an SRAM write except under the condition that opens its gate. T1 stops the whole
+trainer between fits, the slot count and the factor ring included. Both stop and restart on
+the same edges, so the ring stays aligned with the count, but a fit now starts its first
+revolution from wherever the count stopped, and its end can come up to one revolution
+earlier or later than in release 1.0. Its results are unchanged.
+
+Reset. A gate in front of registers with a synchronous reset takes that reset into its
+enable (T1, B2, B3), so it is open on every edge while its domain is in reset and the reset
+acts as before. A core reset (rst_n) therefore resets the trainer, the shadow and active
+sets and the capture writer as in release 1.0. An APB reset (presetn) touches no gate or
+enable. A core reset in mid-traffic opens T1, B2 and B3 for the length of rst_s and leaves
+T2, B1 and B4 to their own enables, whose registers have no reset.
+
+Kernel swap. kern_apply still reaches every partition through register chains of equal
+depth. In each partition apply_q opens B3 for exactly the edge on which coef loads the
+shadow set, the same clk_s edge in all four bands, with the same gate structure in each.
+
+Timing. The enables are timed by the clock gating check of each gate (setup at SS, hold at
+FF, same uncertainty and 5% derates as every path), in func. All enables come from registers
+on the gate's own clock or on clk_s, clk_h or clk_q at their real edge relation, so no clock
+group, false path or multicycle path is added. A gate's clock pin is earlier than its
+registers' by the subtree's delay, so each enable path has the period less that delay.
+The clk_s register that feeds a clk_h or clk_q gate (fit_start, load_q, rst_h,
+rst_trainer) changes on odd edges only, so the gate's latch, which is transparent while its
+clock is low, takes it in the same cycle in a zero-delay simulation and in the hardware.
+
+Test. With scan_en high every gate is open, so the scan chains shift through gated
+registers on scan_clk as before. No change of an enable, of scan_en or of test_mode can
+pulse a gated clock. The gate's latch is closed while its clock is high, so a change then
+waits for the low phase, and while the clock is low the gate's output is low whatever the
+latch holds (DR29). The hazard that remains at a change of test_mode is at the clock muxes
+ahead of the gates, and the entry and exit sequence of Scan keeps every mux quiet.
+
+Checks. A closed gate makes its registers hold, so an assertion that they do cannot fail
+(DR27 gives the case). The RTL asserts instead what each gate relies on. For B2 and B3 the
+register's next state equals its present one on every edge on which the gate is closed. T1
+closes only on an idle trainer with done, kern_wr_req and cap_rd_req low, and B4 closes only
+when no SRAM write follows. A lock-step run compares release 1.1 with release 1.0 at the
+ports and at the SRAM ports on every cycle of the testbench's runs. The testbench's runs,
+the probe build, the flat timing run, the scan shift simulation and the equivalence proof
+run on the gated design unchanged.
+
 Reset sequence
 --------------
 
@@ -1159,7 +1276,11 @@ partition's clock insertion, so the partition's constraints put 712 ps (888.888 
 - 150) of delay on each output and 672 ps on each input. The top keeps the rest of every
 path that starts or ends at its own registers, and shares the cycle with the outside on
 the band ports. The neighbor hop is budgeted above. The input share was raised from 150 ps
-after the first routed partition missed setup on its inputs at SS (run R4).
+after the first routed partition missed setup on its inputs at SS (run R4). kern_load gets
+270 ps inside the partition from release 1.1, because it opens the clock gate of the kernel
+data registers, whose clock pin is about 110 ps earlier than theirs. The hop from the top's
+loader to kern_load and kern_data had at least 180.6 ps to spare in the flat run of release
+1.0 (run R21), so the 80 ps come from that spare.
 
 .. list-table::
    :header-rows: 1
@@ -1180,10 +1301,15 @@ after the first routed partition missed setup on its inputs at SS (run R4).
      - 350 ps
      - 150 ps
      - 52 ps
-   * - hub registers to kern_*, cap_start, cap_source, corr_enable, div_rst, rst_s
+   * - hub registers to kern_data, cap_start, cap_source, corr_enable, div_rst, rst_s
      -
      - 672 ps
      - 190 ps
+     -
+   * - loader register to kern_load
+     -
+     - 592 ps
+     - 270 ps
      -
    * - cap_* registers to the capture SRAM inputs
      -
