@@ -3,6 +3,7 @@
   "files": [
     "rtl/ndc_pkg.sv",
     "rtl/ndc_clock_mux.sv",
+    "rtl/ndc_clock_gate.sv",
     "rtl/ndc_band_divider.sv",
     "rtl/ndc_input_stage.sv",
     "rtl/ndc_basis.sv",

@@ -94,6 +94,7 @@ module ndc_band
         .kern_load  (kern_load),
         .kern_apply (kern_apply),
         .corr_enable(corr_enable),
+        .scan_en    (scan_en),
         .coef       (coef),
         .corr_en    (corr_en)
     );
@@ -122,6 +123,7 @@ module ndc_band
         .cap_source(cap_source),
         .raw       (raw),
         .corrected (dout),
+        .scan_en   (scan_en),
         .cap_addr  (cap_addr),
         .cap_wdata (cap_wdata),
         .cap_we    (cap_we),

@@ -12,6 +12,7 @@ module ndc_capture_writer
     input  logic                            cap_source,
     input  logic [LANES*SAMPLE_W-1:0]       raw,
     input  logic [LANES*SAMPLE_W-1:0]       corrected,
+    input  logic                            scan_en,
     output logic [7:0]                      cap_addr,
     output logic [2*LANES*SAMPLE_W-1:0]     cap_wdata,
     output logic                            cap_we,
@@ -26,6 +27,8 @@ module ndc_capture_writer
     logic [7:0]                count;
     logic [LANES*SAMPLE_W-1:0] selected;
     logic [LANES*SAMPLE_W-1:0] first_half;
+    logic                      pack_enable;
+    logic                      clk_pack;
 
     // Register clk_h pins mid-period
     // They must never change on a clk_h edge, because a zero-delay simulator
@@ -60,9 +63,20 @@ module ndc_capture_writer
     end
 
     // Pack two clk_s cycles per word
+    // The packing registers run from a capture start to the last word, and in reset so that
+    // they flush with zeros. The first word is packed while armed, one clk_h period before
+    // the first write.
     assign selected = source ? corrected : raw;
+    assign pack_enable = start_q || armed || busy || rst;
 
-    always_ff @(posedge clk_s) begin
+    ndc_clock_gate u_pack_gate (
+        .clk        (clk_s),
+        .enable     (pack_enable),
+        .test_enable(scan_en),
+        .gclk       (clk_pack)
+    );
+
+    always_ff @(posedge clk_pack) begin
         if (!phase) begin
             first_half <= selected;
         end
@@ -71,7 +85,7 @@ module ndc_capture_writer
     // Load the word mid-period
     // The capture SRAM samples cap_wdata on the top's clk_h, so the word must
     // be stable across every clk_h edge, as the other clk_h pins are.
-    always_ff @(posedge clk_s) begin
+    always_ff @(posedge clk_pack) begin
         if (phase) begin
             cap_wdata <= {selected, first_half};
         end
@@ -89,5 +103,8 @@ module ndc_capture_writer
     always_ff @(posedge clk_s) begin
         cap_addr <= count;
     end
+
+    // Check that no write follows an edge on which the packing registers were held
+    assert property (@(posedge clk_s) disable iff (scan_en) !pack_enable |=> !cap_we);
 
 endmodule

@@ -8,6 +8,7 @@ module ndc_kernel_loader
     input  logic                clk_q,
     input  logic                rst_s,
     input  logic                rst_h,
+    input  logic                scan_en,
 
     // Swap
     input  logic                swap_start,
@@ -73,6 +74,7 @@ module ndc_kernel_loader
     logic                     host_read_ready;
     logic                     swap_idle;
     logic [6:0]               read_word;
+    logic                     clk_read;
 
     // Take the swap start on clk_q
     always_ff @(posedge clk_q) begin
@@ -133,11 +135,19 @@ module ndc_kernel_loader
     end
 
     // Band shadow data
+    // The words change only while a swap reads them back, so their clock is gated by read_back.
+    ndc_clock_gate u_read_gate (
+        .clk        (clk_h),
+        .enable     (read_back),
+        .test_enable(scan_en),
+        .gclk       (clk_read)
+    );
+
     for (genvar band = 0; band < 4; band++) begin : g_band
         for (genvar word = 0; word < WORDS; word++) begin : g_word
             localparam int BITS = (KSET_W - 64 * word > 64) ? 64 : KSET_W - 64 * word;
 
-            always_ff @(posedge clk_h) begin
+            always_ff @(posedge clk_read) begin
                 if (read_back && back_index == 2'(2 * word + band % 2)) begin
                     kern_data[band*KSET_W + 64*word +: BITS] <= ram_rdata[64*(band/2) +: BITS];
                 end

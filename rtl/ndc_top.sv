@@ -277,6 +277,7 @@ module ndc_top
         .clk_q       (clk_q),
         .rst_s       (rst_kernel_s),
         .rst_h       (rst_kernel_h),
+        .scan_en     (scan_en),
         .swap_start  (swap_start),
         .swap_set    (swap_set),
         .swap_applied(swap_applied),
@@ -305,6 +306,7 @@ module ndc_top
     ndc_trainer u_trainer (
         .clk_q       (clk_q),
         .rst_s       (rst_trainer),
+        .scan_en     (scan_en),
         .start       (fit_start),
         .band        (fit_band),
         .set         (fit_set),

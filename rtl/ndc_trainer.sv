@@ -6,6 +6,7 @@ module ndc_trainer
 (
     input  logic               clk_q,
     input  logic               rst_s,
+    input  logic               scan_en,
     input  logic               start,
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [1:0]         band,
@@ -29,6 +30,8 @@ module ndc_trainer
     input  logic               kern_wr_ack
 );
 
+    logic                               fit_enable;
+    logic                               clk_fit;
     logic [11:0]                        fit_length;
     logic [15:0]                        lambda_floor;
     logic [4:0]                         lambda_zeros;
@@ -104,8 +107,21 @@ module ndc_trainer
     assign lambda_diagonal = {DIAGONAL_EXPONENT_W'(-8'sd22 - $signed({3'b000, lambda_zeros})),
                               16'(lambda_floor << lambda_zeros), 12'd0};
 
+    // Gate the trainer's clock between fits
+    // The gate opens for a start, through the fit, for the edge that clears done, and in
+    // reset, so rst_s acts as before. The slot count and the factor ring stop together, so
+    // the ring stays aligned with the count.
+    assign fit_enable = start || busy || done || rst_s;
+
+    ndc_clock_gate u_gate (
+        .clk        (clk_q),
+        .enable     (fit_enable),
+        .test_enable(scan_en),
+        .gclk       (clk_fit)
+    );
+
     ndc_trainer_control u_control (
-        .clk_q                (clk_q),
+        .clk_q                (clk_fit),
         .rst_s                (rst_s),
         .start                (start),
         .length               (fit_length),
@@ -138,7 +154,7 @@ module ndc_trainer
     );
 
     ndc_trainer_regressors u_regressors (
-        .clk_q        (clk_q),
+        .clk_q        (clk_fit),
         .rst_s        (rst_s),
         .init         (regressor_init),
         .length       (fit_length),
@@ -158,7 +174,7 @@ module ndc_trainer
     );
 
     ndc_boundary_cell u_boundary (
-        .clk_q          (clk_q),
+        .clk_q          (clk_fit),
         .rst_s          (rst_s),
         .init           (boundary_init),
         .start          (boundary_start),
@@ -182,7 +198,7 @@ module ndc_trainer
     assign diagonal_in = clear ? lambda_diagonal : boundary_diagonal;
 
     ndc_factor_store u_factor_store (
-        .clk_q         (clk_q),
+        .clk_q         (clk_fit),
         .rst_s         (rst_s),
         .factor_in     (factor_tail),
         .factor_out    (factor_head),
@@ -193,7 +209,7 @@ module ndc_trainer
     );
 
     ndc_row_queue u_row_queue (
-        .clk_q       (clk_q),
+        .clk_q       (clk_fit),
         .shift       (queue_shift),
         .load        (queue_load),
         .load_pair   (pair_value),
@@ -209,7 +225,7 @@ module ndc_trainer
         assign cell_elements[lane*ELEMENT_W +: ELEMENT_W] = solve_enable[lane] ? accumulator : queue_head[lane*ELEMENT_W +: ELEMENT_W];
 
         ndc_internal_cell u_internal_cell (
-            .clk_q          (clk_q),
+            .clk_q          (clk_fit),
             .clear          (clear),
             .pivot_enable   (pivot_enable[lane]),
             .weight_enable  (weight_enable[lane]),
@@ -226,7 +242,7 @@ module ndc_trainer
     end
 
     ndc_back_substitution u_back_substitution (
-        .clk_q       (clk_q),
+        .clk_q       (clk_fit),
         .rst_s       (rst_s),
         .start       (solve_start),
         .slot        (slot),
@@ -247,5 +263,10 @@ module ndc_trainer
     );
 
     assign kern_wr_set = set;
+
+    // Check that the gate closes only on an idle trainer
+    // Nothing that the trainer drives may be pending on an edge that the gate drops.
+    assert property (@(posedge clk_q) disable iff (scan_en)
+        !fit_enable |-> !done && !kern_wr_req && !cap_rd_req);
 
 endmodule

@@ -30,6 +30,7 @@ lib = { slow = "$band_views/ndc_band_SS.lib", typical = "$band_views/ndc_band_TT
 model = [
     "rtl/ndc_pkg.sv",
     "rtl/ndc_clock_mux.sv",
+    "rtl/ndc_clock_gate.sv",
     "rtl/ndc_band_divider.sv",
     "rtl/ndc_input_stage.sv",
     "rtl/ndc_basis.sv",

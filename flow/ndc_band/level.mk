@@ -4,6 +4,7 @@ TOP := ndc_band
 
 RTL_FILES := rtl/ndc_pkg.sv \
              rtl/ndc_clock_mux.sv \
+             rtl/ndc_clock_gate.sv \
              rtl/ndc_band_divider.sv \
              rtl/ndc_input_stage.sv \
              rtl/ndc_basis.sv \

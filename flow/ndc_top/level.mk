@@ -5,6 +5,7 @@ TOP := ndc_top
 RTL_FILES := rtl/ndc_pkg.sv \
              rtl/ndc_trainer_pkg.sv \
              rtl/ndc_clock_mux.sv \
+             rtl/ndc_clock_gate.sv \
              rtl/ndc_sync.sv \
              rtl/ndc_reset_sequencer.sv \
              rtl/ndc_clock_reset.sv \
