@@ -103,6 +103,11 @@ set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 712 $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
 
+# Give kern_load more of its hop inside the partition
+# kern_load opens the clock gate of the kernel data registers, whose clock pin is about 110 ps
+# earlier than the registers'. The hop from the top's loader had 180.6 ps to spare flat.
+set_input_delay {*}$outside -max 592 [get_ports kern_load]
+
 # Keep hold margin on the neighbor hop
 # The hop crosses a plain channel that holds no cells, so the capturing band adds the delay,
 # and half of the hop's spare is given to the capturing band for those delay cells.

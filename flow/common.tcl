@@ -120,10 +120,25 @@ proc read_constraints {file} {
     puts "constraints: $file read, every pattern matched"
 }
 
+# Time the registers behind clock gates in every mode
+# The timer passes no rising edge through a clock gate whose test enable is held at 1, as
+# test_mode does in shift mode, so the gated registers would go untimed and unrepaired there.
+# The flow's sessions hold each gate's test enable at 0 instead. The gate then follows its
+# enable, through the same clock arcs. In func the test enable is 0 anyway.
+proc time_through_clock_gates {} {
+    set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*" *]
+    if {[llength $gates] == 0} {
+        return
+    }
+    set_case_analysis 0 [get_pins -of_objects $gates -filter "name == SE"]
+    puts "constraints: test enable held at 0 on [llength $gates] clock gates"
+}
+
 # Read the constraints and set wires, derates and barred cells
 proc setup_timing {} {
     global platform_dir
     read_constraints $::env(SDC_FILE)
+    time_through_clock_gates
     source $platform_dir/setRC.tcl
     set_wire_rc -clock -layer M5
     set_timing_derate -late 1.05

@@ -42,6 +42,11 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
+name = "kern_load"
+modes = ["func"]
+input_ns = [0.0, 0.592]
+
+[[timing.port]]
 name = "nb_in*"
 modes = ["func"]
 input_ns = [-0.03, 0.632]

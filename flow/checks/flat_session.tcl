@@ -93,6 +93,7 @@ if {$top_stage eq "6_final"} {
 # clock_tree_built makes the constraints propagate the clocks and count the port budgets
 # from the mean clock arrival.
 read_constraints $sdc_file
+time_through_clock_gates
 
 # Propagate the band clocks too
 # The flat constraints create them after the top constraints have propagated every clock that

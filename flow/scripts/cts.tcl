@@ -81,6 +81,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$c
 # The port budgets count from the mean arrival at the registers, which exists only now.
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
+time_through_clock_gates
 estimate_parasitics -placement
 
 # Find the registers that drive generated clocks
