@@ -119,3 +119,23 @@ mode-change-netlist: $(CELL_MODELS)
 
 # Every RTL run, for continuous integration
 mode-change-checks: mode-change mode-change-bad mode-change-sweep
+
+.PHONY: lockstep lockstep-bad
+export SIM_RTL
+
+# Run every testbench run on release 1.1 and release 1.0 in lock step
+lockstep:
+	python3 tests/lockstep/run_lockstep.py --out $(SIM_DIR)/lockstep
+
+# Show the lock-step run failing when the active set's clock gate loses apply_q
+# Exit status 1 means mismatches were found. Any other failure means the run could not compare.
+lockstep-bad:
+	status=0; \
+	python3 tests/lockstep/run_lockstep.py --out $(SIM_DIR)/lockstep/bad --doctor coef-apply --runs workload || status=$$?; \
+	if [ $$status -eq 0 ]; then \
+	    echo "lockstep-bad: the lock-step run passed a doctored design"; exit 1; \
+	elif [ $$status -ne 1 ]; then \
+	    echo "lockstep-bad: the doctored run could not be compared"; exit 1; \
+	else \
+	    echo "lockstep-bad: the lock-step run failed on the doctored design, as it must"; \
+	fi
