@@ -247,6 +247,7 @@ Records:
 - R22, the test-mode entry and exit sequence: ``r22_test_mode_sequence.rst``
 - R23, the workload power by unit and kind, the held registers, the planned gates and the
   power of other runs: ``r23_power_breakdown.rst``
+- R24, release 1.1 against release 1.0 in lock step: ``r24_lockstep.rst``
 
 Correction: the message of commit c51b636 names the routed top whose hold gap set the shift
 hold margin as run R13. That top is run R15's (``r15_top_outline_grid.rst``), and R13 is the
