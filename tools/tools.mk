@@ -25,7 +25,7 @@ SIM_RUN = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 SIM_RANDOM_START = --seed {seed} --two-state=random:{seed} --two-state-module {unit}
 
 # RTL simulation at a pinned thread count
-SIM_RTL = $(SIM_RUN) --threads $(THREADS) --build-threads $(THREADS)
+SIM_RTL = poppy sim --threads $(THREADS) --build-threads $(THREADS)
 
 # Netlist simulation without cell timing
 SIM_NETLIST = poppy sim -nospecify --threads $(THREADS) --build-threads $(THREADS)
