@@ -144,11 +144,14 @@ class Band:
                 shadow = self.data
 
         # Pack capture words over two clk_s cycles
+        # The packing registers are clocked only from a capture start to the last word, and in
+        # reset, behind their clock gate.
         selected = before["dout"] if self.source else self.raw
         first_half = self.first_half
-        if mid_period:
+        packing = self.start or self.armed or self.busy or self.rst
+        if packing and mid_period:
             outputs["cap_wdata"] = (selected << (LANES * SAMPLE_W)) | self.first_half
-        else:
+        elif packing:
             first_half = selected
         outputs["cap_addr"] = self.count
         outputs["cap_we"] = self.busy
@@ -200,7 +203,8 @@ class Band:
             self.start = pins["cap_start"]
             self.source_pin = pins["cap_source"]
             self.load = pins["kern_load"]
-            self.data = pins["kern_data"]
+            if pins["kern_load"]:
+                self.data = pins["kern_data"]
         self.apply = pins["kern_apply"]
         self.corr_en = pins["corr_enable"]
         self.rst = pins["rst_s"]
