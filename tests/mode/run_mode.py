@@ -14,6 +14,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 DESIGN = ROOT / "designs/ndc_top.json"
 SRAM_MODELS = [ROOT / "tb/models/fakeram_256x128.sv", ROOT / "tb/models/fakeram_256x64.sv"]
+GATE_MODEL = ROOT / "tests/models/ICGx4_ASAP7_75t_L.sv"
 TESTBENCH = ROOT / "tests/mode/tb_mode_change.sv"
 SWEEP = range(0, 41)
 DEFAULT_K = 20
@@ -155,7 +156,7 @@ def main():
     else:
         command = simulator_command("SIM_RUN")
         design = json.loads(DESIGN.read_text())
-        files = [ROOT / name for name in design["files"]] + SRAM_MODELS + [TESTBENCH]
+        files = [ROOT / name for name in design["files"]] + [GATE_MODEL] + SRAM_MODELS + [TESTBENCH]
     file_list = args.out / "files.f"
     file_list.write_text("\n".join(str(path) for path in files) + "\n")
     command += ["-f", str(file_list), "--top-module", "tb_mode_change"]

@@ -20,6 +20,7 @@ FLAT_SESSION = ROOT / "flow/checks/flat_session.tcl"
 RUNS = ROOT / "tb/runs.txt"
 PROBES = ROOT / "tb/ndc_probes.sv"
 SRAM_MODELS = [ROOT / "tb/models/fakeram_256x128.sv", ROOT / "tb/models/fakeram_256x64.sv"]
+GATE_MODEL = ROOT / "tests/models/ICGx4_ASAP7_75t_L.sv"
 LINT_OPTIONS = ["-Wno-fatal", "-Wno-lint", "-Wno-style"]
 
 # Band whose nb_in the top ties to 0, as the bind in ndc_probes.sv names it
@@ -135,7 +136,7 @@ def band_registers(out):
     design = json.loads(BAND_DESIGN.read_text())
     folder = out / "band_tree"
     command = ["verilator", "--json-only", "--top-module", design["top"], "--Mdir", str(folder), *LINT_OPTIONS,
-               *[str(ROOT / name) for name in design["files"]]]
+               *[str(ROOT / name) for name in design["files"]], str(GATE_MODEL)]
     with open(out / "band_tree.log", "w") as log:
         done = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
     tree_file = folder / f"V{design['top']}.tree.json"
@@ -216,7 +217,7 @@ def file_list(out, doctor):
         rtl = [top if path.name == "ndc_top.sv" else path for path in rtl]
     bench = [ROOT / name for name in design["bench"]["files"]]
     path = out / "files.f"
-    path.write_text("\n".join(str(name.resolve()) for name in rtl + SRAM_MODELS + bench + [PROBES]) + "\n")
+    path.write_text("\n".join(str(name.resolve()) for name in rtl + [GATE_MODEL] + SRAM_MODELS + bench + [PROBES]) + "\n")
     return path, design["bench"]["top"]
 
 

@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${OUT:-$root/build/band_unit}
 seed=${SEED:-1}
 rtl_dir=${RTL_DIR:-$root/rtl}
-rtl="ndc_pkg ndc_clock_mux ndc_band_divider ndc_input_stage ndc_basis ndc_kernel ndc_coef_regs ndc_capture_writer ndc_band"
+rtl="ndc_pkg ndc_clock_mux ndc_clock_gate ndc_band_divider ndc_input_stage ndc_basis ndc_kernel ndc_coef_regs ndc_capture_writer ndc_band"
 doctor=no
 if [ "$1" = "--doctor" ]; then
     doctor=yes
@@ -42,6 +42,7 @@ fi
 for name in $rtl; do
     echo "$rtl_dir/$name.sv"
 done > "$out/files.f"
+echo "$root/tests/models/ICGx4_ASAP7_75t_L.sv" >> "$out/files.f"
 echo "$root/tests/unit/band/tb_band_unit.sv" >> "$out/files.f"
 start=$(echo "$SIM_RANDOM_START" | sed "s/{seed}/$seed/g; s/{unit}/ndc_band/g")
 echo "band unit: simulating in $out"

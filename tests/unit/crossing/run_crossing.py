@@ -15,7 +15,8 @@ ROOT = Path(__file__).resolve().parents[3]
 HERE = Path(__file__).resolve().parent
 DESIGN = ROOT / "designs/ndc_top.json"
 SRAM_MODELS = [ROOT / "tb/models/fakeram_256x128.sv", ROOT / "tb/models/fakeram_256x64.sv"]
-CAPTURE_RTL = ["ndc_pkg", "ndc_clock_mux", "ndc_sync", "ndc_reset_sequencer", "ndc_clock_reset",
+GATE_MODEL = ROOT / "tests/models/ICGx4_ASAP7_75t_L.sv"
+CAPTURE_RTL = ["ndc_pkg", "ndc_clock_mux", "ndc_clock_gate", "ndc_sync", "ndc_reset_sequencer", "ndc_clock_reset",
                "ndc_capture_control", "ndc_band_divider", "ndc_input_stage", "ndc_basis", "ndc_coef_regs",
                "ndc_kernel", "ndc_capture_writer", "ndc_band", "ndc_ram_capture"]
 CAPTURE_CASES = ["full_capture", "reset_even_edge", "reset_odd_edge"]
@@ -73,7 +74,7 @@ def rtl_files(names, writer):
 
 def capture_reset(out, writer):
     """The capture path with a core reset on each divider phase; one result for each case."""
-    files = rtl_files(CAPTURE_RTL, writer) + SRAM_MODELS[:1] + [HERE / "tb_capture_reset.sv"]
+    files = rtl_files(CAPTURE_RTL, writer) + [GATE_MODEL] + SRAM_MODELS[:1] + [HERE / "tb_capture_reset.sv"]
     lines, status = simulate("capture_reset", files, "tb_capture_reset", [], out)
     results = {}
     for case in CAPTURE_CASES:
@@ -89,7 +90,7 @@ def bench_runs(out, writer, only):
     design = json.loads(DESIGN.read_text())
     files = [ROOT / name for name in design["files"]]
     files = [writer if path.name == "ndc_capture_writer.sv" else path for path in files]
-    files += SRAM_MODELS + [ROOT / name for name in design["bench"]["files"]] + [HERE / "crossing_monitor.sv"]
+    files += [GATE_MODEL] + SRAM_MODELS + [ROOT / name for name in design["bench"]["files"]] + [HERE / "crossing_monitor.sv"]
     runs = [line.strip() for line in (ROOT / "tb/runs.txt").read_text().splitlines() if line.strip()]
     if only:
         runs = [run for run in runs if run.split("=", 1)[1] in only]

@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${OUT:-$root/build/trainer_unit}
 seed=${SEED:-1}
 rtl_dir=${RTL_DIR:-$root/rtl}
-rtl="ndc_pkg ndc_trainer_pkg ndc_sine_table ndc_tone_generator ndc_trainer_regressors ndc_boundary_cell
+rtl="ndc_pkg ndc_trainer_pkg ndc_clock_gate ndc_sine_table ndc_tone_generator ndc_trainer_regressors ndc_boundary_cell
 ndc_internal_cell ndc_factor_store ndc_row_queue ndc_back_substitution ndc_coef_quantizer ndc_trainer_control
 ndc_trainer"
 doctor=no
@@ -43,6 +43,7 @@ fi
 for name in $rtl; do
     echo "$rtl_dir/$name.sv"
 done > "$out/files.f"
+echo "$root/tests/models/ICGx4_ASAP7_75t_L.sv" >> "$out/files.f"
 echo "$root/tests/unit/trainer/tb_trainer_unit.sv" >> "$out/files.f"
 start=$(echo "$SIM_RANDOM_START" | sed "s/{seed}/$seed/g; s/{unit}/ndc_trainer/g")
 echo "trainer unit: simulating in $out"

@@ -12,6 +12,7 @@ module tb_trainer_unit;
 
     logic               clk_q = 1'b0;
     logic               rst_s;
+    logic               scan_en = 1'b0;
     logic               start;
     logic [1:0]         band;
     logic [6:0]         set;
