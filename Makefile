@@ -358,6 +358,7 @@ ci-model:
 	$(MAKE) UNIT_DIR=$(CI_DIR) band-unit band-unit-bad trainer-unit trainer-unit-bad
 
 ci-crossing:
+	$(MAKE) THREADS=4 lockstep lockstep-bad
 	$(MAKE) mode-change-checks
 	$(MAKE) -C tests/unit/crossing OUT=$(abspath $(CI_DIR))/crossing all bench-bad
 
