@@ -5,7 +5,7 @@ CHECKS_DIR    := flow/checks
 FLAT_SESSIONS := func:SS func:FF shift:SS shift:FF
 
 .PHONY: flat-timing flat-timing-bad check-targets check-targets-bad crossing-report crossing-report-bad \
-        power-breakdown power-breakdown-bad
+        power-breakdown power-breakdown-bad clock-gates clock-gates-level
 
 # Flat timing, one session for each mode and corner
 # Every session runs, and the target fails when any of them fails.
@@ -165,3 +165,16 @@ power-breakdown-bad:
 	    --netlist build/ndc_band/6_final.v --config signoff/ndc_band.toml --out $(BAD_DIR)/power/report.rst,\
 	    'FAIL .*instances.tsv:100: unparsed line',python3)
 	@echo "power-breakdown-bad: the power breakdown failed on the garbled line, as it must"
+
+# Place, tree and arrivals of every clock gate of both levels
+# Each level runs in a make of its own, which gives it its macros' views.
+clock-gates:
+	@mkdir -p $(FLAT_DIR)
+	@status=0; \
+	for level in ndc_band ndc_top; do \
+	    $(LEVEL_MAKE) --no-print-directory LEVEL=$$level clock-gates-level || status=1; \
+	done; \
+	exit $$status
+
+clock-gates-level:
+	GATE_LEVEL=$(LEVEL) $(PNR_RUN) $(CHECKS_DIR)/clock_gates.tcl 2>&1 | tee $(FLAT_DIR)/clock_gates_$(LEVEL).log
