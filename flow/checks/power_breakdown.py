@@ -140,7 +140,9 @@ def read_liberty(paths, wanted):
                 if direction:
                     pins[mark.group(2)] = {"direction": direction.group(1),
                                            "clock": re.search(r"\bclock\s*:\s*true", chunk) is not None}
-            cells[name] = {"pins": pins, "sequential": re.search(r"\b(ff|latch)\s*\(", body) is not None}
+            gate = re.search(r"\bclock_gating_integrated_cell\b", body) is not None
+            cells[name] = {"pins": pins, "gate": gate,
+                           "sequential": not gate and re.search(r"\b(ff|latch)\s*\(", body) is not None}
     return cells
 
 
@@ -298,6 +300,9 @@ def main():
     def is_register(name):
         return library.get(netlist[name]["cell"], {}).get("sequential", False)
 
+    def is_gate(name):
+        return library.get(netlist[name]["cell"], {}).get("gate", False)
+
     def is_macro(name):
         return netlist[name]["cell"] in ("ndc_band",) or netlist[name]["cell"].startswith("fakeram")
 
@@ -338,7 +343,11 @@ def main():
         if not driver or driver[0] == "port" or is_register(driver[0]) or is_macro(driver[0]):
             continue
         name = driver[0]
-        if len(inputs(name)) == 1 or in_mux(name):
+        if is_gate(name):
+            clock_cells.add(name)
+            pending.extend(net for pin, nets in netlist[name]["pins"].items() if clock_pin(name, pin)
+                           for net in nets if net)
+        elif len(inputs(name)) == 1 or in_mux(name):
             clock_cells.add(name)
             pending.extend(inputs(name))
     clock_cells.update(name for name in netlist if in_mux(name))
@@ -376,7 +385,7 @@ def main():
             for load, pin in loads.get(net, []):
                 if load == "port":
                     continue
-                if load in clock_cells and not clock_pin(load, pin):
+                if load in clock_cells and (is_gate(load) or not clock_pin(load, pin)):
                     sinks |= sinks_of(load)
                 elif clock_pin(load, pin):
                     sinks.add(load)
