@@ -10,6 +10,8 @@ import sys
 import time
 from pathlib import Path
 
+from scan_netlist import NetlistError, get_pin, missing_flops, read_chains, set_pin
+
 ROOT = Path(__file__).resolve().parents[2]
 BAND_NETLIST = ROOT / "build/ndc_band/6_final.v"
 BAND_REPORT = ROOT / "build/ndc_band/reports/5_1_scan_chains.rpt"
@@ -24,48 +26,17 @@ def fail(message):
     sys.exit(1)
 
 
-def read_chains(report):
-    """Return each chain's flops in shift order as (name, inverted) pairs."""
-    chains = {}
-    with open(report) as lines:
-        next(lines)
-        for line in lines:
-            chain, position, flop, _clock, inverted = line.split()[:5]
-            chains.setdefault(int(chain), []).append((int(position), flop.replace("\\", ""), int(inverted)))
-    return {chain: [(flop, inverted) for _, flop, inverted in sorted(flops)] for chain, flops in chains.items()}
-
-
 def chain_polarity(flops):
     # Every scan flop stores its input and drives QN, so the output inverts once more than the last flop holds.
     return 1 - flops[-1][1]
 
 
 def check_report(chains, netlist_text, report):
-    missing = [flop for flops in chains.values() for flop, _ in flops if f"\\{flop} " not in netlist_text]
+    missing = missing_flops(chains, netlist_text)
     if missing:
         fail(f"{len(missing)} flops of {report} are not in the netlist, first {missing[0]}")
     count = sum(len(flops) for flops in chains.values())
     print(f"scan-shift: {report.name} lists {len(chains)} chains of {count} flops, all found in the netlist")
-
-
-def instance_span(text, name):
-    match = re.search(r"\n\s*\w+\s+" + re.escape("\\" + name) + r"\s*\(.*?\);", text, re.S)
-    if not match:
-        fail(f"no instance {name} in the netlist")
-    return match.start(), match.end()
-
-
-def set_pin(text, name, pin, net):
-    start, end = instance_span(text, name)
-    block, count = re.subn(r"\." + pin + r"\(([^()]*)\)", f".{pin}({net})", text[start:end])
-    if count != 1:
-        fail(f"{name} has no single {pin} pin")
-    return text[:start] + block + text[end:]
-
-
-def get_pin(text, name, pin):
-    start, end = instance_span(text, name)
-    return re.search(r"\." + pin + r"\(([^()]*)\)", text[start:end]).group(1).strip()
 
 
 def break_chains(text, chains):
@@ -190,4 +161,7 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    try:
+        main()
+    except NetlistError as error:
+        fail(str(error))
