@@ -57,6 +57,26 @@ reset-xcheck-bad: $(CELL_MODELS)
 	    echo "reset-xcheck-bad: the simulation failed on the doctored netlist, as it must"; \
 	fi
 
+.PHONY: scan-capture scan-capture-bad
+
+# Capture through the coefficient and packing gates of the partition
+scan-capture: $(CELL_MODELS)
+	python3 tests/scan/scan_capture.py --out $(SIM_DIR)/capture --cells $(CELL_MODELS)
+
+# Show the capture failing when both gates have their enable tied low
+# Exit status 1 is the judged failure, and anything else means the run itself broke.
+scan-capture-bad: $(CELL_MODELS)
+	status=0; \
+	python3 tests/scan/scan_capture.py --out $(SIM_DIR)/capture/doctored --cells $(CELL_MODELS) --tie-enable \
+	    || status=$$?; \
+	if [ $$status -eq 0 ]; then \
+	    echo "scan-capture-bad: the capture passed a doctored netlist"; exit 1; \
+	elif [ $$status -ne 1 ]; then \
+	    echo "scan-capture-bad: the doctored run could not be judged"; exit 1; \
+	else \
+	    echo "scan-capture-bad: the capture failed on the doctored netlist, as it must"; \
+	fi
+
 # Simulator command for the RTL
 export SIM_RUN SIM_RANDOM_START
 
