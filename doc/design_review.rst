@@ -244,7 +244,9 @@ records by their run name.
      - moderate
      - The test enable is scan_en. Gates are open while the chains shift and follow their
        own enables, whose sources are scan flops, in capture cycles.
-     - the scan shift simulation (every chain through gated registers)
+     - the scan shift simulation (every chain through gated registers), make scan-capture
+       and scan-capture-bad (the active set's and packing gates hold with their enable low
+       and load with it high in a capture cycle, and fail with the enable tied low)
    * - DR29
      - The plan kept gated clocks quiet at a change of test_mode by having every clock
        stopped, which no reset state gives, because clk_s runs through a core reset.

@@ -904,9 +904,11 @@ Checks. A closed gate makes its registers hold, so an assertion that they do can
 register's next state equals its present one on every edge on which the gate is closed. T1
 closes only on an idle trainer with done, kern_wr_req and cap_rd_req low, and B4 closes only
 when no SRAM write follows. A lock-step run compares release 1.1 with release 1.0 at the
-ports and at the SRAM ports on every cycle of the testbench's runs. The testbench's runs,
-the probe build, the flat timing run, the scan shift simulation and the equivalence proof
-run on the gated design unchanged.
+ports and at the SRAM ports on every cycle of the testbench's runs, and a scan capture
+simulation of the routed partition shows two of its gates holding and loading their
+registers by their enable in a capture cycle. The testbench's runs, the probe build, the flat
+timing run, the scan shift simulation and the equivalence proof run on the gated design
+unchanged.
 
 Reset sequence
 --------------
