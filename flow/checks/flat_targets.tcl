@@ -25,6 +25,8 @@ foreach clock [all_clocks] {
 # Clock path of a pin, from the root down to the pin
 # Each step goes back over the wire to its driver and over the driver's arc to the input with
 # the latest clock arrival, so it passes buffers, clock muxes and divider registers alike.
+# A clock gate is passed through its clock input, because its enable, a data input, can arrive
+# later than its clock and would cut the gated branch off the tree above it.
 proc clock_path {name} {
     if {[info exists ::clock_paths($name)]} {
         return $::clock_paths($name)
@@ -39,10 +41,15 @@ proc clock_path {name} {
     set path {}
     if {$driver ne ""} {
         set input {}
-        foreach candidate [get_fanin -to $driver -flat -pin_levels 1] {
-            if {[get_property $candidate direction] eq "input" && ($input eq ""
-                    || [get_property $candidate arrival_max_rise] > [get_property $input arrival_max_rise])} {
-                set input $candidate
+        set driver_cell [get_cells -of_objects $driver]
+        if {[string match ICG* [get_property $driver_cell ref_name]]} {
+            set input [get_pins -of_objects $driver_cell -filter "lib_pin_name == CLK"]
+        } else {
+            foreach candidate [get_fanin -to $driver -flat -pin_levels 1] {
+                if {[get_property $candidate direction] eq "input" && ($input eq ""
+                        || [get_property $candidate arrival_max_rise] > [get_property $input arrival_max_rise])} {
+                    set input $candidate
+                }
             }
         }
         if {$input ne ""} {

@@ -20,13 +20,90 @@ set hold_slack [worst_slack -min]
 puts [format "eco: %s at %s, routed setup %.1f ps, hold %.1f ps" [file tail $::env(SDC_FILE)] $corners \
     $setup_slack $hold_slack]
 
+# Return the registers below a clock gate
+proc gated_registers {gate} {
+    set sinks {}
+    set nets [list [get_nets -of_objects [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]]]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            if {[get_property $load is_register_clock]} {
+                lappend sinks $load
+            } else {
+                lappend nets [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $load] \
+                    -filter "direction == output"]]
+            }
+        }
+    }
+    return $sinks
+}
+
+proc mean_arrival {pins} {
+    return [expr {[tcl::mathop::+ {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] / [llength $pins]}]
+}
+
+# Find the gated subtrees that come out early
+# The tree stage's wire estimate runs later than the routed wires, and the more so for a deep
+# gated subtree, whose registers then come out early against the rest of their clock, which
+# costs skew at every crossing. A gate whose registers' mean late arrival lies more than half
+# a buffer under that of its clock's registers behind no gate gets delay buffers ahead of it
+# below.
+set trim_step 20.0
+set early_gates {}
+set gate_target {}
+set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+if {"setup" in $checks && [llength $gates] > 0} {
+    set gated {}
+    set behind {}
+    foreach gate $gates {
+        set sinks [gated_registers $gate]
+        dict set gated [get_full_name $gate] $sinks
+        foreach pin $sinks {
+            dict set behind [get_full_name $pin] 1
+        }
+    }
+    set free {}
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+        set inst [odb::dbBlock_findInst $block [get_full_name [get_cells -of_objects $pin]]]
+        if {![[$inst getMaster] isBlock] && ![dict exists $behind [get_full_name $pin]]} {
+            lappend free $pin
+        }
+    }
+    set by_clock {}
+    foreach pin $free {
+        dict lappend by_clock [get_full_name [lindex [get_property $pin clocks] 0]] $pin
+    }
+    set targets {}
+    dict for {clock pins} $by_clock {
+        dict set targets $clock [mean_arrival $pins]
+        puts [format "eco: %d registers of %s behind no gate at %.1f ps" [llength $pins] $clock [dict get $targets $clock]]
+    }
+    foreach gate $gates {
+        set gate_name [get_full_name $gate]
+        set sinks [dict get $gated $gate_name]
+        set clock [get_full_name [lindex [get_property [lindex $sinks 0] clocks] 0]]
+        if {![dict exists $targets $clock]} {
+            puts "eco: no register of $clock is behind no gate, so $gate_name is left as built"
+            continue
+        }
+        dict set gate_target $gate_name [dict get $targets $clock]
+        set arrival [mean_arrival $sinks]
+        puts [format "eco: registers behind %s at %.1f ps, those of %s behind no gate at %.1f ps" $gate_name \
+            $arrival $clock [dict get $targets $clock]]
+        if {[dict get $targets $clock] - $arrival > $trim_step / 2} {
+            lappend early_gates $gate
+        }
+    }
+}
+
 # Mend the layout only where it misses
 # The setup margin covers the small gap seen between this timer and sign-off's on the
 # partition. This timer's hold at FF came out up to 8 ps under sign-off's, so hold needs none.
 set setup_margin 2.0
 set setup_miss [expr {"setup" in $checks && $setup_slack < $setup_margin}]
 set hold_miss [expr {"hold" in $checks && $hold_slack < 0.0}]
-if {!$setup_miss && !$hold_miss} {
+if {!$setup_miss && !$hold_miss && [llength $early_gates] == 0} {
     puts "eco: nothing to mend"
 } else {
     # Note where every cell stands and what it is
@@ -34,11 +111,43 @@ if {!$setup_miss && !$hold_miss} {
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
+    global_route -start_incremental
+
+    # Delay the early gated subtrees
+    # Each buffer goes beside the gate and stops once half a buffer's delay is left. The new
+    # nets are estimated until the layout is extracted again.
+    foreach gate $early_gates {
+        set gate_name [get_full_name $gate]
+        set sinks [dict get $gated $gate_name]
+        set target [dict get $gate_target $gate_name]
+        set arrival [mean_arrival $sinks]
+        set step $trim_step
+        set count 0
+        while {$target - $arrival > $step / 2} {
+            set inst [odb::dbBlock_findInst $block $gate_name]
+            set location [lmap value [lrange [$inst getLocation] 0 1] {expr {$value / 1000.0}}]
+            set_dont_touch [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
+                -load_pins [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] \
+                -location $location -buffer_name gate_delay -net_name gate_delay_net]
+            estimate_parasitics -placement
+            read_spef $name.routed.spef
+            set previous $arrival
+            set arrival [mean_arrival $sinks]
+            set step [expr {max($arrival - $previous, 5.0)}]
+            incr count
+        }
+        puts [format "eco: %d delay buffers ahead of %s, its registers at %.1f ps against %.1f ps" $count \
+            $gate_name $arrival $target]
+    }
+    if {[llength $early_gates] > 0} {
+        set setup_slack [worst_slack -max]
+        set setup_miss [expr {$setup_slack < $setup_margin}]
+        puts [format "eco: delayed subtrees, setup %.1f ps, hold %.1f ps" $setup_slack [worst_slack -min]]
+    }
 
     # Size cells on the failing setup paths, and buffer the hold misses
     # Sizes and threshold swaps only for setup, so the netlist keeps its structure and few
     # wires move. SLVT is open to these cells alone, as in the route stage's repair.
-    global_route -start_incremental
     if {$setup_miss} {
         unset_dont_use $slvt_cells
         repair_timing -setup -setup_margin $setup_margin -sequence {size vt_swap swap} -skip_last_gasp
