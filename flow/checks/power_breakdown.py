@@ -682,7 +682,7 @@ def main():
     # their whole dynamic power, clock pin and output toggles alike, and their share of the
     # leaf clock buffers. A gate whose unit stops as a whole also stops that unit's logic.
     text.append("\nPredicted saving of the planned gates\n-------------------------------------\n")
-    rows, plan_w = [], 0.0
+    rows, plan_w, group_rows = [], 0.0, []
     for gate, clock, pattern, unit in PLANS[args.level]:
         expression = re.compile(pattern)
         members = [name for name in registers if expression.search(register_name(name))]
@@ -697,6 +697,18 @@ def main():
         cost = gate_per_cycle * max(clock_rate[name] for name in members)
         saving = dynamic + leaf + logic - cost
         plan_w += saving
+        # Clock cells that serve the group alone above its leaves: the gate, its tree and any
+        # delay ahead of it, once the gate is built
+        group = set(members)
+        upper = 0.0
+        for name in clock_cells:
+            below = sinks_of(name)
+            leaf_driver = any(clock_pin(load, pin) and kinds.get(load) == "register"
+                              for net in outputs(name) for load, pin in loads.get(net, []) if load != "port")
+            if below and below <= group and not leaf_driver:
+                upper += power[name]["internal"] + power[name]["switching"]
+        group_rows.append([gate, clock, len(members), mw(dynamic), mw(leaf), mw(upper),
+                           mw(dynamic + leaf + upper)])
         rows.append([gate, clock, len(members), mw(dynamic), mw(leaf), mw(logic), mw(cost), mw(saving),
                      f"{100 * saving / own_w:.2f}"])
     rows.append(["total", "", "", "", "", "", "", mw(plan_w), f"{100 * plan_w / own_w:.2f}"])
@@ -704,6 +716,13 @@ def main():
                        "saving", "% of own"], rows, [6, 7, 10, 10, 11, 9, 8, 9, 9]))
     text.append("\nThe registers column is their whole dynamic power on the run, the gate column one scan "
                 "flop's clock-pin power at the gate's clock rate.\n")
+    text.append("\nClock network and register power of the gated groups\n"
+                "-----------------------------------------------------\n")
+    text.append(table(["gate", "clock", "registers", "registers", "leaf clock", "gate and tree", "total"],
+                      group_rows, [6, 7, 10, 11, 11, 13, 10]))
+    text.append("\nThe gate and tree column holds the clock cells that serve the group alone above its leaf "
+                "buffers: the gate, its tree and any delay ahead of it. It is empty before the gates are "
+                "built.\n")
 
     text.append(f"\nThe level's own power is {mw(own_w)} mW "
                 f"(total {mw(total_w)}, less partitions {mw(partitions_w)} and SRAMs {mw(srams_w)}).\n")
