@@ -728,9 +728,15 @@ pair of clocks to the report's list as well.
 
 No clock group, false path or multicycle lies between clk_s, clk_h, clk_q and the band clk_h
 clocks in any constraint file, so every path among them is timed at the edge relation
-above. The table gives the flat timing of the final layouts (run R17): the endpoints that
+above. The table gives the flat timing of the final layouts: the endpoints that
 each pair times (functional and scan-in), the worst setup slack at SS and the worst hold
-slack at FF. Pairs that the table leaves out time no path.
+slack at FF. Pairs that the table leaves out time no path. The figures are those of the
+gated layouts of release 1.1 (run R25). The gates add no clock, so the pairs are those of
+release 1.0, and each gate's enable is timed by its clock gating check within the pair of
+its source and its gate's clock. The trainer's gate adds one clk_s to clk_q endpoint, and in
+each partition the shadow gate adds one clk_s to band clk_h endpoint, the packing gate one
+band clk_h to clk_s endpoint and the kernel data gate, through kern_load, one clk_h to clk_s
+endpoint. The scan-in counts follow the chains of the rebuilt layouts.
 
 .. list-table:: Timed crossings in the final layouts
    :header-rows: 1
@@ -744,52 +750,52 @@ slack at FF. Pairs that the table leaves out time no path.
      - Hold at FF (ps)
    * - clk_s
      - clk_h
-     - 801 + 58
+     - 801 + 45
      - 888.888, 1,777.776
-     - +203.9
-     - +7.0
+     - +148.2
+     - +10.5
    * - clk_s
      - clk_q
-     - 878 + 28
+     - 879 + 52
      - 2,666.664, 3,555.552
-     - +126.7
-     - +23.3
+     - +78.4
+     - +1.4
    * - clk_s
      - each band clk_h
-     - 101 + 56 to 59
+     - 102 + 37 to 43
      - 888.888, 1,777.776
-     - +231.6
-     - +16.4
+     - +340.6
+     - +11.1
    * - clk_h
      - clk_s
-     - 468 + 56
+     - 472 + 47
      - 0, 888.888
-     - +79.8
-     - +40.5
+     - +8.2
+     - +31.6
    * - clk_h
      - clk_q
-     - 46 + 72
+     - 46 + 74
      - 1,777.776, 3,555.552
-     - +1,074.8
-     - +36.1
+     - +1,147.3
+     - +16.1
    * - clk_q
      - clk_s
-     - 21 + 30
+     - 21 + 50
      - 0, 888.888
-     - +123.0
-     - +66.2
+     - +157.6
+     - +93.8
    * - clk_q
      - clk_h
-     - 181 + 70
+     - 181 + 76
      - 0, 1,777.776
-     - +348.5
-     - +9.1
+     - +557.2
+     - +36.7
    * - each band clk_h
      - clk_s
-     - 228 + 59
+     - 229 + 43
      - 0, 888.888
-     - +221.4
-     - +32.4
+     - +223.8
+     - +32.1
 
 Clock gating
 ------------
