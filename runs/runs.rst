@@ -220,6 +220,26 @@ clocks and placement parasitics apply up to placement. Area is the standard-cell
      - not run
      - not run
      - not run
+   * - R24
+     - 784c3a4
+     - both
+     - lock-step simulation of release 1.1 against release 1.0
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - R25
+     - 1c983b7
+     - both
+     - release 1.1 sign-off, SIGNOFF PASS at both levels, recorded
+     - +1.9 band, +23.4 top
+     - 0
+     - +2.7 band, +3.1 top
+     - 0
+     - 0 beyond stock
+     - 2,366 band, 6,678 top
 
 Records:
 
@@ -248,6 +268,8 @@ Records:
 - R23, the workload power by unit and kind, the held registers, the planned gates and the
   power of other runs: ``r23_power_breakdown.rst``
 - R24, release 1.1 against release 1.0 in lock step: ``r24_lockstep.rst``
+- R25, the release 1.1 sign-off run and the ECO's trim of early gated subtrees:
+  ``r25_release_1_1_signoff.rst``
 
 Correction: the message of commit c51b636 names the routed top whose hold gap set the shift
 hold margin as run R13. That top is run R15's (``r15_top_outline_grid.rst``), and R13 is the
