@@ -10,11 +10,12 @@ APB3 slave on the south edge. The top level ``ndc_top`` holds four copies of the
 partition ``ndc_band``, six SRAMs, the clock dividers, the reset sequencer, the register
 file and the trainer.
 
-Both levels are signed off on the layouts of run R16 (commit d056bc0), as Sign-off
-describes. The flow's reports of run R16 give the geometry, the clock trees and the scan
-chains, and the release run R17 (commit c5617ab) gives the sign-off figures and those of the
-project's checks across the hierarchy. Every figure names the run that made it, and each
-run is recorded.
+Release 1.1 adds clock gates to registers that hold their value for long stretches of the
+workload, as Clock gates below describes. Both levels of release 1.1 are signed off on the
+layouts of run R25 (commit 1c983b7), which built them from RTL to GDS, judged them with the
+sign-off command and ran the project's checks across the hierarchy, as Sign-off describes.
+The flow's reports of run R25 give the geometry, the clock trees and the scan chains, and run
+R27 made the hand-off views in the same build. Every figure names the run that made it.
 
 
 Outline and pins
@@ -34,25 +35,25 @@ the hub in the southwest. Coordinates are in microns from the die's southwest co
      - Value
      - Run
    * - die bounding box
-     - 238.14 x 222.48 um (52,981 um²)
-     - R16
+     - 237.60 x 220.86 um (52,476 um²)
+     - R25
    * - die outline, six vertices
-     - (0, 0), (238.14, 0), (238.14, 127.98), (131.76, 127.98), (131.76, 222.48),
-       (0, 222.48)
-     - R16
+     - (0, 0), (237.60, 0), (237.60, 127.44), (131.76, 127.44), (131.76, 220.86),
+       (0, 220.86)
+     - R25
    * - notch
-     - 106.38 x 94.5 um, from (131.76, 127.98) to the die's northeast corner
-     - R16
+     - 105.84 x 93.42 um, from (131.76, 127.44) to the die's northeast corner
+     - R25
    * - core
      - the outline moved in by 1.08 um
-     - R16
+     - R25
    * - ``u_band0`` to ``u_band3``
-     - 100.224 x 41.58 um each, lower left corners at (131.904, 28.608),
-       (131.904, 80.256), (25.536, 128.064) and (25.536, 179.712)
-     - R16
+     - 99.36 x 41.04 um each, lower left corners at (131.904, 29.184),
+       (131.904, 80.256), (26.304, 127.488) and (26.304, 178.560)
+     - R25
    * - routing layers
      - signals on M1 to M7, over the partitions on M6 and M7 only, supply on M8 and M9
-     - R16
+     - R25
 
 Every port is a pin on the die's edge, 0.084 um deep and on a routing track. Pins on
 vertical edges are on M4 and pins on horizontal edges on M5. The band inputs stand level
@@ -66,23 +67,23 @@ The stretches below are the centres of the first and last pin of each group.
    * - Ports
      - Edge
      - Layer
-     - Stretch, run R16
+     - Stretch, run R25
    * - band3_din, band3_din_valid
      - west
      - M4
-     - y 193.500 to 199.644
+     - y 192.156 to 198.300
    * - band2_din, band2_din_valid
      - west
      - M4
-     - y 141.852 to 147.996
+     - y 141.084 to 147.228
    * - band1_din, band1_din_valid
      - west
      - M4
-     - y 94.044 to 100.188
+     - y 93.852 to 99.996
    * - band0_din, band0_din_valid
      - west
      - M4
-     - y 42.396 to 48.540
+     - y 42.780 to 48.924
    * - clk_s, rst_n
      - west
      - M4
@@ -90,7 +91,7 @@ The stretches below are the centres of the first and last pin of each group.
    * - pclk, presetn, apb_*, irq
      - south
      - M5
-     - x 2.220 to 55.692
+     - x 2.220 to 46.764
    * - scan_clk, test_mode, scan_en, scan_in, scan_out
      - south
      - M5
@@ -98,23 +99,25 @@ The stretches below are the centres of the first and last pin of each group.
    * - band3_dout, band3_dout_valid
      - notch, vertical edge (x = 131.76)
      - M4
-     - y 205.500 to 211.644
+     - y 204.060 to 210.204
    * - band2_dout, band2_dout_valid
      - notch, vertical edge
      - M4
-     - y 153.852 to 159.996
+     - y 152.988 to 159.132
    * - band1_dout, band1_dout_valid
-     - notch, horizontal edge (y = 127.98)
+     - notch, horizontal edge (y = 127.44)
      - M5
-     - x 224.556 to 230.700
+     - x 224.028 to 230.172
    * - band0_dout, band0_dout_valid
      - notch, horizontal edge
      - M5
-     - x 230.796 to 236.988
+     - x 230.268 to 236.412
 
 In each band group the valid pin is the last, above or east of the data pins. ``make handoff``
 writes the position of every pin group of the routed layout to
 ``build/handoff/ndc_top/ndc_top.pins.rpt``, and the pin shapes themselves are in the LEF.
+The stretches above are those of that report in the hand-off of run R27, made from the
+layout of run R25.
 The ports, their widths and their functions are given in Ironstone-NDC interface (Top
 ports).
 
@@ -125,8 +128,8 @@ Abutment with the recombination filter
 The filter takes the corrected streams across the notch's two inner edges. Bands 3 and 2
 leave on the vertical edge and bands 1 and 0 on the horizontal edge, so the filter's input
 pins must face these stretches on the same layers. Band 0's outputs rise through the south
-arm's 6.012 um east margin past band 1, which puts its pins at the east end of the
-horizontal edge.
+arm's 6.336 um east margin past band 1, which puts its pins at the east end of the
+horizontal edge. The margins below are those of run R25.
 
 .. list-table::
    :header-rows: 1
@@ -135,19 +138,19 @@ horizontal edge.
    * - Notch edge
      - Bands and layer
      - What the block keeps inside its edge
-   * - vertical, x = 131.76 from y 127.98 to 222.48
+   * - vertical, x = 131.76 from y 127.44 to 220.86
      - 3 and 2, on M4
-     - a 6.0 um margin east of the west arm's partitions with the output port buffers
-   * - horizontal, y = 127.98 from x 131.76 to 238.14
+     - a 6.096 um margin east of the west arm's partitions with the output port buffers
+   * - horizontal, y = 127.44 from x 131.76 to 237.60
      - 1 and 0, on M5
      - a 6.144 um margin north of band 1 with the output port buffers
 
 The pins end on the die's edge, and your wires must meet them there. They must not be moved
 inward, because the notch edge is the boundary between the two blocks. The router of the
 flow counts the notch as an obstruction and reports each of the 260 notch pins as a short
-and an end-of-line fault against it, 520 markers in run R16, which no wire can mend. The
+and an end-of-line fault against it, 520 markers in run R25, which no wire can mend. The
 sign-off routing check judges the layout without that obstruction and passed on the top in
-run R17.
+run R25.
 
 Each dout pin is driven by a port buffer in the margin, from a register inside its
 partition. The filter's share of the output path is the 310 ps given below, counted from the
@@ -195,8 +198,9 @@ The block's trees aim every clk_s, clk_h and clk_q sink, at the top and in the p
 at one arrival of about 530 ps before derate. The top's tree reaches the partitions' clk_s
 pins early enough that the partition's tree ends at the same arrival as the top's
 registers. The bands' din and dout registers are clk_s sinks inside the partitions, so the
-port budgets below count from that arrival. The table gives the routed trees at SS, as the
-mean of early and late arrival.
+port budgets below count from that arrival. The table gives the routed trees at SS from the
+flow's final report of each level, as the mean of early and late arrival. A gated register
+counts among the registers of the clock ahead of its gate.
 
 .. list-table::
    :header-rows: 1
@@ -206,30 +210,30 @@ mean of early and late arrival.
      - Insertion at SS
      - Run
    * - clk_s, top registers
-     - 507.1 ps mean, 502.8 to 509.0 ps, skew 6.2 ps over 498 registers
-     - R16
+     - 511.6 ps mean, 507.9 to 518.7 ps, skew 10.8 ps over 498 registers
+     - R25
    * - clk_s, partition pins
-     - 273.1 ps (``u_band2``) to 282.6 ps (``u_band0``)
-     - R16
+     - 284.8 ps (``u_band2``) to 292.4 ps (``u_band0``)
+     - R25
    * - clk_s, inside a partition
-     - 233.5 ps mean from the pin, 230.6 to 236.4 ps, skew 5.8 ps over 2,466 registers
-     - R16
+     - 236.2 ps mean from the pin, 229.2 to 243.0 ps, skew 13.8 ps over 2,466 registers
+     - R25
    * - clk_h, top registers
-     - 522.0 ps mean, 518.5 to 524.8 ps, skew 6.3 ps over 673 registers, SRAM clock pins
-       521.3 to 527.7 ps
-     - R16
+     - 524.9 ps mean, 517.5 to 532.1 ps, skew 14.6 ps over 673 registers, SRAM clock pins
+       526.5 to 532.0 ps
+     - R25
    * - clk_h, inside a partition
-     - 216.8 ps mean from the clk_s pin, skew 1.8 ps over 101 registers
-     - R16
+     - 237.7 ps mean from the clk_s pin, skew 5.8 ps over 101 registers
+     - R25
    * - clk_q, top registers
-     - 512.1 ps mean, 507.5 to 517.4 ps, skew 9.9 ps over 7,924 registers
-     - R16
+     - 531.1 ps mean, 521.2 to 536.4 ps, skew 15.2 ps over 7,924 registers
+     - R25
    * - pclk, top registers
-     - 530.9 ps mean, 529.9 to 531.8 ps, skew 1.9 ps over 94 registers
-     - R16
+     - 524.4 ps mean, 523.8 to 524.8 ps, skew 1.0 ps over 94 registers
+     - R25
    * - scan_clk, shift mode
-     - 482.0 ps mean over 9,191 registers, the partitions' pins at 263.1 to 272.6 ps
-     - R16
+     - 519.5 ps mean over 9,191 registers, the partitions' pins at 276.5 to 284.1 ps
+     - R25
 
 Sign-off takes the mean arrival at the registers of each clock at every corner, and the port
 budgets count from it. These are the figures to balance against.
@@ -238,45 +242,45 @@ budgets count from it. These are the figures to balance against.
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - Mean arrival, run R17
+   * - Mean arrival, run R25
      - SS
      - TT
      - FF
      - Mode
    * - clk_s
-     - 505.9 ps
-     - 370.2 ps
-     - 293.9 ps
+     - 511.4 ps
+     - 373.0 ps
+     - 294.7 ps
      - func
    * - clk_h
-     - 516.9 ps
-     - 372.8 ps
-     - 292.4 ps
+     - 525.1 ps
+     - 380.6 ps
+     - 299.5 ps
      - func
    * - clk_q
-     - 509.9 ps
-     - 367.8 ps
-     - 289.4 ps
+     - 530.5 ps
+     - 380.8 ps
+     - 297.6 ps
      - func
    * - pclk
-     - 526.6 ps
-     - 388.0 ps
-     - 306.3 ps
+     - 521.1 ps
+     - 382.9 ps
+     - 301.4 ps
      - func
    * - scan_clk
-     - 482.1 ps
-     - 351.8 ps
-     - 279.2 ps
+     - 516.5 ps
+     - 375.2 ps
+     - 295.3 ps
      - shift
    * - clk_s inside a partition, from its pin
-     - 232.7 ps
-     - 172.8 ps
-     - 138.4 ps
+     - 235.0 ps
+     - 174.0 ps
+     - 139.0 ps
      - func
 
 The target checks time the flat design at SS and hold the trees to the specification's
 limits. Insertion is the latest arrival at any sink, with the late derate and the clock
-port's driver.
+port's driver. The timer passes each clock through its gates, so gated sinks are counted.
 
 .. list-table::
    :header-rows: 1
@@ -287,34 +291,129 @@ port's driver.
      - Limit
      - Run
    * - clk_s insertion
-     - 552.0 ps over 10,368 sinks
+     - 573.8 ps over 10,368 sinks, at ``u_band0/u_coef.data_q[87]`` behind its gate
      - 595 ps
-     - R17
+     - R25
    * - clk_h and clk_q insertion
-     - 577.0 ps (at a kernel SRAM) and 569.1 ps, the bands' clk_h 534.3 to 542.5 ps
+     - 582.2 ps (``u_kernel.ram_wdata[107]``) and 590.3 ps (a trainer register behind its
+       gate), the bands' clk_h 571.6 to 581.8 ps
      - 714 ps
-     - R17
+     - R25
    * - skew within a clock
-     - at most 46.1 ps (clk_s)
+     - at most 55.5 ps (clk_s)
      - 100 ps
-     - R17
+     - R25
    * - skew at crossings
-     - at most 86.8 ps (clk_q to clk_h), clk_h to clk_s 86.6 ps
+     - at most 98.1 ps (clk_q to clk_s), clk_s to clk_q 96.4 ps
      - 100 ps
-     - R17
+     - R25
    * - clock slew at TT
-     - 24.8 ps at the top, 24.4 ps in the partition
+     - 28.4 ps at the top, 24.4 ps in the partition
      - 60 ps
-     - R17
+     - R25
 
 The crossing report times the 42 pairs among clk_s, clk_h, clk_q and the four band clk_h in
-the flat design, and passed at SS and FF in run R17. The endpoints, edges and slack of each
+the flat design, and passed at SS and FF in run R25. The endpoints, edges and slack of each
 pair that carries paths are given in Ironstone-NDC specification (Clock crossings).
 
 Balance the digitizer's launching registers and the filter's capturing registers against
 the block's mean clk_s arrival. Any skew between them and that arrival comes out of your
 share of the port budget. The top's timing model carries the insertion of clk_s and pclk as
 its clock tree arcs, so your tree builder can read it there.
+
+
+Clock gates
+===========
+
+Release 1.1 gates the clock of six register groups, each through the library's integrated
+clock gate ICGx4_ASAP7_75t_L in the wrapper ``ndc_clock_gate``. The cell latches its enable
+OR its test enable while its clock is low and passes the clock while the latched value is 1.
+The test enable of every gate is scan_en. The four partition gates are repeated in each
+``u_bandN``. The sinks and arrivals below are those of the clock gates report of run R25, at SS
+before derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 11 26 26
+
+   * - Gate
+     - Cell
+     - Clock
+     - Registers
+     - Gate clock pin, registers
+   * - T1
+     - ``u_trainer.u_gate.u_cell``
+     - clk_q
+     - the whole trainer, 7,923 sinks
+     - 341.8 ps, 531.1 ps
+   * - T2
+     - ``u_kernel.u_read_gate.u_cell``
+     - clk_h
+     - the swap read data ``kern_data``, 360 sinks
+     - 363.4 ps, 521.0 ps
+   * - B1
+     - ``u_coef.u_data_gate.u_cell``
+     - clk_s
+     - ``u_coef.data_q``, 90 sinks
+     - 149.8 ps, 240.0 ps
+   * - B2
+     - ``u_coef.u_shadow_gate.u_cell``
+     - band clk_h
+     - the shadow set, 90 sinks
+     - 145.0 ps, 237.2 ps
+   * - B3
+     - ``u_coef.u_coef_gate.u_cell``
+     - clk_s
+     - the active set ``coef``, 90 sinks
+     - 132.2 ps, 236.4 ps
+   * - B4
+     - ``u_capture.u_pack_gate.u_cell``
+     - clk_s
+     - ``first_half`` and ``cap_wdata``, 192 sinks
+     - 155.8 ps, 238.3 ps
+
+The enables, their sources and their state in reset are given in Ironstone-NDC specification
+(Clock gating). The outputs, the SRAM writes and the register map behave as in release 1.0,
+and a reset acts as before, because every gate in front of registers with a synchronous
+reset takes that reset into its enable. The one difference that you can see is the time a
+fit takes. T1 stops the trainer between fits, so a fit can end up to one revolution of its
+factor ring (324 clk_s cycles) earlier or later than in release 1.0, with the same kernels.
+Poll STATUS or wait for irq rather than counting cycles.
+
+Each gate is placed by the data flow at the root of its own subtree, and the tree builder
+balances through it, so the insertion and skew targets under Clocks hold for gated sinks as
+well. The ECO stage compares the registers behind each gate with their clock's registers
+behind no gate on the routed wires and puts delay buffers ahead of a gate whose registers
+are early. In run R25 it put one buffer ahead of T1::
+
+    eco: registers behind u_trainer.u_gate.u_cell at 556.2 ps, those of clk_q behind no gate at 571.5 ps
+    eco: 1 delay buffers ahead of u_trainer.u_gate.u_cell, its registers at 582.7 ps against 571.5 ps
+
+Every enable is timed by its gate's clock gating check in the functional mode, at the real
+edge relation of its clocks, and no clock group, false path or multicycle path was added.
+The check takes the subtree's delay from the enable path, because the gate's clock pin is
+earlier than its registers'. kern_load, which opens B1, therefore gets 270 ps of its clk_s
+cycle inside the partition and 592 ps from the top's loader register to the pin, where it
+had 190 and 672 ps in release 1.0. This split lies between the top and the partition, and
+no port budget of the block changed.
+
+In test mode every gate sees scan_en on its test enable:
+
+- While scan_en is high every gate is open, so the chains shift through the gated registers
+  on scan_clk as before.
+- In a capture cycle (test_mode high, scan_en low) every gate follows its own enable. The
+  enable sources are all scan flops, so your patterns reach them, and a gated register can
+  load on the capture edge only when its gate's enable is 1.
+- No change of scan_en, test_mode or an enable can pulse a gated clock. The latch is closed
+  while the clock is high, and the gate's output is low while the clock is low whatever the
+  latch holds.
+
+The only hazard at a change of test_mode is at the clock muxes ahead of the gates, and the
+test-mode entry and exit sequence under Scan is unchanged from release 1.0 and keeps every
+mux quiet. The scan capture simulation of the routed partition (``make scan-capture``) loads
+the enables of B3 and B4 through the chains and shows each gate holding its registers with
+its enable at 0 and loading them with it at 1 in a capture cycle. Its seven cases passed in
+run R25. The other four gates are not simulated in capture.
 
 
 Port budgets
@@ -385,9 +484,11 @@ own drivers and loads with the hand-off models, which are written without port d
 Every APB output comes from a register, since an input-to-output path cannot close with
 5 ns outside on each side of a 10 ns period.
 
-With these budgets the worst functional setup path of the top at SS is a band input,
-band0_din[7] into ``u_band0``, which sets the top's setup slack given under Sign-off. Every
-output meets setup with at least +239.5 ps at SS (run R17).
+With these budgets the worst band input of the top at SS is band0_din[10] into ``u_band0``,
+at +58.2 ps. The top's setup slack given under Sign-off is set inside the top, on the
+kernel read-back path from ``u_kernel.host_ack`` (clk_h) into ``u_core.kern_data`` (clk_s).
+Every output meets setup with at least +157.9 ps at SS (scan_out[6] in the functional mode).
+These figures are those of run R25.
 
 
 Resets
@@ -414,7 +515,7 @@ Each band accepts din again from the clk_s edge after its rst_s pin falls, at mo
 cycles after rst_n rises. A core access ends with pslverr until the core-reset handshake
 has completed, at most 16 pclk cycles after rst_n rises. The four-state reset simulation of
 both routed netlists, which starts every register unknown, finds no control output unknown
-after the reset (run R17).
+after the reset (run R25).
 
 .. list-table::
    :header-rows: 1
@@ -460,7 +561,7 @@ The block has ten scan chains, two in each partition and two at the top, on the 
 of scan_in and scan_out. Bits 2N and 2N+1 carry chains 0 and 1 of ``u_bandN``, and bits 8
 and 9 the top's two chains. The scan flop has only an inverted output, so a chain inverts
 when it holds an odd number of flops. The lengths below are those of the scan chain reports
-of both levels in run R16.
+of both levels in run R25. They are the same as in release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -475,29 +576,30 @@ of both levels in run R16.
      - chain 0 of u_band0 to u_band3
      - 1,283
      - inverted
-     - R16
+     - R25
    * - 1, 3, 5, 7
      - chain 1 of u_band0 to u_band3
      - 1,284
      - true
-     - R16
+     - R25
    * - 8
      - top chain 0
      - 4,594
      - true
-     - R16
+     - R25
    * - 9
      - top chain 1
      - 4,595
      - inverted
-     - R16
+     - R25
 
 The order and the inversion of every flop are in the hand-off's scan chain report of each
 level, which pattern generation reads. A flop at position k of a chain holds the bit shifted
 in k positions earlier, inverted k times. The dividers' counting flops (one in each
 partition and two at the top) keep their loop and are not on any chain. The scan shift
 simulation of the routed netlists found every chain at the length and polarity of the table
-(run R17).
+(run R25). The chains shift through the gated registers, because every gate is open while
+scan_en is high.
 
 test_mode selects the scan clock in eight clock muxes: the root mux, the pclk mux, the top's
 two divider bypass muxes and the bypass mux of each partition's divider. A mux makes an edge
@@ -525,7 +627,9 @@ test-mode simulation (``make mode-change``) runs this sequence four times on the
 the shift with the dividers in each of their phases, and checks that both inputs of all eight
 muxes are low at every change of test_mode. It fails when step 6 is left out, and its sweep of
 the count finds the window of 15 to 30 at entry and at exit, on the RTL and on the routed
-netlists (run R22).
+netlists of release 1.0 (run R22, commit cfcf468). The clock gates of release 1.1 add no
+hazard at a change of test_mode, as Clock gates describes, and the sequence was not changed
+for them.
 
 The functional ports have no defined behavior in shift mode. The block has two modes, func
 and shift, and no capture mode, so a capture cycle is not timed as such.
@@ -534,9 +638,10 @@ Capture cycles
 --------------
 
 A capture cycle is a scan_clk pulse with test_mode high and scan_en low. Every register then
-sees scan_clk. The clk_s registers and the partitions' clk_s pins take it through the root
-mux, the APB registers through the pclk mux, and the clk_h and clk_q registers, the capture
-and kernel SRAMs and each partition's clk_h registers through the dividers' bypass muxes. In
+sees scan_clk, a gated register only when its gate's enable is 1. The clk_s registers and
+the partitions' clk_s pins take it through the root mux, the APB registers through the pclk
+mux, and the clk_h and clk_q registers, the capture and kernel SRAMs and each partition's
+clk_h registers through the dividers' bypass muxes. In
 func the trees of these clocks are balanced to one arrival, but in test mode clk_h and clk_q
 start at the root clock's tree instead of at a divider register, and pclk comes from scan_clk
 in place of its own pin. Hold is at risk wherever two registers that are asynchronous or on
@@ -545,15 +650,17 @@ synchronizers of the register file, the clk_s to clk_h and clk_q crossings and t
 ports.
 
 At 100 MHz a capture cycle needs these paths to meet setup in 10 ns at SS and hold at FF on
-scan_clk. The shift mode's constraints happen to time most of them. scan_en reaches only the
-scan flops' select pins, so with scan_en held at 1 the timer still checks every flop's data
-pin on scan_clk, with the library's unconditional check. The shift mode's worst hold in run
-R21 is such a path (u_core.reset_flag into the register file's synchronizer, +13.8 ps at FF,
-as in run R17), and the flat run's shift hold is +8.1 ps (R17). The following are not timed, and you must allow
+scan_clk. The shift mode's constraints happen to time most of them. scan_en reaches the scan
+flops' select pins and the clock gates' test enables, and with scan_en held at 1 the timer
+still checks every flop's data pin on scan_clk, with the library's unconditional check. The
+partition's worst shift-mode hold in run R25 is such a path (kern_data[19] into
+``u_coef.data_q[19]``, +5.3 ps at FF). The top's worst is a scan-in path (+6.4 ps at FF), and
+the flat run's shift hold is +4.6 ps (R25). The following are not timed, and you must allow
 for them in your test patterns:
 
 - scan_en's own fall before the capture edge and rise after it, through its buffer tree to
-  every select pin, because the shift mode holds scan_en at 1 by case analysis,
+  every select pin and every gate's test enable, because the shift mode holds scan_en at 1
+  by case analysis,
 - the library's data-pin checks that apply with the select pin low, which the unconditional
   check stands in for,
 - capture at any other scan_clk period, and launch-on-capture at the functional frequency.
@@ -583,23 +690,25 @@ strap pins and the SRAMs' M4 pins. The supply is 0.63 V at the slow corner.
    * - M9 straps
      - 0.6 um wide and vertical, one VDD and one VSS every 2.7 um, VDD centred at
        x = 2.08 + 2.7k and VSS 1.35 um east of it
-     - R16
+     - R25
    * - M8 straps
      - 0.6 um wide and horizontal, every 2.7 um for each net, over the partitions only
-     - R16
+     - R25
    * - bump sites
-     - a checkerboard of 16 um pads 27 um apart, centred at x = 11.1 + 27i (i = 0 to 8)
-       and y = 16.7 + 27j (j = 0 to 7), VDD where i + j is even and VSS where it is odd
-     - R16
+     - a checkerboard of 16 um pads 27 um apart, centred at x = 10.8 + 27i (i = 0 to 8)
+       and y = 15.9 + 27j (j = 0 to 7), VDD where i + j is even and VSS where it is odd
+     - R25
    * - bumps kept
      - 28 VDD and 28 VSS, each where its pad lies wholly on straps of its net, which drops
        the 16 sites over the notch and along its horizontal edge
-     - R16
+     - R25
 
 Each bump feeds the drop analysis at 18 points, at the middle and 1 um inside both pad
 edges of each of the six straps of its net under the pad. The power grid stage writes the
-points for every outline, and those of run R16 are the ones in the top's sign-off
-configuration (``signoff/ndc_top.bumps.toml``).
+points for every outline. The top's sign-off configuration (``signoff/ndc_top.bumps.toml``)
+still holds those of run R16 (commit d056bc0), whose bump rows lay 0.81 um further north on
+the same straps, and the drop figures of run R25 below were computed with them. The bump
+sites of the table are those of the R25 outline.
 
 Sign-off loads the analysis with the power of the workload run at the typical corner
 (0.7 V). The top counts each partition with the power of the partition's sign-off run,
@@ -614,15 +723,21 @@ specification give (3 mW for a capture SRAM, 1.5 mW for a kernel SRAM).
      - Power on the workload
      - Run
    * - partition
-     - 7.751 mW, 1.496 mW of it in the clock
-     - R17
+     - 6.925 mW, 1.347 mW of it in the clock network
+     - R25
    * - top
-     - 66.97 mW, 55.85 mW of it in the partitions and SRAMs
-     - R17
+     - 55.75 mW, 52.55 mW of it in the partitions and SRAMs
+     - R25
+
+These are the sign-off figures of the gated layouts. The top's own cells take 3.21 mW, against
+11.12 mW in release 1.0 (run R17, commit c5617ab). The trainer alone took 6.84 mW of release
+1.0's workload power (run R23, on the layouts of commit 3fa0ad2), and T1 now stops it between
+fits.
 
 The static drop limit of 3% per rail is split between the levels, because their drops add.
-The worst drop of the top lies in the top cells between ``u_band1`` and the hub, at
-(129.573, 80.46) on VSS.
+The worst drop of the top lies in the top cells east of ``u_band3``, in the margin beside the
+notch's vertical edge, at (128.223, 209.52) on VSS. The worst VDD drop is at
+``u_ram_capture3`` (22.36, 78.624).
 
 .. list-table::
    :header-rows: 1
@@ -635,19 +750,19 @@ The worst drop of the top lies in the top cells between ``u_band1`` and the hub,
      - Run
    * - top
      - 2.0%
-     - 0.469% (3.28 mV)
-     - 0.992% (6.95 mV)
-     - R17
+     - 0.450% (3.15 mV)
+     - 0.476% (3.33 mV)
+     - R25
    * - partition
      - 1.0%
-     - 0.121% (0.848 mV)
-     - 0.131% (0.916 mV)
-     - R17
+     - 0.151% (1.05 mV)
+     - 0.132% (0.922 mV)
+     - R25
    * - total
      - 3.0%
-     - 0.590%
-     - 1.123%
-     - R17
+     - 0.601%
+     - 0.608%
+     - R25
 
 
 Views
@@ -694,9 +809,18 @@ times each level again from the hand-off files alone and fails unless every cloc
 slack, total negative slack and endpoint count equal those of the source constraints. Note
 that the reference registers were chosen at SS.
 
-The hand-off of run R19, made in the build of run R17 (commit c5617ab), passed both. Every
-partition model came within 1.35 ps of the routed partition over 3,760 values at each
+The hand-off of run R27, made in the build of run R25 (commit 1c983b7), passed both. Every
+partition model came within 1.19 ps of the routed partition over 3,760 values at each
 corner, and the plain SDC of both levels and modes gave the source constraints' timing.
+
+Note that the flow's timer and sign-off disagree on the partition's dout outputs at SS. With
+the partition's functional SDC, plain or not, the flow's timer gives clk_s a worst setup
+slack of -6.3 ps at SS (four dout endpoints, -17.8 ps in total), with each output budget
+counted from the clock pin of the reference register ``u_basis.own_basis[10]``. Sign-off
+counts from the mean clock arrival and gives the partition's outputs at least +15.0 ps, and
+the top's sign-off, which times each partition by its model, passed. Why the two differ by
+21 ps was not traced. If you time the partition from its plain SDC, expect these four
+endpoints.
 
 Two checks come with the views.
 
@@ -721,9 +845,10 @@ Two checks come with the views.
 Sign-off
 ========
 
-The release run R17 rebuilt both levels from RTL, and the layouts were those of run R16
-(the same DEF at both levels). It judged the partition and then the top with the sign-off
-command, and ran the project's checks across the hierarchy.
+Run R25 is ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` from a clean checkout of commit
+1c983b7. It built both levels of the gated design from RTL to GDS, judged the partition and
+then the top with the sign-off command, and ran the project's checks across the hierarchy,
+in 37 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -733,37 +858,47 @@ command, and ran the project's checks across the hierarchy.
      - Result
      - Run
    * - sign-off, partition
-     - SIGNOFF PASS, 27 checks, setup +4.4 ps at SS, hold +2.0 ps at FF
-     - R17
+     - SIGNOFF PASS, 27 checks, setup +1.9 ps at SS, hold +2.7 ps at FF
+     - R25
    * - sign-off, top
-     - SIGNOFF PASS, 29 checks, setup +81.4 ps at SS, hold +13.8 ps at FF (shift mode)
-     - R17
+     - SIGNOFF PASS, 29 checks, setup +23.4 ps at SS, hold +3.1 ps at FF (functional mode)
+     - R25
    * - flat timing, functional
-     - every path group met, worst setup +10.3 ps (clk_s) at SS, worst hold +7.0 ps (clk_h)
-       at FF
-     - R17
+     - setup met in every path group at SS, worst +8.2 ps (clk_h to clk_s), hold met in
+       every path group at FF, worst +1.4 ps (clk_s to clk_q)
+     - R25
    * - flat timing, shift
-     - scan_clk setup +3,864.5 ps at SS and hold +8.1 ps at FF
-     - R17
+     - scan_clk setup +3,834.6 ps at SS and hold +4.6 ps at FF
+     - R25
    * - neighbor hops
-     - setup at least +384.5 ps at SS, hold at least +73.5 ps at FF
-     - R17
+     - setup at least +399.8 ps at SS, hold at least +75.7 ps at FF
+     - R25
    * - kern_apply
-     - reaches the four bands on one edge, spread 46.0 ps at SS, setup at least +525.1 ps,
-       hold at least +60.3 ps at FF
-     - R17
+     - reaches the four bands on one edge, spread 98.8 ps at SS, setup at least +487.4 ps,
+       hold at least +50.1 ps at FF
+     - R25
    * - div_rst and rst_s chains
      - div_rst reaches every divider on stage 4, and the div_rst and rst_s registers of the
-       top and the bands on stage 3, setup at least +271.7 ps at SS, hold at least +47.9 ps
+       top and the bands on stage 3, setup at least +211.3 ps at SS, hold at least +47.5 ps
        at FF
-     - R17
+     - R25
    * - latency and SLVT share
-     - 11 register stages from din to dout in every band, SLVT 16.6% of all cells
+     - 11 register stages from din to dout in every band, SLVT 15.4% of 110,088 cells
        (limit 28%)
-     - R17
+     - R25
+   * - scan shift, four-state reset, scan capture
+     - every chain of both levels at its length and polarity, no control output unknown
+       after reset, the partition's seven capture cases through B3 and B4
+     - R25
    * - die area
-     - 52,981 um² against the specification's goal of 53,300 um²
-     - R17
+     - 52,476 um² against the specification's goal of 53,300 um²
+     - R25
+
+The kern_apply arrivals at the four partitions spread over 98.8 ps at SS, against 46.0 ps in
+release 1.0 (run R17, commit c5617ab), and div_rst reaches the five divider registers within
+55.5 ps (47.4 ps in run R17). Neither spread is a target, and the slacks above keep each
+kernel swap and each divider release on one clk_s edge in all four bands. The cause of the
+wider kern_apply spread was not traced.
 
 
 Open items
@@ -781,20 +916,39 @@ Open items
        (clk_s 543.0 against 494.7 ps, partition pins 344.5 against 306.8 ps). It moves the
        partition pins and the top's registers by nearly the same share, so the tree's
        balance moved by about 10 ps, and the estimate was not changed.
-     - R15
+     - R15 (f6e800c)
+   * - clock tree estimate, release 1.1
+     - The gap stands (top clk_s registers 549.9 against 511.6 ps, partition pins 303.0 to
+       320.3 against 284.8 to 292.4 ps). It is larger for a deep gated subtree, which the ECO
+       stage now brings in line with delay buffers ahead of the gate.
+     - R25
    * - SRAM views
      - The kit gives the SRAMs a typical timing view only, which sign-off derates by 10%,
        so every figure that involves an SRAM is an estimate. Their GDS cells are empty,
        because the kit ships no layout of them, and DRC and LVS of the top take them as
        their LEF pins.
-     - R17
+     - R25
    * - kernel sets
      - At TAPS = 3 a kernel set takes two SRAM words, so the two kernel SRAMs hold 64 sets
        of each band, not 128.
      -
    * - what sign-off samples
-     - The DRC deck ran on 36 of the partition's 55 windows and 111 of the top's 552. ASAP7
+     - The DRC deck ran on 36 of the partition's 50 windows and 111 of the top's 552. ASAP7
        has no LVS deck, so LVS traces metal and vias to the cells' pins and extracts no
-       device. The comparison with the RTL rests on 20,000 random cycles for 609 of 7,971
-       compare points in the partition and 279 of 29,498 at the top.
-     - R17
+       device. The comparison with the RTL rests on 20,000 random cycles for 621 of 7,971
+       compare points in the partition and 286 of 29,498 at the top, and was made with
+       scan_en at 0 only.
+     - R25
+   * - flow's timer against sign-off
+     - The flow's final reports of the gated layouts miss two checks that sign-off passes.
+       The partition's dout outputs miss setup at SS by up to 6.3 ps against their reference
+       register, as Views describes. At the top, ``u_clock_reset.rst_trainer`` into the scan
+       input of ``u_trainer.u_boundary.iteration[3]`` misses hold at SS by 1.5 ps, in the
+       top's report and in the flat run, where sign-off gives it +5.4 ps at SS and the flat
+       run's judged hold at FF is met. The top's ECO stage ended at this -1.5 ps and did
+       not mend it.
+     - R25
+   * - bump feed points
+     - The top's sign-off configuration still holds the feed points of the R16 outline,
+       0.81 um north of the R25 bump sites on the same straps, as Power describes.
+     - R25
