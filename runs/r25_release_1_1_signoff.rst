@@ -124,12 +124,35 @@ Project checks
      - 12, equal
 
 The gated registers are counted in every insertion and skew figure: the target check takes
-every register of each clock from the timer, which passes the clock through each gate. The
-flat timing's kern_apply reaches the four partitions' pin registers with setup of at least
-+487.4 ps and hold of at least +146.7 ps, and the divider resets with at least +517.2 ps and
-+157.2 ps, so each kernel swap and each divider release still takes effect on one clk_s edge
-in all four bands. The arrivals spread over 98.8 ps and 135.6 ps, against 46.0 and 47.4 ps
-in run R17. Neither spread is a target, and the cause was not traced.
+every register of each clock from the timer, which passes the clock through each gate. In the
+flat timing, as in run R20's table for release 1.0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Path
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Arrival spread at SS (ps)
+   * - kern_apply to the four bands
+     - +487.4 (+525.1)
+     - +50.1 (+60.3)
+     - 98.8 (46.0)
+   * - div_rst to the five divider registers
+     - +211.3 (+271.7)
+     - +173.6 (+181.1)
+     - 55.5 (47.4)
+
+Release 1.0's figures (run R17) are in brackets. Each swap and each divider release still
+meets setup and hold, so it takes effect on one clk_s edge in all four bands. The kern_apply
+spread doubled, and its cause was not traced.
+
+The flow's own timer differs from sign-off in two places that sign-off passes. The
+partition's dout outputs read up to -6.3 ps of setup at SS in the flow's final report, where
+sign-off reads at least +15.0 ps, and at the top rst_trainer into a trainer register's scan
+input reads -1.5 ps of hold at SS in the flow and the flat run, which judge hold at FF, and
+sign-off reads +5.4 ps on the same path. Neither gap was traced.
 
 Clock gates
 -----------
