@@ -240,6 +240,16 @@ clocks and placement parasitics apply up to placement. Area is the standard-cell
      - 0
      - 0 beyond stock
      - 2,366 band, 6,678 top
+   * - R26
+     - 1c983b7
+     - both
+     - sign-off power of three bench runs on the gated layouts, breakdown
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
    * - R27
      - 1c983b7
      - both
@@ -280,6 +290,7 @@ Records:
 - R24, release 1.1 against release 1.0 in lock step: ``r24_lockstep.rst``
 - R25, the release 1.1 sign-off run and the ECO's trim of early gated subtrees:
   ``r25_release_1_1_signoff.rst``
+- R26, the power of the gated layouts by run, kind and gated group: ``r26_power_after_gating.rst``
 - R27, the hand-off views of release 1.1: ``r27_handoff_1_1.rst``
 
 Correction: the message of commit c51b636 names the routed top whose hold gap set the shift
