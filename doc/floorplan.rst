@@ -13,8 +13,9 @@ findings DR5, DR17, DR19 and DR20.
 .. figure:: images/ndc_top_floorplan.png
    :width: 100%
 
-   The top after the power grid, with the supply nets hidden. Partitions are red, SRAMs
-   green, and the hatched strips are the two plain channels.
+   The top of run R16 (release 1.0's outline) after the power grid, with the supply nets
+   hidden. Partitions are red, SRAMs green, and the hatched strips are the two plain
+   channels.
 
 The floorplan is built by the level files in ``flow/ndc_top/``, which the generic floorplan
 and power grid stages source. The figures below are printed by those scripts when you run
@@ -28,7 +29,8 @@ Deriving the outline
 
 The outline follows the derivation in Ironstone-NDC specification (Floorplan). Its inputs
 are the partition abstract, the two SRAM masters and the top's cell area after synthesis
-and the scan flop swap, all read from the design by ``outline.tcl``. The margins, channels,
+and the scan flop swap, all read from the design by ``outline.tcl``. The values below are
+those of run R25 (commit 1c983b7), the sign-off run of release 1.1. The margins, channels,
 strips and grids are set in ``settings.tcl``.
 
 .. list-table::
@@ -39,13 +41,13 @@ strips and grids are set in ``settings.tcl``.
      - Value
      - Source
    * - partition (W_p x H_p)
-     - 100.224 x 41.58 um
-     - the partition's abstract (run R16)
+     - 99.36 x 41.04 um
+     - the partition's abstract (run R25)
    * - capture SRAM, kernel SRAM
      - 16.72 x 84, 16.72 x 42 um
      - fakeram_256x128, fakeram_256x64
    * - top cell area
-     - 5,027.6 um²
+     - 5,048.5 um²
      - netlist after the scan flop swap
    * - port margin, plain channel, SRAM pin channel
      - 6, 10, 14 um
@@ -66,40 +68,40 @@ The script runs these steps.
    the west, and columns 1 and 3 are MY with their pins to the east, so a 14 um channel lies
    west of columns 0, 2 and 4. The row ends at x = 125.6 um, and with the east margin the
    hub is 131.76 um wide on the die grid.
-2. Place the west arm's partitions against the notch margin, at x = 25.536 um on the
+2. Place the west arm's partitions against the notch margin, at x = 26.304 um on the
    partition grid, because the hop from band 2 to band 1 turns the notch corner. The spare
    width lies on the west side, where the band inputs enter.
 3. Start the south arm at the hub's east edge (x = 131.904 um) and end it 6 um short of the
-   die's east edge, which makes the die 238.14 um wide.
-4. Find the least hub height, 105.3 um, from the south arm's stack and the SRAM row.
+   die's east edge, which makes the die 237.60 um wide.
+4. Find the least hub height, 104.22 um, from the south arm's stack and the SRAM row.
 5. Raise the hub in steps of 0.54 um until the SRAMs and the top cells fill at most 52% of
-   the core less the partitions and the plain channels, which holds at 127.98 um (DR20,
+   the core less the partitions and the plain channels, which holds at 127.44 um (DR20,
    DR26). The port margins and the strip west of the west arm hold cells and count as free.
 6. Hang the south arm from the notch edge, with band 1 6 um below it and band 0 one channel
    lower, and stand the west arm on the hub. The die is the hub height plus the west arm's
-   94.5 um, 222.48 um in all.
+   93.42 um, 220.86 um in all.
 
 The stage log prints the outcome, and the same steps run again whenever synthesis changes
-the cell area or the partition is resized.
+the cell area or the partition is resized. Run R25 printed these lines.
 
 ::
 
-   outline: die 238.14 x 222.48 um, notch corner (131.76, 127.98), partition 100.224 x 41.580 um
-   outline: SRAM 7022.4 um2, top cells 5027.6 um2, core 41938.2 um2, partitions 16669.3 um2, channels 2004.5 um2
-   outline: utilization 51.8% of the core less partitions and channels, die 42928.5 um2
+   outline: die 237.60 x 220.86 um, notch corner (131.76, 127.44), partition 99.360 x 41.040 um
+   outline: SRAM 7022.4 um2, top cells 5048.5 um2, core 41603.2 um2, partitions 16310.9 um2, channels 1987.2 um2
+   outline: utilization 51.8% of the core less partitions and channels, die 42588.8 um2
 
-The first line gives the six-vertex die (0, 0), (238.14, 0), (238.14, 127.98),
-(131.76, 127.98), (131.76, 222.48) and (0, 222.48), 52,981 um² over its bounding box. The
-script takes the channels at their nominal 10 um, so its free area is 14 um² larger than
-the one measured on the placed layout. The floorplan check measures the same figure on the
-floorplan's netlist and holds it to 52% within one point.
+The first line gives the six-vertex die (0, 0), (237.60, 0), (237.60, 127.44),
+(131.76, 127.44), (131.76, 220.86) and (0, 220.86), 52,476 um² over its bounding box. The
+script takes the channels at their nominal 10 um, so its free area is 6 um² larger than
+the one measured on the routed layout, where each channel is 10.032 um. The floorplan check
+measures the same figure on the floorplan's netlist and holds it to 52% within one point.
 
 
 Placement of the partitions and SRAMs
 =====================================
 
 All coordinates are the lower left corner in microns, with the die's origin at its
-southwest corner.
+southwest corner. They are those of run R25.
 
 .. list-table::
    :header-rows: 1
@@ -110,24 +112,24 @@ southwest corner.
      - Size
      - Orientation
    * - die, notch corner
-     - (0, 0) to (238.14, 222.48), notch from (131.76, 127.98)
+     - (0, 0) to (237.60, 220.86), notch from (131.76, 127.44)
      - L, six vertices
      -
    * - u_band3
-     - (25.536, 179.712)
-     - 100.224 x 41.58
+     - (26.304, 178.560)
+     - 99.36 x 41.04
      - R0
    * - u_band2
-     - (25.536, 128.064)
-     - 100.224 x 41.58
+     - (26.304, 127.488)
+     - 99.36 x 41.04
      - R0
    * - u_band1
      - (131.904, 80.256)
-     - 100.224 x 41.58
+     - 99.36 x 41.04
      - R0
    * - u_band0
-     - (131.904, 28.608)
-     - 100.224 x 41.58
+     - (131.904, 29.184)
+     - 99.36 x 41.04
      - R0
    * - capture SRAM of band 3 (column 0)
      - (14.000, 36.720)
@@ -161,31 +163,31 @@ each of them.
      - Width
      - Contents
    * - channel between u_band0 and u_band1, and between u_band2 and u_band3
-     - 10.068 um
+     - 10.032 um
      - no cells, hop wires only
    * - SRAM pin channels (west of columns 0, 2 and 4)
      - 14.0 um
      - SRAM hold buffers, capture and kernel logic
    * - notch margin east of bands 3 and 2
-     - 6.0 um
+     - 6.096 um
      - output port buffers
    * - notch margin north of band 1
      - 6.144 um
      - output port buffers
    * - east margin of the south arm
-     - 6.012 um
+     - 6.336 um
      - band 0 outputs rising to the notch
    * - west margin of the west arm
-     - 25.536 um
+     - 26.304 um
      - input port buffers of bands 3 and 2
    * - hub top strip (SRAM row to the west arm)
-     - 7.26 um
+     - 6.72 um
      - band 2 control and capture pins
    * - hub south part (south edge to the SRAM row)
      - 36.72 um
      - trainer, APB, reset sequencer, clock root and dividers
    * - south strip under band 0
-     - 28.608 um
+     - 29.184 um
      - trainer rows and repair buffers, the height added for utilization
 
 The partitions sit on a 0.192 um grid, the common pitch of M4 to M7, so that their pins
@@ -206,7 +208,8 @@ Pins
 Band pins are placed by coordinates, level with the partition pin that each port feeds or
 is fed by, so the input and output wires run straight. APB and test ports are placed by the
 pin placer inside their stretch of the south edge. Pins on vertical edges are on M4, pins on
-horizontal edges on M5, 0.084 um deep and on tracks.
+horizontal edges on M5, 0.084 um deep and on tracks. The stretches below are those of run
+R25.
 
 .. list-table::
    :header-rows: 1
@@ -217,34 +220,34 @@ horizontal edges on M5, 0.084 um deep and on tracks.
      - Stretch (um)
    * - band3_din, band3_din_valid
      - west
-     - y 193.5 to 199.6, level with band 3's din pins
+     - y 192.2 to 198.3, level with band 3's din pins
    * - band2_din, band2_din_valid
      - west
-     - y 141.9 to 148.0
+     - y 141.1 to 147.2
    * - band1_din, band1_din_valid
      - west (hub)
-     - y 94.0 to 100.2, crossing the hub to band 1
+     - y 93.9 to 100.0, crossing the hub to band 1
    * - band0_din, band0_din_valid
      - west (hub)
-     - y 42.4 to 48.5, crossing the hub to band 0
+     - y 42.8 to 48.9, crossing the hub to band 0
    * - clk_s, rst_n
      - west (hub)
      - y 18.3 and 20.4, beside the clock root
    * - band3_dout, band3_dout_valid
      - notch, vertical edge (x = 131.76)
-     - y 205.5 to 211.6
+     - y 204.1 to 210.2
    * - band2_dout, band2_dout_valid
      - notch, vertical edge
-     - y 153.9 to 160.0
+     - y 153.0 to 159.1
    * - band1_dout, band1_dout_valid
-     - notch, horizontal edge (y = 127.98)
-     - x 224.6 to 230.7
+     - notch, horizontal edge (y = 127.44)
+     - x 224.0 to 230.2
    * - band0_dout, band0_dout_valid
      - notch, horizontal edge
-     - x 230.8 to 237.0, above the east margin
+     - x 230.3 to 236.4, above the east margin
    * - pclk, presetn, apb_*, irq
      - south (hub)
-     - x 2.2 to 54.4
+     - x 2.2 to 46.8
    * - scan_clk, scan_en, test_mode, scan_in, scan_out
      - south (hub)
      - x 79.1 to 129.5
@@ -265,7 +268,8 @@ edge as a short and an end-of-line spacing fault against the notch, and states t
 can mend them. OpenROAD's own checker found no fault at such pins on a small test layout with
 a notch. You must not move the notch pins inward to quiet these reports, because the
 filter's wires must meet the pins on the die's edge. The sign-off routing check, which
-reruns the router's checker with the technology rules, passes on the top (runs R16, R17).
+reruns the router's checker with the technology rules, passes on the top (runs R16, R17
+and R25).
 
 
 Power grid
@@ -316,10 +320,25 @@ these points, in the form of the sign-off configuration's power sources, to
 Results
 =======
 
-The figures below come from the placed top of run R16 at SS with 5% derates, ideal clocks
-and placement parasitics. The partitions are timed by their own SS timing model and the
-SRAMs by their typical view, so every figure is an estimate. The utilization lines of the
-placed layout read as follows.
+Run R25 starts the top at 51.8%, as its outline lines above show. Its target check
+measures the routed top, after the clock tree and the repair and hold buffers, and reports
+the figure without a limit.
+
+::
+
+   utilization: core 41603.2 um2, partitions 16310.9 um2, channels 1993.6 um2
+   utilization: SRAMs 7022.4 um2, top cells 6678.3 um2, taps 162.9 um2
+   utilization: over the core less partitions and channels 58.8% (target 52% at the netlist)
+
+The top cells grew by 1,630 um² from the netlist to the routed layout. The two plain
+channels measure 10.032 um, against the limit of 12 um.
+
+Run R25 did not record a placed utilization or timing at placement, and ``make signoff``
+does not run the floorplan check, so release 1.1's outline has not been held to that check.
+The figures below come from the placed top of run R16, on release 1.0's outline
+(238.14 x 222.48 um), at SS with 5% derates, ideal clocks and placement parasitics. The
+partitions are timed by their own SS timing model and the SRAMs by their typical view, so
+every figure is an estimate. The utilization lines of that placed layout read as follows.
 
 ::
 

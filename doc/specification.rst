@@ -1011,24 +1011,25 @@ through each. The figures below are die coordinates in microns.
 
 ::
 
-   y=222.48 +-----------------+
+   y=220.86 +-----------------+
             | u_band3         |    notch: recombination filter
             |  channel        |    (bands 3 and 2 out on the vertical edge)
             | u_band2         |
-   y=127.98 +-----------------+-------------------------+
+   y=127.44 +-----------------+-------------------------+
             |                 | u_band1                 |  (bands 1 and 0 out on
             | hub: SRAM row,  |  channel                |   the horizontal edge)
             | trainer, APB,   | u_band0                 |
             | reset, clocks   | south strip             |
         y=0 +-----------------+-------------------------+
-           x=0             x=131.76                 x=238.14
+           x=0             x=131.76                 x=237.60
       west: clk_s, rst_n, band inputs          south: APB, test
 
 Sizes
 -----
 
 The partition is sized from its own cell area, and the top from the SRAM row, the
-partitions and the top's cell area. Cell areas are taken after the scan flop swap.
+partitions and the top's cell area. Cell areas are taken after the scan flop swap. The
+values are those of run R25 (commit 1c983b7), the sign-off run of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -1038,11 +1039,11 @@ partitions and the top's cell area. Cell areas are taken after the scan flop swa
      - Meaning
      - Value
    * - A_p
-     - partition cell area after the scan flop swap (14,329 cells at TAPS = 3)
-     - 2,243.0 um²
+     - partition cell area after the scan flop swap (14,181 cells at TAPS = 3)
+     - 2,218.1 um²
    * - A_t
      - top cell area after the scan flop swap
-     - 5,027.6 um²
+     - 5,048.5 um²
    * - A_sram
      - 4 x 16.72 x 84 + 2 x 16.72 x 42
      - 7,022.4 um²
@@ -1058,11 +1059,11 @@ partitions and the top's cell area. Cell areas are taken after the scan flop swa
 
 The partition's core is 2.5 times as wide as it is tall and holds its cells at 58%.
 
-    W x H = A_p / 0.58 = 3,867 um², so W = 98.3 um and H = 39.3 um
+    W x H = A_p / 0.58 = 3,824 um², so W = 97.8 um and H = 39.1 um
 
 On the grid of 8 sites and two rows, with a core inset of 0.864 um at the sides and
-1.08 um at top and bottom, the partition is 100.224 x 41.58 um (4,167 um²) and its core
-98.496 x 39.42 um, where the cells start at 57.8%. The estimate of 120 x 45 um assumed 24,000 cells, which no
+1.08 um at top and bottom, the partition is 99.36 x 41.04 um (4,078 um²) and its core
+97.632 x 38.88 um, where the cells start at 58.4%. The estimate of 120 x 45 um assumed 24,000 cells, which no
 allowed TAPS reaches. The west edge carries 129 pins in two groups of about 6 um each, and
 the 238 pins of the southwest group (kern_data, cap_wdata and the control pins) take the
 west 42% of the south edge.
@@ -1074,30 +1075,30 @@ the east margin for the corner hop and the inputs of bands 1 and 0, the hub's wi
 
     W_hub = 3g + 5 x 16.72 + m = 42 + 83.6 + 6 = 131.6 um, so 131.76 um on the 0.54 um die grid.
 
-A partition with both margins needs only 100.224 + 2m = 112.2 um, so the SRAM row sets the
+A partition with both margins needs only 99.36 + 2m = 111.36 um, so the SRAM row sets the
 width of the hub and of the west arm. The west arm's partitions stand against the notch
-margin, and the remaining 25.5 um lies on the west side, where their inputs enter. The
+margin, and the remaining 26.3 um lies on the west side, where their inputs enter. The
 south arm starts at the hub's east edge (131.904 um on the partitions' 0.192 um grid) and
-ends with the east margin, so the die needs 131.904 + 100.224 + 6 = 238.128 um and is
-238.14 um wide on the die grid.
+ends with the east margin, so the die needs 131.904 + 99.36 + 6 = 237.264 um and is
+237.60 um wide on the die grid.
 
-The west arm holds two partitions, their channel and a north inset, 2 x 41.58 + 10 + 1.08 =
-94.24 um, which is 94.5 um on the die grid. The hub's height H must hold the south arm's
-stack with its margins (6 + 93.16 + 6 = 105.16 um) and the SRAM row with a 12 um south strip
+The west arm holds two partitions, their channel and a north inset, 2 x 41.04 + 10 + 1.08 =
+93.16 um, which is 93.42 um on the die grid. The hub's height H must hold the south arm's
+stack with its margins (6 + 92.08 + 6 = 104.08 um) and the SRAM row with a 12 um south strip
 and a 6 um top strip (102 um). H is then raised until the free area, the core less the
 partition footprints and the plain channels, holds the SRAMs and the top cells at 52%
 (DR20, DR26). The plain channels are hard blockages and hold no cells. The port margins and
 the strip west of the west arm hold port buffers and top logic, so they count as free area.
 The core is inset by 1.08 um.
 
-    core area = 235.98 (H - 2.16) + 129.6 x 94.5 = 235.98 H + 11,737.5 um²
+    core area = 235.44 (H - 2.16) + 129.6 x 93.42 = 235.44 H + 11,598.7 um²
 
-    free area = core area - 4 x 4,167.3 - 2 x 100.224 x c = 235.98 H - 6,936.3 um²
+    free area = core area - 4 x 4,077.7 - 2 x 99.36 x c = 235.44 H - 6,699.5 um²
 
-    (A_sram + A_t) / 0.52 = 23,173.1 um², so H >= 127.59 um, 127.98 um on the die grid.
+    (A_sram + A_t) / 0.52 = 23,213.3 um², so H >= 127.05 um, 127.44 um on the die grid.
 
-The die is then 238.14 x 222.48 um over its bounding box (52,981 um²), and the L itself
-covers 42,929 um². The top starts at 51.8%. The added height lands in the south strip under band 0 and in the hub's
+The die is then 237.60 x 220.86 um over its bounding box (52,476 um²), and the L itself
+covers 42,589 um². The top starts at 51.8%. The added height lands in the south strip under band 0 and in the hub's
 south part, where the top's logic is placed.
 
 .. list-table::
@@ -1108,62 +1109,62 @@ south part, where the top's logic is placed.
      - Size
      - Origin (x, y)
    * - hub
-     - 131.76 x 127.98 um
+     - 131.76 x 127.44 um
      - (0, 0)
    * - west arm
-     - 131.76 x 94.5 um
-     - (0, 127.98)
+     - 131.76 x 93.42 um
+     - (0, 127.44)
    * - south arm
-     - 106.38 x 127.98 um
+     - 105.84 x 127.44 um
      - (131.76, 0)
    * - notch
-     - 106.38 x 94.5 um
-     - (131.76, 127.98)
+     - 105.84 x 93.42 um
+     - (131.76, 127.44)
    * - u_band3
-     - 100.224 x 41.58 um
-     - (25.536, 179.712)
+     - 99.36 x 41.04 um
+     - (26.304, 178.56)
    * - u_band2
-     - 100.224 x 41.58 um
-     - (25.536, 128.064)
+     - 99.36 x 41.04 um
+     - (26.304, 127.488)
    * - u_band1
-     - 100.224 x 41.58 um
+     - 99.36 x 41.04 um
      - (131.904, 80.256)
    * - u_band0
-     - 100.224 x 41.58 um
-     - (131.904, 28.608)
+     - 99.36 x 41.04 um
+     - (131.904, 29.184)
 
 Utilization
 -----------
 
 Utilization is the project's own measure, taken on the netlist after the scan flop swap,
 before taps and repair buffers. For a partition it is the cell area over its core, and it
-starts at 57.8%. For the top it is the area of the top cells and the SRAMs over the core
+starts at 58.4%. For the top it is the area of the top cells and the SRAMs over the core
 less the partitions and the plain channels, which are hard blockages. Taps count in neither.
 
 .. list-table::
    :header-rows: 1
    :widths: 46 18 18 18
 
-   * - Top cells and SRAMs over the core less partitions and channels
+   * - Top cells and SRAMs over the core less partitions and channels (run R25)
      - Free area
      - Floorplan
-     - Placed
-   * - core 41,938.2 um², partitions 16,669.3 um², channels 2,018.1 um²
-     - 23,251 um²
+     - Routed
+   * - core 41,603.2 um², partitions 16,310.9 um², channels 1,993.6 um²
+     - 23,299 um²
      - 51.8%
-     - 55.3%
+     - 58.8%
 
 The floorplan check holds the starting figure of each level to its target within one point
-(58% in the partition, 52% at the top). Placement raises the figure, because repair adds
-about 800 um² of buffers and larger cells, and the routed figure is reported by the target
-check without a limit.
+(58% in the partition, 52% at the top). Placement, the clock tree and repair raise the
+figure, because they add buffers and larger cells (1,630 um² in the routed top of run R25),
+and the routed figure is reported by the target check without a limit.
 
 Placement and routing
 ---------------------
 
 Band 3 and band 2 take their inputs straight from the west-edge ports. The inputs of bands
 1 and 0 enter the hub's west edge at the heights of their partitions and cross the hub. The
-hop from band 2 to band 1 passes the notch corner through about 31 um of wire in top area,
+hop from band 2 to band 1 passes the notch corner through about 30 um of wire in top area,
 where hold buffers can go. The other two hops run through their plain channels, which hold
 no cells. Band 0's outputs rise past band 1 to the notch edge inside the east margin. The
 6 um margins along the west edge, the two notch edges and the south arm's east edge hold
