@@ -13,8 +13,8 @@ findings DR5, DR17, DR19 and DR20.
 .. figure:: images/ndc_top_floorplan.png
    :width: 100%
 
-   The top of run R16 (release 1.0's outline) after the power grid, with the supply nets
-   hidden. Partitions are red, SRAMs green, and the hatched strips are the two plain
+   The top of run R25 (commit 1c983b7) after the power grid, drawn by ``make LEVEL=ndc_top
+   floorplan-picture``, with the supply nets hidden. Partitions are red, SRAMs green, and the hatched strips are the two plain
    channels.
 
 The floorplan is built by the level files in ``flow/ndc_top/``, which the generic floorplan
@@ -333,9 +333,16 @@ the figure without a limit.
 The top cells grew by 1,630 um² from the netlist to the routed layout. The two plain
 channels measure 10.032 um, against the limit of 12 um.
 
-Run R25 did not record a placed utilization or timing at placement, and ``make signoff``
-does not run the floorplan check, so release 1.1's outline has not been held to that check.
-The figures below come from the placed top of run R16, on release 1.0's outline
+``make signoff`` does not run the floorplan check. Run on the placed top of run R25 after the
+run (``make LEVEL=ndc_top check-floorplan``), it passes all six checks::
+
+   check: utilization    pass  51.8% at the netlist (26142 cells, 12070.9 um2 over 23298.7 um2), target 52% within 1.0 points
+   check: keep-outs      pass  35397 cells, 0 outside the core, 0 on 13 keep-outs
+   check: pin-sides      pass  629 pins checked, 0 off their stretch
+   check: all 6 checks passed
+
+Run R25 did not record timing at placement. The figures below come from the placed top of
+run R16, on release 1.0's outline
 (238.14 x 222.48 um), at SS with 5% derates, ideal clocks and placement parasitics. The
 partitions are timed by their own SS timing model and the SRAMs by their typical view, so
 every figure is an estimate. The utilization lines of that placed layout read as follows.
