@@ -815,7 +815,11 @@ flow, at the root of its own subtree. The tree builder balances through the gate
 gate's delay (17 to 33 ps at SS for the loads that it sees) is taken from the subtree below
 it and the insertion targets of Clock insertion and skew are unchanged: at most 595 ps for
 clk_s and 714 ps for the divided clocks at every sink, and at most 100 ps of skew within a
-clock and at every crossing, gated sinks included.
+clock and at every crossing, gated sinks included. Because the tree stage's wire estimate
+runs later than the routed wires, and the more so for a deep gated subtree, the ECO stage puts
+delay buffers ahead of a gate whose registers come out more than half a buffer early against
+their clock's registers behind no gate. In run R25 one buffer went ahead of T1, and every
+gate lay within 25 um of its registers' centre, 80 to 190 ps above them.
 
 .. list-table::
    :header-rows: 1
