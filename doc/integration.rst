@@ -705,10 +705,10 @@ strap pins and the SRAMs' M4 pins. The supply is 0.63 V at the slow corner.
 
 Each bump feeds the drop analysis at 18 points, at the middle and 1 um inside both pad
 edges of each of the six straps of its net under the pad. The power grid stage writes the
-points for every outline. The top's sign-off configuration (``signoff/ndc_top.bumps.toml``)
-still holds those of run R16 (commit d056bc0), whose bump rows lay 0.81 um further north on
-the same straps, and the drop figures of run R25 below were computed with them. The bump
-sites of the table are those of the R25 outline.
+points for every outline, and the top's sign-off configuration
+(``signoff/ndc_top.bumps.toml``) holds those of run R25's outline. Run R25 itself still used
+run R16's points, 0.81 um further north on the same straps, and run R28 gives the drop with
+the new ones.
 
 Sign-off loads the analysis with the power of the workload run at the typical corner
 (0.7 V). The top counts each partition with the power of the partition's sign-off run,
@@ -750,9 +750,9 @@ notch's vertical edge, at (128.223, 209.52) on VSS. The worst VDD drop is at
      - Run
    * - top
      - 2.0%
-     - 0.450% (3.15 mV)
+     - 0.446% (3.12 mV)
      - 0.476% (3.33 mV)
-     - R25
+     - R28
    * - partition
      - 1.0%
      - 0.151% (1.05 mV)
@@ -760,9 +760,9 @@ notch's vertical edge, at (128.223, 209.52) on VSS. The worst VDD drop is at
      - R25
    * - total
      - 3.0%
-     - 0.601%
+     - 0.596%
      - 0.608%
-     - R25
+     - R28
 
 
 Views
@@ -947,8 +947,4 @@ Open items
        top's report and in the flat run, where sign-off gives it +5.4 ps at SS and the flat
        run's judged hold at FF is met. The top's ECO stage ended at this -1.5 ps and did
        not mend it.
-     - R25
-   * - bump feed points
-     - The top's sign-off configuration still holds the feed points of the R16 outline,
-       0.81 um north of the R25 bump sites on the same straps, as Power describes.
      - R25

@@ -260,6 +260,16 @@ clocks and placement parasitics apply up to placement. Area is the standard-cell
      - not run
      - not run
      - not run
+   * - R28
+     - e59ecb7
+     - both
+     - release 1.1 run with the record check, SIGNOFF PASS at both levels
+     - +1.9 band, +23.4 top
+     - 0
+     - +2.7 band, +3.1 top
+     - 0
+     - 0 beyond stock
+     - 2,366 band, 6,678 top
 
 Records:
 
@@ -292,6 +302,8 @@ Records:
   ``r25_release_1_1_signoff.rst``
 - R26, the power of the gated layouts by run, kind and gated group: ``r26_power_after_gating.rst``
 - R27, the hand-off views of release 1.1: ``r27_handoff_1_1.rst``
+- R28, the release 1.1 run at the release commit, with the record check:
+  ``r28_release_1_1_confirmation.rst``
 
 Correction: the message of commit c51b636 names the routed top whose hold gap set the shift
 hold margin as run R13. That top is run R15's (``r15_top_outline_grid.rst``), and R13 is the
