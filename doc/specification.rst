@@ -965,9 +965,191 @@ The modes are func and shift. In shift mode test_mode selects scan_clk at the cl
 mux, at the bypass mux of every divider and at the pclk mux, so every register
 shifts on scan_clk. Inside a partition the clk_s pin then carries scan_clk, and the
 partition's shift constraints name that clock scan_clk. There are ten chains, two in each
-partition and two at the top. The RTL declares the scan ports and ties the outputs low
-until the chains are stitched. One partition timing model per corner serves both top
-modes, so it is written with test_mode and scan_en left free (DR18).
+partition and two at the top, on the ten bits of scan_in and scan_out. The RTL declares the
+scan ports and ties the outputs low until the chains are stitched. One partition timing
+model per corner serves both top modes, so it is written with test_mode and scan_en left
+free (DR18).
+
+Every register except the divider registers is a scan flop (SDFH, whose only output is
+inverted). The divider registers drive clock nets and keep their own output on their scan
+input.
+
+Chain order
+~~~~~~~~~~~
+
+Although every register shifts on scan_clk, each one keeps the tree of its functional clock
+(clk_s, clk_h, clk_q or pclk), and those trees reach their registers up to about 100 ps
+apart. The scan flop's Liberty view also keeps a setup and hold arc on its scan input that
+no condition on SE removes, so each hop from one flop's output to the next flop's scan input
+is timed in the functional mode too, at the edge relation of the two functional clocks.
+Release 1.1 ordered the chains by placement alone, so many hops ran between trees and took
+hold buffers in both modes. From release 1.2 the chains are ordered by clock and by leaf
+buffer:
+
+1. The chains are stitched after the clock tree is built and balanced, in the scan stage
+   between the tree stage and timing repair, so the leaf nets and their arrivals are known.
+2. Each chain holds one run of flops for each clock, in this order: at the top pclk, clk_s,
+   clk_h, clk_q and a short clk_s tail; in the partition clk_s, clk_h and a short clk_s
+   tail. The order goes from the faster clock to the slower one, so only the last change of
+   clock goes from a slower clock to a faster one.
+3. Inside a run, the flops are grouped by the net at their clock pin (the leaf), and a
+   group stays whole, apart from the one that rule 7 may split. The groups are taken in bins of 5 ps of arrival, the latest bin
+   first, and inside a bin along columns of the die. So a hop between two groups launches no
+   more than 5 ps earlier than it captures. The flops of one group follow columns too.
+4. The clk_s tail is the group of the chain's clk_s run with the earliest arrival, so that
+   the one hop from a slower clock into clk_s launches late and captures early.
+5. A lockup latch (DLLx1_ASAP7_75t_R, named ``scan_lockup_<chain>_<n>``) sits wherever a
+   chain passes from one clock's run to the next. Its D takes the last flop of the
+   launching run, its Q drives the first flop of the next run, and its clock pin is on the
+   launching flop's leaf net, so it is transparent while the launching clock is low. It
+   passes data without inversion and adds no shift cycle. There is no latch between flops
+   of one clock.
+6. Every chain starts and ends on a register of a port clock (clk_s or pclk), because the
+   shift mode times scan_in and scan_out against the mean arrival at those registers, and
+   the partition's timing model does the same at its pins. A chain never ends on the
+   first stage of a synchronizer.
+7. The flops of each clock are split between the level's two chains by the x position of
+   their groups, so each chain stays on its half of the die, and the split is moved by
+   whole groups or single flops until the two chains differ by at most one flop.
+
+The hops keep their timing in both modes. No false path, clock group or disabled arc is
+added among clk_s, clk_h and clk_q for the scan inputs, so the clocks stay at their real
+edge relation, as Clocks requires. The only exceptions on scan paths are those already
+written between pclk and clk_s for the APB handshake.
+
+.. list-table:: Timing of a change of clock through a lockup latch
+   :header-rows: 1
+   :widths: 18 26 28 28
+
+   * - Hop
+     - Latch opens
+     - Functional mode
+     - Shift mode (scan_clk, 10 ns)
+   * - clk_s to clk_h
+     - on the clk_s falling edge
+     - hold +444.4 ps and setup 444.4 ps of relation, because no clk_h edge lies on a clk_s
+       falling edge
+     - hold and setup half a period (5 ns) apart, whatever the two trees' arrivals
+   * - clk_h to clk_q
+     - on the clk_h falling edge
+     - hold +888.9 ps, setup 888.9 ps of relation
+     - as above
+   * - clk_q to clk_s (top tail), clk_h to clk_s (partition tail)
+     - on the slower clock's falling edge, which coincides with a clk_s rising edge
+     - hold at 0 ps of relation, like a hop between two flops on one edge. It is met when
+       the latch's clock arrival and its delay exceed the tail flop's arrival, its hold
+       time and the 8 ps of uncertainty, which rule 4 serves. Setup has one clk_s period.
+     - as above
+   * - pclk to clk_s (top)
+     - on the pclk falling edge
+     - bounded by the APB handshake's 888.888 ps maximum delay, no hold check
+     - as above
+
+The routed trees of release 1.1 (run R28, before derate, leaf groups of three flops or more)
+show how far apart the runs' arrivals lie:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 30 30
+
+   * - Level
+     - Clock
+     - Leaves
+     - Arrival at SS, min, median and max
+     - Arrival at FF, min, median and max
+   * - partition
+     - clk_s
+     - 106
+     - 229.4, 236.7, 242.5 ps
+     - 135.7, 139.2, 144.3 ps
+   * - partition
+     - clk_h
+     - 8
+     - 237.0, 237.2, 241.6 ps
+     - 132.6, 133.2, 135.3 ps
+   * - top
+     - pclk
+     - 7
+     - 523.9, 524.4, 524.6 ps
+     - 302.5, 303.1, 303.1 ps
+   * - top
+     - clk_s
+     - 40
+     - 508.2, 511.3, 517.0 ps
+     - 293.3, 294.4, 299.3 ps
+   * - top
+     - clk_h
+     - 47
+     - 517.9, 523.1, 531.9 ps
+     - 294.4, 298.3, 301.5 ps
+   * - top
+     - clk_q
+     - 301
+     - 527.2, 530.8, 536.0 ps
+     - 292.8, 296.8, 301.6 ps
+
+The trees of different clocks part at the root mux, so a hop between them also carries the
+5% derates over about 200 ps of tree that the two do not share, about 20 ps at FF. A hop
+between two leaves of one clock shares most of its tree, and a hop inside one leaf shares
+all of it.
+
+Gated registers join the run of their clock like any other group. Every clock gate has its
+test enable on scan_en, so in shift mode every gate is open and its registers shift on
+every scan_clk edge. In the functional mode the hops into and out of a gated group are timed
+through the gate, at the arrival of its own subtree.
+
+A lockup latch in the functional mode and in a capture cycle (scan_en low) follows its
+launching flop half a cycle late and drives only a scan input that SE does not select, so
+it changes no function. After a capture cycle the first shift edge moves the launching
+flop's captured value into the next flop, as without the latch. Sign-off lists the latches
+as allowed, with this reason.
+
+Chain lengths
+~~~~~~~~~~~~~
+
+The lengths count flops. The partition has 2,466 clk_s and 101 clk_h scan flops besides its
+divider register, and the top 94 pclk, 498 clk_s, 673 clk_h and 7,924 clk_q besides its two
+divider registers (run R28 at commit e59ecb7, equal to release 1.1). The scan stage's report
+gives the actual runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 50 16
+
+   * - Level, chain
+     - Ports
+     - Runs, in flops
+     - Length
+   * - partition, chain 0
+     - scan_in[0], scan_out[0]
+     - clk_s 1,233 with its tail, clk_h 50, and 2 lockup latches
+     - 1,283
+   * - partition, chain 1
+     - scan_in[1], scan_out[1]
+     - clk_s 1,233 with its tail, clk_h 51, and 2 lockup latches
+     - 1,284
+   * - top, chain 0
+     - scan_in[8], scan_out[8]
+     - pclk 47, clk_s 249 with its tail, clk_h 336, clk_q 3,962, and 4 lockup latches
+     - 4,594
+   * - top, chain 1
+     - scan_in[9], scan_out[9]
+     - pclk 47, clk_s 249 with its tail, clk_h 337, clk_q 3,962, and 4 lockup latches
+     - 4,595
+
+The four partitions' chains reach the top's scan_in[7:0] and scan_out[7:0]. Bits 2N and
+2N+1 carry chains 0 and 1 of ``u_bandN``, so the longest chain of the block is a top chain
+of 4,595 flops.
+
+Checks
+~~~~~~
+
+The floorplan check holds every stitched layout to these rules: each chain traced from its
+scan input through the netlist, a lockup latch at each change of clock and nowhere else,
+clocked from the launching flop's leaf, ends on port-clock registers, one run for each clock
+in the order above, and lengths within one flop. The scan shift simulation passes patterns
+through all ten chains, latches included, and the scan capture simulation loads and holds
+the registers behind every clock gate of both levels.
 
 
 Memories
