@@ -990,14 +990,19 @@ buffer:
    between the tree stage and timing repair, so the leaf nets and their arrivals are known.
 2. Each chain holds one run of flops for each clock, in this order: at the top pclk, clk_s,
    clk_h, clk_q and a short clk_s tail; in the partition clk_s, clk_h and a short clk_s
-   tail. The order goes from the faster clock to the slower one, so only the last change of
-   clock goes from a slower clock to a faster one.
+   tail. Among clk_s, clk_h and clk_q the order goes from the faster clock to the slower
+   one, so only the change into the tail goes from a slower clock to a faster one on a
+   shared edge. pclk, which leads at the top, is asynchronous to clk_s.
 3. Inside a run, the flops are grouped by the net at their clock pin (the leaf), and a
-   group stays whole, apart from the one that rule 7 may split. The groups are taken in bins of 5 ps of arrival, the latest bin
-   first, and inside a bin along columns of the die. So a hop between two groups launches no
-   more than 5 ps earlier than it captures. The flops of one group follow columns too.
-4. The clk_s tail is the group of the chain's clk_s run with the earliest arrival, so that
-   the one hop from a slower clock into clk_s launches late and captures early.
+   group stays whole, apart from one in each clock that rule 7 may split. The groups are
+   taken in bins of 5 ps of arrival at FF, where hold is checked, the latest bin first, and
+   inside a bin along columns of the die. So a hop between two groups launches no more than
+   5 ps earlier than it captures, as the tree stage estimates the arrivals. The flops of one
+   group follow columns too.
+4. The clk_s tail is the group of the chain's clk_s run with the earliest arrival, and the
+   run ahead of it (clk_q at the top, clk_h in the partition) ends on its own latest group,
+   whose leaf then clocks the lockup latch. So the one hop from a slower clock into clk_s on
+   a shared edge launches late and captures early.
 5. A lockup latch (DLLx1_ASAP7_75t_R, named ``scan_lockup_<chain>_<n>``) sits wherever a
    chain passes from one clock's run to the next. Its D takes the last flop of the
    launching run, its Q drives the first flop of the next run, and its clock pin is on the
@@ -1009,8 +1014,9 @@ buffer:
    the partition's timing model does the same at its pins. A chain never ends on the
    first stage of a synchronizer.
 7. The flops of each clock are split between the level's two chains by the x position of
-   their groups, so each chain stays on its half of the die, and the split is moved by
-   whole groups or single flops until the two chains differ by at most one flop.
+   their groups, so each chain stays on its half of the die. Each clock's split gives the
+   west chain half of its flops, rounded so that the two chains differ by at most one flop,
+   and the group that straddles the split is divided by the x position of its flops.
 
 The hops keep their timing in both modes. No false path, clock group or disabled arc is
 added among clk_s, clk_h and clk_q for the scan inputs, so the clocks stay at their real
@@ -1038,11 +1044,15 @@ written between pclk and clk_s for the APB handshake.
      - on the slower clock's falling edge, which coincides with a clk_s rising edge
      - hold at 0 ps of relation, like a hop between two flops on one edge. It is met when
        the latch's clock arrival and its delay exceed the tail flop's arrival, its hold
-       time and the 8 ps of uncertainty, which rule 4 serves. Setup has one clk_s period.
+       time, the 8 ps of uncertainty and about 20 ps of derate on the trees that the two do
+       not share. Rule 4 serves this, and hold repair adds a delay cell where it still
+       misses. Setup has one clk_s period.
      - as above
    * - pclk to clk_s (top)
      - on the pclk falling edge
-     - bounded by the APB handshake's 888.888 ps maximum delay, no hold check
+     - bounded by the 888.888 ps maximum delay and the hold exception that the constraints
+       set between the two clocks for the APB handshake, which cover every path from pclk to
+       clk_s, the latch's too
      - as above
 
 The routed trees of release 1.1 (run R28, before derate, leaf groups of three flops or more)
