@@ -12,6 +12,11 @@ PNR_RUN = laypnr -no_init -no_splash -threads $(THREADS) -exit
 # Without a bound the builder spends skew on timing, and the partition allows 20 ps.
 CTS_ARGS = -max_skew 15
 
+# Options of the router's hold repair
+# Without them the repair also pads ends that meet the margin narrowly and aims past the
+# margin, which put thousands of buffers on paths that met.
+HOLD_REPAIR_ARGS = -hold_missed_only -hold_beyond 0
+
 # Simulation
 # The simulator takes every core for its build and its run unless told, so a run is held to
 # SIM_THREADS. Tests that start several runs side by side keep the default of one.
