@@ -21,14 +21,14 @@ VIEW_DIR   := $(BUILD_DIR)/views
 
 # Stages and their checkpoints
 # Every layout checkpoint is written as .odb and as .def.
-STAGES      := synth floorplan pdn gplace place report views scan cts route eco finish gds final-report
+STAGES      := synth floorplan pdn gplace place report views cts scan route eco finish gds final-report
 SYNTH_NET   := $(BUILD_DIR)/1_synth.v
 FLOORPLAN   := $(BUILD_DIR)/2_floorplan
 PDN         := $(BUILD_DIR)/3_pdn
 GPLACE      := $(BUILD_DIR)/4_1_gplace
 PLACE       := $(BUILD_DIR)/4_place
-SCAN        := $(BUILD_DIR)/5_1_scan
-CTS         := $(BUILD_DIR)/5_2_cts
+CTS         := $(BUILD_DIR)/5_1_cts
+SCAN        := $(BUILD_DIR)/5_2_scan
 ROUTE       := $(BUILD_DIR)/5_3_route
 ECO         := $(BUILD_DIR)/5_4_eco
 FINAL       := $(BUILD_DIR)/6_final
@@ -53,7 +53,7 @@ include tools/tools.mk
 
 # Stage environment
 export LEVEL TOP THREADS FLOW_DIR LEVEL_DIR BUILD_DIR LOG_DIR REPORT_DIR VIEW_DIR
-export SDC_FILE VIEWS_SDC MACRO_LEFS MACRO_LIBS RTL_FILES SYNTH_VTS SYNTH_BLACKBOXES CTS_ARGS
+export SDC_FILE VIEWS_SDC MACRO_LEFS MACRO_LIBS RTL_FILES SYNTH_VTS SYNTH_BLACKBOXES CTS_ARGS HOLD_REPAIR_ARGS
 
 # Make another level from this one
 # The level's own settings are exported to the stages, so they are cleared first.
@@ -98,8 +98,8 @@ place: $(PLACE).odb
 report: $(REPORT_DIR)/4_place_timing.rpt
 views: $(VIEW_DIR)/$(TOP).lef $(VIEW_LIBS)
 picture: $(REPORT_DIR)/4_place.png
-scan: $(SCAN).odb
 cts: $(CTS).odb
+scan: $(SCAN).odb
 route: $(ROUTE).odb
 eco: $(ECO).odb
 finish: $(FINAL).odb
@@ -191,46 +191,55 @@ $(VIEW_DIR)/$(TOP).lef $(VIEW_LIBS) &: $(STAMP_DIR)/views.sha
 	        $(PNR_RUN) $(FLOW_DIR)/scripts/write_views.tcl 2>&1 | tee $(LOG_DIR)/5_views_$$corner.log; \
 	done
 
-# Scan chains stitched by location
-$(STAMP_DIR)/scan.sha: $(PLACE).odb FORCE
-	$(call stamp, $(PLACE).odb $(FLOW_COMMON) $(FLOW_DIR)/scripts/scan_stitch.tcl $(wildcard $(LEVEL_DIR)/scan_stitch.tcl))
+# Clock tree
+$(STAMP_DIR)/cts.sha: $(PLACE).odb FORCE
+	$(call stamp, $(PLACE).odb $(FLOW_COMMON) $(FLOW_DIR)/scripts/cts.tcl $(wildcard $(LEVEL_DIR)/cts.tcl) $(CTS_INPUTS), \
+	    $(CTS_ARGS))
 
-$(SCAN).odb: $(STAMP_DIR)/scan.sha
-	$(call pnr_stage,scan_stitch,5_1_scan,$(PLACE).odb)
+$(CTS).odb: $(STAMP_DIR)/cts.sha
+	$(call pnr_stage,cts,5_1_cts,$(PLACE).odb)
 
-# Clock tree, then timing repair in each mode
+# Scan chains stitched by clock and leaf, then timing repair in each mode
 # A repair pass gives its constraints, its checks, its hold margin in ps and its corners. A
 # level may set its own margins. The functional pass loads both corners, so that hold repair
 # never takes the slow corner's setup slack. The shift pass repairs hold alone, at the fast
 # corner alone, because with both loaded an input budget's reference clock takes the slow
 # corner's latency and the ports' shift hold came out up to 28 ps better than at FF alone.
+# The layouts before repair and after the functional pass are kept for the hold buffer count.
 REPAIR_CORNERS := SS FF
 SHIFT_CORNERS  := FF
 HOLD_MARGINS   ?= 2 15
+ROUTE_HOLD_MARGIN ?= 2
+export ROUTE_HOLD_MARGIN
 define repair_pass
 	REPAIR_CORNERS="$(4)" SDC_FILE=$(1) REPAIR_CHECKS="$(2)" HOLD_MARGIN=$(3) \
-	    INPUT_DB=$(CTS).odb OUTPUT=$(CTS) $(PNR_RUN) $(FLOW_DIR)/scripts/repair.tcl 2>&1 \
+	    INPUT_DB=$(SCAN).odb OUTPUT=$(SCAN) $(PNR_RUN) $(FLOW_DIR)/scripts/repair.tcl 2>&1 \
 	    | tee $(LOG_DIR)/5_2_repair_$(word 2,$(subst ., ,$(notdir $(1)))).log
 endef
 
-$(STAMP_DIR)/cts.sha: $(SCAN).odb FORCE
-	$(call stamp, $(SCAN).odb $(FLOW_COMMON) $(SHIFT_SDC) $(FLOW_DIR)/scripts/cts.tcl \
-	    $(FLOW_DIR)/scripts/repair.tcl $(wildcard $(LEVEL_DIR)/cts.tcl $(LEVEL_DIR)/repair.tcl) $(CTS_INPUTS), \
-	    $(CTS_ARGS) $(REPAIR_CORNERS) $(SHIFT_CORNERS) $(HOLD_MARGINS))
+$(STAMP_DIR)/scan.sha: $(CTS).odb FORCE
+	$(call stamp, $(CTS).odb $(FLOW_COMMON) $(SHIFT_SDC) $(FLOW_DIR)/scripts/scan_stitch.tcl \
+	    $(FLOW_DIR)/scripts/repair.tcl $(wildcard $(LEVEL_DIR)/scan_stitch.tcl $(LEVEL_DIR)/repair.tcl), \
+	    $(REPAIR_CORNERS) $(SHIFT_CORNERS) $(HOLD_MARGINS) $(HOLD_REPAIR_ARGS))
 
-$(CTS).odb: $(STAMP_DIR)/cts.sha
-	$(call pnr_stage,cts,5_2_cts,$(SCAN).odb)
+$(SCAN).odb: $(STAMP_DIR)/scan.sha
+	$(call pnr_stage,scan_stitch,5_2_scan,$(CTS).odb)
+	cp $(SCAN).v $(SCAN)_stitched.v
+	cp $(SCAN).def $(SCAN)_stitched.def
 	@date +%s > $(LOG_DIR)/5_2_repair.start
 	$(call repair_pass,$(SDC_FILE),setup hold,$(word 1,$(HOLD_MARGINS)),$(REPAIR_CORNERS))
+	cp $(SCAN).v $(SCAN)_func.v
+	cp $(SCAN).def $(SCAN)_func.def
 	$(call repair_pass,$(SHIFT_SDC),hold,$(word 2,$(HOLD_MARGINS)),$(SHIFT_CORNERS))
 	@echo "flow: repair took $$(( $$(date +%s) - $$(cat $(LOG_DIR)/5_2_repair.start) )) s"
 
 # Global route, antennas and detailed route
-$(STAMP_DIR)/route.sha: $(CTS).odb FORCE
-	$(call stamp, $(CTS).odb $(FLOW_COMMON) $(FLOW_DIR)/scripts/route.tcl $(wildcard $(LEVEL_DIR)/route.tcl))
+$(STAMP_DIR)/route.sha: $(SCAN).odb FORCE
+	$(call stamp, $(SCAN).odb $(FLOW_COMMON) $(FLOW_DIR)/scripts/route.tcl $(wildcard $(LEVEL_DIR)/route.tcl), \
+	    $(ROUTE_HOLD_MARGIN) $(HOLD_REPAIR_ARGS))
 
 $(ROUTE).odb: $(STAMP_DIR)/route.sha
-	$(call pnr_stage,route,5_3_route,$(CTS).odb)
+	$(call pnr_stage,route,5_3_route,$(SCAN).odb)
 
 # Timing ECO on the routed layout, which mends the last misses of each mode
 # A pass gives its constraints, its checks, its corners and the layout it starts from.
@@ -240,7 +249,8 @@ define eco_pass
 endef
 
 $(STAMP_DIR)/eco.sha: $(ROUTE).odb FORCE
-	$(call stamp, $(ROUTE).odb $(FLOW_COMMON) $(SHIFT_SDC) $(FLOW_DIR)/scripts/eco.tcl, $(REPAIR_CORNERS) $(SHIFT_CORNERS))
+	$(call stamp, $(ROUTE).odb $(FLOW_COMMON) $(SHIFT_SDC) $(FLOW_DIR)/scripts/eco.tcl, $(REPAIR_CORNERS) $(SHIFT_CORNERS) \
+	    $(HOLD_REPAIR_ARGS))
 
 $(ECO).odb: $(STAMP_DIR)/eco.sha
 	@echo "flow: eco of $(TOP)"

@@ -83,7 +83,7 @@ $(HANDOFF_BASE).%.sdc: $(FINAL).odb $(MACRO_LIBS) $(SDC_FILE) $(SHIFT_SDC) $(FLO
 # Scan chain order and polarity, which pattern generation reads
 $(HANDOFF_BASE).scan_chains.rpt: $(SCAN).odb
 	@mkdir -p $(@D)
-	cp $(REPORT_DIR)/5_1_scan_chains.rpt $@
+	cp $(REPORT_DIR)/5_2_scan_chains.rpt $@
 
 # Pin map by edge
 $(HANDOFF_BASE).pins.rpt: $(FINAL).odb $(FLOW_DIR)/scripts/handoff_pins.tcl

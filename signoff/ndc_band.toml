@@ -24,7 +24,12 @@ sdc = ["constraints/ndc_band.shift.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched by clock and leaf after the clock tree"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock's tree to another's, transparent while the launching clock is low; they drive only scan inputs"
 
 [[allow]]
 what = "unread_input"

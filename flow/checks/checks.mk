@@ -75,10 +75,10 @@ power-breakdown:
 BAD_DIR     := $(FLAT_DIR)/doctored
 DOCTOR      := tclsh $(CHECKS_DIR)/doctor_targets.tcl
 DOCTOR_IR   := python3 $(CHECKS_DIR)/doctor_ir.py
-TOP_NETLIST  = $(firstword $(shell ls -t $(wildcard build/ndc_top/6_final.v build/ndc_top/5_2_cts.v \
-                   build/ndc_top/5_1_scan.v build/ndc_top/4_place.v) 2>/dev/null))
-TOP_LAYOUT   = $(firstword $(shell ls -t $(wildcard build/ndc_top/6_final.def build/ndc_top/5_2_cts.def \
-                   build/ndc_top/4_place.def) 2>/dev/null))
+TOP_NETLIST  = $(firstword $(shell ls -t $(wildcard build/ndc_top/6_final.v build/ndc_top/5_2_scan.v \
+                   build/ndc_top/5_1_cts.v build/ndc_top/4_place.v) 2>/dev/null))
+TOP_LAYOUT   = $(firstword $(shell ls -t $(wildcard build/ndc_top/6_final.def build/ndc_top/5_2_scan.def \
+                   build/ndc_top/5_1_cts.def build/ndc_top/4_place.def) 2>/dev/null))
 BAND_FINAL  := build/ndc_band/6_final
 BAND_SIGNOFF := build/signoff/ndc_band/report.json
 TOP_SIGNOFF  := build/signoff/ndc_top/report.json

@@ -18,7 +18,7 @@ proc require_file {file what} {
 # Pick the newest top netlist
 # A routed top brings its parasitics and its clock tree. Before the tree is built the clocks
 # stay ideal at both levels, and top nets before routing carry no parasitics.
-set top_stages {6_final 5_2_cts 5_1_scan 4_place}
+set top_stages {6_final 5_2_scan 5_1_cts 4_place}
 if {[info exists ::env(FLAT_TOP_NETLIST)]} {
     set top_netlist $::env(FLAT_TOP_NETLIST)
     set top_stage [file rootname [file tail $top_netlist]]
@@ -44,7 +44,7 @@ if {[info exists ::env(FLAT_BAND_NETLIST)]} {
 set band_spef build/ndc_band/6_final.spef
 set top_spef build/ndc_top/6_final.spef
 set sdc_file constraints/ndc_flat.$mode.sdc
-set clock_tree_built [expr {$top_stage in {6_final 5_2_cts}}]
+set clock_tree_built [expr {$top_stage in {6_final 5_2_scan 5_1_cts}}]
 
 # Report the inputs
 puts "flat: $mode mode at $corner, top stage $top_stage"

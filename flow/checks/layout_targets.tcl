@@ -30,7 +30,7 @@ if {[info exists ::env(LAYOUT_DEF)]} {
 } else {
     set def_file build/ndc_top/6_final.def
     set newest 0
-    foreach stage {6_final 5_2_cts 4_place} {
+    foreach stage {6_final 5_2_scan 5_1_cts 4_place} {
         set file build/ndc_top/$stage.def
         if {[file exists $file] && [file mtime $file] > $newest} {
             set newest [file mtime $file]

@@ -154,7 +154,7 @@ if {!$setup_miss && !$hold_miss && [llength $early_gates] == 0} {
         set_dont_use $slvt_cells
     }
     if {"hold" in $checks} {
-        repair_timing -hold -hold_margin 0.0 -hold_missed_only
+        repair_timing -hold -hold_margin 0.0 {*}$::env(HOLD_REPAIR_ARGS)
     }
 
     # Legalize the changed cells alone

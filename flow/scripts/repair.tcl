@@ -24,7 +24,7 @@ if {"setup" in $checks} {
 
 # Repair hold
 if {"hold" in $checks} {
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_REPAIR_ARGS)
 }
 
 # Legalize and improve

@@ -33,7 +33,7 @@ repair_design
 unset_dont_use $slvt_cells
 repair_timing -setup -skip_buffer_removal
 set_dont_use $slvt_cells
-repair_timing -hold -hold_margin 2.0
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
 check_placement
 global_route -end_incremental
