@@ -8,6 +8,9 @@ SYNTH_WORDS   = $(TOP) $(SYNTH_VTS)
 # Place and route with OpenROAD commands
 PNR_RUN = laypnr -no_init -no_splash -threads $(THREADS) -exit
 
+# Line of the router's log that counts the hold buffers of one repair call
+PNR_HOLD_BUFFERS = Inserted ([0-9]+) hold buffers
+
 # Options of the router's own tree builder
 # Without a bound the builder spends skew on timing, and the partition allows 20 ps.
 CTS_ARGS = -max_skew 15
