@@ -178,3 +178,68 @@ clock-gates:
 
 clock-gates-level:
 	GATE_LEVEL=$(LEVEL) $(PNR_RUN) $(CHECKS_DIR)/clock_gates.tcl 2>&1 | tee $(FLAT_DIR)/clock_gates_$(LEVEL).log
+
+# Hold buffers of one level by repair pass, sink, scan hop and power
+# HOLD_BUILD points the report at another build folder, such as a release run's. The cts
+# stage writes its tree and both repair passes to one checkpoint, so the tree and the
+# functional pass come from make hold-checkpoints or from HOLD_TREE and HOLD_FUNC.
+HOLD_BUILD ?= build
+HOLD_TREE  ?= $(HOLD_BUILD)/$(LEVEL)/5_2_tree
+HOLD_FUNC  ?= $(HOLD_BUILD)/$(LEVEL)/5_2_func
+HOLD_POWER ?= $(HOLD_BUILD)/signoff/$(LEVEL)/power/instances.tsv
+HOLD_DIR   ?= build/hold_buffers/$(LEVEL)
+HOLD_LIBS   = $(patsubst build/%,$(HOLD_BUILD)/%,$(MACRO_LIBS))
+HOLD_FINAL  = $(HOLD_BUILD)/$(LEVEL)/6_final
+HOLD_SLACKS = tree_func:$(HOLD_TREE):$(SDC_FILE):SS+FF: tree_shift:$(HOLD_TREE):$(SHIFT_SDC):FF: \
+              func_shift:$(HOLD_FUNC):$(SHIFT_SDC):FF: final_shift:$(HOLD_FINAL):$(SHIFT_SDC):FF:$(HOLD_FINAL).spef
+HOLD_ENV    = HOLD_LEVEL=$(LEVEL) HOLD_BUILD=$(HOLD_BUILD) HOLD_TREE=$(HOLD_TREE) HOLD_FUNC=$(HOLD_FUNC) \
+              HOLD_MARGINS="$(HOLD_MARGINS)" HOLD_LOG_PATTERN='$(PNR_HOLD_BUFFERS)' MACRO_LIBS="$(HOLD_LIBS)"
+
+.PHONY: hold-checkpoints hold-buffers hold-buffers-bad
+
+# Time each earlier checkpoint, then report on the final layout
+hold-buffers:
+	@mkdir -p $(HOLD_DIR)
+	@date +%s > $(HOLD_DIR)/start
+	@for session in $(HOLD_SLACKS); do \
+	    IFS=: read name checkpoint sdc corners spef <<< "$$session"; \
+	    echo "hold-buffers: hold slack of $$checkpoint with $$sdc at $${corners/+/ }"; \
+	    MACRO_LIBS="$(HOLD_LIBS)" SDC_FILE=$$sdc SLACK_CHECKPOINT=$$checkpoint SLACK_CORNERS="$${corners/+/ }" \
+	        SLACK_SPEF=$$spef SLACK_FILE=$(HOLD_DIR)/$$name.tsv $(PNR_RUN) $(CHECKS_DIR)/hold_slack.tcl \
+	        > $(HOLD_DIR)/$$name.log 2>&1 || { tail -5 $(HOLD_DIR)/$$name.log; exit 1; }; \
+	    grep '^hold-slack: .* endpoints' $(HOLD_DIR)/$$name.log; \
+	done
+	$(HOLD_ENV) HOLD_SLACK_DIR=$(HOLD_DIR) HOLD_POWER=$(HOLD_POWER) HOLD_REPORT=$(HOLD_DIR)/hold_buffers.rpt \
+	    $(PNR_RUN) $(CHECKS_DIR)/hold_buffers.tcl 2>&1 | tee $(HOLD_DIR)/hold_buffers.log
+	@echo "hold-buffers: $(LEVEL) took $$(( $$(date +%s) - $$(cat $(HOLD_DIR)/start) )) s"
+
+# Show the report failing on a power table that lacks a hold buffer and on a missing checkpoint
+# It reads the slack tables of an earlier make hold-buffers.
+hold-buffers-bad:
+	@test -f $(HOLD_DIR)/final_shift.tsv || { echo "$@: no slack tables in $(HOLD_DIR), run make hold-buffers first"; exit 1; }
+	@mkdir -p $(BAD_DIR)/hold/power
+	awk '!done && /^hold/ {done = 1; next} {print}' $(HOLD_POWER) > $(BAD_DIR)/hold/power/instances.tsv
+	cp $(dir $(HOLD_POWER))../report.json $(BAD_DIR)/hold/report.json
+	$(call expect_failure,hold_power,$(HOLD_ENV) HOLD_SLACK_DIR=$(HOLD_DIR) HOLD_POWER=$(BAD_DIR)/hold/power/instances.tsv \
+	    HOLD_REPORT=$(BAD_DIR)/hold/hold_buffers.rpt,$(CHECKS_DIR)/hold_buffers.tcl,\
+	    'hold-buffers: FAIL 1 instances have no power in .*such as hold')
+	$(call expect_failure,hold_checkpoint,$(HOLD_ENV) HOLD_FUNC=$(BAD_DIR)/hold/5_2_func HOLD_SLACK_DIR=$(HOLD_DIR) \
+	    HOLD_POWER=$(HOLD_POWER) HOLD_REPORT=$(BAD_DIR)/hold/hold_buffers.rpt,$(CHECKS_DIR)/hold_buffers.tcl,\
+	    'hold-buffers: FAIL checkpoint func .*5_2_func.def is missing')
+	@echo "hold-buffers-bad: the report failed on the doctored power table and the missing checkpoint, as it must"
+
+# Run the tree stage and each repair pass again, one checkpoint each
+# The passes take the Makefile's environment, as in the cts stage, and the shift pass's
+# checkpoint must equal the stage's own, or the split by pass does not describe the build.
+hold-checkpoints: $(SCAN).odb
+	@test -f $(CTS).v || { echo "$@: $(CTS).v is not built"; exit 1; }
+	$(call pnr_stage,cts,5_2_tree,$(SCAN).odb)
+	REPAIR_CORNERS="$(REPAIR_CORNERS)" SDC_FILE=$(SDC_FILE) REPAIR_CHECKS="setup hold" HOLD_MARGIN=$(word 1,$(HOLD_MARGINS)) \
+	    INPUT_DB=$(BUILD_DIR)/5_2_tree.odb OUTPUT=$(BUILD_DIR)/5_2_func $(PNR_RUN) $(FLOW_DIR)/scripts/repair.tcl 2>&1 \
+	    | tee $(LOG_DIR)/5_2_func.log
+	REPAIR_CORNERS="$(SHIFT_CORNERS)" SDC_FILE=$(SHIFT_SDC) REPAIR_CHECKS="hold" HOLD_MARGIN=$(word 2,$(HOLD_MARGINS)) \
+	    INPUT_DB=$(BUILD_DIR)/5_2_func.odb OUTPUT=$(BUILD_DIR)/5_2_shift $(PNR_RUN) $(FLOW_DIR)/scripts/repair.tcl 2>&1 \
+	    | tee $(LOG_DIR)/5_2_shift.log
+	cmp $(BUILD_DIR)/5_2_shift.v $(CTS).v
+	cmp $(BUILD_DIR)/5_2_shift.def $(CTS).def
+	@echo "hold-checkpoints: the passes run one at a time give the cts stage's own checkpoint"
