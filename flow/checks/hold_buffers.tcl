@@ -772,7 +772,7 @@ foreach class $classes {
         }
         puts $hop_file [join [list $class [plain [dict get $hop from]] [plain [dict get $hop to]] \
             [lookup $clock_of [dict get $hop from] -] [lookup $clock_of [dict get $hop to] -] \
-            [join [lmap name $holds {dict get $pass_of $name}] ,] [dict get $hop plain] {*}$values] \t]
+            [join $holds ,] [dict get $hop plain] {*}$values] \t]
     }
     if {$count == 0} {
         continue
