@@ -6,8 +6,10 @@ set build $::env(HOLD_BUILD)/$level
 set slack_dir $::env(HOLD_SLACK_DIR)
 set report_file $::env(HOLD_REPORT)
 set shift_margin [lindex $::env(HOLD_MARGINS) 1]
-set target_margin 5.0
 set started [clock seconds]
+
+# Shift margin that a flow within 5 ps of sign-off would need, for the planning tables
+set target_margin 5.0
 
 proc fail {message} {
     puts "hold-buffers: FAIL $message"
@@ -440,7 +442,7 @@ proc slack_at {table endpoint} {
     return [dict get $slacks $endpoint]
 }
 
-# Final hold slack of an endpoint in this session
+# Return the hold slack of an endpoint on the final layout, in func at FF
 proc final_slack {endpoint} {
     if {[string first / $endpoint] < 0} {
         set object [get_ports [pattern $endpoint]]
