@@ -13,7 +13,8 @@ them, in flow order:
 - the two ECO passes, which mend misses only (margin 0).
 
 The report is ``make hold-buffers`` (``flow/checks/hold_buffers.tcl``, commit 9fa3042), whose
-rules are in the checks' README. Nothing built is committed. Its tables are copied below.
+rules are in Project checks, Hold buffers. Nothing built is committed, and its tables are
+copied below.
 
 Rebuilding the functional pass
 ------------------------------
@@ -66,7 +67,15 @@ With the clone's checkpoints and R28's build folder, each level took one command
         HOLD_FUNC=<clone build>/<level>/5_2_func HOLD_DIR=build/hold_buffers/r28/<level> hold-buffers
 
 It took 9 s for the partition and 18 to 23 s for the top, four timing sessions and the report
-included, beside a build at four threads. ``make hold-buffers-bad`` then failed as it must on
+included, beside a build at four threads.
+
+The same report ran on the working tree's own build folder. Both levels were built to GDS at
+``THREADS=4``, ``make hold-checkpoints`` ran at four threads on each, and ``signoff run ...
+--only power`` wrote a power table for each level into a folder of its own, which
+``HOLD_POWER`` named. The layouts came out equal to run R28's at eight threads (``5_1_scan.def``,
+``5_2_cts.v`` and ``6_final.def`` of both levels), the passes run one at a time equalled
+``5_2_cts`` again, and every table of the report equalled the one from run R28's folder. The
+thread count made no difference here. ``make hold-buffers-bad`` then failed as it must on
 both levels::
 
     hold-buffers: FAIL 1 instances have no power in build/flat/doctored/hold/power/instances.tsv, such as hold15283
@@ -253,7 +262,7 @@ buffers at a median of 13.8 ps a buffer). That is about 2,610 fewer at the top. 
 **(c) The route stage's repair with a margin just under 0.** The top's last route call found
 no endpoint under 2 ps (worst +4.9 ps) and padded the 1,440 endpoints that its log names as
 met narrowly with 2,242 buffers, and the router's message says that a margin just under 0
-leaves this out (``tools/log_excerpts.rst``). In the final layout 1,197 endpoints lie below
+leaves this out (Tool log excerpts, Place and route). In the final layout 1,197 endpoints lie below
 those buffers. Its first call, 43 buffers on misses, would stay. Timed on the
 final layout with each call's buffer delays taken off the path, the endpoints below them fare
 as follows:
