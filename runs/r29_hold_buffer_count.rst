@@ -134,25 +134,25 @@ is ``5_2_tree``, the rebuilt tree stage checkpoint before any repair, timed as t
 it (placement wires, shift at FF, func at SS and FF together). *Final* is the routed layout
 with its parasitics at FF.
 
-===========  =====  =========  =====  ====  =====  =====  ============  =============  ============
-Class        Hops   Buffered   Hold   Func  Shift  Route  Before shift  Before func    Final func
-===========  =====  =========  =====  ====  =====  =====  ============  =============  ============
+=============  =====  =========  =====  ====  =====  =====  ============  =============  ============
+Class          Hops   Buffered   Hold   Func  Shift  Route  Before shift  Before func    Final func
+=============  =====  =========  =====  ====  =====  =====  ============  =============  ============
 partition
----------------------------------------------------------------------------------------------------
-same leaf    1,774  218        218    0     199    19     9.3 / 25.4    9.3 / 25.4     13.5 / 26.0
-other leaf   705    219        220    48    166    6      -4.9 / 19.4   -4.9 / 19.4    12.7 / 22.7
-other clock  86     81         218    115   9      94     -9.1 / 1.1    -22.2 / -7.0   11.0 / 32.4
-port         4      2          4      3     0      1      -11.5 / 23.2  -12.8 / 22.0   13.1 / 20.2
+-----------------------------------------------------------------------------------------------------
+same leaf      1,774  218        218    0     199    19     9.3 / 25.4    9.3 / 25.4     13.5 / 26.0
+other leaf     705    219        220    48    166    6      -4.9 / 19.4   -4.9 / 19.4    12.7 / 22.7
+other clock    86     81         218    115   9      94     -9.1 / 1.1    -22.2 / -7.0   11.0 / 32.4
+port           4      2          4      3     0      1      -11.5 / 23.2  -12.8 / 22.0   13.1 / 20.2
 top
----------------------------------------------------------------------------------------------------
-same leaf    6,132  387        640    56    74     510    8.8 / 22.9    8.8 / 22.9     19.1 / 22.5
-other leaf   2,710  2,280      2,479  73    2,111  295    -4.8 / 18.2   -4.8 / 18.2    12.7 / 29.2
-other clock  345    340        1,611  891   27     693    -36.4 / -9.2  -60.0 / -19.7  1.4 / 39.4
-port         4      2          10     0     10     0      -66.1 / 25.0  not timed      not timed
-partition    16     2          4      0     4      0      -3.1 / 82.7   not timed      not timed
-===========  =====  =========  =====  ====  =====  =====  ============  =============  ============
+-----------------------------------------------------------------------------------------------------
+same leaf      6,132  387        640    56    74     510    8.8 / 22.9    8.8 / 22.9     19.1 / 22.5
+other leaf     2,710  2,280      2,479  73    2,111  295    -4.8 / 18.2   -4.8 / 18.2    12.7 / 29.2
+other clock    345    340        1,611  891   27     693    -36.4 / -9.2  -60.0 / -19.7  1.4 / 39.4
+port           4      2          10     0     10     0      -66.1 / 25.0  not timed      not timed
+partition pin  16     2          4      0     4      0      -3.1 / 82.7   not timed      not timed
+=============  =====  =========  =====  ====  =====  =====  ============  =============  ============
 
-The top's partition row holds the hops between its ports ``scan_in[7:0]``, ``scan_out[7:0]``
+The top's partition pin row holds the hops between its ports ``scan_in[7:0]``, ``scan_out[7:0]``
 and the partitions' scan pins. The func SDC holds the scan inputs at 0 and takes no hold to the
 scan outputs, so those hops are not timed in func. No ECO pass put a buffer on a hop. The final
 shift slack at FF is within 0.01 ps of the final func slack on every hop within one clock.
