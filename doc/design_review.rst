@@ -10,7 +10,9 @@ budgets and kept only faults it could show with a failing case. The plan was the
 and Ironstone-NDC specification is the result. DR1 to DR20 come from that review. DR21 to
 DR26 are later findings that changed the architecture, recorded in the same form. DR27 to
 DR31 come from a review of the clock gating plan of release 1.1, made in the same way from
-the requirements and the clocking plan alone.
+the requirements and the clocking plan alone, and DR32 to DR41 from a review of the scan
+chain plan of release 1.2 (Ironstone-NDC specification, Scan), from the requirements and the
+plan alone.
 
 A finding is serious when the design as planned would compute a wrong result or miss a
 limit, moderate when it would compute the right result but leave a fault that no check or
@@ -270,3 +272,92 @@ records by their run name.
      - No change for the gating. The design holds three taps, 90 bits a band, and keeps
        64 sets, as the README lists among the open items.
      - the synthesis register report
+   * - DR32
+     - The run ahead of the top's clk_s tail ended on its earliest clk_q group, so the
+       lockup latch opened at 292.8 ps at FF on the clk_q falling edge, which is a clk_s
+       rising edge. Against the earliest clk_s group at 293.3 ps, a falling bit met hold by
+       -2.4 ps once the 20 ps of derate on the two unshared trees was counted, and the
+       plan's condition left that term out. In the partition the clk_h tree is early
+       against clk_s at FF and late at SS, so arrivals taken at SS misled the order.
+     - moderate
+     - The run ahead of the tail ends on its latest group, which clocks the latch, the bins
+       use arrivals at FF, and the plan's condition counts the derate. Hold repair adds a
+       delay cell where a tail hop still misses.
+     - sign-off's hold at FF in the functional mode at both levels, and the chain check's
+       run order
+   * - DR33
+     - The plan said that scan inputs are timed at the functional clocks' relation. Behind
+       a lockup latch the relation starts at the launching clock's falling edge (clk_s to
+       clk_h setup 444.4 ps, hold -444.4 ps), so the crossing report, which compares each
+       pair's worst path with the listed relation, could meet a relation that the list
+       does not have.
+     - minor
+     - The Clock crossings text gives the latch's relation for scan inputs. The report takes
+       each pair's relation from its worst functional path, which no latch launches, and
+       counts the scan-in endpoints apart. Its counts come from the release 1.2 layouts.
+     - make crossing-report on the release 1.2 layouts
+   * - DR34
+     - The chains are stitched after the clock tree, but the floorplan check in CI ran on the
+       partition's placed layout, where no chain exists yet, so a chain rule there could
+       only fail or pass on nothing.
+     - moderate
+     - CI builds the partition through the tree and scan stages, and the floorplan check
+       reads the stitched layout.
+     - make ci (check-floorplan and check-floorplan-bad on the stitched partition)
+   * - DR35
+     - A top chain's pclk run hands over to clk_s through a latch, a path from pclk into
+       clk_s outside the handshake that Clocks names, and timed at a 111.1 ps relation if
+       the constraints named paths rather than clocks.
+     - minor
+     - The constraints bound every path from pclk to clk_s by a 888.888 ps maximum delay
+       with no hold check, at the clock level, so the latch's path is bounded like the
+       handshake. It carries no data in the functional mode, where scan_en is 0.
+     - sign-off's constrained, exceptions, crossings and slack checks at the top
+   * - DR36
+     - The listed chain checks did not cover the latch's cell, a chain end on a
+       synchronizer's first stage, or the run order, so a chain ordered by placement, or
+       one whose tail was the latest clk_s group, passed every check.
+     - moderate
+     - The floorplan check traces every chain and holds it to the run order, the latch
+       cell and its clock, the port-clock ends and the balance.
+     - make check-floorplan and check-floorplan-bad (doctored chains)
+   * - DR37
+     - Clock gating relied on an entry and exit sequence that the Scan section did not
+       give. A change of test_mode 30 ps after a clk_s edge gave clk_s_int a 30 ps pulse,
+       under the scan flop's 55.6 ps minimum pulse width at SS.
+     - minor
+     - The sequence stands in the integration guide (Ironstone-NDC integration, Scan), and
+       the specification's Scan section and Clock gating now cite it.
+     - make mode-change and mode-change-bad (run R22)
+   * - DR38
+     - The ECO stage delays a gated subtree that the routed wires make early, after the
+       chains are stitched, so a hop out of a gated group can launch up to about 17 ps
+       earlier than its bin said.
+     - minor
+     - No change to the order. The route stage's and the ECO stage's hold repair mend what
+       the routed arrivals leave, at their margins.
+     - sign-off's hold at FF in both modes
+   * - DR39
+     - The chain-length table split every top clock evenly between the chains, which needed
+       up to four split groups where the plan allowed one.
+     - minor
+     - The plan allows one split group in each clock, and the table gives the lengths that
+       the scan stage reports.
+     - the scan stage's chain report and the chain check's balance rule
+   * - DR40
+     - The plan gave no budget for the partition's share of the scan ports' shift timing,
+       nor what the functional mode does with the scan ports.
+     - minor
+     - The Scan section gives the 5 ns outside the block, the 7.5 ns outside the partition
+       and the functional mode's treatment of scan_en and the scan outputs.
+     - sign-off's port budgets in the shift mode at both levels
+   * - DR41
+     - The plan said that the divider registers are not scan flops yet keep their output on
+       their scan input, Levels and units said that the design has no clock gates, and the
+       capture simulation's coverage read "every gate" in one section and "two gates" in
+       another.
+     - minor
+     - The texts agree: the divider registers are scan flops off the chains, which toggle in
+       shift mode behind the bypass muxes, the clock gates are named in Levels and units,
+       and the scan capture covers every gate at both levels.
+     - make scan-capture at both levels

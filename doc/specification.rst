@@ -89,7 +89,8 @@ tied to zero and band 0's nb_out is left open.
        apply pulse
 
 SRAMs, clock muxes and synchronizers sit behind wrapper modules (``ndc_ram_capture``,
-``ndc_ram_kernel``, ``ndc_clock_mux``, ``ndc_sync``). The design has no clock gates. The
+``ndc_ram_kernel``, ``ndc_clock_mux``, ``ndc_sync``), and clock gates behind ``ndc_clock_gate``
+(Clock gating). The
 parameters are held in package ``ndc_pkg``.
 
 .. list-table::
@@ -491,9 +492,12 @@ clocks, because every band pin is registered on clk_s.
 
 The table below lists every crossing. Names inside a band are those of ``ndc_band``, and
 ``u_bandN/`` marks them in the top. The phase is that of the edge on which the source
-changes. A source marked "any" is held by its qualifier instead. The scan chains also link
-flops of different clocks. Their scan inputs are timed at the same relations in the
-functional mode but carry no data there, so they are not listed.
+changes. A source marked "any" is held by its qualifier instead. The scan chains pass from
+one clock to another only through a lockup latch (Scan). The scan input behind a latch is
+timed from the latch's opening edge, the launching clock's falling edge, so it has half a
+clk_s period or more of hold relation, apart from the hop into a chain's clk_s tail, whose
+latch opens on a clk_s rising edge. The scan inputs carry no data in the functional mode,
+so they are not listed.
 
 .. list-table:: Crossings among clk_s, clk_h and clk_q
    :header-rows: 1
@@ -907,7 +911,8 @@ registers on scan_clk as before. No change of an enable, of scan_en or of test_m
 pulse a gated clock. The gate's latch is closed while its clock is high, so a change then
 waits for the low phase, and while the clock is low the gate's output is low whatever the
 latch holds (DR29). The hazard that remains at a change of test_mode is at the clock muxes
-ahead of the gates, and the entry and exit sequence of Scan keeps every mux quiet.
+ahead of the gates, and the test-mode entry and exit sequence of the integration guide
+(Ironstone-NDC integration, Scan) keeps every mux quiet.
 
 Checks. A closed gate makes its registers hold, so an assertion that they do cannot fail
 (DR27 gives the case). The RTL asserts instead what each gate relies on. For B2 and B3 the
@@ -970,9 +975,16 @@ scan ports and ties the outputs low until the chains are stitched. One partition
 model per corner serves both top modes, so it is written with test_mode and scan_en left
 free (DR18).
 
-Every register except the divider registers is a scan flop (SDFH, whose only output is
-inverted). The divider registers drive clock nets and keep their own output on their scan
-input.
+Every register is a scan flop (SDFH, whose only output is inverted). The divider registers
+drive clock nets, so they stay off the chains and their scan input takes their own output.
+In shift mode they then toggle on scan_clk, which the bypass muxes keep away from every
+register. test_mode changes only in the entry and exit sequence of the integration guide
+(Ironstone-NDC integration, Scan), which keeps every clock mux quiet.
+
+The shift mode's port budgets give 5 ns outside the block on scan_in, scan_en and scan_out,
+and 7.5 ns outside the partition at its pins, so the top has 2.5 ns between a port and a
+partition pin and the partition keeps 2.5 ns less the uncertainty for its own first and last
+hop. The functional mode holds scan_en at 0 and bounds the scan outputs by delay alone.
 
 Chain order
 ~~~~~~~~~~~
