@@ -4,17 +4,29 @@ source [file join [file dirname [info script]] .. common.tcl]
 set checkpoint $::env(SLACK_CHECKPOINT)
 set corners $::env(SLACK_CORNERS)
 set slack_file $::env(SLACK_FILE)
-if {![file exists $checkpoint.odb]} {
-    puts "hold-slack: $checkpoint.odb is missing"
-    exit 1
-}
 
 # Time the checkpoint as a repair pass does
 # The repair passes estimate wires from the placement, with the clock tree built. A routed
-# checkpoint is read with its extracted parasitics instead.
-set ::env(INPUT_DB) $checkpoint.odb
+# checkpoint is read with its extracted parasitics instead. Release 1.2 keeps its layouts
+# before repair and after the functional pass as DEF and netlist alone, so a checkpoint
+# without a database is read from its DEF with the technology and cell views.
 set ::clock_tree_built 1
-open_checkpoint $corners
+if {[file exists $checkpoint.odb]} {
+    set ::env(INPUT_DB) $checkpoint.odb
+    open_checkpoint $corners
+    set source $checkpoint.odb
+} elseif {[file exists $checkpoint.def]} {
+    load_technology
+    read_def $checkpoint.def
+    load_libraries $corners
+    setup_timing
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    set_thread_count $::env(THREADS)
+    set source $checkpoint.def
+} else {
+    puts "hold-slack: neither $checkpoint.odb nor $checkpoint.def exists"
+    exit 1
+}
 read_corner_views $corners
 set spef [expr {[info exists ::env(SLACK_SPEF)] ? $::env(SLACK_SPEF) : ""}]
 if {$spef eq ""} {
@@ -25,7 +37,7 @@ if {$spef eq ""} {
     puts "hold-slack: $spef is missing"
     exit 1
 }
-puts "hold-slack: [file tail $checkpoint] at $corners with [file tail $::env(SDC_FILE)]"
+puts "hold-slack: [file tail $source] at $corners with [file tail $::env(SDC_FILE)]"
 
 # Collect the endpoints
 # Register data pins, output ports and the input pins of macros and partitions. An SRAM is a
