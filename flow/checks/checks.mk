@@ -180,66 +180,124 @@ clock-gates-level:
 	GATE_LEVEL=$(LEVEL) $(PNR_RUN) $(CHECKS_DIR)/clock_gates.tcl 2>&1 | tee $(FLAT_DIR)/clock_gates_$(LEVEL).log
 
 # Hold buffers of one level by repair pass, sink, scan hop and power
-# HOLD_BUILD points the report at another build folder, such as a release run's. The cts
-# stage writes its tree and both repair passes to one checkpoint, so the tree and the
-# functional pass come from make hold-checkpoints or from HOLD_TREE and HOLD_FUNC.
-HOLD_BUILD ?= build
-HOLD_TREE  ?= $(HOLD_BUILD)/$(LEVEL)/5_2_tree
-HOLD_FUNC  ?= $(HOLD_BUILD)/$(LEVEL)/5_2_func
-HOLD_POWER ?= $(HOLD_BUILD)/signoff/$(LEVEL)/power/instances.tsv
-HOLD_DIR   ?= build/hold_buffers/$(LEVEL)
-HOLD_LIBS   = $(patsubst build/%,$(HOLD_BUILD)/%,$(MACRO_LIBS))
-HOLD_FINAL  = $(HOLD_BUILD)/$(LEVEL)/6_final
-HOLD_SLACKS = tree_func:$(HOLD_TREE):$(SDC_FILE):SS+FF: tree_shift:$(HOLD_TREE):$(SHIFT_SDC):FF: \
-              func_shift:$(HOLD_FUNC):$(SHIFT_SDC):FF: final_shift:$(HOLD_FINAL):$(SHIFT_SDC):FF:$(HOLD_FINAL).spef
-HOLD_ENV    = HOLD_LEVEL=$(LEVEL) HOLD_BUILD=$(HOLD_BUILD) HOLD_TREE=$(HOLD_TREE) HOLD_FUNC=$(HOLD_FUNC) \
-              HOLD_MARGINS="$(HOLD_MARGINS)" HOLD_LOG_PATTERN='$(PNR_HOLD_BUFFERS)' MACRO_LIBS="$(HOLD_LIBS)"
+# HOLD_BUILD points the report at another build folder, such as a release run's. The flow is
+# told by the files: release 1.2 keeps its scan stage's layouts before repair and after the
+# functional pass (5_2_scan_stitched, 5_2_scan_func), release 1.1 stitched the chains in
+# 5_1_scan and wrote its tree and both repair passes to 5_2_cts, so its tree and functional
+# pass come from HOLD_TREE and HOLD_FUNC, or from HOLD_PASSES, a folder that a release 1.1
+# clone's make hold-checkpoints filled. HOLD_FLOW=1.1 or 1.2 names the flow instead.
+HOLD_BUILD  ?= build
+HOLD_LEVEL_DIR = $(HOLD_BUILD)/$(LEVEL)
+HOLD_FLOW   ?= $(if $(wildcard $(HOLD_LEVEL_DIR)/5_2_scan_stitched.def),1.2,$(if $(wildcard $(HOLD_LEVEL_DIR)/5_1_scan.def),1.1,none))
+HOLD_PASSES ?= $(HOLD_BUILD)
+HOLD_TREE   ?= $(if $(filter 1.2,$(HOLD_FLOW)),$(HOLD_LEVEL_DIR)/5_2_scan_stitched,$(HOLD_PASSES)/$(LEVEL)/5_2_tree)
+HOLD_FUNC   ?= $(if $(filter 1.2,$(HOLD_FLOW)),$(HOLD_LEVEL_DIR)/5_2_scan_func,$(HOLD_PASSES)/$(LEVEL)/5_2_func)
+HOLD_SHIFT   = $(HOLD_LEVEL_DIR)/$(if $(filter 1.2,$(HOLD_FLOW)),5_2_scan,5_2_cts)
+HOLD_CHAINS ?= $(HOLD_LEVEL_DIR)/reports/$(if $(filter 1.2,$(HOLD_FLOW)),5_2_scan_chains.rpt,5_1_scan_chains.rpt)
+HOLD_POWER  ?= $(HOLD_BUILD)/signoff/$(LEVEL)/power/instances.tsv
+HOLD_DIR    ?= build/hold_buffers/$(LEVEL)
+HOLD_LIBS    = $(patsubst build/%,$(HOLD_BUILD)/%,$(MACRO_LIBS))
+HOLD_LEFS    = $(patsubst build/%,$(HOLD_BUILD)/%,$(MACRO_LEFS))
+HOLD_FINAL   = $(HOLD_LEVEL_DIR)/6_final
+HOLD_SLACKS  = tree_func:$(HOLD_TREE):$(SDC_FILE):SS+FF: tree_shift:$(HOLD_TREE):$(SHIFT_SDC):FF: \
+               func_shift:$(HOLD_FUNC):$(SHIFT_SDC):FF: final_shift:$(HOLD_FINAL):$(SHIFT_SDC):FF:$(HOLD_FINAL).spef
+HOLD_ENV     = HOLD_LEVEL=$(LEVEL) HOLD_BUILD=$(HOLD_BUILD) HOLD_FLOW=$(HOLD_FLOW) HOLD_TREE=$(HOLD_TREE) \
+               HOLD_FUNC=$(HOLD_FUNC) HOLD_CHAINS=$(HOLD_CHAINS) HOLD_MARGINS="$(HOLD_MARGINS)" \
+               HOLD_LOG_PATTERN='$(PNR_HOLD_BUFFERS)' MACRO_LIBS="$(HOLD_LIBS)" MACRO_LEFS="$(HOLD_LEFS)"
 
-.PHONY: hold-checkpoints hold-buffers hold-buffers-bad
+# Files that each flow needs, beside the tree and functional checkpoints
+HOLD_COMMON := 5_3_route.def 5_4_eco.def 6_final.def 6_final.odb 6_final.spef logs/5_2_repair_func.log \
+               logs/5_2_repair_shift.log logs/5_3_route.log logs/5_4_eco_func.log logs/5_4_eco_shift.log
+HOLD_SET_1.1 := 5_1_scan.def 5_2_cts.def reports/5_1_scan_chains.rpt
+HOLD_SET_1.2 := 5_1_cts.def 5_2_scan_stitched.def 5_2_scan_func.def 5_2_scan.def reports/5_2_scan_chains.rpt
+hold_needs   = $(sort $(addprefix $(HOLD_LEVEL_DIR)/,$(HOLD_SET_$(1)) $(HOLD_COMMON)) \
+                   $(if $(filter $(1),$(HOLD_FLOW)),$(HOLD_TREE).def $(HOLD_FUNC).def,\
+                   $(if $(filter 1.1,$(1)),$(HOLD_PASSES)/$(LEVEL)/5_2_tree.def $(HOLD_PASSES)/$(LEVEL)/5_2_func.def)))
+hold_missing = $(or $(filter-out $(wildcard $(call hold_needs,$(1))),$(call hold_needs,$(1))),none)
+
+.PHONY: hold-flow hold-checkpoints hold-buffers hold-buffers-bad
+
+# Name the flow of a build and fail unless its set of files is complete
+hold-flow:
+	@case "$(HOLD_FLOW)" in \
+	1.1|1.2) \
+	    if [ "$(call hold_missing,$(HOLD_FLOW))" != none ]; then \
+	        echo "hold-buffers: FAIL release $(HOLD_FLOW) build $(HOLD_LEVEL_DIR) lacks $(call hold_missing,$(HOLD_FLOW))"; \
+	        exit 1; \
+	    fi; \
+	    echo "hold-buffers: release $(HOLD_FLOW) build $(HOLD_LEVEL_DIR), tree $(HOLD_TREE), functional $(HOLD_FUNC), shift $(HOLD_SHIFT)";; \
+	none) \
+	    echo "hold-buffers: FAIL neither flow's checkpoints are complete in $(HOLD_LEVEL_DIR):" \
+	        "release 1.2 lacks $(call hold_missing,1.2); release 1.1 lacks $(call hold_missing,1.1)"; \
+	    exit 1;; \
+	*) \
+	    echo "hold-buffers: FAIL HOLD_FLOW is $(HOLD_FLOW), not 1.1 or 1.2"; \
+	    exit 1;; \
+	esac
 
 # Time each earlier checkpoint, then report on the final layout
-hold-buffers:
+# A checkpoint without a database, as release 1.2 keeps its layouts before the shift pass, is
+# timed from its DEF.
+hold-buffers: hold-flow
 	@mkdir -p $(HOLD_DIR)
 	@date +%s > $(HOLD_DIR)/start
 	@for session in $(HOLD_SLACKS); do \
 	    IFS=: read name checkpoint sdc corners spef <<< "$$session"; \
 	    echo "hold-buffers: hold slack of $$checkpoint with $$sdc at $${corners/+/ }"; \
-	    MACRO_LIBS="$(HOLD_LIBS)" SDC_FILE=$$sdc SLACK_CHECKPOINT=$$checkpoint SLACK_CORNERS="$${corners/+/ }" \
-	        SLACK_SPEF=$$spef SLACK_FILE=$(HOLD_DIR)/$$name.tsv $(PNR_RUN) $(CHECKS_DIR)/hold_slack.tcl \
-	        > $(HOLD_DIR)/$$name.log 2>&1 || { tail -5 $(HOLD_DIR)/$$name.log; exit 1; }; \
+	    MACRO_LIBS="$(HOLD_LIBS)" MACRO_LEFS="$(HOLD_LEFS)" SDC_FILE=$$sdc SLACK_CHECKPOINT=$$checkpoint \
+	        SLACK_CORNERS="$${corners/+/ }" SLACK_SPEF=$$spef SLACK_FILE=$(HOLD_DIR)/$$name.tsv \
+	        $(PNR_RUN) $(CHECKS_DIR)/hold_slack.tcl > $(HOLD_DIR)/$$name.log 2>&1 || { tail -5 $(HOLD_DIR)/$$name.log; exit 1; }; \
 	    grep '^hold-slack: .* endpoints' $(HOLD_DIR)/$$name.log; \
 	done
 	$(HOLD_ENV) HOLD_SLACK_DIR=$(HOLD_DIR) HOLD_POWER=$(HOLD_POWER) HOLD_REPORT=$(HOLD_DIR)/hold_buffers.rpt \
 	    $(PNR_RUN) $(CHECKS_DIR)/hold_buffers.tcl 2>&1 | tee $(HOLD_DIR)/hold_buffers.log
 	@echo "hold-buffers: $(LEVEL) took $$(( $$(date +%s) - $$(cat $(HOLD_DIR)/start) )) s"
 
-# Show the report failing on a power table that lacks a hold buffer and on a missing checkpoint
-# It reads the slack tables of an earlier make hold-buffers.
+# Show the report failing on a doctored input of each kind that the build allows
+# It reads the slack tables of an earlier make hold-buffers. The power case needs a power
+# table, and the lockup case a release 1.2 chain report. Both flows fail on a named power
+# table that is missing, on a missing checkpoint and on a build with neither flow's files.
+HOLD_BAD := $(BAD_DIR)/hold/$(LEVEL)
+HOLD_COMMA := ,
 hold-buffers-bad:
 	@test -f $(HOLD_DIR)/final_shift.tsv || { echo "$@: no slack tables in $(HOLD_DIR), run make hold-buffers first"; exit 1; }
-	@mkdir -p $(BAD_DIR)/hold/power
-	awk '!done && /^hold/ {done = 1; next} {print}' $(HOLD_POWER) > $(BAD_DIR)/hold/power/instances.tsv
-	cp $(dir $(HOLD_POWER))../report.json $(BAD_DIR)/hold/report.json
-	$(call expect_failure,hold_power,$(HOLD_ENV) HOLD_SLACK_DIR=$(HOLD_DIR) HOLD_POWER=$(BAD_DIR)/hold/power/instances.tsv \
-	    HOLD_REPORT=$(BAD_DIR)/hold/hold_buffers.rpt,$(CHECKS_DIR)/hold_buffers.tcl,\
-	    'hold-buffers: FAIL 1 instances have no power in .*such as hold')
-	$(call expect_failure,hold_checkpoint,$(HOLD_ENV) HOLD_FUNC=$(BAD_DIR)/hold/5_2_func HOLD_SLACK_DIR=$(HOLD_DIR) \
-	    HOLD_POWER=$(HOLD_POWER) HOLD_REPORT=$(BAD_DIR)/hold/hold_buffers.rpt,$(CHECKS_DIR)/hold_buffers.tcl,\
-	    'hold-buffers: FAIL checkpoint func .*5_2_func.def is missing')
-	@echo "hold-buffers-bad: the report failed on the doctored power table and the missing checkpoint, as it must"
+	@rm -rf $(HOLD_BAD) && mkdir -p $(HOLD_BAD)/power $(HOLD_BAD)/partial/$(LEVEL)/reports
+	@if [ "$(HOLD_POWER)" = none ]; then \
+	    echo "$@: hold_power skipped, HOLD_POWER is none"; \
+	else \
+	    awk '!done && /^hold/ {done = 1; next} {print}' $(HOLD_POWER) > $(HOLD_BAD)/power/instances.tsv && \
+	    cp $(dir $(HOLD_POWER))../report.json $(HOLD_BAD)/report.json; \
+	fi
+	$(if $(filter-out none,$(HOLD_POWER)),$(call expect_failure,hold_power,$(HOLD_ENV) HOLD_SLACK_DIR=$(HOLD_DIR) \
+	    HOLD_POWER=$(HOLD_BAD)/power/instances.tsv HOLD_REPORT=$(HOLD_BAD)/hold_buffers.rpt,$(CHECKS_DIR)/hold_buffers.tcl,\
+	    'hold-buffers: FAIL 1 instances have no power in .*such as hold'))
+	$(call expect_failure,hold_power_missing,$(HOLD_ENV) HOLD_SLACK_DIR=$(HOLD_DIR) \
+	    HOLD_POWER=$(HOLD_BAD)/missing/power/instances.tsv HOLD_REPORT=$(HOLD_BAD)/hold_buffers.rpt,\
+	    $(CHECKS_DIR)/hold_buffers.tcl,'hold-buffers: FAIL power table .*missing/power/instances.tsv is missing')
+	$(call expect_failure,hold_checkpoint,$(HOLD_ENV) HOLD_FUNC=$(HOLD_BAD)/$(notdir $(HOLD_FUNC)) HOLD_SLACK_DIR=$(HOLD_DIR) \
+	    HOLD_POWER=$(HOLD_POWER) HOLD_REPORT=$(HOLD_BAD)/hold_buffers.rpt,$(CHECKS_DIR)/hold_buffers.tcl,\
+	    'hold-buffers: FAIL checkpoint func .*$(notdir $(HOLD_FUNC)).def is missing')
+	@if grep -q ' lockup ' $(HOLD_CHAINS); then \
+	    awk 'NR == 1 || !done && $$5 == "lockup" {if (NR > 1) {done = 1; next}} {if (done && $$1 == chain) $$2--; else if (NR > 1 && !done) chain = $$1; print}' \
+	        $(HOLD_CHAINS) > $(HOLD_BAD)/chains.rpt; \
+	else \
+	    echo "$@: hold_lockup skipped, $(HOLD_CHAINS) has no lockup latch"; \
+	fi
+	$(if $(filter 1.2,$(HOLD_FLOW)),$(call expect_failure,hold_lockup,$(HOLD_ENV) HOLD_CHAINS=$(HOLD_BAD)/chains.rpt \
+	    HOLD_SLACK_DIR=$(HOLD_DIR) HOLD_POWER=$(HOLD_POWER) HOLD_REPORT=$(HOLD_BAD)/hold_buffers.rpt,\
+	    $(CHECKS_DIR)/hold_buffers.tcl,'hold-buffers: FAIL .*/SI is reached from scan_lockup_[0-9]+_0/Q$(HOLD_COMMA) not from'))
+	ln -sf $(abspath $(HOLD_LEVEL_DIR))/5_2_scan_stitched.v $(abspath $(HOLD_LEVEL_DIR))/5_3_route.def \
+	    $(HOLD_BAD)/partial/$(LEVEL)/
+	$(call expect_failure,hold_flow,MAKEFLAGS=,LEVEL=$(LEVEL) HOLD_BUILD=$(HOLD_BAD)/partial hold-flow,\
+	    'hold-buffers: FAIL neither flow.s checkpoints are complete .*release 1.2 lacks .*5_2_scan_stitched.def',\
+	    $(MAKE) --no-print-directory)
+	@echo "hold-buffers-bad: the report failed on each doctored input, as it must"
 
-# Run the tree stage and each repair pass again, one checkpoint each
-# The passes take the Makefile's environment, as in the cts stage, and the shift pass's
-# checkpoint must equal the stage's own, or the split by pass does not describe the build.
-hold-checkpoints: $(SCAN).odb
-	@test -f $(CTS).v || { echo "$@: $(CTS).v is not built"; exit 1; }
-	$(call pnr_stage,cts,5_2_tree,$(SCAN).odb)
-	REPAIR_CORNERS="$(REPAIR_CORNERS)" SDC_FILE=$(SDC_FILE) REPAIR_CHECKS="setup hold" HOLD_MARGIN=$(word 1,$(HOLD_MARGINS)) \
-	    INPUT_DB=$(BUILD_DIR)/5_2_tree.odb OUTPUT=$(BUILD_DIR)/5_2_func $(PNR_RUN) $(FLOW_DIR)/scripts/repair.tcl 2>&1 \
-	    | tee $(LOG_DIR)/5_2_func.log
-	REPAIR_CORNERS="$(SHIFT_CORNERS)" SDC_FILE=$(SHIFT_SDC) REPAIR_CHECKS="hold" HOLD_MARGIN=$(word 2,$(HOLD_MARGINS)) \
-	    INPUT_DB=$(BUILD_DIR)/5_2_func.odb OUTPUT=$(BUILD_DIR)/5_2_shift $(PNR_RUN) $(FLOW_DIR)/scripts/repair.tcl 2>&1 \
-	    | tee $(LOG_DIR)/5_2_shift.log
-	cmp $(BUILD_DIR)/5_2_shift.v $(CTS).v
-	cmp $(BUILD_DIR)/5_2_shift.def $(CTS).def
-	@echo "hold-checkpoints: the passes run one at a time give the cts stage's own checkpoint"
+# The tree and the functional pass of a release 1.1 build
+# Release 1.2's scan stage keeps them (5_2_scan_stitched, 5_2_scan_func), so this is not
+# needed for it. Release 1.1's cts stage wrote the tree and both passes to one checkpoint, and
+# run R29 made them one at a time in a clone of release 1.1, with the recipe of this target
+# at commit 65e52da; HOLD_PASSES names the folder that holds them.
+hold-checkpoints:
+	@echo "hold-checkpoints: not needed for release 1.2, whose scan stage keeps 5_2_scan_stitched and 5_2_scan_func;" \
+	    "for a release 1.1 build run the recipe of 65e52da in a release 1.1 clone and give its folder as HOLD_PASSES"

@@ -40,13 +40,29 @@ proc pattern {name} {
 }
 
 # Check the inputs
-# Each checkpoint is read as DEF. The tree and functional checkpoints come from a build that
-# ran the passes one at a time (make hold-checkpoints).
+# Each checkpoint is read as DEF. Release 1.1 stitched the chains before the tree and wrote the
+# tree and both repair passes to 5_2_cts, so its tree and functional checkpoints come from a
+# build that ran the passes one at a time (make hold-checkpoints). Release 1.2 builds the tree
+# in 5_1_cts, stitches the chains in the scan stage and keeps the layouts before repair
+# (5_2_scan_stitched) and after the functional pass (5_2_scan_func) beside 5_2_scan.
+set flow $::env(HOLD_FLOW)
+if {$flow eq "1.1"} {
+    set first_checkpoint [list scan $build/5_1_scan.def]
+    set shift_checkpoint $build/5_2_cts.def
+    set chain_format "chain position flop clock inverted x_um y_um"
+} elseif {$flow eq "1.2"} {
+    set first_checkpoint [list scan $build/5_1_cts.def]
+    set shift_checkpoint $build/5_2_scan.def
+    set chain_format "chain element bit instance kind clock leaf x_um y_um"
+} else {
+    fail "flow '$flow' is neither 1.1 nor 1.2"
+}
+note "release $flow flow"
 set checkpoints [list \
-    scan   $build/5_1_scan.def \
+    {*}$first_checkpoint \
     tree   $::env(HOLD_TREE).def \
     func   $::env(HOLD_FUNC).def \
-    shift  $build/5_2_cts.def \
+    shift  $shift_checkpoint \
     route  $build/5_3_route.def \
     eco    $build/5_4_eco.def \
     finish $build/6_final.def]
@@ -55,11 +71,19 @@ dict for {stage file} $checkpoints {
 }
 require $build/6_final.odb "final layout"
 require $build/6_final.spef "final parasitics"
-require $build/reports/5_1_scan_chains.rpt "chain report"
+set chain_file $::env(HOLD_CHAINS)
+require $chain_file "chain report"
+# The power columns are optional: HOLD_POWER=none reports them as not measured, and a table
+# that is named must exist.
 set power_file $::env(HOLD_POWER)
-require $power_file "power table"
-set signoff_report [file join [file dirname [file dirname $power_file]] report.json]
-require $signoff_report "sign-off report"
+set measured [expr {$power_file ne "none"}]
+if {$measured} {
+    require $power_file "power table"
+    set signoff_report [file join [file dirname [file dirname $power_file]] report.json]
+    require $signoff_report "sign-off report"
+} else {
+    note "power table none: the power columns are not measured"
+}
 set slack_files {tree_func tree_shift func_shift final_shift}
 foreach name $slack_files {
     require $slack_dir/$name.tsv "slack $name"
@@ -207,50 +231,58 @@ note "$cell_count standard cells, $tap_count taps, $filler_count fill and decaps
 # Read the power of every instance
 # The table is in watts. Its sum must not exceed sign-off's power, which adds the partitions
 # and SRAMs at the top, and must equal it in a level without macros.
-set channel [open $power_file]
-set header [gets $channel]
-set columns {instance cell internal_w switching_w leakage_w total_w}
-if {[split $header \t] ne $columns} {
-    fail "$power_file: columns are [split $header \t], not $columns"
-}
 set power_of {}
-set number 1
-set power_sum 0.0
-while {[gets $channel line] >= 0} {
-    incr number
-    set fields [split $line \t]
-    if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 5]]
-            || ![string is double -strict [lindex $fields 2]]} {
-        close $channel
-        fail "$power_file:$number: unparsed line [string range $line 0 80]"
-    }
-    dict set power_of [lindex $fields 0] [lindex $fields 5]
-    set power_sum [expr {$power_sum + [lindex $fields 5]}]
-}
-close $channel
-set channel [open $signoff_report]
-set text [read $channel]
-close $channel
-if {![regexp {"power_mw":\s*([0-9.eE+-]+)} $text -> signoff_power]} {
-    fail "$signoff_report: no power_mw"
-}
-set table_power [expr {$power_sum * 1e3}]
-if {$table_power > $signoff_power + 0.001 || ($macro_count == 0 && abs($table_power - $signoff_power) > 0.0005)} {
-    fail [format "power table sums to %.4f mW against sign-off's %.4f mW" $table_power $signoff_power]
-}
-note [format "power table %.4f mW over %d instances, sign-off %.4f mW" $table_power [dict size $power_of] $signoff_power]
-set missing {}
 set cell_power 0.0
-foreach inst [$block getInsts] {
-    set name [plain [$inst getName]]
-    if {![dict exists $power_of $name]} {
-        lappend missing $name
-    } elseif {[dict exists $area_of [$inst getName]]} {
-        set cell_power [expr {$cell_power + [dict get $power_of $name]}]
+if {$measured} {
+    set channel [open $power_file]
+    set header [gets $channel]
+    set columns {instance cell internal_w switching_w leakage_w total_w}
+    if {[split $header \t] ne $columns} {
+        fail "$power_file: columns are [split $header \t], not $columns"
+    }
+    set number 1
+    set power_sum 0.0
+    while {[gets $channel line] >= 0} {
+        incr number
+        set fields [split $line \t]
+        if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 5]]
+                || ![string is double -strict [lindex $fields 2]]} {
+            close $channel
+            fail "$power_file:$number: unparsed line [string range $line 0 80]"
+        }
+        dict set power_of [lindex $fields 0] [lindex $fields 5]
+        set power_sum [expr {$power_sum + [lindex $fields 5]}]
+    }
+    close $channel
+    set channel [open $signoff_report]
+    set text [read $channel]
+    close $channel
+    if {![regexp {"power_mw":\s*([0-9.eE+-]+)} $text -> signoff_power]} {
+        fail "$signoff_report: no power_mw"
+    }
+    set table_power [expr {$power_sum * 1e3}]
+    if {$table_power > $signoff_power + 0.001 || ($macro_count == 0 && abs($table_power - $signoff_power) > 0.0005)} {
+        fail [format "power table sums to %.4f mW against sign-off's %.4f mW" $table_power $signoff_power]
+    }
+    note [format "power table %.4f mW over %d instances, sign-off %.4f mW" $table_power [dict size $power_of] $signoff_power]
+    set missing {}
+    foreach inst [$block getInsts] {
+        set name [plain [$inst getName]]
+        if {![dict exists $power_of $name]} {
+            lappend missing $name
+        } elseif {[dict exists $area_of [$inst getName]]} {
+            set cell_power [expr {$cell_power + [dict get $power_of $name]}]
+        }
+    }
+    if {[llength $missing] > 0} {
+        fail "[llength $missing] instances have no power in $power_file, such as [lrange $missing 0 2]"
     }
 }
-if {[llength $missing] > 0} {
-    fail "[llength $missing] instances have no power in $power_file, such as [lrange $missing 0 2]"
+
+# Return the power of an instance in watts, or 0 without a power table, where uw reports it as
+# not measured
+proc power {name} {
+    return [expr {$::measured ? [dict get $::power_of $name] : 0.0}]
 }
 
 # Return whether an instance only repeats its input
@@ -282,12 +314,21 @@ proc input_net {inst} {
 }
 
 # Name the kind of a sink pin
+# A lockup latch's D is a scan sink of its own kind, and so is a partition's scan input at the
+# top, which is a macro pin to the 1.1 rule.
+proc is_lockup {inst} {
+    return [expr {[string match scan_lockup_* [$inst getName]] && [regexp {^DLL} [[$inst getMaster] getName]]}]
+}
+
 proc sink_kind {iterm} {
     set inst [$iterm getInst]
     set master [$inst getMaster]
     set pin [[$iterm getMTerm] getName]
     if {[$master isBlock]} {
-        return macro
+        return [expr {[string match scan_in* $pin] ? "partition scan" : "macro"}]
+    }
+    if {[is_lockup $inst] && $pin eq "D"} {
+        return lockup
     }
     if {[regexp {^ICG} [$master getName]]} {
         return enable
@@ -378,8 +419,13 @@ proc buffer_delay {inst} {
 }
 
 # Follow each hold buffer to its sinks
+# The categories keep the 1.1 rule, which stopped at the level's own scan inputs: a lockup
+# latch's D counts as SI and a partition's scan input as a macro pin. A buffer that the rule
+# puts in other but whose every sink is a scan input, with a partition's among them, drives
+# partition scan pins, a part of other that the wider rule counts as a scan path.
 note "tracing [dict size $finals] hold buffers to their sinks"
 set category_of {}
+set pscan_of {}
 set sinks_of {}
 set delay_of {}
 set passed_plain 0
@@ -391,7 +437,8 @@ foreach name [dict keys $finals] {
             incr passed_plain
         }
     }
-    set kinds [lsort -unique [lmap sink $sinks {lindex $sink 0}]]
+    set wide_kinds [lsort -unique [lmap sink $sinks {lindex $sink 0}]]
+    set kinds [lsort -unique [lmap kind $wide_kinds {string map {lockup SI "partition scan" macro} $kind}]]
     if {$kinds eq "SI"} {
         set category SI
     } elseif {[llength $kinds] > 0 && [llength [lsearch -all -inline -not -regexp $kinds {^(D|logic)$}]] == 0} {
@@ -402,6 +449,8 @@ foreach name [dict keys $finals] {
         set category "other ([join $kinds {, }])"
     }
     dict set category_of $name $category
+    dict set pscan_of $name [expr {"partition scan" in $wide_kinds
+        && [llength [lsearch -all -inline -not -regexp $wide_kinds {^(SI|lockup|partition scan)$}]] == 0}]
     dict set sinks_of $name $sinks
     dict set delay_of $name [buffer_delay $inst]
 }
@@ -454,25 +503,47 @@ proc final_slack {endpoint} {
 }
 
 # Read the chains
-set channel [open $build/reports/5_1_scan_chains.rpt]
-if {[gets $channel] ne "chain position flop clock inverted x_um y_um"} {
-    fail "chain report: unexpected header"
+# chains holds the flops of each chain in order and elements the flops and lockup latches,
+# each as kind and instance. Release 1.1's report lists flops alone, release 1.2's lists the
+# latches among them, with a bit index for each flop and "-" for a latch.
+set channel [open $chain_file]
+if {[gets $channel] ne $chain_format} {
+    fail "chain report: unexpected header, not $chain_format"
 }
 set chains {}
+set elements {}
 set number 1
 while {[gets $channel line] >= 0} {
     incr number
-    if {![regexp {^(\d+) (\d+) (\S+) (port|generated) ([01]) ([0-9.]+) ([0-9.]+)$} $line -> chain position flop]} {
+    if {$flow eq "1.1"} {
+        if {![regexp {^(\d+) (\d+) (\S+) (port|generated) ([01]) ([0-9.]+) ([0-9.]+)$} $line -> chain position flop]} {
+            close $channel
+            fail "chain report:$number: unparsed line [string range $line 0 80]"
+        }
+        set kind flop
+        set bit $position
+    } elseif {![regexp {^(\d+) (\d+) (\d+|-) (\S+) (flop|lockup) (\S+) (\S+) ([0-9.]+) ([0-9.]+)$} $line -> \
+            chain position bit flop kind] || ($kind eq "lockup") != ($bit eq "-")} {
         close $channel
         fail "chain report:$number: unparsed line [string range $line 0 80]"
     }
     if {![dict exists $chains $chain]} {
         dict set chains $chain {}
+        dict set elements $chain {}
     }
-    if {$position != [llength [dict get $chains $chain]]} {
+    if {$position != [llength [dict get $elements $chain]]} {
         fail "chain report:$number: position $position out of order"
     }
-    dict lappend chains $chain $flop
+    if {$kind eq "flop" && $bit != [llength [dict get $chains $chain]]} {
+        fail "chain report:$number: bit $bit out of order"
+    }
+    if {[$block findInst $flop] eq "NULL"} {
+        fail "chain report:$number: $flop is not in the final layout"
+    }
+    if {$kind eq "flop"} {
+        dict lappend chains $chain $flop
+    }
+    dict lappend elements $chain [list $kind $flop]
 }
 close $channel
 
@@ -489,12 +560,14 @@ proc clock_net {flop} {
 # Collect the hops
 # A hop runs from the output of one chain position to the scan input of the next, from a scan
 # port to the first flop or from the last flop to a scan port. At the top the ports also reach
-# the partitions' own chains.
+# the partitions' own chains. A lockup hop runs from a flop through a lockup latch to the next
+# flop, and holds the buffers of both its legs. Its slack is the worst of the latch's D and
+# the flop's SI, and its clock is the latch's.
 set hops {}
-proc add_hop {class from to endpoint passed} {
+proc add_hop {class from to endpoint passed {extra {}}} {
     set holds [lsearch -all -inline -glob $passed hold*]
     lappend ::hops [dict create class $class from $from to $to endpoint $endpoint holds $holds \
-        plain [expr {[llength $passed] - [llength $holds]}]]
+        plain [expr {[llength $passed] - [llength $holds]}] {*}$extra]
 }
 
 set ends {}
@@ -505,11 +578,30 @@ foreach bterm [$block getBTerms] {
     }
 }
 set clock_of {}
-dict for {chain flops} $chains {
+set latch_of {}
+dict for {chain chain_elements} $elements {
     set previous ""
-    foreach flop $flops {
+    set latch ""
+    foreach element $chain_elements {
+        lassign $element kind flop
+        set inst [$block findInst $flop]
+        if {$kind eq "lockup"} {
+            if {$previous eq "" || $latch ne ""} {
+                fail "chain $chain: lockup latch $flop does not follow a flop"
+            }
+            if {![is_lockup $inst]} {
+                fail "chain $chain: $flop is not a lockup latch ([[$inst getMaster] getName])"
+            }
+            lassign [trace_back [[$inst findITerm D] getNet]] start passed
+            if {[lindex $start 1] ne "$previous/QN"} {
+                fail "$flop/D is reached from [lindex $start 1], not from $previous/QN as the chain report says"
+            }
+            dict set clock_of $flop [register_clock $flop]
+            set latch [list $flop $passed]
+            continue
+        }
         dict set clock_of $flop [register_clock $flop]
-        set scan_pin [[$block findInst $flop] findITerm SI]
+        set scan_pin [$inst findITerm SI]
         lassign [trace_back [$scan_pin getNet]] start passed
         set endpoint [plain $flop]/SI
         if {$previous eq ""} {
@@ -517,6 +609,15 @@ dict for {chain flops} $chains {
                 fail "chain $chain starts at [lindex $start 1], not at a scan port"
             }
             add_hop port [lindex $start 1] $flop $endpoint $passed
+        } elseif {$latch ne ""} {
+            lassign $latch latch_name latch_passed
+            if {[lindex $start 1] ne "$latch_name/Q"} {
+                fail "$flop/SI is reached from [lindex $start 1], not from $latch_name/Q as the chain report says"
+            }
+            dict set latch_of $flop $latch_name
+            add_hop lockup $previous $flop $endpoint [concat $latch_passed $passed] \
+                [list latch $latch_name endpoints [list [plain $latch_name]/D $endpoint]]
+            set latch ""
         } else {
             if {[lindex $start 1] ne "$previous/QN"} {
                 fail "$flop/SI is reached from [lindex $start 1], not from $previous/QN as the chain report says"
@@ -533,6 +634,9 @@ dict for {chain flops} $chains {
             add_hop $class $previous $flop $endpoint $passed
         }
         set previous $flop
+    }
+    if {$latch ne ""} {
+        fail "chain $chain ends on lockup latch [lindex $latch 0]"
     }
     if {![dict exists $ends $previous/QN]} {
         fail "chain $chain ends at $previous, which reaches no scan port"
@@ -589,6 +693,9 @@ proc table {title header rows} {
 }
 
 proc uw {watts} {
+    if {!$::measured} {
+        return "not measured"
+    }
     return [format %.2f [expr {$watts * 1e6}]]
 }
 
@@ -610,10 +717,14 @@ proc least {values} {
 
 emit "Hold buffers of $level in $::env(HOLD_BUILD)"
 emit "functional checkpoint $::env(HOLD_FUNC), tree checkpoint $::env(HOLD_TREE)"
+if {$flow ne "1.1"} {
+    emit "release $flow flow, chain report $chain_file, power table $power_file"
+}
 
 # Report the buffers by pass and by what they drive
 set passes {tree func shift route eco finish}
-set pass_title {tree "tree stage" func functional shift shift route route eco ECO finish finish}
+set pass_title [dict create tree [expr {$flow eq "1.1" ? "tree stage" : "stitch"}] func functional shift shift \
+    route route eco ECO finish finish]
 set categories {SI D mixed other}
 set by_pass {}
 set area_by {}
@@ -626,9 +737,15 @@ foreach name [dict keys $finals] {
     dict incr by_pass "$pass all"
     dict incr by_pass "all $group"
     dict incr by_pass "all all"
-    foreach key [list "$pass" all "$group"] {
+    set keys [list "$pass" all "$group"]
+    if {[dict get $pscan_of $name]} {
+        dict incr by_pass "$pass pscan"
+        dict incr by_pass "all pscan"
+        lappend keys pscan
+    }
+    foreach key $keys {
         dict set area_by $key [expr {[lookup $area_by $key 0.0] + [dict get $area_of $name]}]
-        dict set power_by $key [expr {[lookup $power_by $key 0.0] + [dict get $power_of $name]}]
+        dict set power_by $key [expr {[lookup $power_by $key 0.0] + [power $name]}]
     }
 }
 set rows {}
@@ -655,11 +772,12 @@ foreach pass [concat $passes all] {
     foreach category $categories {
         lappend row [lookup $by_pass "$pass $category" 0]
     }
+    lappend row [lookup $by_pass "$pass pscan" 0]
     lappend row [format %.2f [lookup $area_by $pass 0.0]] [uw [lookup $power_by $pass 0.0]]
     lappend rows $row
 }
-table "Hold buffers by pass (added at its checkpoint, in its log, removed later, left in the final layout)" \
-    {pass added log removed final SI D mixed other "area um2" "power uW"} $rows
+table "Hold buffers by pass (added at its checkpoint, in its log, removed later, left in the final layout; partition scan: of other, those on partition scan inputs)" \
+    {pass added log removed final SI D mixed other "partition scan" "area um2" "power uW"} $rows
 
 set removed_by {}
 dict for {name stage} $gone {
@@ -670,9 +788,9 @@ if {[dict size $removed_by] > 0} {
         [lmap {key names} $removed_by {list $key [llength $names] [join [lrange [lsort -dictionary $names] 0 5] " "]}]
 }
 set rows {}
-foreach category $categories {
-    lappend rows [list $category [lookup $by_pass "all $category" 0] [format %.2f [lookup $area_by $category 0.0]] \
-        [uw [lookup $power_by $category 0.0]]]
+foreach category [concat $categories pscan] {
+    lappend rows [list [expr {$category eq "pscan" ? "of other, partition scan" : $category}] [lookup $by_pass "all $category" 0] \
+        [format %.2f [lookup $area_by $category 0.0]] [uw [lookup $power_by $category 0.0]]]
 }
 table "Hold buffers by what they drive" {drives buffers "area um2" "power uW"} $rows
 
@@ -739,10 +857,22 @@ dict for {pass counts} $logged {
 }
 
 # Report the hops by class, and write each hop
-set classes {"same leaf" "other leaf" "other clock" port "partition pin"}
+set classes {"same leaf" "other leaf" "other clock" lockup port "partition pin"}
 set hop_file [open [file rootname $report_file]_hops.tsv w]
 puts $hop_file [join {class launch capture launch_clock capture_clock hold_buffers other_repeaters \
-    tree_shift_ps tree_func_ps func_shift_ps final_shift_ps final_func_ps} \t]
+    tree_shift_ps tree_func_ps func_shift_ps final_shift_ps final_func_ps lockup_latch} \t]
+
+# Return the worst slack of a hop's endpoints in one table, or none where none is timed
+proc hop_slack {hop table} {
+    set values {}
+    foreach endpoint [lookup $hop endpoints [list [dict get $hop endpoint]]] {
+        set value [expr {$table eq "final_func" ? [final_slack $endpoint] : [slack_at $table $endpoint]}]
+        if {$value ne "none"} {
+            lappend values $value
+        }
+    }
+    return [expr {[llength $values] == 0 ? "none" : [tcl::mathfunc::min {*}$values]}]
+}
 set rows {}
 set class_buffers {}
 foreach class $classes {
@@ -764,9 +894,7 @@ foreach class $classes {
             dict incr buffers [dict get $pass_of $name]
         }
         incr plain_total [dict get $hop plain]
-        set endpoint [dict get $hop endpoint]
-        set values [list [slack_at tree_shift $endpoint] [slack_at tree_func $endpoint] [slack_at func_shift $endpoint] \
-            [slack_at final_shift $endpoint] [final_slack $endpoint]]
+        set values [lmap table {tree_shift tree_func func_shift final_shift final_func} {hop_slack $hop $table}]
         foreach table {tree_shift tree_func func_shift final_shift final_func} value $values {
             if {$value ne "none"} {
                 dict lappend slacks $table $value
@@ -774,7 +902,7 @@ foreach class $classes {
         }
         puts $hop_file [join [list $class [plain [dict get $hop from]] [plain [dict get $hop to]] \
             [lookup $clock_of [dict get $hop from] -] [lookup $clock_of [dict get $hop to] -] \
-            [join $holds ,] [dict get $hop plain] {*}$values] \t]
+            [join $holds ,] [dict get $hop plain] {*}$values [plain [lookup $hop latch -]]] \t]
     }
     if {$count == 0} {
         continue
@@ -794,8 +922,11 @@ table "Scan hops by class, hold slack in ps as worst / median (tree: before repa
 
 set pairs {}
 foreach hop $hops {
-    if {[dict get $hop class] eq "other clock"} {
+    if {[dict get $hop class] in {"other clock" lockup}} {
         set key "[dict get $clock_of [dict get $hop from]] -> [dict get $clock_of [dict get $hop to]]"
+        if {[dict exists $hop latch]} {
+            append key " (latch on [dict get $clock_of [dict get $hop latch]])"
+        }
         dict incr pairs "$key hops"
         dict incr pairs "$key buffers" [llength [dict get $hop holds]]
         dict set pairs "$key" 1
@@ -808,7 +939,7 @@ foreach key [lsort [dict keys $pairs]] {
     }
 }
 if {[llength $rows] > 0} {
-    table "Hops between clocks" {"launch -> capture" hops buffers} $rows
+    table "Hops between clocks, through a lockup latch where one is named" {"launch -> capture" hops buffers} $rows
 }
 
 # Count the leaves of each clock on each chain
@@ -832,6 +963,17 @@ dict for {chain flops} $chains {
     incr clock_changes [expr {[dict size $leaves] - 1}]
 }
 table "Leaves of each clock on each chain" {chain clock flops leaves} $rows
+if {$flow eq "1.2"} {
+    set changes {leaf 0 clock 0}
+    foreach hop $hops {
+        if {[dict get $hop class] eq "other leaf"} {
+            dict incr changes leaf
+        } elseif {[dict get $hop class] in {"other clock" lockup}} {
+            dict incr changes clock
+        }
+    }
+    emit "As stitched, the chains change leaf [dict get $changes leaf] times within a clock and clock [dict get $changes clock] times."
+}
 emit "Ordered by clock and leaf, the chains would change leaf $leaf_changes times and clock $clock_changes times."
 
 # Report the shift pass's buffers against the slack it started from
@@ -863,7 +1005,7 @@ foreach name [dict keys $finals] {
     }
     set worst none
     foreach sink [dict get $sinks_of $name] {
-        if {[lindex $sink 0] in {SI D port macro}} {
+        if {[lindex $sink 0] in {SI D port macro lockup "partition scan"}} {
             set value [slack_at func_shift [plain [lindex $sink 1]]]
             if {$value ne "none" && ($worst eq "none" || $value < $worst)} {
                 set worst $value
@@ -901,7 +1043,7 @@ foreach group [lookup $groups_of route {}] {
             continue
         }
         foreach sink [dict get $sinks_of hold$number] {
-            if {[lindex $sink 0] in {SI D port macro}} {
+            if {[lindex $sink 0] in {SI D port macro lockup "partition scan"}} {
                 dict set endpoints [lindex $sink 1] [lindex $sink 0]
             }
         }
@@ -924,7 +1066,7 @@ foreach group [lookup $groups_of route {}] {
         }
         set func [final_slack $endpoint]
         set shift [slack_at final_shift [plain $endpoint]]
-        set side [expr {$kind eq "SI" ? "SI" : "other"}]
+        set side [expr {$kind in {SI lockup} ? "SI" : "other"}]
         dict incr tally $side
         set func_miss [expr {$func ne "none" && $func - $delay < 0}]
         set shift_miss [expr {$shift ne "none" && $shift - $delay < 0}]
@@ -946,11 +1088,11 @@ table "Endpoints below each group of the route pass's buffers, and those that wo
 
 # Write each hold buffer
 set buffer_file [open [file rootname $report_file]_buffers.tsv w]
-puts $buffer_file [join {name pass master drives area_um2 power_w delay_ps sinks} \t]
+puts $buffer_file [join {name pass master drives area_um2 power_w delay_ps sinks partition_scan} \t]
 foreach name [lsort -dictionary [dict keys $finals]] {
     puts $buffer_file [join [list $name [dict get $pass_of $name] [dict get $finals $name] [dict get $category_of $name] \
-        [format %.4f [dict get $area_of $name]] [dict get $power_of $name] [dict get $delay_of $name] \
-        [join [lmap sink [dict get $sinks_of $name] {plain [lindex $sink 1]}] " "]] \t]
+        [format %.4f [dict get $area_of $name]] [expr {$measured ? [power $name] : "none"}] [dict get $delay_of $name] \
+        [join [lmap sink [dict get $sinks_of $name] {plain [lindex $sink 1]}] " "] [dict get $pscan_of $name]] \t]
 }
 close $buffer_file
 
@@ -959,14 +1101,20 @@ set hold_count [dict size $finals]
 set hold_area [lookup $area_by all 0.0]
 set hold_power [lookup $power_by all 0.0]
 set scan_count [expr {[lookup $by_pass "all SI" 0] + [lookup $by_pass "all mixed" 0]}]
+set scan_area [expr {[lookup $area_by SI 0.0] + [lookup $area_by mixed 0.0]}]
+set scan_power [expr {[lookup $power_by SI 0.0] + [lookup $power_by mixed 0.0]}]
+set wide_count [expr {$scan_count + [lookup $by_pass "all pscan" 0]}]
+set wide_area [expr {$scan_area + [lookup $area_by pscan 0.0]}]
+set wide_power [expr {$scan_power + [lookup $power_by pscan 0.0]}]
 set hop_total [tcl::mathop::+ 0 {*}[lmap hop $hops {llength [dict get $hop holds]}]]
 table "Totals" {item count "area um2" "power uW"} [list \
     [list "standard cells" $cell_count [format %.2f $cell_area] [uw $cell_power]] \
     [list "hold buffers" $hold_count [format %.2f $hold_area] [uw $hold_power]] \
     [list "hold share" [format %.1f%% [expr {100.0 * $hold_count / $cell_count}]] \
-        [format %.1f%% [expr {100.0 * $hold_area / $cell_area}]] [format %.1f%% [expr {100.0 * $hold_power / max($cell_power, 1e-30)}]]] \
-    [list "on scan paths (SI or mixed)" $scan_count [format %.2f [expr {[lookup $area_by SI 0.0] + [lookup $area_by mixed 0.0]}]] \
-        [uw [expr {[lookup $power_by SI 0.0] + [lookup $power_by mixed 0.0]}]]] \
+        [format %.1f%% [expr {100.0 * $hold_area / $cell_area}]] \
+        [expr {$measured ? [format %.1f%% [expr {100.0 * $hold_power / max($cell_power, 1e-30)}]] : "not measured"}]] \
+    [list "on scan paths (SI or mixed)" $scan_count [format %.2f $scan_area] [uw $scan_power]] \
+    [list "and on partition scan pins" $wide_count [format %.2f $wide_area] [uw $wide_power]] \
     [list "on functional paths (D)" [lookup $by_pass "all D" 0] [format %.2f [lookup $area_by D 0.0]] \
         [uw [lookup $power_by D 0.0]]] \
     [list "on other pins" [lookup $by_pass "all other" 0] [format %.2f [lookup $area_by other 0.0]] \
@@ -978,5 +1126,41 @@ table "Totals" {item count "area um2" "power uW"} [list \
 
 close $report
 file rename -force $report_file.new $report_file
+
+# Write the figures that make hold-buffers-compare reads, one per line as key and value
+# Power is in watts, or none where no power table was read.
+set summary [open [file rootname $report_file]_summary.tsv w]
+proc figure {key value} {
+    puts $::summary "$key\t$value"
+}
+proc watts {value} {
+    return [expr {$::measured ? $value : "none"}]
+}
+figure flow $flow
+figure level $level
+figure build $::env(HOLD_BUILD)
+figure power_table $power_file
+figure cells $cell_count
+figure cell_area_um2 [format %.4f $cell_area]
+figure cell_power_w [watts $cell_power]
+figure taps $tap_count
+figure fill_decaps $filler_count
+figure macros $macro_count
+foreach pass [concat $passes all] {
+    foreach category [concat all $categories pscan] {
+        figure "holds $pass $category" [lookup $by_pass "$pass $category" 0]
+    }
+}
+figure hold_area_um2 [format %.4f $hold_area]
+figure hold_power_w [watts $hold_power]
+figure scan_holds $scan_count
+figure scan_area_um2 [format %.4f $scan_area]
+figure scan_power_w [watts $scan_power]
+figure scan_wide_holds $wide_count
+figure scan_wide_area_um2 [format %.4f $wide_area]
+figure scan_wide_power_w [watts $wide_power]
+figure hop_holds $hop_total
+figure lockup_latches [tcl::mathop::+ 0 {*}[lmap {chain items} $elements {llength [lsearch -all -index 0 $items lockup]}]]
+close $summary
 note "report in $report_file, [expr {[clock seconds] - $started}] s"
 note "$level PASS"
