@@ -215,7 +215,7 @@ hold_needs   = $(sort $(addprefix $(HOLD_LEVEL_DIR)/,$(HOLD_SET_$(1)) $(HOLD_COM
                    $(if $(filter 1.1,$(1)),$(HOLD_PASSES)/$(LEVEL)/5_2_tree.def $(HOLD_PASSES)/$(LEVEL)/5_2_func.def)))
 hold_missing = $(or $(filter-out $(wildcard $(call hold_needs,$(1))),$(call hold_needs,$(1))),none)
 
-.PHONY: hold-flow hold-checkpoints hold-buffers hold-buffers-bad
+.PHONY: hold-flow hold-checkpoints hold-buffers hold-buffers-bad hold-buffers-compare
 
 # Name the flow of a build and fail unless its set of files is complete
 hold-flow:
@@ -301,3 +301,32 @@ hold-buffers-bad:
 hold-checkpoints:
 	@echo "hold-checkpoints: not needed for release 1.2, whose scan stage keeps 5_2_scan_stitched and 5_2_scan_func;" \
 	    "for a release 1.1 build run the recipe of 65e52da in a release 1.1 clone and give its folder as HOLD_PASSES"
+
+# Compare two builds level by level
+# BEFORE and AFTER are build folders. Each side's power tables come from the sign-off output
+# folder BEFORE_SIGNOFF or AFTER_SIGNOFF (signoff/<level>/power/instances.tsv in it), which is
+# none where sign-off has not run, and a release 1.1 side takes its tree and functional pass
+# from BEFORE_PASSES or AFTER_PASSES.
+BEFORE_SIGNOFF ?= $(BEFORE)/signoff
+AFTER_SIGNOFF  ?= $(AFTER)/signoff
+BEFORE_PASSES  ?= $(BEFORE)
+AFTER_PASSES   ?= $(AFTER)
+COMPARE_DIR    ?= build/hold_buffers/compare
+COMPARE_LEVELS ?= ndc_band ndc_top
+hold-buffers-compare:
+	@test -n "$(BEFORE)" -a -n "$(AFTER)" || { echo "$@: FAIL give BEFORE=<build folder> AFTER=<build folder>"; exit 1; }
+	@for level in $(COMPARE_LEVELS); do \
+	    for side in before:$(BEFORE):$(BEFORE_SIGNOFF):$(BEFORE_PASSES) after:$(AFTER):$(AFTER_SIGNOFF):$(AFTER_PASSES); do \
+	        IFS=: read name folder signoff passes <<< "$$side"; \
+	        power=$$( [ "$$signoff" = none ] && echo none || echo $$signoff/$$level/power/instances.tsv ); \
+	        echo "$@: $$level $$name, $$folder, power $$power"; \
+	        mkdir -p $(COMPARE_DIR)/$$name; \
+	        env -u HOLD_FLOW -u HOLD_TREE -u HOLD_FUNC -u HOLD_CHAINS -u HOLD_DIR $(LEVEL_MAKE) --no-print-directory \
+	            LEVEL=$$level HOLD_BUILD=$$folder HOLD_PASSES=$$passes HOLD_POWER=$$power \
+	            HOLD_DIR=$(COMPARE_DIR)/$$name/$$level hold-buffers > $(COMPARE_DIR)/$$name/$$level.log 2>&1 \
+	            || { tail -5 $(COMPARE_DIR)/$$name/$$level.log; exit 1; }; \
+	        grep -E '^hold-buffers: (release|.* took)' $(COMPARE_DIR)/$$name/$$level.log; \
+	    done; \
+	done
+	python3 $(CHECKS_DIR)/hold_compare.py --before $(COMPARE_DIR)/before --after $(COMPARE_DIR)/after \
+	    --levels "$(COMPARE_LEVELS)" --out $(COMPARE_DIR)/compare.rpt
