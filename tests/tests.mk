@@ -143,9 +143,11 @@ mode-change-checks: mode-change mode-change-bad mode-change-sweep
 .PHONY: lockstep lockstep-bad
 export SIM_RTL
 
-# Run every testbench run on release 1.1 and release 1.0 in lock step
+# Run every testbench run on the working tree and a reference release in lock step
+# LOCKSTEP_REFERENCE names the reference's commit, release 1.0 unless given.
+LOCKSTEP_REFERENCE ?= 3fa0ad2
 lockstep:
-	python3 tests/lockstep/run_lockstep.py --out $(SIM_DIR)/lockstep
+	python3 tests/lockstep/run_lockstep.py --out $(SIM_DIR)/lockstep_$(LOCKSTEP_REFERENCE) --reference $(LOCKSTEP_REFERENCE)
 
 # Show the lock-step run failing when the active set's clock gate loses apply_q
 # Exit status 1 means mismatches were found. Any other failure means the run could not compare.

@@ -93,12 +93,12 @@ def write_copy(out, copies):
     return files
 
 
-def make(out, doctor_name=None):
-    """Write both copies under out and return their file lists, 1.0 first."""
-    old_sources = release_sources(RELEASE_1_0)
-    old_names, old_copies = prefixed(old_sources, "r10_", f"commit {RELEASE_1_0}")
+def make(out, doctor_name=None, reference=RELEASE_1_0):
+    """Write both copies under out and return their file lists, the reference first."""
+    old_sources = release_sources(reference)
+    old_names, old_copies = prefixed(old_sources, "r10_", f"commit {reference}")
     old_files = write_copy(out / "release_1_0", old_copies)
-    print(f"make_reference: release 1.0 from commit {RELEASE_1_0}: {len(old_files)} files, "
+    print(f"make_reference: reference from commit {reference}: {len(old_files)} files, "
           f"{len(old_names)} modules and packages prefixed r10_")
 
     new_sources = release_sources(None)
@@ -121,8 +121,9 @@ def main():
     parser = argparse.ArgumentParser(description="write prefixed copies of release 1.0 and of the current RTL")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--doctor", choices=sorted(DOCTORS), help="break one gate enable in the 1.1 copy")
+    parser.add_argument("--reference", default=RELEASE_1_0, help="commit of the reference release")
     args = parser.parse_args()
-    make(args.out.resolve(), args.doctor)
+    make(args.out.resolve(), args.doctor, args.reference)
 
 
 if __name__ == "__main__":

@@ -111,6 +111,8 @@ def main():
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--runs", nargs="*", default=[], help="bench runs to take, all when none is named")
     parser.add_argument("--doctor", choices=sorted(make_reference.DOCTORS), help="break one gate enable in 1.1")
+    parser.add_argument("--reference", default=make_reference.RELEASE_1_0,
+                        help="commit of the reference release, release 1.0 unless given")
     args = parser.parse_args()
     out = args.out.resolve()
     out.mkdir(parents=True, exist_ok=True)
@@ -118,7 +120,7 @@ def main():
 
     # Write both copies and the file list
     check_ports()
-    old_files, new_files = make_reference.make(out, args.doctor)
+    old_files, new_files = make_reference.make(out, args.doctor, args.reference)
     design = json.loads(DESIGN.read_text())
     bench_files = [ROOT / name for name in design["bench"]["files"]]
     for path in MODELS + bench_files + [WRAPPER]:
