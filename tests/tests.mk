@@ -25,18 +25,47 @@ $(SIM_DIR)/cells/cells_%.v: $(wildcard $(ASAP7_CELLS)/*.v)
 
 .PHONY: scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad
 
+# Build folder and chain report of the scan simulations
+# Release 1.1's layouts carry 5_1_scan_chains.rpt instead.
+SCAN_BUILD ?= build
+CHAIN_REPORT ?= 5_2_scan_chains.rpt
+SCAN_ARGS = --cells $(CELL_MODELS) --build $(SCAN_BUILD) --chain-report $(CHAIN_REPORT)
+
 # Scan shift through every chain of the level
 scan-shift: $(CELL_MODELS)
-	python3 tests/scan/scan_shift.py --level $(LEVEL) --out $(SIM_DIR)/$(LEVEL)/scan --cells $(CELL_MODELS)
+	python3 tests/scan/scan_shift.py --level $(LEVEL) --out $(SIM_DIR)/$(LEVEL)/scan $(SCAN_ARGS)
 
-# Show the scan shift failing on a partition netlist with two broken chains
+# Show the scan shift failing on partition netlists with broken chains and lockup latches
+# Each doctored run must end with exit status 1, the judged failure, and print its expected verdicts. A lockup
+# latch on the wrong clock or phase shifts right in a zero-delay simulation, so only the wiring check sees it.
+SHIFT_BAD_break-chains     := 'chain +0 .* none .* FAIL' 'chain +1 .* 1279 .* FAIL'
+SHIFT_BAD_break-lockups    := 'chain 0 .* connections FAIL' 'chain 1 .* connections FAIL' 'chain +0 .* none .* FAIL' \
+                              'chain +1 .* none .* FAIL'
+SHIFT_BAD_bypass-lockups   := 'chain 0 .* connections FAIL' 'chain 1 .* connections FAIL' 'scan_lockup_[0-9_]+ is not in the netlist'
+SHIFT_BAD_misclock-lockups := 'chain 0 .* connections FAIL' 'chain 1 .* connections FAIL' 'not on .* ahead of it' \
+                              'not a latch transparent while its clock is low'
 scan-shift-bad: $(CELL_MODELS)
-	if python3 tests/scan/scan_shift.py --level $(LEVEL) --out $(SIM_DIR)/$(LEVEL)/scan_bad --cells $(CELL_MODELS) \
-	        --break-chains; then \
-	    echo "scan-shift-bad: the simulation passed a doctored netlist"; exit 1; \
-	else \
-	    echo "scan-shift-bad: the simulation failed on the doctored netlist, as it must"; \
-	fi
+	@mkdir -p $(SIM_DIR)/$(LEVEL)/scan_bad
+	@for doctor in break-chains break-lockups bypass-lockups misclock-lockups; do \
+	    log=$(SIM_DIR)/$(LEVEL)/scan_bad/$$doctor.log; \
+	    echo "scan-shift-bad: --$$doctor, log $$log"; \
+	    status=0; python3 tests/scan/scan_shift.py --level $(LEVEL) --out $(SIM_DIR)/$(LEVEL)/scan_bad/$$doctor \
+	        $(SCAN_ARGS) --$$doctor > $$log 2>&1 || status=$$?; \
+	    grep -v ' shifts$$' $$log | tail -12; \
+	    if [ $$status -ne 1 ]; then \
+	        echo "scan-shift-bad: --$$doctor ended with status $$status, not the judged failure"; exit 1; \
+	    fi; \
+	    case $$doctor in \
+	        break-chains) patterns=($(SHIFT_BAD_break-chains));; \
+	        break-lockups) patterns=($(SHIFT_BAD_break-lockups));; \
+	        bypass-lockups) patterns=($(SHIFT_BAD_bypass-lockups));; \
+	        misclock-lockups) patterns=($(SHIFT_BAD_misclock-lockups));; \
+	    esac; \
+	    for pattern in "$${patterns[@]}"; do \
+	        grep -Eq "$$pattern" $$log || { echo "scan-shift-bad: no '$$pattern' in $$log"; exit 1; }; \
+	    done; \
+	done
+	@echo "scan-shift-bad: the scan shift failed on every doctored netlist, as it must"
 
 # Reset from an unknown state, then traffic, with every control output known
 # RST_S_LAG moves the fall of the partition's rst_s relative to div_rst.

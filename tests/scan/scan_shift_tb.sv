@@ -122,6 +122,53 @@ module scan_shift_driver #(
 
 endmodule
 
+// Lockup latch model of each threshold voltage
+// The chains rely on DLLx1 following D while CLK is low and holding while CLK is high.
+module lockup_latch_model_check;
+
+    logic clock;
+    logic data;
+    logic [2:0] q;
+    string names [3] = '{"DLLx1_ASAP7_75t_R", "DLLx1_ASAP7_75t_L", "DLLx1_ASAP7_75t_SL"};
+
+    DLLx1_ASAP7_75t_R rvt (.D(data), .CLK(clock), .Q(q[0]));
+    DLLx1_ASAP7_75t_L lvt (.D(data), .CLK(clock), .Q(q[1]));
+    DLLx1_ASAP7_75t_SL slvt (.D(data), .CLK(clock), .Q(q[2]));
+
+    initial begin
+        automatic int errors [3] = '{0, 0, 0};
+
+        // Open with the clock low, then close with each data value held
+        for (int round = 0; round < 4; round++) begin
+            logic held;
+            held = 1'(round & 1);
+            clock = 1'b0;
+            data = held;
+            #1;
+            for (int index = 0; index < 3; index++) begin
+                errors[index] += (q[index] !== held);
+            end
+            clock = 1'b1;
+            #1;
+            data = ~held;
+            #1;
+            for (int index = 0; index < 3; index++) begin
+                errors[index] += (q[index] !== held);
+            end
+            clock = 1'b0;
+            #1;
+            for (int index = 0; index < 3; index++) begin
+                errors[index] += (q[index] !== ~held);
+            end
+        end
+        for (int index = 0; index < 3; index++) begin
+            $display("latch model: %s transparent while CLK is low and holding while it is high, %0d errors %s",
+                names[index], errors[index], errors[index] == 0 ? "PASS" : "FAIL");
+        end
+    end
+
+endmodule
+
 // Partition in shift mode
 // The clk_s pin carries the scan clock, and resets and data pins are held quiet.
 module scan_shift_band_tb;
@@ -129,6 +176,8 @@ module scan_shift_band_tb;
     logic       scan_clk;
     logic [1:0] scan_in;
     logic [1:0] scan_out;
+
+    lockup_latch_model_check latch_model ();
 
     scan_shift_driver #(
         .CHAINS(2)
@@ -173,6 +222,8 @@ module scan_shift_top_tb;
     logic       scan_clk;
     logic [9:0] scan_in;
     logic [9:0] scan_out;
+
+    lockup_latch_model_check latch_model ();
 
     scan_shift_driver #(
         .CHAINS(10)
