@@ -340,7 +340,7 @@ signoff:
 	signoff run signoff/ndc_band.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/ndc_top.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(LEVEL_MAKE) LEVEL=ndc_band scan-shift scan-capture reset-xcheck || status=1; \
-	$(LEVEL_MAKE) LEVEL=ndc_top scan-shift reset-xcheck || status=1; \
+	$(LEVEL_MAKE) LEVEL=ndc_top scan-shift scan-capture reset-xcheck || status=1; \
 	$(MAKE) flat-timing check-targets crossing-report || status=1; \
 	exit $$status
 

@@ -88,16 +88,16 @@ reset-xcheck-bad: $(CELL_MODELS)
 
 .PHONY: scan-capture scan-capture-bad
 
-# Capture through the coefficient and packing gates of the partition
+# Capture through every clock gate of the level
 scan-capture: $(CELL_MODELS)
-	python3 tests/scan/scan_capture.py --out $(SIM_DIR)/capture --cells $(CELL_MODELS)
+	python3 tests/scan/scan_capture.py --level $(LEVEL) --out $(SIM_DIR)/capture/$(LEVEL) $(SCAN_ARGS)
 
-# Show the capture failing when both gates have their enable tied low
+# Show the capture failing when every gate of the level has its enable tied low
 # Exit status 1 is the judged failure, and anything else means the run itself broke.
 scan-capture-bad: $(CELL_MODELS)
 	status=0; \
-	python3 tests/scan/scan_capture.py --out $(SIM_DIR)/capture/doctored --cells $(CELL_MODELS) --tie-enable \
-	    || status=$$?; \
+	python3 tests/scan/scan_capture.py --level $(LEVEL) --out $(SIM_DIR)/capture/$(LEVEL)/doctored $(SCAN_ARGS) \
+	    --tie-enable || status=$$?; \
 	if [ $$status -eq 0 ]; then \
 	    echo "scan-capture-bad: the capture passed a doctored netlist"; exit 1; \
 	elif [ $$status -ne 1 ]; then \
