@@ -291,24 +291,35 @@ define pnr_stage
 	@echo "flow: $(1) took $$(( $$(date +%s) - $$(cat $(LOG_DIR)/$(2).start) )) s"
 endef
 
-# Floorplan and scan targets
-check-floorplan: $(PLACE).odb
-	$(PNR_RUN) $(FLOW_DIR)/checks/floorplan_check.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log
+# Floorplan, scan and chain targets on the stitched layout
+check-floorplan: $(SCAN).odb
+	CHECK_DEF=$(SCAN).def $(PNR_RUN) $(FLOW_DIR)/checks/floorplan_check.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log
 
-# Show the check failing on a doctored copy of the placed layout
-check-floorplan-bad: $(PLACE).odb
+# Show the check failing on doctored copies of the stitched layout
+# The first copy breaks every rule but the chain count, and the second cuts a chain off its scan output.
+FLOORPLAN_BAD := 'utilization +FAIL' 'pin-sides +FAIL' 'keep-outs +FAIL' 'chain-crossings +FAIL' \
+                 'chain-lockups +FAIL' 'chain-ends +FAIL' 'chain-order +FAIL' 'chain-balance +FAIL' 'chain-cover +FAIL'
+FLOORPLAN_CUT := chain-count +FAIL .* stops at
+check-floorplan-bad: $(SCAN).odb
 	@mkdir -p $(BUILD_DIR)/doctored
-	python3 $(FLOW_DIR)/checks/doctor_def.py $(PLACE).def $(BUILD_DIR)/doctored/4_place.def
+	python3 $(FLOW_DIR)/checks/doctor_def.py $(SCAN).def $(BUILD_DIR)/doctored/scan.def
 	python3 $(FLOW_DIR)/checks/doctor_def.py --crowd $(FLOORPLAN).def $(BUILD_DIR)/doctored/2_floorplan.def
-	status=0; CHECK_DEF=$(BUILD_DIR)/doctored/4_place.def START_DEF=$(BUILD_DIR)/doctored/2_floorplan.def \
+	python3 $(FLOW_DIR)/checks/doctor_def.py --cut $(SCAN).def $(BUILD_DIR)/doctored/scan_cut.def
+	status=0; CHECK_DEF=$(BUILD_DIR)/doctored/scan.def START_DEF=$(BUILD_DIR)/doctored/2_floorplan.def \
 	    $(PNR_RUN) $(FLOW_DIR)/checks/floorplan_check.tcl > $(LOG_DIR)/check_floorplan_bad.log 2>&1 || status=$$?; \
-	    cat $(LOG_DIR)/check_floorplan_bad.log; \
+	    grep '^check:' $(LOG_DIR)/check_floorplan_bad.log; \
 	    if [ $$status -eq 0 ]; then echo "check-floorplan-bad: the check passed a doctored layout"; exit 1; fi
-	for verdict in 'utilization +FAIL' 'pin-sides +FAIL' 'keep-outs +FAIL'; do \
+	for verdict in $(FLOORPLAN_BAD); do \
 	    grep -Eq "check: $$verdict" $(LOG_DIR)/check_floorplan_bad.log || \
 	        { echo "check-floorplan-bad: no '$$verdict' on the doctored layout"; exit 1; }; \
 	done
-	@echo "check-floorplan-bad: the check failed on the doctored layout, as it must"
+	status=0; CHECK_DEF=$(BUILD_DIR)/doctored/scan_cut.def \
+	    $(PNR_RUN) $(FLOW_DIR)/checks/floorplan_check.tcl > $(LOG_DIR)/check_floorplan_cut.log 2>&1 || status=$$?; \
+	    grep '^check:.*chain' $(LOG_DIR)/check_floorplan_cut.log; \
+	    if [ $$status -eq 0 ]; then echo "check-floorplan-bad: the check passed a cut chain"; exit 1; fi
+	grep -Eq "check: $(FLOORPLAN_CUT)" $(LOG_DIR)/check_floorplan_cut.log || \
+	    { echo "check-floorplan-bad: no '$(FLOORPLAN_CUT)' on the cut chain"; exit 1; }
+	@echo "check-floorplan-bad: the check failed on both doctored layouts, as it must"
 
 # Small layout pictures for the documents, at 0.2 um a pixel unless DOC_RESOLUTION says
 DOC_RESOLUTION ?= 0.2

@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(LEVEL_DIR)/targets.tcl
-set def_file $::env(BUILD_DIR)/4_place.def
+set def_file $::env(BUILD_DIR)/5_2_scan.def
 if {[info exists ::env(CHECK_DEF)]} {
     set def_file $::env(CHECK_DEF)
 }
@@ -19,9 +19,9 @@ set failures 0
 # Report one check and count it when it fails
 proc verdict {name passed detail} {
     if {$passed} {
-        puts [format "check: %-14s pass  %s" $name $detail]
+        puts [format "check: %-16s pass  %s" $name $detail]
     } else {
-        puts [format "check: %-14s FAIL  %s" $name $detail]
+        puts [format "check: %-16s FAIL  %s" $name $detail]
         incr ::failures
     }
 }
@@ -342,8 +342,273 @@ foreach inst $cells {
 verdict scan-flops [expr {$plain == 0 && $scan > 0 && $loose == 0}] \
     "$scan scan flops, $plain plain flops, $loose with an open scan pin"
 
+# Find each register's functional clock
+# The timer gives the clocks that reach each register in the functional mode. The divider registers drive
+# clock nets and keep their own scan input, so they belong to no chain.
+load_libraries SS
+read_constraints $::env(SDC_FILE)
+set register_clock {}
+foreach clock [all_clocks] {
+    foreach cell [all_registers -clock $clock -edge_triggered] {
+        dict lappend register_clock [get_full_name $cell] [get_name $clock]
+    }
+}
+set dividers {}
+foreach clock [all_clocks] {
+    if {[get_property $clock is_generated]} {
+        foreach pin [get_fanin -to [get_property $clock sources] -flat -startpoints_only] {
+            lappend dividers [get_full_name [get_cells -of_objects $pin]]
+        }
+    }
+}
+
+proc timing_name {inst} {
+    return [string map {\\ {}} [$inst getName]]
+}
+
+proc clock_of {inst} {
+    set name [timing_name $inst]
+    if {![dict exists $::register_clock $name]} {
+        return "no clock"
+    }
+    set clocks [lsort -unique [dict get $::register_clock $name]]
+    return [expr {[llength $clocks] == 1 ? [lindex $clocks 0] : [join $clocks +]}]
+}
+
+proc clock_net {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    return [expr {$net eq "NULL" ? "none" : [$net getName]}]
+}
+
+# Follow a net through buffers and inverters to the scan inputs, latch inputs and ports that it reaches
+proc scan_sinks {net} {
+    set sinks {}
+    set nets [list $net]
+    set seen {}
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[dict exists $seen $net]} {
+            continue
+        }
+        dict set seen $net 1
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] in $::scan_outputs} {
+                lappend sinks [list port [$bterm getName]]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match SDF* $master] && $pin eq "SI"} {
+                lappend sinks [list flop $inst]
+            } elseif {[regexp {^(DLL|DHL)} $master] && $pin eq "D"} {
+                lappend sinks [list latch $inst]
+            } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $sinks
+}
+
+set scan_outputs [lmap ports $scan_chain_ports {lindex $ports 1}]
+
+# Trace each chain from its scan input
+# A chain is a list of flops and latches. Tracing stops at a scan output, at a fork, at a loop or where
+# nothing is reached.
+set chains {}
+set trace_faults {}
+set visits {}
+foreach ports $scan_chain_ports {
+    lassign $ports scan_in scan_out
+    set bterm [$block findBTerm $scan_in]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        lappend trace_faults "$scan_in is not in the layout"
+        lappend chains {}
+        continue
+    }
+    set chain {}
+    set on_chain {}
+    set net [$bterm getNet]
+    set ending ""
+    while {$ending eq ""} {
+        set sinks [scan_sinks $net]
+        if {[llength $sinks] == 0} {
+            set ending "stops at [$net getName], which reaches no scan input"
+        } elseif {[llength $sinks] > 1} {
+            set ending "forks at [$net getName] to [join [lmap sink $sinks {expr {[lindex $sink 0] eq "port" ? [lindex $sink 1] : [[lindex $sink 1] getName]}}] {, }]"
+        } else {
+            lassign [lindex $sinks 0] kind target
+            if {$kind eq "port"} {
+                set ending [expr {$target eq $scan_out ? "done" : "ends on $target, not $scan_out"}]
+            } elseif {[dict exists $on_chain $target]} {
+                set ending "loops back to [$target getName]"
+            } else {
+                lappend chain [list $kind $target]
+                dict set on_chain $target 1
+                dict incr visits [$target getName]
+                set net [[$target findITerm [expr {$kind eq "flop" ? "QN" : "Q"}]] getNet]
+                if {$net eq "NULL"} {
+                    set ending "stops at [$target getName], whose output is open"
+                }
+            }
+        }
+    }
+    if {$ending ne "done"} {
+        lappend trace_faults "$scan_in [string trim $ending]"
+    }
+    lappend chains $chain
+    set flops [llength [lsearch -all -index 0 $chain flop]]
+    puts "check: $scan_in to $scan_out, $flops flops and [expr {[llength $chain] - $flops}] latches,\
+        [expr {$ending eq "done" ? "complete" : $ending}]"
+}
+
+proc describe_runs {runs} {
+    set text [join [lmap run [lrange $runs 0 5] {join $run { }}] {, }]
+    if {[llength $runs] > 6} {
+        append text " and [expr {[llength $runs] - 6}] more runs"
+    }
+    return $text
+}
+
+# Walk each chain as hops between flops, with the latches between them
+set crossings {}
+set extra_latches {}
+set wrong_ends {}
+set wrong_order {}
+set lengths {}
+foreach chain $chains ports $scan_chain_ports {
+    set scan_in [lindex $ports 0]
+    set flops {}
+    set between {}
+    set hops {}
+    set lead {}
+    foreach element $chain {
+        lassign $element kind inst
+        if {$kind eq "latch"} {
+            lappend between $inst
+            continue
+        }
+        if {[llength $flops] == 0} {
+            set lead $between
+        } else {
+            lappend hops [list [lindex $flops end] $inst $between]
+        }
+        lappend flops $inst
+        set between {}
+    }
+    lappend lengths [llength $flops]
+    foreach latch [concat $lead $between] {
+        lappend extra_latches "[$latch getName] on $scan_in lies outside any hop between flops"
+    }
+
+    # Judge each hop
+    foreach hop $hops {
+        lassign $hop launch capture latches
+        set from [clock_of $launch]
+        set to [clock_of $capture]
+        set where "[$launch getName] ($from) to [$capture getName] ($to)"
+        if {$from eq $to} {
+            if {[llength $latches] > 0} {
+                lappend extra_latches "[llength $latches] latches between $where"
+            }
+            continue
+        }
+        if {[llength $latches] != 1} {
+            lappend crossings "[llength $latches] lockup latches between $where"
+            continue
+        }
+        set latch [lindex $latches 0]
+        if {![string match DLL* [[$latch getMaster] getName]]} {
+            lappend crossings "[$latch getName] between $where is a [[$latch getMaster] getName], not open while its clock is low"
+        } elseif {[clock_net $latch] ne [clock_net $launch]} {
+            lappend crossings "[$latch getName] between $where is clocked by [clock_net $latch], not [clock_net $launch]"
+        }
+    }
+
+    # Judge the ends and the order of the runs
+    if {[llength $flops] > 0} {
+        foreach end [list [lindex $flops 0] [lindex $flops end]] {
+            if {[clock_of $end] ni $scan_port_clocks} {
+                lappend wrong_ends "$scan_in ends on [$end getName] of [clock_of $end]"
+            } elseif {[string match *.meta* [timing_name $end]]} {
+                lappend wrong_ends "$scan_in ends on the synchronizer stage [$end getName]"
+            }
+        }
+    }
+    set runs {}
+    foreach flop $flops {
+        if {[lindex $runs end 0] ne [clock_of $flop]} {
+            lappend runs [list [clock_of $flop] 0]
+        }
+        lset runs end 1 [expr {[lindex $runs end 1] + 1}]
+    }
+    set position 0
+    foreach run $runs {
+        set found [lsearch -start $position -exact $scan_run_order [lindex $run 0]]
+        if {$found < 0} {
+            lappend wrong_order "$scan_in runs [describe_runs $runs], not in the order $scan_run_order"
+            break
+        }
+        set position [expr {$found + 1}]
+    }
+    puts "check: $scan_in runs [describe_runs $runs]"
+}
+
+# Count the scan flops on and off the chains
+set off_chain 0
+set repeated 0
+set first_off ""
+foreach inst $cells {
+    if {![string match SDF* [[$inst getMaster] getName]] || [timing_name $inst] in $dividers} {
+        continue
+    }
+    set count [expr {[dict exists $visits [$inst getName]] ? [dict get $visits [$inst getName]] : 0}]
+    if {$count == 0} {
+        incr off_chain
+        if {$first_off eq ""} {
+            set first_off [$inst getName]
+        }
+    } elseif {$count > 1} {
+        incr repeated
+    }
+}
+
+# Report one verdict for each chain rule
+proc first_of {faults} {
+    return [expr {[llength $faults] > 0 ? ", first: [lindex $faults 0]" : ""}]
+}
+set complete [expr {[llength $trace_faults] == 0}]
+set partial [expr {$complete ? "" : ", judged on incomplete chains"}]
+verdict chain-count [expr {$complete && [llength $chains] == 2}] \
+    "[llength $chains] chains traced from [join [lmap ports $scan_chain_ports {lindex $ports 0}] {, }],\
+    [llength $trace_faults] incomplete[first_of $trace_faults]"
+verdict chain-crossings [expr {$complete && [llength $crossings] == 0}] \
+    "[llength $crossings] changes of clock without one lockup latch on the launching clock net[first_of $crossings]$partial"
+verdict chain-lockups [expr {$complete && [llength $extra_latches] == 0}] \
+    "[llength $extra_latches] latches inside a clock's run[first_of $extra_latches]$partial"
+verdict chain-ends [expr {$complete && [llength $wrong_ends] == 0}] \
+    "chain ends on [join $scan_port_clocks { or }] registers, [llength $wrong_ends] wrong[first_of $wrong_ends]$partial"
+verdict chain-order [expr {$complete && [llength $wrong_order] == 0}] \
+    "runs in the order [join $scan_run_order {, }], [llength $wrong_order] chains out of order[first_of $wrong_order]$partial"
+set spread [expr {[llength $lengths] > 0 ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : 0}]
+verdict chain-balance [expr {$complete && [llength $lengths] == 2 && $spread <= 1}] \
+    "lengths [join $lengths {, }] flops, spread $spread, limit 1$partial"
+verdict chain-cover [expr {$complete && $off_chain == 0 && $repeated == 0}] \
+    "[tcl::mathfunc::max 0 {*}[dict values $visits]] visits at most, $off_chain scan flops on no chain,\
+    $repeated on more than one, [llength $dividers] dividers left out[expr {$first_off ne "" ? ", first off $first_off" : ""}]$partial"
+
 if {$failures > 0} {
-    puts "check: $failures of 6 checks failed"
+    puts "check: $failures of 13 checks failed"
     exit 1
 }
-puts "check: all 6 checks passed"
+puts "check: all 13 checks passed"

@@ -36,3 +36,10 @@ set supply_pin_layer M5
 # Every register a scan flop
 set scan_masters {SDFH*}
 set plain_flop_masters {DFFHQN* DFFHQx4* DFFLQ*}
+
+# Scan chains
+# Each entry is a chain's scan input and output. The chains end on port-clock registers and run their
+# clocks in this order, with a lockup latch at each change.
+set scan_chain_ports {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
+set scan_port_clocks {clk_s}
+set scan_run_order {clk_s clk_h clk_s}

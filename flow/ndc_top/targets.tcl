@@ -44,3 +44,10 @@ set supply_pin_layer M9
 # Every register a scan flop
 set scan_masters {SDFH*}
 set plain_flop_masters {DFFHQN* DFFHQx4* DFFLQ*}
+
+# Scan chains of the top's own registers
+# Each entry is a chain's scan input and output. The chains end on port-clock registers and run their
+# clocks in this order, with a lockup latch at each change. Ports 7:0 carry the partitions' chains.
+set scan_chain_ports {{scan_in[8] scan_out[8]} {scan_in[9] scan_out[9]}}
+set scan_port_clocks {clk_s pclk}
+set scan_run_order {pclk clk_s clk_h clk_q clk_s}
