@@ -35,7 +35,7 @@ SCAN_ARGS = --cells $(CELL_MODELS) --build $(SCAN_BUILD) --chain-report $(CHAIN_
 scan-shift: $(CELL_MODELS)
 	python3 tests/scan/scan_shift.py --level $(LEVEL) --out $(SIM_DIR)/$(LEVEL)/scan $(SCAN_ARGS)
 
-# Show the scan shift failing on partition netlists with broken chains and lockup latches
+# Show the scan shift failing on doctored partition netlists and on a doctored latch model
 # Each doctored run must end with exit status 1, the judged failure, and print its expected verdicts. A lockup
 # latch on the wrong clock or phase shifts right in a zero-delay simulation, so only the wiring check sees it.
 SHIFT_BAD_break-chains     := 'chain +0 .* none .* FAIL' 'chain +1 .* 1279 .* FAIL'
@@ -44,28 +44,38 @@ SHIFT_BAD_break-lockups    := 'chain 0 .* connections FAIL' 'chain 1 .* connecti
 SHIFT_BAD_bypass-lockups   := 'chain 0 .* connections FAIL' 'chain 1 .* connections FAIL' 'scan_lockup_[0-9_]+ is not in the netlist'
 SHIFT_BAD_misclock-lockups := 'chain 0 .* connections FAIL' 'chain 1 .* connections FAIL' 'not on .* ahead of it' \
                               'not a latch transparent while its clock is low'
-scan-shift-bad: $(CELL_MODELS)
+SHIFT_BAD_latch-model      := 'latch model: DLLx1_ASAP7_75t_R .* FAIL' 'lockup latch model FAIL'
+
+# Cell models whose lockup latch opens while its clock is high
+BAD_CELL_MODELS := $(subst /cells/,/cells_bad/,$(CELL_MODELS))
+$(SIM_DIR)/cells_bad/%.v: $(SIM_DIR)/cells/%.v
+	@mkdir -p $(@D)
+	sed '/^module DLLx1_/,/^endmodule/ s/not (int_fwire_clk, delayed_CLK)/buf (int_fwire_clk, delayed_CLK)/' $< > $@
+
+scan-shift-bad: $(CELL_MODELS) $(BAD_CELL_MODELS)
 	@mkdir -p $(SIM_DIR)/$(LEVEL)/scan_bad
-	@for doctor in break-chains break-lockups bypass-lockups misclock-lockups; do \
+	@for doctor in break-chains break-lockups bypass-lockups misclock-lockups latch-model; do \
 	    log=$(SIM_DIR)/$(LEVEL)/scan_bad/$$doctor.log; \
-	    echo "scan-shift-bad: --$$doctor, log $$log"; \
+	    echo "scan-shift-bad: $$doctor, log $$log"; \
+	    case $$doctor in \
+	        break-chains) options="$(SCAN_ARGS) --break-chains"; patterns=($(SHIFT_BAD_break-chains));; \
+	        break-lockups) options="$(SCAN_ARGS) --break-lockups"; patterns=($(SHIFT_BAD_break-lockups));; \
+	        bypass-lockups) options="$(SCAN_ARGS) --bypass-lockups"; patterns=($(SHIFT_BAD_bypass-lockups));; \
+	        misclock-lockups) options="$(SCAN_ARGS) --misclock-lockups"; patterns=($(SHIFT_BAD_misclock-lockups));; \
+	        latch-model) options="$(subst --cells $(CELL_MODELS),--cells $(BAD_CELL_MODELS),$(SCAN_ARGS))"; \
+	            patterns=($(SHIFT_BAD_latch-model));; \
+	    esac; \
 	    status=0; python3 tests/scan/scan_shift.py --level $(LEVEL) --out $(SIM_DIR)/$(LEVEL)/scan_bad/$$doctor \
-	        $(SCAN_ARGS) --$$doctor > $$log 2>&1 || status=$$?; \
+	        $$options > $$log 2>&1 || status=$$?; \
 	    grep -v ' shifts$$' $$log | tail -12; \
 	    if [ $$status -ne 1 ]; then \
-	        echo "scan-shift-bad: --$$doctor ended with status $$status, not the judged failure"; exit 1; \
+	        echo "scan-shift-bad: $$doctor ended with status $$status, not the judged failure"; exit 1; \
 	    fi; \
-	    case $$doctor in \
-	        break-chains) patterns=($(SHIFT_BAD_break-chains));; \
-	        break-lockups) patterns=($(SHIFT_BAD_break-lockups));; \
-	        bypass-lockups) patterns=($(SHIFT_BAD_bypass-lockups));; \
-	        misclock-lockups) patterns=($(SHIFT_BAD_misclock-lockups));; \
-	    esac; \
 	    for pattern in "$${patterns[@]}"; do \
 	        grep -Eq "$$pattern" $$log || { echo "scan-shift-bad: no '$$pattern' in $$log"; exit 1; }; \
 	    done; \
 	done
-	@echo "scan-shift-bad: the scan shift failed on every doctored netlist, as it must"
+	@echo "scan-shift-bad: the scan shift failed on every doctored netlist and model, as it must"
 
 # Reset from an unknown state, then traffic, with every control output known
 # RST_S_LAG moves the fall of the partition's rst_s relative to div_rst.
