@@ -8,9 +8,17 @@ SYNTH_WORDS   = $(TOP) $(SYNTH_VTS)
 # Place and route with OpenROAD commands
 PNR_RUN = laypnr -no_init -no_splash -threads $(THREADS) -exit
 
+# Line of the router's log that counts the hold buffers of one repair call
+PNR_HOLD_BUFFERS = Inserted ([0-9]+) hold buffers
+
 # Options of the router's own tree builder
 # Without a bound the builder spends skew on timing, and the partition allows 20 ps.
 CTS_ARGS = -max_skew 15
+
+# Options of the router's hold repair
+# Without them the repair also pads ends that meet the margin narrowly and aims past the
+# margin, which put thousands of buffers on paths that met.
+HOLD_REPAIR_ARGS = -hold_missed_only -hold_beyond 0
 
 # Simulation
 # The simulator takes every core for its build and its run unless told, so a run is held to
