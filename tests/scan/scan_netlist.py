@@ -24,7 +24,6 @@ OLD_REPORT_HEADER = "chain position flop clock inverted x_um y_um"
 PASS_CELLS = re.compile(r"^(BUF|HB)")
 INVERTING_CELLS = re.compile(r"^INV")
 LOCKUP_CELLS = re.compile(r"^DLL")
-LATCH_CELLS = re.compile(r"^(DLL|DHL)")
 FLOP_CELLS = re.compile(r"^SDF")
 
 
@@ -72,22 +71,11 @@ def read_report(report):
     return result
 
 
-def read_chains(report):
-    """Return each chain's flops in shift order as (name, inverted) pairs, inverted by bit."""
-    return {chain: [(element.name, element.bit % 2) for element in elements if element.kind == "flop"]
-            for chain, elements in read_report(report).items()}
-
-
 def verilog_name(name):
     """Return an instance or net name as the netlist writes it, escaped when it needs to be."""
     if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name):
         return name
     return "\\" + name + " "
-
-
-def missing_flops(chains, netlist_text):
-    return [flop for flops in chains.values() for flop, _ in flops
-            if re.search(r"\s" + re.escape(verilog_name(flop).rstrip()) + r"\s", netlist_text) is None]
 
 
 def instance_span(text, name):
