@@ -25,18 +25,57 @@ $(SIM_DIR)/cells/cells_%.v: $(wildcard $(ASAP7_CELLS)/*.v)
 
 .PHONY: scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad
 
+# Build folder and chain report of the scan simulations
+# Release 1.1's layouts carry 5_1_scan_chains.rpt instead.
+SCAN_BUILD ?= build
+CHAIN_REPORT ?= 5_2_scan_chains.rpt
+SCAN_ARGS = --cells $(CELL_MODELS) --build $(SCAN_BUILD) --chain-report $(CHAIN_REPORT)
+
 # Scan shift through every chain of the level
 scan-shift: $(CELL_MODELS)
-	python3 tests/scan/scan_shift.py --level $(LEVEL) --out $(SIM_DIR)/$(LEVEL)/scan --cells $(CELL_MODELS)
+	python3 tests/scan/scan_shift.py --level $(LEVEL) --out $(SIM_DIR)/$(LEVEL)/scan $(SCAN_ARGS)
 
-# Show the scan shift failing on a partition netlist with two broken chains
-scan-shift-bad: $(CELL_MODELS)
-	if python3 tests/scan/scan_shift.py --level $(LEVEL) --out $(SIM_DIR)/$(LEVEL)/scan_bad --cells $(CELL_MODELS) \
-	        --break-chains; then \
-	    echo "scan-shift-bad: the simulation passed a doctored netlist"; exit 1; \
-	else \
-	    echo "scan-shift-bad: the simulation failed on the doctored netlist, as it must"; \
-	fi
+# Show the scan shift failing on doctored partition netlists and on a doctored latch model
+# Each doctored run must end with exit status 1, the judged failure, and print its expected verdicts. A lockup
+# latch on the wrong clock or phase shifts right in a zero-delay simulation, so only the wiring check sees it.
+SHIFT_BAD_break-chains     := 'chain +0 .* none .* FAIL' 'chain +1 .* 1279 .* FAIL'
+SHIFT_BAD_break-lockups    := 'chain 0 .* connections FAIL' 'chain 1 .* connections FAIL' 'chain +0 .* none .* FAIL' \
+                              'chain +1 .* none .* FAIL'
+SHIFT_BAD_bypass-lockups   := 'chain 0 .* connections FAIL' 'chain 1 .* connections FAIL' 'scan_lockup_[0-9_]+ is not in the netlist'
+SHIFT_BAD_misclock-lockups := 'chain 0 .* connections FAIL' 'chain 1 .* connections FAIL' 'not on .* ahead of it' \
+                              'not a latch transparent while its clock is low'
+SHIFT_BAD_latch-model      := 'latch model: DLLx1_ASAP7_75t_R .* FAIL' 'lockup latch model FAIL'
+
+# Cell models whose lockup latch opens while its clock is high
+BAD_CELL_MODELS := $(subst /cells/,/cells_bad/,$(CELL_MODELS))
+$(SIM_DIR)/cells_bad/%.v: $(SIM_DIR)/cells/%.v
+	@mkdir -p $(@D)
+	sed '/^module DLLx1_/,/^endmodule/ s/not (int_fwire_clk, delayed_CLK)/buf (int_fwire_clk, delayed_CLK)/' $< > $@
+
+scan-shift-bad: $(CELL_MODELS) $(BAD_CELL_MODELS)
+	@mkdir -p $(SIM_DIR)/$(LEVEL)/scan_bad
+	@for doctor in break-chains break-lockups bypass-lockups misclock-lockups latch-model; do \
+	    log=$(SIM_DIR)/$(LEVEL)/scan_bad/$$doctor.log; \
+	    echo "scan-shift-bad: $$doctor, log $$log"; \
+	    case $$doctor in \
+	        break-chains) options="$(SCAN_ARGS) --break-chains"; patterns=($(SHIFT_BAD_break-chains));; \
+	        break-lockups) options="$(SCAN_ARGS) --break-lockups"; patterns=($(SHIFT_BAD_break-lockups));; \
+	        bypass-lockups) options="$(SCAN_ARGS) --bypass-lockups"; patterns=($(SHIFT_BAD_bypass-lockups));; \
+	        misclock-lockups) options="$(SCAN_ARGS) --misclock-lockups"; patterns=($(SHIFT_BAD_misclock-lockups));; \
+	        latch-model) options="$(subst --cells $(CELL_MODELS),--cells $(BAD_CELL_MODELS),$(SCAN_ARGS))"; \
+	            patterns=($(SHIFT_BAD_latch-model));; \
+	    esac; \
+	    status=0; python3 tests/scan/scan_shift.py --level $(LEVEL) --out $(SIM_DIR)/$(LEVEL)/scan_bad/$$doctor \
+	        $$options > $$log 2>&1 || status=$$?; \
+	    grep -v ' shifts$$' $$log | tail -12; \
+	    if [ $$status -ne 1 ]; then \
+	        echo "scan-shift-bad: $$doctor ended with status $$status, not the judged failure"; exit 1; \
+	    fi; \
+	    for pattern in "$${patterns[@]}"; do \
+	        grep -Eq "$$pattern" $$log || { echo "scan-shift-bad: no '$$pattern' in $$log"; exit 1; }; \
+	    done; \
+	done
+	@echo "scan-shift-bad: the scan shift failed on every doctored netlist and model, as it must"
 
 # Reset from an unknown state, then traffic, with every control output known
 # RST_S_LAG moves the fall of the partition's rst_s relative to div_rst.
@@ -59,16 +98,16 @@ reset-xcheck-bad: $(CELL_MODELS)
 
 .PHONY: scan-capture scan-capture-bad
 
-# Capture through the coefficient and packing gates of the partition
+# Capture through every clock gate of the level
 scan-capture: $(CELL_MODELS)
-	python3 tests/scan/scan_capture.py --out $(SIM_DIR)/capture --cells $(CELL_MODELS)
+	python3 tests/scan/scan_capture.py --level $(LEVEL) --out $(SIM_DIR)/capture/$(LEVEL) $(SCAN_ARGS)
 
-# Show the capture failing when both gates have their enable tied low
+# Show the capture failing when every gate of the level has its enable tied low
 # Exit status 1 is the judged failure, and anything else means the run itself broke.
 scan-capture-bad: $(CELL_MODELS)
 	status=0; \
-	python3 tests/scan/scan_capture.py --out $(SIM_DIR)/capture/doctored --cells $(CELL_MODELS) --tie-enable \
-	    || status=$$?; \
+	python3 tests/scan/scan_capture.py --level $(LEVEL) --out $(SIM_DIR)/capture/$(LEVEL)/doctored $(SCAN_ARGS) \
+	    --tie-enable || status=$$?; \
 	if [ $$status -eq 0 ]; then \
 	    echo "scan-capture-bad: the capture passed a doctored netlist"; exit 1; \
 	elif [ $$status -ne 1 ]; then \
