@@ -367,9 +367,10 @@ signoff:
 
 # Continuous integration
 # Sign-off's function checks and coverage run at both levels, the models and unit benches
-# run, the band is placed and its globally placed netlist is proved against the RTL, and an
-# early sign-off run holds each level's constraints to its limits. The parts run side by
-# side, each at a pinned job or thread count, and only the band's placement is shared.
+# run, the band is placed, its clock tree built and its chains stitched, its globally placed
+# netlist is proved against the RTL, and an early sign-off run holds each level's constraints
+# to its limits. The parts run side by side, each at a pinned job or thread count, and only
+# the band's layout is shared.
 CI_DIR := build/ci
 CI_JOBS ?= 4
 CI_PARTS := ci-model ci-crossing ci-probes ci-function-band ci-function-top ci-equivalence ci-early-band ci-early-top ci-floorplan
@@ -395,7 +396,7 @@ ci-function-top:
 ci-function: ci-function-band ci-function-top
 
 ci-flow:
-	$(LEVEL_MAKE) LEVEL=ndc_band THREADS=4 place
+	$(LEVEL_MAKE) LEVEL=ndc_band THREADS=4 place scan
 
 ci-equivalence: ci-flow
 	$(LEVEL_MAKE) LEVEL=ndc_band THREADS=2 equivalence
