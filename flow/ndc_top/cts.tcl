@@ -18,6 +18,55 @@ proc clock_root_net {clock} {
 # Give the divider registers their own clock driver
 set divider_clock_buffer BUFx6f_ASAP7_75t_L
 
+# Place the dividers beside the root mux
+# The placer puts the divider registers and their bypass muxes by their data loads, which
+# once left them 40 um from the root mux, and both divided trees then started about 40 ps
+# late. They go where the divided trees begin, next to the root mux, and are legalized there.
+set root_cell [get_cells -of_objects [clock_mux_output u_clock_reset.u_root_mux]]
+set root_location [[odb::dbBlock_findInst [ord::get_db_block] [get_full_name $root_cell]] getLocation]
+set moved {}
+foreach clock [all_clocks] {
+    if {![get_property $clock is_generated]} {
+        continue
+    }
+    foreach cell [get_fanin -to [get_property $clock sources] -flat -only_cells] {
+        set name [get_full_name $cell]
+        if {$name ne [get_full_name $root_cell] && $name ni $moved} {
+            [odb::dbBlock_findInst [ord::get_db_block] $name] setLocation {*}$root_location
+            lappend moved $name
+        }
+    }
+}
+puts "cts: [llength $moved] divider and mux cells placed beside the root mux ($moved)"
+
+# Keep the divided clock paths for the clock alone
+# A divider register and its inverter also drive the divider's own state and phase logic,
+# whose wires run long from the root mux. A buffer beside the root mux takes those loads off
+# the clock path.
+set sources [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+set split 0
+foreach name $moved {
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+        if {[get_full_name $pin] in $sources} {
+            continue
+        }
+        set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+        set others {}
+        foreach load $loads {
+            if {[get_full_name [get_cells -of_objects $load]] ni $moved} {
+                lappend others $load
+            }
+        }
+        if {[llength $others] > 0 && [llength $others] < [llength $loads]} {
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $others -buffer_name divider_data \
+                -net_name divider_data_net -location [lmap value $root_location {expr {$value / 1000.0}}]
+            incr split
+        }
+    }
+}
+detailed_placement
+puts "cts: $split divider nets give their data loads a buffer of their own"
+
 # Partition insertion behind its clock pin
 # Each partition pin aims ahead of the target by the mean clk_s arrival that the routed
 # partition's own report gives at SS, which can differ from its view by 10 to 30 ps.

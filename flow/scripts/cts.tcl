@@ -218,6 +218,12 @@ if {[info exists divider_clock_buffer]} {
         -location $location -buffer_name divider_clock -net_name divider_clock_net]
     puts "cts: [llength $divider_clock_pins] divider registers behind their own $divider_clock_buffer"
 }
+
+# Repair slew and load before the clocks are balanced
+# A divider placed away from its tree's root leaves a long unbuffered net from its mux to the
+# root buffer. Balanced before repair, the divided clocks once came out 100 ps early after it.
+repair_design
+detailed_placement
 estimate_parasitics -placement
 report_insertion tapped
 
