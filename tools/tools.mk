@@ -8,6 +8,12 @@ SYNTH_WORDS   = $(TOP) $(SYNTH_VTS)
 # Place and route with OpenROAD commands
 PNR_RUN = laypnr -no_init -no_splash -threads $(THREADS) -exit
 
+# Router timer settings
+# Both bring the router's timer closer to sign-off's. The flow's sessions do not source them
+# yet, and the hold gap check times a view with each.
+TIMER_SETTINGS  := tools/timer_inputs.tcl
+TIMER_ESTIMATES := tools/timer_estimates.tcl
+
 # Options of the router's own tree builder
 # Without a bound the builder spends skew on timing, and the partition allows 20 ps.
 CTS_ARGS = -max_skew 15
