@@ -178,3 +178,29 @@ clock-gates:
 
 clock-gates-level:
 	GATE_LEVEL=$(LEVEL) $(PNR_RUN) $(CHECKS_DIR)/clock_gates.tcl 2>&1 | tee $(FLAT_DIR)/clock_gates_$(LEVEL).log
+
+# Hold gap between the flow's repair passes and sign-off at FF, split by cause
+# It reads the final layouts and sign-off's reports of HOLD_GAP_BUILD, and times each view in a
+# session of its own. Sign-off's own timer times the last view, from sign-off's copy of the
+# layout, and that view must equal sign-off's figures.
+HOLD_GAP_BUILD   ?= build
+HOLD_GAP_SIGNOFF ?= $(HOLD_GAP_BUILD)/signoff
+HOLD_GAP_DIR     ?= build/hold_gap
+HOLD_GAP_LEVELS  ?= ndc_band ndc_top
+STA_RUN           = openroad -no_init -no_splash -threads $(THREADS) -exit
+HOLD_GAP = python3 $(CHECKS_DIR)/hold_gap.py --pnr "$(PNR_RUN)" --sta "$(STA_RUN)" \
+    --timer-inputs $(TIMER_SETTINGS) --timer-estimates $(TIMER_ESTIMATES) --threads $(THREADS)
+
+.PHONY: hold-gap hold-gap-bad
+hold-gap:
+	$(HOLD_GAP) --build $(HOLD_GAP_BUILD) --signoff $(HOLD_GAP_SIGNOFF) --out $(HOLD_GAP_DIR) \
+	    --levels "$(HOLD_GAP_LEVELS)" 2>&1 | tee $(HOLD_GAP_DIR).log
+
+# Show the hold gap check failing on a build without the partition's parasitics
+hold-gap-bad:
+	@rm -rf $(BAD_DIR)/hold_gap && mkdir -p $(BAD_DIR)/hold_gap/ndc_band
+	for file in $(HOLD_GAP_BUILD)/ndc_band/*; do ln -s $$(readlink -f $$file) $(BAD_DIR)/hold_gap/ndc_band/; done
+	rm $(BAD_DIR)/hold_gap/ndc_band/6_final.spef
+	$(call expect_failure,hold_gap,,--build $(BAD_DIR)/hold_gap --signoff $(HOLD_GAP_SIGNOFF) \
+	    --out $(BAD_DIR)/hold_gap/out --levels ndc_band,'6_final.spef is missing',$(HOLD_GAP))
+	@echo "hold-gap-bad: the hold gap check failed without the partition's parasitics, as it must"
