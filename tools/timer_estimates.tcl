@@ -3,6 +3,8 @@
 # Estimate wires from the extraction rules
 # The router's estimates otherwise go by the layer values of the platform alone. Placed on
 # the rules, they come closer to the extracted layout, most of all on the divided clocks'
-# trees, whose placed estimate left crossings into clk_h and clk_q up to 24 ps short of
-# sign-off's hold at FF. The tree stage keeps the old estimate, which its balance was set by.
+# trees, whose placed estimate gave crossings into clk_h and clk_q up to 24 ps more hold at FF
+# than sign-off. Only the repair passes after the tree take it. On the rules the tree
+# stage balanced the partition 27 ps later, and the route stage left a neighbor hop over the
+# slew limit at sign-off.
 set_extraction_rules_file $::platform_dir/rcx_patterns.rules
