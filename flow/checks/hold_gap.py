@@ -15,7 +15,7 @@ NEAR = 30.0
 PASSES = [
     ("functional repair", "func", "corners=SS,FF", "estimate_rules=1 timer_inputs=1"),
     ("shift repair", "shift", "corners=FF", "estimate_rules=1 timer_inputs=1"),
-    ("route repair", "func", "corners=SS,FF parasitics=global", "estimate_rules=1 timer_inputs=1"),
+    ("route repair", "func", "corners=SS,FF parasitics=global", "timer_inputs=1"),
     ("functional ECO", "func", "corners=SS,FF parasitics=flow spef_once=1", "spef_once=0 timer_inputs=1"),
     ("functional ECO, each corner", "func", "corners=SS,FF parasitics=flow", "timer_inputs=1"),
     ("shift ECO", "shift", "corners=FF parasitics=flow", "timer_inputs=1"),
