@@ -448,8 +448,8 @@ Fixes
 -----
 
 ``tools/timer_inputs.tcl`` (``set_joint_inputs 0``, named in ``TIMER_SETTINGS`` of
-``tools/tools.mk``) is sourced after the checkpoint is open in ``repair.tcl``, ``route.tcl``
-and ``eco.tcl``. ``tools/timer_estimates.tcl`` (``set_extraction_rules_file``, named in
+``tools/tools.mk``) is sourced after the checkpoint is open in ``repair.tcl``, ``route.tcl``,
+``eco.tcl`` and ``report_final.tcl``. ``tools/timer_estimates.tcl`` (``set_extraction_rules_file``, named in
 ``TIMER_ESTIMATES``) is sourced in ``repair.tcl`` alone, ahead of its estimate. The stages up
 to the tree keep the router's own timing and the route stage the plain estimate, for the
 reasons that the trials below gave.
@@ -460,7 +460,7 @@ the padding of the endpoints that met its margin (1,440 endpoints and 2,242 buff
 in R28, for coupling, which sign-off does not time), and the ECO stage mends hold under its own
 margin rather than under 0. The margins are derived below.
 
-Four trials ran in turn, each on the same checkpoints before the tree:
+Five trials ran in turn, each on R28's checkpoints before the tree:
 
 .. list-table::
    :header-rows: 1
@@ -484,10 +484,12 @@ Four trials ran in turn, each on the same checkpoints before the tree:
        (clk_s and clk_h at 105.9 and 103.9 ps, clk_s and clk_q at 110.4 and 110.6 ps,
        against 100)
    * - D
-     - as C, with the gate inputs setting only in the repair, route and ECO stages (the
-       patch)
+     - as C, with the gate inputs setting only in the repair, route and ECO stages
      - the partition passed sign-off's timing, and the top failed the flat target check at six
        crossings
+   * - E
+     - D's top on R28's partition
+     - the top passed sign-off's slack and electrical checks and the flat target check
 
 In trial B the top failed::
 
@@ -561,8 +563,17 @@ clk_q's (493.2 against 538.2 ps at SS, 511.6 against 531.1 ps in R28)::
     targets: skew clk_s -> clk_q            FAIL  123.9 ps, limit 100 ps, 8708 paths
     targets: skew clk_q -> clk_s            FAIL  121.9 ps, limit 100 ps, 492 paths
 
-The crossing skew target held by 1.9 ps in R25 and R28, and a change of the partition's layout
-moves the top's tree by a delay buffer step or more. The patch therefore needs the top's tree
+Trial E ran D's top flow on R28's partition. Its tree came out as R28's (3 delay buffers ahead
+of clk_s, clk_s at 510.5 ps at SS against 511.6), and every crossing passed the flat target
+check, the worst at 96.0 ps (clk_s to clk_q). It put 2,351 hold cells into the top (1,400,
+799, 73 and 79 buffers by pass), and sign-off read setup +91.7 ps at SS and hold +2.2 and
++6.4 ps at FF (func, shift), with the slack and electrical checks passed. The flow's final
+report read -1.0 ps of clk_q hold at FF there, with the gate inputs switching together, and
++5.6 ps with them timed one by one, so the fix sources the setting in the final report too.
+
+The failure of trial D therefore comes from the tree stage's answer to the new partition, not
+from the top's own settings. The crossing skew target held by 1.9 ps in R25 and R28, and a
+change of the partition's layout moves the top's tree by a delay buffer step or more. The patch therefore needs the top's tree
 to hold its balance against the partition's views before it is merged, for instance by a last
 balance of each clock root on the routed wires in the ECO stage, as that stage does for gated
 subtrees.
