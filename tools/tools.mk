@@ -12,10 +12,13 @@ PNR_RUN = laypnr -no_init -no_splash -threads $(THREADS) -exit
 PNR_HOLD_BUFFERS = Inserted ([0-9]+) hold buffers
 
 # Router timer settings
-# Both bring the router's timer closer to sign-off's. The flow's sessions do not source them
-# yet, and the hold gap check times a view with each.
+# The repair passes after the scan stitch, the route stage, the ECO stage and the final report
+# source TIMER_SETTINGS, so that their early delays come closer to sign-off's timer. The
+# repair passes after the scan stitch source TIMER_ESTIMATES too, which has their wire
+# estimates follow the extraction rules.
 TIMER_SETTINGS  := tools/timer_inputs.tcl
 TIMER_ESTIMATES := tools/timer_estimates.tcl
+export TIMER_SETTINGS TIMER_ESTIMATES
 
 # Options of the router's own tree builder
 # Without a bound the builder spends skew on timing, and the partition allows 20 ps.
