@@ -63,7 +63,7 @@ LEVEL_MAKE = env -u SDC_FILE -u VIEWS_SDC -u SHIFT_SDC -u SYNTH_VTS $(MAKE)
 # A level's hooks for the stages after placement count only from their own stage on.
 LATE_HOOKS  := $(addprefix $(LEVEL_DIR)/,scan_stitch.tcl cts.tcl repair.tcl route.tcl finish.tcl report_final.tcl)
 FLOW_COMMON := $(FLOW_DIR)/common.tcl $(filter-out %/targets.tcl %/picture.tcl $(LATE_HOOKS),$(wildcard $(LEVEL_DIR)/*.tcl)) \
-               $(LEVEL_DIR)/level.mk \
+               $(LEVEL_DIR)/level.mk $(TIMER_SETTINGS) \
                $(SDC_FILE) $(MACRO_LEFS) $(MACRO_LIBS)
 
 # Rewrite a stage stamp only when the hash of its inputs changes
@@ -206,11 +206,14 @@ $(CTS).odb: $(STAMP_DIR)/cts.sha
 # corner alone, because with both loaded an input budget's reference clock takes the slow
 # corner's latency and the ports' shift hold came out up to 28 ps better than at FF alone.
 # The layouts before repair and after the functional pass are kept for the hold buffer count.
+# HOLD_MARGINS gives the hold margins in ps of the functional and shift repair, the route
+# stage's repair and the ECO stage. Each covers the gap between that pass's timer and
+# sign-off's hold at FF (run R30).
 REPAIR_CORNERS := SS FF
 SHIFT_CORNERS  := FF
-HOLD_MARGINS   ?= 2 15
-ROUTE_HOLD_MARGIN ?= 2
-export ROUTE_HOLD_MARGIN
+HOLD_MARGINS   ?= 4 4 6 4
+export ROUTE_HOLD_MARGIN = $(word 3,$(HOLD_MARGINS))
+export ECO_HOLD_MARGIN = $(word 4,$(HOLD_MARGINS))
 define repair_pass
 	REPAIR_CORNERS="$(4)" SDC_FILE=$(1) REPAIR_CHECKS="$(2)" HOLD_MARGIN=$(3) \
 	    INPUT_DB=$(SCAN).odb OUTPUT=$(SCAN) $(PNR_RUN) $(FLOW_DIR)/scripts/repair.tcl 2>&1 \
@@ -219,7 +222,8 @@ endef
 
 $(STAMP_DIR)/scan.sha: $(CTS).odb FORCE
 	$(call stamp, $(CTS).odb $(FLOW_COMMON) $(SHIFT_SDC) $(FLOW_DIR)/scripts/scan_stitch.tcl \
-	    $(FLOW_DIR)/scripts/repair.tcl $(wildcard $(LEVEL_DIR)/scan_stitch.tcl $(LEVEL_DIR)/repair.tcl), \
+	    $(FLOW_DIR)/scripts/repair.tcl $(wildcard $(LEVEL_DIR)/scan_stitch.tcl $(LEVEL_DIR)/repair.tcl) \
+	    $(TIMER_ESTIMATES), \
 	    $(REPAIR_CORNERS) $(SHIFT_CORNERS) $(HOLD_MARGINS) $(HOLD_REPAIR_ARGS))
 
 $(SCAN).odb: $(STAMP_DIR)/scan.sha
@@ -250,7 +254,7 @@ endef
 
 $(STAMP_DIR)/eco.sha: $(ROUTE).odb FORCE
 	$(call stamp, $(ROUTE).odb $(FLOW_COMMON) $(SHIFT_SDC) $(FLOW_DIR)/scripts/eco.tcl, $(REPAIR_CORNERS) $(SHIFT_CORNERS) \
-	    $(HOLD_REPAIR_ARGS))
+	    $(ECO_HOLD_MARGIN) $(HOLD_REPAIR_ARGS))
 
 $(ECO).odb: $(STAMP_DIR)/eco.sha
 	@echo "flow: eco of $(TOP)"

@@ -58,13 +58,11 @@ GDS_ALLOW_EMPTY := fakeram_256x(64|128)
 # The partition's routed clock arrival, which the tree stage aims at
 CTS_INPUTS := build/ndc_band/reports/6_final_func_SS.rpt
 
-# Hold margins of the functional and the shift repair, in ps
-# The shift margin covers the largest gap between the repair's estimate, with both corners
-# loaded, and sign-off's FF hold on the routed top, 19.0 ps over the 8,042 endpoints within
-# 30 ps of a miss (p99 9.8 ps, run R15). The shift pass now loads the fast corner alone, which
-# narrows the gap. Most scan hops sit near 25 ps, so a margin at that figure buffered nearly
-# every hop.
-HOLD_MARGINS := 2 20
+# Hold margins of the functional and shift repair, the route stage and the ECO stage, in ps
+# The route stage's margin covers the 99th percentile of its gap to sign-off's FF hold on the
+# top, 4.5 ps, and the ECO stage's margin the largest gap of its extracted hold, 5.8 ps, over
+# the endpoints within 30 ps of a miss (run R30).
+HOLD_MARGINS := 4 4 5 6
 
 # Threshold voltages open to synthesis
 SYNTH_VTS ?= LVT RVT

@@ -6,6 +6,9 @@ set checks $::env(ECO_CHECKS)
 set ::clock_tree_built 1
 open_checkpoint $corners
 read_corner_views $corners
+foreach file $::env(TIMER_SETTINGS) {
+    source $file
+}
 set block [ord::get_db_block]
 set name $::env(OUTPUT)
 
@@ -99,10 +102,12 @@ if {"setup" in $checks && [llength $gates] > 0} {
 
 # Mend the layout only where it misses
 # The setup margin covers the small gap seen between this timer and sign-off's on the
-# partition. This timer's hold at FF came out up to 8 ps under sign-off's, so hold needs none.
+# partition. The hold margin covers the largest gap between this stage's FF hold and
+# sign-off's, which comes from the two extractions.
 set setup_margin 2.0
+set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_miss [expr {"setup" in $checks && $setup_slack < $setup_margin}]
-set hold_miss [expr {"hold" in $checks && $hold_slack < 0.0}]
+set hold_miss [expr {"hold" in $checks && $hold_slack < $hold_margin}]
 if {!$setup_miss && !$hold_miss && [llength $early_gates] == 0} {
     puts "eco: nothing to mend"
 } else {
@@ -154,7 +159,7 @@ if {!$setup_miss && !$hold_miss && [llength $early_gates] == 0} {
         set_dont_use $slvt_cells
     }
     if {"hold" in $checks} {
-        repair_timing -hold -hold_margin 0.0 {*}$::env(HOLD_REPAIR_ARGS)
+        repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_REPAIR_ARGS)
     }
 
     # Legalize the changed cells alone

@@ -9,6 +9,14 @@ set hold_margin $::env(HOLD_MARGIN)
 set ::clock_tree_built 1
 open_checkpoint $corners
 read_corner_views $corners
+
+# Bring the timer closer to sign-off's
+# The router's settings time a gate's inputs one by one and estimate wires by the extraction
+# rules. The plain estimate put the divided clocks' crossings up to 24 ps over sign-off's hold
+# at FF.
+foreach file [concat $::env(TIMER_SETTINGS) $::env(TIMER_ESTIMATES)] {
+    source $file
+}
 estimate_parasitics -placement
 puts "repair: $checks at $corners with [file tail $::env(SDC_FILE)], hold margin $hold_margin ps"
 report_worst_slack -max -digits 1

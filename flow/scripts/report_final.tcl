@@ -7,6 +7,9 @@ set final $::env(BUILD_DIR)/6_final
 set ::env(INPUT_DB) $final.odb
 set ::clock_tree_built 1
 open_checkpoint $corner
+foreach file $::env(TIMER_SETTINGS) {
+    source $file
+}
 
 # Time each partition by its own view of the corner
 # The checkpoint reads the slow view, whose clock-to-output hides hold at the fast corner.
