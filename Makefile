@@ -61,7 +61,7 @@ LEVEL_MAKE = env -u SDC_FILE -u VIEWS_SDC -u SHIFT_SDC -u SYNTH_VTS $(MAKE)
 
 # Inputs common to every layout stage
 # A level's hooks for the stages after placement count only from their own stage on.
-LATE_HOOKS  := $(addprefix $(LEVEL_DIR)/,scan_stitch.tcl cts.tcl repair.tcl route.tcl finish.tcl report_final.tcl)
+LATE_HOOKS  := $(addprefix $(LEVEL_DIR)/,scan_stitch.tcl cts.tcl repair.tcl route.tcl eco.tcl finish.tcl report_final.tcl)
 FLOW_COMMON := $(FLOW_DIR)/common.tcl $(filter-out %/targets.tcl %/picture.tcl $(LATE_HOOKS),$(wildcard $(LEVEL_DIR)/*.tcl)) \
                $(LEVEL_DIR)/level.mk $(TIMER_SETTINGS) \
                $(SDC_FILE) $(MACRO_LEFS) $(MACRO_LIBS)
@@ -253,7 +253,8 @@ define eco_pass
 endef
 
 $(STAMP_DIR)/eco.sha: $(ROUTE).odb FORCE
-	$(call stamp, $(ROUTE).odb $(FLOW_COMMON) $(SHIFT_SDC) $(FLOW_DIR)/scripts/eco.tcl, $(REPAIR_CORNERS) $(SHIFT_CORNERS) \
+	$(call stamp, $(ROUTE).odb $(FLOW_COMMON) $(SHIFT_SDC) $(FLOW_DIR)/scripts/eco.tcl $(wildcard $(LEVEL_DIR)/eco.tcl) \
+	    $(CTS_INPUTS), $(REPAIR_CORNERS) $(SHIFT_CORNERS) \
 	    $(ECO_HOLD_MARGIN) $(HOLD_REPAIR_ARGS))
 
 $(ECO).odb: $(STAMP_DIR)/eco.sha

@@ -95,6 +95,13 @@ if {$top_stage eq "6_final"} {
 read_constraints $sdc_file
 time_through_clock_gates
 
+# Time a gate's inputs as sign-off's timer does
+# The router's default times the inputs of a gate that carry one signal as switching
+# together, which read hold up to 14 ps worse than sign-off at FF (run R30).
+foreach file $::env(TIMER_SETTINGS) {
+    source $file
+}
+
 # Propagate the band clocks too
 # The flat constraints create them after the top constraints have propagated every clock that
 # existed then, so they would stay ideal.
