@@ -11,8 +11,7 @@ into the top and 1,182 into the partition.
 What was run
 ------------
 
-``make hold-gap HOLD_GAP_BUILD=/var/cache/ndc_runs/rel11c_build THREADS=2`` (commit b15b599
-of branch h-gap) read R28's ``6_final`` layouts, parasitics and partition views, and sign-off's
+``make hold-gap HOLD_GAP_BUILD=<R28's build folder> THREADS=2`` (commit b15b599) read R28's ``6_final`` layouts, parasitics and partition views, and sign-off's
 parasitics, Liberty copies, layout copy and ``sta.tsv`` of each mode at FF. Each view is one
 session of the router on the same cells. The first view of each mode is the repair pass as it
 runs: the functional pass with SS and FF loaded together, the shift pass with FF alone, both on
