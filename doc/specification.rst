@@ -920,8 +920,8 @@ register's next state equals its present one on every edge on which the gate is 
 closes only on an idle trainer with done, kern_wr_req and cap_rd_req low, and B4 closes only
 when no SRAM write follows. A lock-step run compares release 1.1 with release 1.0 at the
 ports and at the SRAM ports on every cycle of the testbench's runs, and a scan capture
-simulation of the routed partition shows two of its gates holding and loading their
-registers by their enable in a capture cycle. The testbench's runs, the probe build, the flat
+simulation of both routed levels shows every gate (B1 to B4 and T1, T2) holding and loading its
+registers by its enable in a capture cycle, from release 1.2 on. The testbench's runs, the probe build, the flat
 timing run, the scan shift simulation and the equivalence proof run on the gated design
 unchanged.
 
@@ -1453,6 +1453,14 @@ arrival, and the top's tree builder is given the partition views' insertion dela
 The derated figure applies the 5% late derate and adds 25 ps for the clock port's driver.
 The 50 ps kept for OCV covers the 5% early and late derates on the non-common part of the
 trees. An earlier split of 350 and 220 ps came to 598.5 ps before the driver (DR3).
+
+The divided clocks start at the root mux. Their divider registers, inverters and bypass muxes
+are placed beside it, with their data loads behind a buffer of their own, so that their trees
+start at the same place whatever the placement of their data logic. The tree stage balances
+every clock on its wire estimate, which runs later than the routed wires by a different amount
+for each clock, so the ECO stage balances the top's clocks again on the routed wires: it
+delays the top's own registers of an early clock and the clock pin of an early partition,
+never past the latest clock, which keeps the clk_s insertion within 595 ps.
 
 Neighbor hop budget
 -------------------
