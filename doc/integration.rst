@@ -560,46 +560,53 @@ Scan
 The block has ten scan chains, two in each partition and two at the top, on the ten bits
 of scan_in and scan_out. Bits 2N and 2N+1 carry chains 0 and 1 of ``u_bandN``, and bits 8
 and 9 the top's two chains. The scan flop has only an inverted output, so a chain inverts
-when it holds an odd number of flops. The lengths below are those of the scan chain reports
-of both levels in run R25. They are the same as in release 1.0.
+when it holds an odd number of flops. From release 1.2 each chain holds one run of flops for
+each functional clock, ordered by the clock tree's leaf buffers, and a lockup latch
+(DLLx1_ASAP7_75t_R) wherever it passes from one clock's tree to the next. A latch is
+transparent while the clock of the flop ahead of it is low. It adds no shift cycle and does
+not invert, so the lengths and polarities below count flops alone. The figures are those of
+the scan chain reports of both levels in run R33.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 30 16 16 12
+   :widths: 12 24 40 10 14
 
    * - Bits
      - Chain
+     - Runs in shift order, in flops
      - Flops
      - scan_out
-     - Run
    * - 0, 2, 4, 6
      - chain 0 of u_band0 to u_band3
+     - clk_s 1,206, latch, clk_h 50, latch, clk_s 27
      - 1,283
      - inverted
-     - R25
    * - 1, 3, 5, 7
      - chain 1 of u_band0 to u_band3
+     - clk_s 1,219, latch, clk_h 51, latch, clk_s 14
      - 1,284
      - true
-     - R25
    * - 8
      - top chain 0
+     - pclk 47, latch, clk_s 237, latch, clk_h 336, latch, clk_q 3,962, latch, clk_s 12
      - 4,594
      - true
-     - R25
    * - 9
      - top chain 1
+     - pclk 47, latch, clk_s 230, latch, clk_h 337, latch, clk_q 3,962, latch, clk_s 19
      - 4,595
      - inverted
-     - R25
 
-The order and the inversion of every flop are in the hand-off's scan chain report of each
-level, which pattern generation reads. A flop at position k of a chain holds the bit shifted
-in k positions earlier, inverted k times. The dividers' counting flops (one in each
+Every chain starts and ends on a clk_s or pclk register. The order, the latches and the
+inversion of every flop are in the hand-off's scan chain report of each level, which pattern
+generation reads: one line per element with its chain, position, flop index (``-`` for a
+latch), instance, kind, clock, leaf net and place. A flop at position k of a chain holds the
+bit shifted in k positions earlier, inverted k times. The dividers' counting flops (one in each
 partition and two at the top) keep their loop and are not on any chain. The scan shift
-simulation of the routed netlists found every chain at the length and polarity of the table
-(run R25). The chains shift through the gated registers, because every gate is open while
-scan_en is high.
+simulation of the routed netlists found every chain at the length and polarity of the table,
+through its latches (run R33). The chains shift through the gated registers, because every
+gate is open while scan_en is high. The chain order and the latches are a layout matter and
+change nothing at the ports, so patterns written for release 1.1 need the new chain report.
 
 test_mode selects the scan clock in eight clock muxes: the root mux, the pclk mux, the top's
 two divider bypass muxes and the bypass mux of each partition's divider. A mux makes an edge

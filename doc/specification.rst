@@ -1131,8 +1131,8 @@ Chain lengths
 
 The lengths count flops. The partition has 2,466 clk_s and 101 clk_h scan flops besides its
 divider register, and the top 94 pclk, 498 clk_s, 673 clk_h and 7,924 clk_q besides its two
-divider registers (run R28 at commit e59ecb7, equal to release 1.1). The scan stage's report
-gives the actual runs.
+divider registers. The runs below are those that the scan stage reported in run R33, with the
+split of each clock between the chains set by rule 7.
 
 .. list-table::
    :header-rows: 1
@@ -1144,19 +1144,19 @@ gives the actual runs.
      - Length
    * - partition, chain 0
      - scan_in[0], scan_out[0]
-     - clk_s 1,233 with its tail, clk_h 50, and 2 lockup latches
+     - clk_s 1,206, clk_h 50, clk_s tail 27, and 2 lockup latches
      - 1,283
    * - partition, chain 1
      - scan_in[1], scan_out[1]
-     - clk_s 1,233 with its tail, clk_h 51, and 2 lockup latches
+     - clk_s 1,219, clk_h 51, clk_s tail 14, and 2 lockup latches
      - 1,284
    * - top, chain 0
      - scan_in[8], scan_out[8]
-     - pclk 47, clk_s 249 with its tail, clk_h 336, clk_q 3,962, and 4 lockup latches
+     - pclk 47, clk_s 237, clk_h 336, clk_q 3,962, clk_s tail 12, and 4 lockup latches
      - 4,594
    * - top, chain 1
      - scan_in[9], scan_out[9]
-     - pclk 47, clk_s 249 with its tail, clk_h 337, clk_q 3,962, and 4 lockup latches
+     - pclk 47, clk_s 230, clk_h 337, clk_q 3,962, clk_s tail 19, and 4 lockup latches
      - 4,595
 
 The four partitions' chains reach the top's scan_in[7:0] and scan_out[7:0]. Bits 2N and
