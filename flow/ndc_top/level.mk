@@ -60,9 +60,10 @@ CTS_INPUTS := build/ndc_band/reports/6_final_func_SS.rpt
 
 # Hold margins of the functional and shift repair, the route stage and the ECO stage, in ps
 # The route stage's margin covers the 99th percentile of its gap to sign-off's FF hold on the
-# top, 4.5 ps, and the ECO stage's margin the largest gap of its extracted hold, 5.8 ps, over
-# the endpoints within 30 ps of a miss (run R30).
-HOLD_MARGINS := 4 4 5 6
+# top, 4.5 ps, over the endpoints within 30 ps of a miss (run R30). The ECO stage's margin
+# covers the largest gap of its extracted hold, 5.8 ps in run R30 and 6.3 ps at a partition
+# input in shift mode in run R33, where a margin of 6 left -0.2 ps at sign-off.
+HOLD_MARGINS := 4 4 5 8
 
 # Threshold voltages open to synthesis
 SYNTH_VTS ?= LVT RVT
