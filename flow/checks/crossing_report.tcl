@@ -93,11 +93,13 @@ foreach name $clocks {
 }
 lappend sections clocks
 
-# Edge times of the launching and capturing clocks of the worst path of a pair
-# Returns the launch and capture edge times in ps, read from the timer's own report.
-proc edge_times {from to delay} {
+# Edge times of the launching and capturing clocks of the worst functional path of a pair
+# Returns the launch and capture edge times in ps, read from the timer's own report. A scan
+# input behind a lockup latch is launched on the latch's opening edge, so its relation is not
+# the pair's and its endpoint is left out.
+proc edge_times {from to delay endpoint} {
     with_output_to_variable text {
-        report_checks -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay \
+        report_checks -from [get_clocks $from] -to $endpoint -path_delay $delay \
             -format full_clock_expanded -digits 3
     }
     set edges [regexp -all -inline -line {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+clock (\S+) \((rise|fall) edge\)} $text]
@@ -124,21 +126,25 @@ proc time_pair {from to delay} {
     }
     set scan 0
     set bounded 0
+    set functional_end ""
     foreach end $ends {
         if {[get_property [get_property $end endpoint] lib_pin_name] eq "SI"} {
             incr scan
+        } elseif {$functional_end eq ""} {
+            set functional_end [get_property $end endpoint]
         }
         if {[$end is_path_delay]} {
             incr bounded
         }
     }
     set slack [sta::time_sta_ui [[lindex $ends 0] slack]]
-    return [list [expr {[llength $ends] - $scan}] $scan $slack [edge_times $from $to $delay] $bounded]
+    set edges [expr {$functional_end eq "" ? {} : [edge_times $from $to $delay $functional_end]}]
+    return [list [expr {[llength $ends] - $scan}] $scan $slack $edges $bounded]
 }
 
 # Time every ordered pair
 set paths_file_handle [open $paths_file w]
-summary_line "clock pairs, endpoints (functional + scan-in), worst slack in ps, launch -> capture edge in ps"
+summary_line "clock pairs, endpoints (functional + scan-in), worst slack in ps, launch -> capture edge of the worst functional path in ps"
 set pairs 0
 foreach from $present {
     foreach to $present {
@@ -164,7 +170,7 @@ foreach from $present {
                 if {$functional > 0} {
                     lappend problems "$check times $functional functional endpoints that the list does not have"
                 }
-                if {$functional + $scan > 0 && $edges eq ""} {
+                if {$functional > 0 && $edges eq ""} {
                     lappend problems "$check edges not found in the timer's report"
                 }
                 if {$edges ne ""} {
