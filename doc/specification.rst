@@ -735,12 +735,14 @@ clocks in any constraint file, so every path among them is timed at the edge rel
 above. The table gives the flat timing of the final layouts: the endpoints that
 each pair times (functional and scan-in), the worst setup slack at SS and the worst hold
 slack at FF. Pairs that the table leaves out time no path. The figures are those of the
-gated layouts of release 1.1 (run R25). The gates add no clock, so the pairs are those of
-release 1.0, and each gate's enable is timed by its clock gating check within the pair of
-its source and its gate's clock. The trainer's gate adds one clk_s to clk_q endpoint, and in
-each partition the shadow gate adds one clk_s to band clk_h endpoint, the packing gate one
-band clk_h to clk_s endpoint and the kernel data gate, through kern_load, one clk_h to clk_s
-endpoint. The scan-in counts follow the chains of the rebuilt layouts.
+layouts of release 1.2 (run R34). The gates add no clock, so the pairs are those of release
+1.0, and each gate's enable is timed by its clock gating check within the pair of its source
+and its gate's clock. The trainer's gate adds one clk_s to clk_q endpoint, and in each
+partition the shadow gate adds one clk_s to band clk_h endpoint, the packing gate one band
+clk_h to clk_s endpoint and the kernel data gate, through kern_load, one clk_h to clk_s
+endpoint. The scan-in endpoints are those behind the lockup latches, two in each pair where
+the chains change clock (Scan), and the launch and capture edges are those of the worst
+functional path.
 
 .. list-table:: Timed crossings in the final layouts
    :header-rows: 1
@@ -754,52 +756,52 @@ endpoint. The scan-in counts follow the chains of the rebuilt layouts.
      - Hold at FF (ps)
    * - clk_s
      - clk_h
-     - 801 + 45
+     - 801 + 2
      - 888.888, 1,777.776
-     - +148.2
-     - +10.5
+     - +112.9
+     - +11.8
    * - clk_s
      - clk_q
-     - 879 + 52
+     - 879 + 0
      - 2,666.664, 3,555.552
-     - +78.4
-     - +1.4
+     - +41.8
+     - +45.5
    * - clk_s
      - each band clk_h
-     - 102 + 37 to 43
+     - 102 + 2
      - 888.888, 1,777.776
-     - +340.6
-     - +11.1
+     - +152.2
+     - +28.3
    * - clk_h
      - clk_s
-     - 472 + 47
+     - 472 + 0
      - 0, 888.888
-     - +8.2
-     - +31.6
+     - +150.5
+     - +18.8
    * - clk_h
      - clk_q
-     - 46 + 74
+     - 47 + 2
      - 1,777.776, 3,555.552
-     - +1,147.3
-     - +16.1
+     - +343.0
+     - +14.2
    * - clk_q
      - clk_s
-     - 21 + 50
+     - 21 + 2
      - 0, 888.888
-     - +157.6
-     - +93.8
+     - +283.7
+     - +9.5
    * - clk_q
      - clk_h
-     - 181 + 76
+     - 181 + 0
      - 0, 1,777.776
-     - +557.2
-     - +36.7
+     - +323.6
+     - +23.9
    * - each band clk_h
      - clk_s
-     - 229 + 43
+     - 229 + 2
      - 0, 888.888
-     - +223.8
-     - +32.1
+     - +178.9
+     - +13.9
 
 Clock gating
 ------------
