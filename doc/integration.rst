@@ -565,7 +565,7 @@ each functional clock, ordered by the clock tree's leaf buffers, and a lockup la
 (DLLx1_ASAP7_75t_R) wherever it passes from one clock's tree to the next. A latch is
 transparent while the clock of the flop ahead of it is low. It adds no shift cycle and does
 not invert, so the lengths and polarities below count flops alone. The figures are those of
-the scan chain reports of both levels in run R33.
+the scan chain reports of both levels in run R34.
 
 .. list-table::
    :header-rows: 1
@@ -604,7 +604,7 @@ latch), instance, kind, clock, leaf net and place. A flop at position k of a cha
 bit shifted in k positions earlier, inverted k times. The dividers' counting flops (one in each
 partition and two at the top) keep their loop and are not on any chain. The scan shift
 simulation of the routed netlists found every chain at the length and polarity of the table,
-through its latches (run R33). The chains shift through the gated registers, because every
+through its latches (run R34). The chains shift through the gated registers, because every
 gate is open while scan_en is high. The chain order and the latches are a layout matter and
 change nothing at the ports, so patterns written for release 1.1 need the new chain report.
 

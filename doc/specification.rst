@@ -1133,7 +1133,7 @@ Chain lengths
 
 The lengths count flops. The partition has 2,466 clk_s and 101 clk_h scan flops besides its
 divider register, and the top 94 pclk, 498 clk_s, 673 clk_h and 7,924 clk_q besides its two
-divider registers. The runs below are those that the scan stage reported in run R33, with the
+divider registers. The runs below are those that the scan stage reported in run R34, with the
 split of each clock between the chains set by rule 7.
 
 .. list-table::

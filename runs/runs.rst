@@ -270,6 +270,76 @@ clocks and placement parasitics apply up to placement. Area is the standard-cell
      - 0
      - 0 beyond stock
      - 2,366 band, 6,678 top
+   * - R29
+     - e59ecb7
+     - both
+     - hold buffers of release 1.1 counted by pass, sink and scan hop, on R28's layouts
+     - +1.9 band, +23.4 top
+     - 0
+     - +2.7 band, +3.1 top
+     - 0
+     - 0 beyond stock
+     - 2,366 band, 6,678 top
+   * - R30
+     - e59ecb7, b15b599
+     - both
+     - hold gap between the flow and sign-off traced on R28's layouts; fix trials to GDS
+     - +0.4 band, +60.1 top (trial)
+     - 0
+     - +3.3 band, +3.5 top (trial)
+     - 0
+     - not run
+     - not recorded
+   * - R31
+     - 8f52786
+     - both
+     - first stitched layouts of release 1.2 to GDS; scan checks brought up
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not run
+     - not recorded
+   * - R32
+     - 5deadc9 to e4fc042
+     - ndc_top
+     - GDS, flat targets; top clocks balanced after resynthesis and on the routed wires
+     - +21.9 flat
+     - 0
+     - -5.9 to +1.9 flat
+     - 0
+     - not run
+     - 6,362
+   * - R33
+     - e4fc042
+     - both
+     - first release 1.2 sign-off run: partition SIGNOFF PASS, top FAIL on shift hold
+     - +2.4 band, +35.9 top
+     - 0
+     - +4.1 band, -0.2 top
+     - 0
+     - 0 beyond stock
+     - 2,314 band, 6,362 top
+   * - R34
+     - 88558af
+     - both
+     - release 1.2 sign-off run, recorded, SIGNOFF PASS at both levels
+     - +2.4 band, +35.9 top
+     - 0
+     - +4.1 band, +0.7 top
+     - 0
+     - 0 beyond stock
+     - 2,314 band, 6,365 top
+   * - R35
+     - 88558af
+     - both
+     - hand-off views of release 1.2
+     - +4.7 band (hand-off session)
+     - 0
+     - not run
+     - 0
+     - not run
+     - 2,314 band, 6,365 top
 
 Records:
 
@@ -304,6 +374,17 @@ Records:
 - R27, the hand-off views of release 1.1: ``r27_handoff_1_1.rst``
 - R28, the release 1.1 run at the release commit, with the record check:
   ``r28_release_1_1_confirmation.rst``
+- R29, release 1.1's hold buffers by pass, sink and scan hop, with the predictions for the
+  fixes: ``r29_hold_buffer_count.rst``
+- R30, the hold gap between the flow's repair passes and sign-off, traced to its causes:
+  ``r30_hold_gap_trace.rst``
+- R31, the scan checks on the first stitched layouts: ``r31_scan_checks.rst``
+- R32, the top's clock balance after resynthesis and on the routed wires:
+  ``r32_clock_balance.rst``
+- R33, the first sign-off run of release 1.2: ``r33_release_1_2_first_run.rst``
+- R34, the release 1.2 sign-off run, with the hold buffers before and after:
+  ``r34_release_1_2_signoff.rst``
+- R35, the hand-off views of release 1.2: ``r35_handoff_1_2.rst``
 
 Correction: the message of commit c51b636 names the routed top whose hold gap set the shift
 hold margin as run R13. That top is run R15's (``r15_top_outline_grid.rst``), and R13 is the

@@ -61,7 +61,7 @@ CTS_INPUTS := build/ndc_band/reports/6_final_func_SS.rpt
 # Hold margins of the functional and shift repair, the route stage and the ECO stage, in ps
 # The route stage's margin covers the 99th percentile of its gap to sign-off's FF hold on the
 # top, 4.5 ps, over the endpoints within 30 ps of a miss (run R30). The ECO stage's margin
-# covers the largest gap of its extracted hold, 5.8 ps in run R30 and 6.3 ps at a partition
+# covers the largest gap of its extracted hold, 5.8 ps in run R30 and 6.1 ps at a partition
 # input in shift mode in run R33, where a margin of 6 left -0.2 ps at sign-off.
 HOLD_MARGINS := 4 4 5 8
 
