@@ -329,7 +329,7 @@ extracted layout, and crossings the other way up to 18 ps less::
 
 In the partition the estimate overrates long data wires, such as scan_in[0]'s, which reads
 25.7 ps in the repair view and 12.9 ps extracted. Estimates that follow the extraction rules
-(``set_extraction_rules_file``) halve the tail at the top: in the functional repair view, the
+(``tools/timer_estimates.tcl``) halve the tail at the top: in the functional repair view, the
 slack that the flow sees and sign-off does not falls from 24.3 to 11.2 ps at most and from 4.1
 to 2.3 ps at the 99th percentile.
 
@@ -337,7 +337,8 @@ The router's timer times the inputs of a gate that carry one signal as switching
 which sign-off's timer does not. Early edges then come sooner on data paths (up to 5.3 ps in the
 partition), and the OA222 cells of the clock muxes at the top give late edges up to 4.9 ps
 slower, which moves both the capture clock and the pessimism credit of every divided clock. The
-flow reads up to 14.1 ps less hold than sign-off for it. ``set_joint_inputs 0`` removes it.
+flow reads up to 14.1 ps less hold than sign-off for it. The setting in
+``tools/timer_inputs.tcl`` removes it.
 
 The two timers take a port's ``-reference_pin`` differently. The router times hold against
 the reference pin's late arrival with credit for the common clock path, and setup against its
@@ -446,15 +447,14 @@ the plain estimate (see the trial).
 Fixes
 -----
 
-``tools/timer_inputs.tcl`` (``set_joint_inputs 0``, named in ``TIMER_SETTINGS`` of
-``tools/tools.mk``) is sourced after the checkpoint is open in ``repair.tcl``, ``route.tcl``,
-``eco.tcl`` and ``report_final.tcl``. ``tools/timer_estimates.tcl`` (``set_extraction_rules_file``, named in
+``tools/timer_inputs.tcl`` (named in ``TIMER_SETTINGS`` of ``tools/tools.mk``) is sourced after the checkpoint is open in ``repair.tcl``, ``route.tcl``,
+``eco.tcl`` and ``report_final.tcl``. ``tools/timer_estimates.tcl`` (named in
 ``TIMER_ESTIMATES``) is sourced in ``repair.tcl`` alone, ahead of its estimate. The stages up
 to the tree keep the router's own timing and the route stage the plain estimate, for the
 reasons that the trials below gave.
 
 ``HOLD_MARGINS`` now holds four margins: the functional and shift repair passes, the route
-stage and the ECO stage. The route stage's hold repair takes ``-hold_missed_only``, which ends
+stage and the ECO stage. The route stage's hold repair takes the tool layer's ``HOLD_REPAIR_ARGS``, which end
 the padding of the endpoints that met its margin (1,440 endpoints and 2,242 buffers at the top
 in R28, for coupling, which sign-off does not time), and the ECO stage mends hold under its own
 margin rather than under 0. The margins are derived below.
