@@ -180,12 +180,8 @@ clock-gates-level:
 	GATE_LEVEL=$(LEVEL) $(PNR_RUN) $(CHECKS_DIR)/clock_gates.tcl 2>&1 | tee $(FLAT_DIR)/clock_gates_$(LEVEL).log
 
 # Hold buffers of one level by repair pass, sink, scan hop and power
-# HOLD_BUILD points the report at another build folder, such as a release run's. The flow is
-# told by the files: release 1.2 keeps its scan stage's layouts before repair and after the
-# functional pass (5_2_scan_stitched, 5_2_scan_func), release 1.1 stitched the chains in
-# 5_1_scan and wrote its tree and both repair passes to 5_2_cts, so its tree and functional
-# pass come from HOLD_TREE and HOLD_FUNC, or from HOLD_PASSES, a folder that a release 1.1
-# clone's make hold-checkpoints filled. HOLD_FLOW=1.1 or 1.2 names the flow instead.
+# Release 1.1's tree and functional checkpoints are taken from HOLD_PASSES, a build that ran the
+# repair passes one at a time, because its cts stage wrote the tree and both passes to 5_2_cts.
 HOLD_BUILD  ?= build
 HOLD_LEVEL_DIR = $(HOLD_BUILD)/$(LEVEL)
 HOLD_FLOW   ?= $(if $(wildcard $(HOLD_LEVEL_DIR)/5_2_scan_stitched.def),1.2,$(if $(wildcard $(HOLD_LEVEL_DIR)/5_1_scan.def),1.1,none))
@@ -217,7 +213,7 @@ hold_missing = $(or $(filter-out $(wildcard $(call hold_needs,$(1))),$(call hold
 
 .PHONY: hold-flow hold-checkpoints hold-buffers hold-buffers-bad hold-buffers-compare
 
-# Name the flow of a build and fail unless its set of files is complete
+# Name the flow and check its files
 hold-flow:
 	@case "$(HOLD_FLOW)" in \
 	1.1|1.2) \
@@ -236,8 +232,6 @@ hold-flow:
 	esac
 
 # Time each earlier checkpoint, then report on the final layout
-# A checkpoint without a database, as release 1.2 keeps its layouts before the shift pass, is
-# timed from its DEF.
 hold-buffers: hold-flow
 	@mkdir -p $(HOLD_DIR)
 	@date +%s > $(HOLD_DIR)/start
@@ -253,10 +247,9 @@ hold-buffers: hold-flow
 	    $(PNR_RUN) $(CHECKS_DIR)/hold_buffers.tcl 2>&1 | tee $(HOLD_DIR)/hold_buffers.log
 	@echo "hold-buffers: $(LEVEL) took $$(( $$(date +%s) - $$(cat $(HOLD_DIR)/start) )) s"
 
-# Show the report failing on a doctored input of each kind that the build allows
-# It reads the slack tables of an earlier make hold-buffers. The power case needs a power
-# table, and the lockup case a release 1.2 chain report. Both flows fail on a named power
-# table that is missing, on a missing checkpoint and on a build with neither flow's files.
+# Show the report failing on each doctored input
+# It reads the slack tables of an earlier make hold-buffers. The power case is skipped where
+# HOLD_POWER is none, and the lockup case where the flow is release 1.1.
 HOLD_BAD := $(BAD_DIR)/hold/$(LEVEL)
 HOLD_COMMA := ,
 hold-buffers-bad:
@@ -293,14 +286,11 @@ hold-buffers-bad:
 	    $(MAKE) --no-print-directory)
 	@echo "hold-buffers-bad: the report failed on each doctored input, as it must"
 
-# The tree and the functional pass of a release 1.1 build
-# Release 1.2's scan stage keeps them (5_2_scan_stitched, 5_2_scan_func), so this is not
-# needed for it. Release 1.1's cts stage wrote the tree and both passes to one checkpoint, and
-# run R29 made them one at a time in a clone of release 1.1, with the recipe of this target
-# at commit 65e52da; HOLD_PASSES names the folder that holds them.
+# Point to the recipe of release 1.1's tree and functional checkpoints
 hold-checkpoints:
-	@echo "hold-checkpoints: not needed for release 1.2, whose scan stage keeps 5_2_scan_stitched and 5_2_scan_func;" \
-	    "for a release 1.1 build run the recipe of 65e52da in a release 1.1 clone and give its folder as HOLD_PASSES"
+	@echo "hold-checkpoints: not needed for release 1.2, whose scan stage keeps 5_2_scan_stitched and 5_2_scan_func"
+	@echo "hold-checkpoints: for a release 1.1 build, run the recipe of 65e52da in a release 1.1 clone" \
+	    "and give its folder as HOLD_PASSES"
 
 # Compare two builds level by level
 # BEFORE and AFTER are build folders. Each side's power tables come from the sign-off output

@@ -39,12 +39,7 @@ proc pattern {name} {
     return [string map {[ \\[ ] \\]} [plain $name]]
 }
 
-# Check the inputs
-# Each checkpoint is read as DEF. Release 1.1 stitched the chains before the tree and wrote the
-# tree and both repair passes to 5_2_cts, so its tree and functional checkpoints come from a
-# build that ran the passes one at a time (make hold-checkpoints). Release 1.2 builds the tree
-# in 5_1_cts, stitches the chains in the scan stage and keeps the layouts before repair
-# (5_2_scan_stitched) and after the functional pass (5_2_scan_func) beside 5_2_scan.
+# Choose the checkpoints of the flow
 set flow $::env(HOLD_FLOW)
 if {$flow eq "1.1"} {
     set first_checkpoint [list scan $build/5_1_scan.def]
@@ -58,6 +53,8 @@ if {$flow eq "1.1"} {
     fail "flow '$flow' is neither 1.1 nor 1.2"
 }
 note "release $flow flow"
+
+# Check the inputs
 set checkpoints [list \
     {*}$first_checkpoint \
     tree   $::env(HOLD_TREE).def \
@@ -73,8 +70,8 @@ require $build/6_final.odb "final layout"
 require $build/6_final.spef "final parasitics"
 set chain_file $::env(HOLD_CHAINS)
 require $chain_file "chain report"
-# The power columns are optional: HOLD_POWER=none reports them as not measured, and a table
-# that is named must exist.
+
+# Check the power table unless it is none
 set power_file $::env(HOLD_POWER)
 set measured [expr {$power_file ne "none"}]
 if {$measured} {
@@ -279,8 +276,8 @@ if {$measured} {
     }
 }
 
-# Return the power of an instance in watts, or 0 without a power table, where uw reports it as
-# not measured
+# Return the power of an instance in watts
+# Without a power table it is 0, and uw prints it as not measured.
 proc power {name} {
     return [expr {$::measured ? [dict get $::power_of $name] : 0.0}]
 }
@@ -313,13 +310,12 @@ proc input_net {inst} {
     return NULL
 }
 
-# Name the kind of a sink pin
-# A lockup latch's D is a scan sink of its own kind, and so is a partition's scan input at the
-# top, which is a macro pin to the 1.1 rule.
+# Return whether an instance is a lockup latch
 proc is_lockup {inst} {
     return [expr {[string match scan_lockup_* [$inst getName]] && [regexp {^DLL} [[$inst getMaster] getName]]}]
 }
 
+# Name the kind of a sink pin
 proc sink_kind {iterm} {
     set inst [$iterm getInst]
     set master [$inst getMaster]
@@ -419,13 +415,12 @@ proc buffer_delay {inst} {
 }
 
 # Follow each hold buffer to its sinks
-# The categories keep the 1.1 rule, which stopped at the level's own scan inputs: a lockup
-# latch's D counts as SI and a partition's scan input as a macro pin. A buffer that the rule
-# puts in other but whose every sink is a scan input, with a partition's among them, drives
-# partition scan pins, a part of other that the wider rule counts as a scan path.
+# A lockup latch's D is counted as SI and a partition's scan input as a macro pin, to keep the
+# categories of release 1.1's reports. A buffer in other whose sinks are all scan inputs, a
+# partition's among them, is also counted apart as partition scan.
 note "tracing [dict size $finals] hold buffers to their sinks"
 set category_of {}
-set pscan_of {}
+set partition_scan_of {}
 set sinks_of {}
 set delay_of {}
 set passed_plain 0
@@ -449,7 +444,7 @@ foreach name [dict keys $finals] {
         set category "other ([join $kinds {, }])"
     }
     dict set category_of $name $category
-    dict set pscan_of $name [expr {"partition scan" in $wide_kinds
+    dict set partition_scan_of $name [expr {"partition scan" in $wide_kinds
         && [llength [lsearch -all -inline -not -regexp $wide_kinds {^(SI|lockup|partition scan)$}]] == 0}]
     dict set sinks_of $name $sinks
     dict set delay_of $name [buffer_delay $inst]
@@ -503,9 +498,6 @@ proc final_slack {endpoint} {
 }
 
 # Read the chains
-# chains holds the flops of each chain in order and elements the flops and lockup latches,
-# each as kind and instance. Release 1.1's report lists flops alone, release 1.2's lists the
-# latches among them, with a bit index for each flop and "-" for a latch.
 set channel [open $chain_file]
 if {[gets $channel] ne $chain_format} {
     fail "chain report: unexpected header, not $chain_format"
@@ -546,6 +538,8 @@ while {[gets $channel line] >= 0} {
     dict lappend elements $chain [list $kind $flop]
 }
 close $channel
+set lockup_count [tcl::mathop::+ 0 {*}[lmap {chain items} $elements {llength [lsearch -all -index 0 $items lockup]}]]
+note "[dict size $chains] chains with $lockup_count lockup latches in [file tail $chain_file]"
 
 # Return the functional clock and the clock net of a register
 proc register_clock {flop} {
@@ -560,9 +554,8 @@ proc clock_net {flop} {
 # Collect the hops
 # A hop runs from the output of one chain position to the scan input of the next, from a scan
 # port to the first flop or from the last flop to a scan port. At the top the ports also reach
-# the partitions' own chains. A lockup hop runs from a flop through a lockup latch to the next
-# flop, and holds the buffers of both its legs. Its slack is the worst of the latch's D and
-# the flop's SI, and its clock is the latch's.
+# the partitions' own chains. A lockup hop takes the buffers of both its legs, and the worse
+# slack of the latch's D and the next flop's SI.
 set hops {}
 proc add_hop {class from to endpoint passed {extra {}}} {
     set holds [lsearch -all -inline -glob $passed hold*]
@@ -578,7 +571,6 @@ foreach bterm [$block getBTerms] {
     }
 }
 set clock_of {}
-set latch_of {}
 dict for {chain chain_elements} $elements {
     set previous ""
     set latch ""
@@ -614,7 +606,6 @@ dict for {chain chain_elements} $elements {
             if {[lindex $start 1] ne "$latch_name/Q"} {
                 fail "$flop/SI is reached from [lindex $start 1], not from $latch_name/Q as the chain report says"
             }
-            dict set latch_of $flop $latch_name
             add_hop lockup $previous $flop $endpoint [concat $latch_passed $passed] \
                 [list latch $latch_name endpoints [list [plain $latch_name]/D $endpoint]]
             set latch ""
@@ -738,7 +729,7 @@ foreach name [dict keys $finals] {
     dict incr by_pass "all $group"
     dict incr by_pass "all all"
     set keys [list "$pass" all "$group"]
-    if {[dict get $pscan_of $name]} {
+    if {[dict get $partition_scan_of $name]} {
         dict incr by_pass "$pass pscan"
         dict incr by_pass "all pscan"
         lappend keys pscan
@@ -861,18 +852,6 @@ set classes {"same leaf" "other leaf" "other clock" lockup port "partition pin"}
 set hop_file [open [file rootname $report_file]_hops.tsv w]
 puts $hop_file [join {class launch capture launch_clock capture_clock hold_buffers other_repeaters \
     tree_shift_ps tree_func_ps func_shift_ps final_shift_ps final_func_ps lockup_latch} \t]
-
-# Return the worst slack of a hop's endpoints in one table, or none where none is timed
-proc hop_slack {hop table} {
-    set values {}
-    foreach endpoint [lookup $hop endpoints [list [dict get $hop endpoint]]] {
-        set value [expr {$table eq "final_func" ? [final_slack $endpoint] : [slack_at $table $endpoint]}]
-        if {$value ne "none"} {
-            lappend values $value
-        }
-    }
-    return [expr {[llength $values] == 0 ? "none" : [tcl::mathfunc::min {*}$values]}]
-}
 set rows {}
 set class_buffers {}
 foreach class $classes {
@@ -894,10 +873,19 @@ foreach class $classes {
             dict incr buffers [dict get $pass_of $name]
         }
         incr plain_total [dict get $hop plain]
-        set values [lmap table {tree_shift tree_func func_shift final_shift final_func} {hop_slack $hop $table}]
-        foreach table {tree_shift tree_func func_shift final_shift final_func} value $values {
-            if {$value ne "none"} {
-                dict lappend slacks $table $value
+        set values {}
+        foreach table {tree_shift tree_func func_shift final_shift final_func} {
+            set timed {}
+            foreach endpoint [lookup $hop endpoints [list [dict get $hop endpoint]]] {
+                set value [expr {$table eq "final_func" ? [final_slack $endpoint] : [slack_at $table $endpoint]}]
+                if {$value ne "none"} {
+                    lappend timed $value
+                }
+            }
+            set worst [expr {[llength $timed] == 0 ? "none" : [tcl::mathfunc::min {*}$timed]}]
+            lappend values $worst
+            if {$worst ne "none"} {
+                dict lappend slacks $table $worst
             }
         }
         puts $hop_file [join [list $class [plain [dict get $hop from]] [plain [dict get $hop to]] \
@@ -963,6 +951,8 @@ dict for {chain flops} $chains {
     incr clock_changes [expr {[dict size $leaves] - 1}]
 }
 table "Leaves of each clock on each chain" {chain clock flops leaves} $rows
+
+# Count the changes of leaf and clock as stitched
 if {$flow eq "1.2"} {
     set changes {leaf 0 clock 0}
     foreach hop $hops {
@@ -1092,7 +1082,7 @@ puts $buffer_file [join {name pass master drives area_um2 power_w delay_ps sinks
 foreach name [lsort -dictionary [dict keys $finals]] {
     puts $buffer_file [join [list $name [dict get $pass_of $name] [dict get $finals $name] [dict get $category_of $name] \
         [format %.4f [dict get $area_of $name]] [expr {$measured ? [power $name] : "none"}] [dict get $delay_of $name] \
-        [join [lmap sink [dict get $sinks_of $name] {plain [lindex $sink 1]}] " "] [dict get $pscan_of $name]] \t]
+        [join [lmap sink [dict get $sinks_of $name] {plain [lindex $sink 1]}] " "] [dict get $partition_scan_of $name]] \t]
 }
 close $buffer_file
 
@@ -1127,8 +1117,7 @@ table "Totals" {item count "area um2" "power uW"} [list \
 close $report
 file rename -force $report_file.new $report_file
 
-# Write the figures that make hold-buffers-compare reads, one per line as key and value
-# Power is in watts, or none where no power table was read.
+# Write the summary for the comparison
 set summary [open [file rootname $report_file]_summary.tsv w]
 proc figure {key value} {
     puts $::summary "$key\t$value"
@@ -1160,7 +1149,8 @@ figure scan_wide_holds $wide_count
 figure scan_wide_area_um2 [format %.4f $wide_area]
 figure scan_wide_power_w [watts $wide_power]
 figure hop_holds $hop_total
-figure lockup_latches [tcl::mathop::+ 0 {*}[lmap {chain items} $elements {llength [lsearch -all -index 0 $items lockup]}]]
+figure lockup_latches $lockup_count
 close $summary
+note "summary in [file rootname $report_file]_summary.tsv"
 note "report in $report_file, [expr {[clock seconds] - $started}] s"
 note "$level PASS"
