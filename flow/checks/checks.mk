@@ -346,3 +346,33 @@ hold-gap-bad:
 	$(call expect_failure,hold_gap,,--build $(BAD_DIR)/hold_gap --signoff $(HOLD_GAP_SIGNOFF) \
 	    --out $(BAD_DIR)/hold_gap/out --levels ndc_band,'6_final.spef is missing',$(HOLD_GAP))
 	@echo "hold-gap-bad: the hold gap check failed without the partition's parasitics, as it must"
+
+# Clock tree estimate against the routed trees
+# GAP_BUILD points the report at another build folder, such as a release run's. Each run reads
+# one checkpoint under one kind of parasitics: the tree stage's estimate (GAP_TREE_ESTIMATE,
+# rules since release 1.3, estimate before), the routed checkpoint's estimate, its estimate on
+# the extraction rules and its extraction, and the final layout's own parasitics.
+GAP_BUILD         ?= build
+GAP_MODE          ?= func
+GAP_TREE_ESTIMATE ?= rules
+GAP_DIR           ?= build/clock_gap/$(LEVEL)
+GAP_RUNS           = tree:5_1_cts:$(GAP_TREE_ESTIMATE) estimate:5_3_route:estimate rules:5_3_route:rules \
+                     extract:5_3_route:extract final:6_final:$(GAP_BUILD)/$(LEVEL)/6_final.spef
+GAP_ENV            = GAP_DIR=$(GAP_DIR) SDC_FILE=constraints/$(LEVEL).$(GAP_MODE).sdc \
+                     MACRO_LIBS="$(patsubst build/%,$(GAP_BUILD)/%,$(MACRO_LIBS))" \
+                     MACRO_LEFS="$(patsubst build/%,$(GAP_BUILD)/%,$(MACRO_LEFS))"
+
+.PHONY: clock-gap
+clock-gap:
+	@mkdir -p $(GAP_DIR)
+	@for run in $(GAP_RUNS); do \
+	    IFS=: read tag stage parasitics <<< "$$run"; \
+	    echo "clock-gap: $(LEVEL) $(GAP_MODE) $$tag, $$stage with $$parasitics parasitics"; \
+	    $(GAP_ENV) GAP_TAG=$(GAP_MODE)_$$tag GAP_PARASITICS=$$parasitics INPUT_DB=$(GAP_BUILD)/$(LEVEL)/$$stage.odb \
+	        $(PNR_RUN) $(CHECKS_DIR)/clock_gap.tcl > $(GAP_DIR)/$(GAP_MODE)_$$tag.log 2>&1 \
+	        || { tail -5 $(GAP_DIR)/$(GAP_MODE)_$$tag.log; echo "clock-gap: FAIL $$tag"; exit 1; }; \
+	done
+	python3 $(CHECKS_DIR)/clock_gap.py --dir $(GAP_DIR) --level $(LEVEL) --def $(GAP_BUILD)/$(LEVEL)/5_3_route.def \
+	    --tree $(GAP_MODE)_tree --estimate $(GAP_MODE)_estimate --rules $(GAP_MODE)_rules \
+	    --extract $(GAP_MODE)_extract --final $(GAP_MODE)_final 2>&1 | tee $(GAP_DIR)/$(GAP_MODE)_report.txt; \
+	    exit $${PIPESTATUS[0]}
