@@ -340,6 +340,16 @@ clocks and placement parasitics apply up to placement. Area is the standard-cell
      - 0
      - not run
      - 2,314 band, 6,365 top
+   * - R36
+     - 62d8d5a
+     - both
+     - clock tree estimate against R34's routed trees
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 2,314 band, 6,365 top (R34)
 
 Records:
 
@@ -385,6 +395,8 @@ Records:
 - R34, the release 1.2 sign-off run, with the hold buffers before and after:
   ``r34_release_1_2_signoff.rst``
 - R35, the hand-off views of release 1.2: ``r35_handoff_1_2.rst``
+- R36, the tree stage's clock estimate against release 1.2's routed trees:
+  ``r36_clock_estimate_count.rst``
 
 Correction: the message of commit c51b636 names the routed top whose hold gap set the shift
 hold margin as run R13. That top is run R15's (``r15_top_outline_grid.rst``), and R13 is the
