@@ -418,6 +418,85 @@ the band's clk_h and meet the pins through clk_s registers that load on the clk_
 which the band's divider gives. A timing model has arcs only for clocks that enter at its
 pins, so this keeps cap_* and kern_* timed at the top.
 
+Clock trees
+-----------
+
+Each level builds its trees in the tree stage, balances them there and leaves them alone
+afterwards. No later stage adds, removes, resizes or moves a cell on a clock net, and the
+final report counts the cells on clock nets that the routed checkpoint lacks, which must be
+zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Item
+     - Partition
+     - Top
+   * - Trees
+     - one tree for clk_s from its pin, one for clk_h from the bypass mux's output, the four
+       clock gates at the roots of their subtrees
+     - a short tree from the clk_s port to the root mux, then one tree for each of clk_s,
+       clk_h, clk_q (each from its mux's output) and pclk (from the pclk mux), the four
+       partition pins on the clk_s tree and the six SRAMs on the clk_h tree
+   * - Cells
+     - LVT buffers BUFx4, BUFx6f, BUFx8 and BUFx12f, BUFx12f at the root, at most 15 ps of
+       skew a tree on the estimate
+     - the same
+   * - Trunk nets, which reach no clock pin
+     - M4 and M5, default width, twice the default spacing, no shield
+     - M4 to M7, over the partitions M6 and M7, default width, twice the default spacing,
+       no shield
+   * - Leaf nets, which reach register, SRAM or partition clock pins
+     - the signal layers M2 to M5 at the default rule
+     - the signal layers M2 to M7 at the default rule
+   * - Balance target before derate
+     - 210 ps, raised to the latest clock's own arrival (clk_h, through its divider)
+     - 530 ps, raised to the latest clock's own arrival
+
+The router keeps a net on the clock layers only while it reaches no clock pin, so about three
+quarters of the leaf wire lies on M2 and M3 (run R36). Leaf nets are short, and on those
+layers they carry about the capacitance that the clock layers would, so they are left there.
+
+The tree stage balances on a placement estimate that forecasts the extraction from the
+extraction rules, as the later repair passes do. It prices every net on the layers and
+spacing that the router will give it: the trunks with their double spacing on the clock
+layers and the leaf nets on the signal layers. On release 1.2's routed trees this estimate
+came within 3.7 ps of the extracted mean of every partition group and within 8.5 ps at the
+top, where the estimate at the clock layers' normal values was 7 to 31 ps late (R36). The
+tree stage writes each clock's insertion by group (every register of a clock, the registers
+behind each clock gate, each partition pin and each SRAM pin) at SS in both modes, and the
+final report sets the routed, extracted figures beside them. The mean and the latest arrival
+of every group must lie within 10 ps of the tree stage's.
+
+Each clock is balanced by delay ahead of its own tree. After the trees are built, the tree
+stage measures every clock's mean arrival, raises the target to the latest of them, and puts
+BUFx4 cells ahead of each tree root until the clock lies within half a buffer's delay
+(about 10 ps) of the target. The port clocks get them ahead of their register tree, the
+divided clocks ahead of the tree behind their bypass mux.
+
+The divided clocks start at the dividers. Each divider register is clocked from the root of
+the clk_s tree, and its output, inverter and bypass mux form the root of the divided tree.
+At the top these cells are placed beside the root mux. At both levels the divider outputs'
+data loads go behind a buffer beside the divider, and the divider cells, that buffer and the
+nets between them are held from the tree stage on, so that no later repair can lengthen the
+divided clock's root. Run R36 found the top's clk_h 38 ps later after the scan stage's repair
+had removed that buffer. The bypass input of each mux joins the clk_s tree on the net whose
+arrival equals that of the divided input, so in shift mode, where scan_clk reaches every
+register through the bypass muxes, the divided trees see the arrival of the clk_s registers.
+
+Gated subtrees are balanced by the tree builder, which builds each gate's subtree and
+balances it through the gate on the same estimate. The gate's delay is taken from the subtree
+below it. No stage adds delay ahead of a gate.
+
+A partition's registers sit behind its clock pin by the partition's own insertion. The top's
+tree stage reads the mean clk_s insertion of the routed partition from the partition's final
+report at SS, and aims each partition pin at the target less that insertion. The tree builder
+balances the pin by the partition view's insertion, and delay buffers beside the pin's driver
+make up what is left, each stopping once half a buffer's delay remains. A new partition build
+changes that report, and the top is built again from its tree stage. The insertion that chip
+integration balances against is given in Ironstone-NDC integration, Clocks.
+
 Clock crossings
 ---------------
 
@@ -821,11 +900,10 @@ flow, at the root of its own subtree. The tree builder balances through the gate
 gate's delay (17 to 33 ps at SS for the loads that it sees) is taken from the subtree below
 it and the insertion targets of Clock insertion and skew are unchanged: at most 595 ps for
 clk_s and 714 ps for the divided clocks at every sink, and at most 100 ps of skew within a
-clock and at every crossing, gated sinks included. Because the tree stage's wire estimate
-runs later than the routed wires, and the more so for a deep gated subtree, the ECO stage puts
-delay buffers ahead of a gate whose registers come out more than half a buffer early against
-their clock's registers behind no gate. In run R25 one buffer went ahead of T1, and every
-gate lay within 25 um of its registers' centre, 80 to 190 ps above them.
+clock and at every crossing, gated sinks included. The tree stage's estimate matches the
+routed wires (Clock trees), so no later stage adds delay ahead of a gate. In run R25, when
+the ECO stage still did so, one buffer went ahead of T1, and every gate lay within 25 um of
+its registers' centre, 80 to 190 ps above them.
 
 .. list-table::
    :header-rows: 1
@@ -1457,12 +1535,10 @@ The 50 ps kept for OCV covers the 5% early and late derates on the non-common pa
 trees. An earlier split of 350 and 220 ps came to 598.5 ps before the driver (DR3).
 
 The divided clocks start at the root mux. Their divider registers, inverters and bypass muxes
-are placed beside it, with their data loads behind a buffer of their own, so that their trees
-start at the same place whatever the placement of their data logic. The tree stage balances
-every clock on its wire estimate, which runs later than the routed wires by a different amount
-for each clock, so the ECO stage balances the top's clocks again on the routed wires: it
-delays the top's own registers of an early clock and the clock pin of an early partition,
-never past the latest clock, which keeps the clk_s insertion within 595 ps.
+are placed beside it, with their data loads behind a held buffer of their own, so that their
+trees start at the same place whatever the placement of their data logic. Clock trees gives
+how the tree stage balances them, the partition pins and the gated subtrees, on an estimate
+that matches the routed wires.
 
 Neighbor hop budget
 -------------------
