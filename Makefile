@@ -53,7 +53,7 @@ include tools/tools.mk
 
 # Stage environment
 export LEVEL TOP THREADS FLOW_DIR LEVEL_DIR BUILD_DIR LOG_DIR REPORT_DIR VIEW_DIR
-export SDC_FILE VIEWS_SDC MACRO_LEFS MACRO_LIBS RTL_FILES SYNTH_VTS SYNTH_BLACKBOXES CTS_ARGS HOLD_REPAIR_ARGS
+export SDC_FILE VIEWS_SDC SHIFT_SDC MACRO_LEFS MACRO_LIBS RTL_FILES SYNTH_VTS SYNTH_BLACKBOXES CTS_ARGS HOLD_REPAIR_ARGS
 
 # Make another level from this one
 # The level's own settings are exported to the stages, so they are cleared first.
@@ -193,11 +193,13 @@ $(VIEW_DIR)/$(TOP).lef $(VIEW_LIBS) &: $(STAMP_DIR)/views.sha
 
 # Clock tree
 $(STAMP_DIR)/cts.sha: $(PLACE).odb FORCE
-	$(call stamp, $(PLACE).odb $(FLOW_COMMON) $(FLOW_DIR)/scripts/cts.tcl $(wildcard $(LEVEL_DIR)/cts.tcl) $(CTS_INPUTS), \
+	$(call stamp, $(PLACE).odb $(FLOW_COMMON) $(FLOW_DIR)/scripts/cts.tcl $(wildcard $(LEVEL_DIR)/cts.tcl) $(CTS_INPUTS) \
+	    $(FLOW_DIR)/scripts/clock_insertion.tcl $(FLOW_DIR)/scripts/clock_report.tcl $(TIMER_ESTIMATES) $(SHIFT_SDC), \
 	    $(CTS_ARGS))
 
 $(CTS).odb: $(STAMP_DIR)/cts.sha
 	$(call pnr_stage,cts,5_1_cts,$(PLACE).odb)
+	$(call clock_report,$(CTS).odb,$(REPORT_DIR)/5_1_cts)
 
 # Scan chains stitched by clock and leaf, then timing repair in each mode
 # A repair pass gives its constraints, its checks, its hold margin in ps and its corners. A
@@ -253,8 +255,8 @@ define eco_pass
 endef
 
 $(STAMP_DIR)/eco.sha: $(ROUTE).odb FORCE
-	$(call stamp, $(ROUTE).odb $(FLOW_COMMON) $(SHIFT_SDC) $(FLOW_DIR)/scripts/eco.tcl $(wildcard $(LEVEL_DIR)/eco.tcl) \
-	    $(CTS_INPUTS), $(REPAIR_CORNERS) $(SHIFT_CORNERS) \
+	$(call stamp, $(ROUTE).odb $(FLOW_COMMON) $(SHIFT_SDC) $(FLOW_DIR)/scripts/eco.tcl $(wildcard $(LEVEL_DIR)/eco.tcl), \
+	    $(REPAIR_CORNERS) $(SHIFT_CORNERS) \
 	    $(ECO_HOLD_MARGIN) $(HOLD_REPAIR_ARGS))
 
 $(ECO).odb: $(STAMP_DIR)/eco.sha
@@ -283,7 +285,8 @@ $(FINAL).gds: $(FINAL).odb $(FLOW_DIR)/scripts/merge_gds.py $(FLOW_DIR)/scripts/
 
 # Routed timing and clocks, one session for each mode and corner
 FINAL_REPORTS := $(SDC_FILE):SS $(SDC_FILE):FF $(SDC_FILE):TT $(SHIFT_SDC):SS $(SHIFT_SDC):FF
-$(REPORT_DIR)/6_final_func_SS.rpt: $(FINAL).odb $(FLOW_DIR)/scripts/report_final.tcl $(wildcard $(LEVEL_DIR)/report_final.tcl)
+$(REPORT_DIR)/6_final_func_SS.rpt: $(FINAL).odb $(FLOW_DIR)/scripts/report_final.tcl $(wildcard $(LEVEL_DIR)/report_final.tcl) \
+    $(FLOW_DIR)/scripts/clock_insertion.tcl
 	for report in $(FINAL_REPORTS); do \
 	    IFS=: read sdc corner <<< "$$report"; \
 	    echo "flow: routed timing of $(TOP) at $$corner with $$sdc"; \
@@ -295,6 +298,19 @@ $(REPORT_DIR)/6_final_func_SS.rpt: $(FINAL).odb $(FLOW_DIR)/scripts/report_final
 $(REPORT_DIR)/6_final.png: $(FINAL).odb $(FLOW_DIR)/scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL).def PNG_FILE=$@ \
 	    openroad -no_init -no_splash -exit $(FLOW_DIR)/scripts/picture.tcl 2>&1 | tee $(LOG_DIR)/6_final_picture.log
+
+# Clock report of a checkpoint in each mode and corner, one session each
+# $(1) is the checkpoint and $(2) the prefix of the reports.
+define clock_report
+	for sdc in $(SDC_FILE) $(SHIFT_SDC); do \
+	    for corner in SS FF; do \
+	        CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_PREFIX=$(2) SDC_FILE=$$sdc INPUT_DB=$(1) \
+	            $(PNR_RUN) $(FLOW_DIR)/scripts/clock_report.tcl > $(LOG_DIR)/5_1_cts_clocks.log 2>&1 \
+	            || { tail -5 $(LOG_DIR)/5_1_cts_clocks.log; exit 1; }; \
+	        grep "^clocks:" $(LOG_DIR)/5_1_cts_clocks.log; \
+	    done; \
+	done
+endef
 
 # Layout stage recipe
 # $(1) is the script in flow/scripts, $(2) the checkpoint name, $(3) the previous checkpoint.

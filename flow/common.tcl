@@ -43,11 +43,6 @@ set clock_layers M4-M5
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
-# Clock balance on the routed wires in the ECO stage
-# A level whose clocks' trees are built apart sets this, so the ECO stage delays the registers
-# of a clock that the routed wires bring out early.
-set balance_clock_roots 0
-
 # Level settings over these defaults
 if {[info exists ::env(LEVEL_DIR)] && [file exists $::env(LEVEL_DIR)/settings.tcl]} {
     source $::env(LEVEL_DIR)/settings.tcl

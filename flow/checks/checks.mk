@@ -35,6 +35,8 @@ check-targets:
 	done; \
 	echo "check-targets: IR drop of both levels"; \
 	python3 $(CHECKS_DIR)/ir_budget.py 2>&1 | tee $(FLAT_DIR)/targets_ir.log || status=1; \
+	echo "check-targets: clock estimate and clock cells of both levels"; \
+	python3 $(CHECKS_DIR)/clock_targets.py 2>&1 | tee $(FLAT_DIR)/targets_clocks.log || status=1; \
 	exit $$status
 
 # Crossings among clk_s, clk_h and clk_q, one functional session at SS and one at FF
@@ -144,6 +146,24 @@ check-targets-bad:
 	    'partition load ndc_top +FAIL',python3)
 	$(call expect_failure,ir_missing,IR_BAND_REPORT=$(BAD_DIR)/missing/report.json,$(CHECKS_DIR)/ir_budget.py,\
 	    'ir VDD +FAIL +not measured in ndc_band' 'ir VSS +FAIL +not measured in ndc_band',python3)
+	@rm -rf $(BAD_DIR)/clocks
+	@for level in ndc_band ndc_top; do \
+	    mkdir -p $(BAD_DIR)/clocks/$$level/reports; \
+	    ln -s $(abspath build/$$level/6_final.def) $(BAD_DIR)/clocks/$$level/6_final.def; \
+	    cp build/$$level/reports/6_final_func_*.rpt build/$$level/reports/6_final_clock_nets_*.txt \
+	        $(BAD_DIR)/clocks/$$level/reports/; \
+	done
+	cp build/ndc_band/reports/6_final_shift_*.rpt $(BAD_DIR)/clocks/ndc_band/reports/
+	sed -E '0,/^clock estimate .* routed /s/( routed )([0-9.]+)/\1999.0/' \
+	    build/ndc_band/reports/6_final_func_SS.rpt > $(BAD_DIR)/clocks/ndc_band/reports/6_final_func_SS.rpt
+	sed -E 's/ leaf$$/ trunk/' build/ndc_band/reports/6_final_clock_nets_func.txt \
+	    > $(BAD_DIR)/clocks/ndc_band/reports/6_final_clock_nets_func.txt
+	sed -E 's/^clock cells changed after the tree stage 0$$/clock cells changed after the tree stage 1: root_delay1 added (BUFx2_ASAP7_75t_L)/' \
+	    build/ndc_top/reports/6_final_func_SS.rpt > $(BAD_DIR)/clocks/ndc_top/reports/6_final_func_SS.rpt
+	$(call expect_failure,clocks,CLOCK_REPORTS="$(BAD_DIR)/clocks/ndc_band/reports $(BAD_DIR)/clocks/ndc_top/reports",\
+	    $(CHECKS_DIR)/clock_targets.py,'clock estimate clk_s +registers +FAIL' \
+	    'clock cells after the tree ndc_top func +FAIL' 'clock estimate ndc_top shift SS +FAIL .*missing' \
+	    'trunk layers ndc_band func +FAIL',python3)
 	@echo "check-targets-bad: every check failed on its doctored input, as it must"
 
 # Show the crossing report failing on a false path from clk_h to clk_s

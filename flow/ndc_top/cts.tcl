@@ -1,9 +1,10 @@
 # Top clock tree
 
-# Aim every register at the partitions' arrival
-# A partition's registers sit about 200 ps behind its clock pin, and the tree builder balances
-# them against the top's registers by the insertion delay in the partition's view.
-set insertion_target 530.0
+# Aim every clock at the latest clock's own arrival
+# The tree stage raises the target to the latest mean arrival after tapping, which was clk_q's
+# 492.6 ps in the first build of release 1.3. A fixed target above it only adds delay ahead of
+# every tree, and the clk_s insertion limit then binds in the partitions.
+set insertion_target 0.0
 
 # Start each port clock's register tree behind its root mux
 proc clock_root_net {clock} {
@@ -39,33 +40,7 @@ foreach clock [all_clocks] {
 }
 puts "cts: [llength $moved] divider and mux cells placed beside the root mux ($moved)"
 
-# Keep the divided clock paths for the clock alone
-# A divider register and its inverter also drive the divider's own state and phase logic,
-# whose wires run long from the root mux. A buffer beside the root mux takes those loads off
-# the clock path.
-set sources [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
-set split 0
-foreach name $moved {
-    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
-        if {[get_full_name $pin] in $sources} {
-            continue
-        }
-        set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
-        set others {}
-        foreach load $loads {
-            if {[get_full_name [get_cells -of_objects $load]] ni $moved} {
-                lappend others $load
-            }
-        }
-        if {[llength $others] > 0 && [llength $others] < [llength $loads]} {
-            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $others -buffer_name divider_data \
-                -net_name divider_data_net -location [lmap value $root_location {expr {$value / 1000.0}}]
-            incr split
-        }
-    }
-}
 detailed_placement
-puts "cts: $split divider nets give their data loads a buffer of their own"
 
 # Partition insertion behind its clock pin
 # Each partition pin aims ahead of the target by the mean clk_s arrival that the routed

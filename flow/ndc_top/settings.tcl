@@ -8,11 +8,6 @@ set top_routing_layer M7
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
-# Clock balance on the routed wires
-# The top's four clocks get trees of their own, whose estimates run 0 to 25 ps late against
-# the routed wires, and by a different amount for each clock.
-set balance_clock_roots 1
-
 # Margins and channels in microns
 set port_margin 6.0
 set south_margin 6.0

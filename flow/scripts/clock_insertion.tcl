@@ -95,39 +95,50 @@ proc clock_input {cell} {
 }
 
 # Return the cells of the clock network and the dividers on it
-# Every register and macro clock pin is walked up to its port. A cell with an input that
-# carries no clock, such as a clock mux, has the registers behind that input as dividers.
+# Every register and macro clock pin is walked up to its port, through every input that
+# carries a clock and through the divided input of a cell that starts a generated clock. A
+# cell with an input that carries no clock, such as a clock mux, has the registers behind that
+# input as dividers.
 proc clock_network {} {
     set cells {}
     set dividers [clock_divider_cells]
     set seen {}
-    foreach sink [all_registers -clock_pins] {
-        set load $sink
-        while {![dict exists $seen [get_full_name $load]]} {
-            dict set seen [get_full_name $load] 1
-            set driver [get_pins -quiet -of_objects [get_nets -of_objects $load] -filter "direction == output"]
-            if {$driver eq ""} {
-                break
+    set loads [all_registers -clock_pins]
+    while {[llength $loads] > 0} {
+        set load [lindex $loads end]
+        set loads [lrange $loads 0 end-1]
+        if {[dict exists $seen [get_full_name $load]]} {
+            continue
+        }
+        dict set seen [get_full_name $load] 1
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+        if {$driver eq ""} {
+            continue
+        }
+        set cell [get_cells -of_objects $driver]
+        dict set cells [get_full_name $cell] [get_property $cell ref_name]
+        set parent [clock_input $cell]
+        if {$parent eq ""} {
+            continue
+        }
+        lappend loads $parent
+        if {[get_property $cell is_sequential] || [string match ICG* [get_property $cell ref_name]]} {
+            continue
+        }
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            if {[get_full_name $pin] eq [get_full_name $parent]} {
+                continue
             }
-            set cell [get_cells -of_objects $driver]
-            dict set cells [get_full_name $cell] [get_property $cell ref_name]
-            set parent [clock_input $cell]
-            if {$parent eq ""} {
-                break
+            if {[get_property $pin clocks] ne ""} {
+                lappend loads $pin
+                continue
             }
-            if {![get_property $cell is_sequential] && ![string match ICG* [get_property $cell ref_name]]} {
-                foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-                    if {[get_property $pin clocks] eq "" && [get_full_name $pin] ne [get_full_name $parent]} {
-                        foreach start [get_fanin -to $pin -flat -startpoints_only] {
-                            set start_cell [get_cells -quiet -of_objects $start]
-                            if {$start_cell ne "" && [get_property $start_cell is_sequential]} {
-                                dict set dividers [get_full_name $start_cell] 1
-                            }
-                        }
-                    }
+            foreach start [get_fanin -to $pin -flat -startpoints_only] {
+                set start_cell [get_cells -quiet -of_objects $start]
+                if {$start_cell ne "" && [get_property $start_cell is_sequential]} {
+                    dict set dividers [get_full_name $start_cell] 1
                 }
             }
-            set load $parent
         }
     }
     return [list $cells $dividers]
@@ -135,13 +146,16 @@ proc clock_network {} {
 
 # Return the sink groups of every clock as a list of {clock kind name pins}
 # Kinds: registers (every edge-triggered register of the clock outside macros, dividers left
-# out), gate (the registers behind one clock gate), partition (a hardened partition's clock
-# pin) and macro (an SRAM's clock pin).
+# out), gate (the registers behind one clock gate), gate_pin (a clock gate's own clock pin),
+# divider (a divider register's clock pin), partition (a hardened partition's clock pin) and
+# macro (an SRAM's clock pin). Lockup latches join the chains after the tree stage and are in
+# no group.
 proc clock_sink_groups {} {
     set block [ord::get_db_block]
     set dividers [lindex [clock_network] 1]
     set behind {}
-    foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *] {
+    set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *]
+    foreach gate $gates {
         foreach pin [clock_gate_sinks $gate] {
             dict lappend behind [get_full_name $gate] $pin
         }
@@ -157,9 +171,17 @@ proc clock_sink_groups {} {
             if {[[$inst getMaster] isBlock]} {
                 set kind [expr {[string match fakeram* [[$inst getMaster] getName]] ? "macro" : "partition"}]
                 lappend groups [list $clock_name $kind [get_full_name $pin] [list $pin]]
-            } elseif {![dict exists $dividers $cell_name]} {
+            } elseif {[dict exists $dividers $cell_name]} {
+                lappend groups [list $clock_name divider $cell_name [list $pin]]
+            } else {
                 lappend registers $pin
                 dict set member [get_full_name $pin] $pin
+            }
+        }
+        foreach gate $gates {
+            set pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+            if {$clock_name in [lmap found [get_property $pin clocks] {get_full_name $found}]} {
+                lappend groups [list $clock_name gate_pin [get_full_name $gate] [list $pin]]
             }
         }
         if {[llength $registers] == 0} {

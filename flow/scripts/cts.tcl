@@ -1,7 +1,16 @@
 # Clock tree
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/scripts/clock_insertion.tcl
 open_checkpoint SS
+
+# Estimate wires from the extraction rules
+# The clock layers' own values priced the trunks at normal spacing, 13 to 18 ps late at the
+# top against their routed double spacing (run R36). On the rules the estimate forecasts the
+# extraction of every clock net on the layers and rule that the router gives it.
+foreach file $::env(TIMER_ESTIMATES) {
+    source $file
+}
 estimate_parasitics -placement
 
 # Tree settings
@@ -40,6 +49,46 @@ proc on_macro {pin} {
 # Clock insertion inside each hardened partition, in ps by master
 set macro_insertion {}
 level_hook cts
+
+# Keep the divided clock paths for the clock alone
+# A divider register and its inverter also drive the divider's own state and phase logic.
+# Those loads go behind a buffer beside their driver, and the buffer is held below, so that no
+# later repair can hang them on the clock path again. At the top the scan stage's repair once
+# took the buffer out, and clk_h came 38 ps later (run R36).
+set divider_path_cells {}
+foreach clock [all_clocks] {
+    if {[get_property $clock is_generated]} {
+        foreach cell [get_fanin -to [get_property $clock sources] -flat -only_cells] {
+            dict set divider_path_cells [get_full_name $cell] 1
+        }
+    }
+}
+set sources [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+set divider_data_buffers {}
+dict for {name unused} $divider_path_cells {
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+        if {[get_full_name $pin] in $sources || [get_property $pin clocks] ne ""} {
+            continue
+        }
+        set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+        set others {}
+        foreach load $loads {
+            if {![dict exists $divider_path_cells [get_full_name [get_cells -of_objects $load]]]} {
+                lappend others $load
+            }
+        }
+        if {[llength $others] > 0 && [llength $others] < [llength $loads]} {
+            set location [lmap value [lrange [[odb::dbBlock_findInst [ord::get_db_block] $name] getLocation] 0 1] \
+                {expr {$value / 1000.0}}]
+            lappend divider_data_buffers [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $others \
+                -location $location -buffer_name divider_data -net_name divider_data_net]
+        }
+    }
+}
+if {[llength $divider_data_buffers] > 0} {
+    detailed_placement
+}
+puts "cts: [llength $divider_data_buffers] divider outputs give their data loads a buffer of their own"
 
 # Return whether a pin belongs to a buffer or an inverter
 proc on_buffer {pin} {
@@ -333,7 +382,7 @@ foreach clock [all_clocks] {
 report_insertion balanced
 
 # Keep the balance through repair
-set_dont_touch [concat $divider_cells $divider_clock_buffers $clock_delay_buffers]
+set_dont_touch [concat $divider_cells $divider_clock_buffers $clock_delay_buffers $divider_data_buffers]
 
 # Repair slew and load, then legalize
 # Setup and hold are repaired next, with both corners loaded.
@@ -341,6 +390,55 @@ repair_design
 detailed_placement
 optimize_mirroring
 check_layout
+
+# Hold the divided clock paths for the later stages
+# Their cells stay where they are and their nets get no buffer, so the divided trees start as
+# balanced here.
+set held_nets {}
+foreach cell [concat $divider_cells $divider_clock_buffers] {
+    set inst [pin_instance [lindex [get_pins -of_objects $cell] 0]]
+    $inst setPlacementStatus FIRM
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        lappend held_nets [get_nets -of_objects $pin]
+    }
+}
+foreach buffer $divider_data_buffers {
+    [odb::dbBlock_findInst [ord::get_db_block] [get_full_name $buffer]] setPlacementStatus FIRM
+}
+set_dont_touch $held_nets
+puts "cts: [llength $held_nets] divided clock nets and their cells held"
+
+# Fix every cell of the clock network in place
+# Later legalization then moves no tree cell, and the final report finds each one where this
+# stage put it.
+# The shift mode's clock port, which the functional constraints hold at 0, is followed through
+# its buffers from the shift constraints' own create_clock.
+set clock_cells [dict keys [lindex [clock_network] 0]]
+set shift_file [open $::env(SHIFT_SDC)]
+foreach {match port} [regexp -all -inline {create_clock[^\n]*\[get_ports ([^\]\s]+)\]} [read $shift_file]] {
+    set nets [list [get_nets -of_objects [get_ports $port]]]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            if {[on_buffer $load]} {
+                set cell [get_cells -of_objects $load]
+                lappend clock_cells [get_full_name $cell]
+                lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            }
+        }
+    }
+}
+close $shift_file
+set fixed 0
+foreach name [lsort -unique $clock_cells] {
+    set inst [odb::dbBlock_findInst [ord::get_db_block] $name]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        incr fixed
+    }
+}
+puts "cts: $fixed cells of the clock network fixed in place"
 
 # Report and save
 estimate_parasitics -placement

@@ -1,6 +1,7 @@
 # Routed timing report
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/scripts/clock_insertion.tcl
 set corner $::env(REPORT_CORNER)
 set mode [lindex [split [file tail $::env(SDC_FILE)] .] 1]
 set final $::env(BUILD_DIR)/6_final
@@ -111,5 +112,103 @@ summary_line [format "all clocks skew %.1f ps" [expr {[tcl::mathfunc::max {*}$al
 foreach entry $macro_pins {
     lassign $entry clock pin arrival
     summary_line [format "%-8s arrival %.1f ps at %s" $clock $arrival $pin]
+}
+# Set the routed clocks beside the tree stage's estimate
+# Each sink group's mean, earliest and latest arrival must lie within 10 ps of the tree stage's
+# figure at SS and at FF, in both modes. The verdicts are the target check's.
+if {$corner in {SS FF}} {
+    set tree_file $report_dir/5_1_cts_clocks_${mode}_$corner.tsv
+    if {![file exists $tree_file]} {
+        error "report: $tree_file is missing"
+    }
+    set routed_file $report_dir/6_final_clocks_${mode}_$corner.tsv
+    write_clock_insertion $routed_file "routed and extracted, $mode mode, $corner"
+    set tables {}
+    foreach {table file_name} [list tree $tree_file routed $routed_file] {
+        set file [open $file_name]
+        foreach line [split [string trim [read $file]] \n] {
+            if {![string match #* $line]} {
+                lassign [split $line \t] clock kind name count mean least most
+                dict set tables $table "$clock $kind $name" [list $mean $least $most]
+            }
+        }
+        close $file
+    }
+    set keys [lsort -unique [concat [dict keys [dict get $tables tree]] [dict keys [dict get $tables routed]]]]
+    foreach key $keys {
+        lassign $key clock kind name
+        set figures {}
+        foreach table {tree routed} {
+            if {[dict exists $tables $table $key]} {
+                lappend figures [format "%.1f %.1f %.1f" {*}[dict get $tables $table $key]]
+            } else {
+                lappend figures none
+            }
+        }
+        set gap ""
+        if {"none" ni $figures} {
+            set gap [format " gap %+.1f %+.1f %+.1f" {*}[lmap routed [dict get $tables routed $key] \
+                tree [dict get $tables tree $key] {expr {$routed - $tree}}]]
+        }
+        summary_line [format "clock estimate %-8s %-9s %s tree %s routed %s%s" $clock $kind $name {*}$figures $gap]
+    }
+}
+
+# Compare the cells on clock nets with the tree stage's
+# A cell added, removed, given another master or moved by more than 1 um counts.
+if {$corner eq "SS"} {
+    set tree_file $report_dir/5_1_cts_clock_cells_$mode.txt
+    if {![file exists $tree_file]} {
+        error "report: $tree_file is missing"
+    }
+    set tree_cells {}
+    set file [open $tree_file]
+    foreach line [split [string trim [read $file]] \n] {
+        dict set tree_cells [lindex $line 0] [lrange $line 1 3]
+    }
+    close $file
+    set changes {}
+    set final_cells [lindex [clock_network] 0]
+    dict for {cell master} $final_cells {
+        set inst [odb::dbBlock_findInst [ord::get_db_block] $cell]
+        lassign [$inst getLocation] x y
+        if {![dict exists $tree_cells $cell]} {
+            lappend changes "$cell added ($master)"
+            continue
+        }
+        lassign [dict get $tree_cells $cell] tree_master tree_x tree_y
+        if {$master ne $tree_master} {
+            lappend changes "$cell resized ($tree_master to $master)"
+        } elseif {abs($x - $tree_x) + abs($y - $tree_y) > 1000} {
+            lappend changes [format "%s moved by %.2f um" $cell [expr {(abs($x - $tree_x) + abs($y - $tree_y)) / 1000.0}]]
+        }
+    }
+    dict for {cell figures} $tree_cells {
+        if {![dict exists $final_cells $cell]} {
+            lappend changes "$cell removed ([lindex $figures 0])"
+        }
+    }
+    summary_line "clock cells changed after the tree stage [llength $changes][expr {[llength $changes] ? ": [join $changes {, }]" : ""}]"
+
+    # List the trunk nets for the layer check
+    # A trunk net reaches no register, latch or macro clock pin, so the router keeps it on the
+    # clock layers.
+    set file [open $report_dir/6_final_clock_nets_$mode.txt w]
+    puts $file "# lowest clock layer [lindex [split $clock_layers -] 0]"
+    dict for {cell master} $final_cells {
+        foreach pin [get_pins -of_objects [get_cells $cell] -filter "direction == output"] {
+            set kind trunk
+            foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+                set load_cell [get_cells -of_objects $load]
+                if {[get_property $load is_register_clock] && ![string match ICG* [get_property $load_cell ref_name]]} {
+                    set kind leaf
+                } elseif {[[[odb::dbBlock_findInst [ord::get_db_block] [get_full_name $load_cell]] getMaster] isBlock]} {
+                    set kind leaf
+                }
+            }
+            puts $file "[get_full_name [get_nets -of_objects $pin]] $kind"
+        }
+    }
+    close $file
 }
 close $summary
