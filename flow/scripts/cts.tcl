@@ -19,7 +19,7 @@ estimate_parasitics -placement
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_L
-set divider_register SDFHx4_ASAP7_75t_L
+set divider_register SDFHx4_ASAP7_75t_SL
 set port_buffer BUFx4_ASAP7_75t_L
 set insertion_target 210.0
 set clock_port clk_s
@@ -229,7 +229,12 @@ proc tree_root {net} {
 
 # Speed up each divider and its mux
 # The divider, its inverter and its mux take about as long as the port clock's tree, so they
-# get LVT cells and the divider is clocked straight from the root of the port clock's tree.
+# get SLVT cells and the divider is clocked straight from the root of the port clock's tree.
+# Every other clock is delayed up to the divided clocks' arrival, and the partition's port
+# budgets count from a reference register with no credit for the common tree, so each ps
+# here costs a tenth of a ps of the neighbor inputs' setup and hold window. With LVT cells
+# the partition's clk_s needed 4 delay buffers and its nb_in inputs missed hold by 0.4 ps at
+# sign-off, with SLVT 3 (run R37).
 set master_net [clock_root_net [get_clocks $clock_port]]
 set db_master_net [odb::dbBlock_findNet [ord::get_db_block] [get_full_name $master_net]]
 set divider_cells {}
@@ -244,8 +249,8 @@ foreach clock [all_clocks] {
             set clock_pin [[pin_instance [get_pins -of_objects $cell -filter "is_register_clock"]] findITerm CLK]
             $clock_pin disconnect
             $clock_pin connect $db_master_net
-        } else {
-            replace_cell $cell [regsub {_ASAP7_75t_[A-Z]+$} $master _ASAP7_75t_L]
+        } elseif {![get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+            replace_cell $cell [regsub {_ASAP7_75t_[A-Z]+$} $master _ASAP7_75t_SL]
         }
         lappend divider_cells $cell
     }
