@@ -59,11 +59,12 @@ GDS_ALLOW_EMPTY := fakeram_256x(64|128)
 CTS_INPUTS := build/ndc_band/reports/6_final_func_SS.rpt
 
 # Hold margins of the functional and shift repair, the route stage and the ECO stage, in ps
-# The route stage's margin covers the 99th percentile of its gap to sign-off's FF hold on the
-# top, 4.5 ps, over the endpoints within 30 ps of a miss (run R30). The ECO stage's margin
-# covers the largest gap of its extracted hold, 5.8 ps in run R30 and 6.1 ps at a partition
-# input in shift mode in run R33, where a margin of 6 left -0.2 ps at sign-off.
-HOLD_MARGINS := 4 4 5 8
+# The repair passes cover the 99th percentile of their gap to sign-off's FF hold on the top,
+# 2.7, 2.8 and 2.4 ps, and the ECO stage the largest gap of its extracted hold, 3.7 ps, over
+# the endpoints within 30 ps of a miss (run R37). Release 1.2 kept 8 ps in the ECO stage for
+# the 6.1 ps that a delay buffer ahead of a partition's clock pin opened (run R33), and no
+# stage puts one there now.
+HOLD_MARGINS := 3 3 3 4
 
 # Threshold voltages open to synthesis
 SYNTH_VTS ?= LVT RVT
