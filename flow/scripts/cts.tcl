@@ -312,9 +312,11 @@ proc tree_nets {net} {
 }
 
 # Move each bypass input of a divider mux
-# The bypass input joins the port clock's tree where the arrival equals the one at the
-# divider side of the mux, so in scan shift the divided registers see the arrival that
-# clk_s registers see.
+# The bypass input joins the port clock's tree at the latest net that does not pass the
+# arrival at the divider side of the mux, and BUFx2 cells beside the mux make up the rest, so
+# in scan shift the divided registers see the arrival that clk_s registers see. With SLVT
+# dividers the nearest tree net lay 13.6 ps from the divided input, which put the top's clk_h
+# registers over 20 ps late in shift mode and missed hold at sign-off by 1.0 ps (run R38).
 set master_tree [tree_nets $master_net]
 foreach cell $divider_cells {
     if {[get_property $cell is_sequential]} {
@@ -334,13 +336,14 @@ foreach cell $divider_cells {
         continue
     }
     set target [pin_arrival $divided]
-    set best ""
+    set best $master_net
+    set best_arrival [pin_arrival [lindex [get_pins -of_objects $master_net -filter "direction == input"] 0]]
     foreach net $master_tree {
         set load [lindex [get_pins -of_objects $net -filter "direction == input"] 0]
-        set gap [expr {abs([pin_arrival $load] - $target)}]
-        if {$best eq "" || $gap < $best_gap} {
+        set arrival [pin_arrival $load]
+        if {$arrival <= $target && $arrival > $best_arrival} {
             set best $net
-            set best_gap $gap
+            set best_arrival $arrival
         }
     }
     set db_net [odb::dbBlock_findNet [ord::get_db_block] [get_full_name $best]]
@@ -349,8 +352,24 @@ foreach cell $divider_cells {
         $iterm disconnect
         $iterm connect $db_net
     }
-    puts [format "cts: bypass of %s moved to %s, %.1f ps from the divided input" [get_full_name $cell] \
-        [get_full_name $best] $best_gap]
+    estimate_parasitics -placement
+
+    # Delay the bypass input up to the divided input
+    set location [lmap value [lrange [[pin_instance [lindex $bypass 0]] getLocation] 0 1] {expr {$value / 1000.0}}]
+    set arrival [pin_arrival $bypass]
+    set step 15.0
+    set count 0
+    while {$target - $arrival > $step / 2 && $count < 8} {
+        lappend clock_delay_buffers [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $bypass \
+            -location $location -buffer_name bypass_delay -net_name bypass_delay_net]
+        estimate_parasitics -placement
+        set previous $arrival
+        set arrival [pin_arrival $bypass]
+        set step [expr {max($arrival - $previous, 5.0)}]
+        incr count
+    }
+    puts [format "cts: bypass of %s joins %s behind %d delay buffers, %.1f ps against the divided input's %.1f ps" \
+        [get_full_name $cell] [get_full_name $best] $count $arrival $target]
 }
 estimate_parasitics -placement
 

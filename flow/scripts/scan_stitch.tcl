@@ -162,11 +162,19 @@ proc may_end_chain {flop} {
     return [expr {[dict get $::flop_clock $name] in $::port_clocks && ![string match *.meta* $name]}]
 }
 
+# Check whether a flop may end a run ahead of a lockup latch
+# A synchronizer's first stage must feed its second stage alone, and a latch's D counts as a
+# load where a flop's scan input does not. In one build of release 1.3 a pclk run ended on
+# u_apb.u_core_sync.meta[2], and sign-off's crossing check failed.
+proc may_end_run {flop} {
+    return [expr {![string match *.meta* [timing_name [lindex $flop 0]]]}]
+}
+
 # Move the nearest flop that may end the run to its end, or to its start
-proc end_on_allowed {flops at_end} {
+proc end_on_allowed {flops at_end {allowed may_end_chain}} {
     set indices [expr {$at_end ? [lreverse [lsearch -all $flops *]] : [lsearch -all $flops *]}]
     foreach index $indices {
-        if {[may_end_chain [lindex $flops $index]]} {
+        if {[$allowed [lindex $flops $index]]} {
             set flop [lindex $flops $index]
             set flops [lreplace $flops $index $index]
             return [expr {$at_end ? [concat $flops [list $flop]] : [concat [list $flop] $flops]}]
@@ -228,7 +236,8 @@ proc chain_runs {groups_of} {
     set ordered {}
     foreach run $runs {
         lassign $run clock groups
-        lappend ordered [list $clock [order_run $groups [expr {$run eq [lindex $runs end]}]]]
+        set flops [order_run $groups [expr {$run eq [lindex $runs end]}]]
+        lappend ordered [list $clock [end_on_allowed $flops 1 may_end_run]]
     }
     lappend ordered [list $::tail_clock [end_on_allowed [order_run [list $tail]] 1]]
     lset ordered 0 1 [end_on_allowed [lindex $ordered 0 1] 0]
