@@ -60,8 +60,8 @@ CTS_INPUTS := build/ndc_band/reports/6_final_func_SS.rpt
 
 # Hold margins of the functional and shift repair, the route stage and the ECO stage, in ps
 # The repair passes cover the 99th percentile of their gap to sign-off's FF hold on the top,
-# 2.7, 2.8 and 2.4 ps, and the ECO stage the largest gap of its extracted hold, 3.7 ps, over
-# the endpoints within 30 ps of a miss (run R37). Release 1.2 kept 8 ps in the ECO stage for
+# 3.1, 2.7 and 2.6 ps, and the ECO stage the largest gap of its extracted hold, 3.4 ps, over
+# the endpoints within 30 ps of a miss (run R37 at commit dc1cca3). Release 1.2 kept 8 ps in the ECO stage for
 # the 6.1 ps that a delay buffer ahead of a partition's clock pin opened (run R33), and no
 # stage puts one there now.
 HOLD_MARGINS := 3 3 3 4
