@@ -154,7 +154,7 @@ check-targets-bad:
 	        $(BAD_DIR)/clocks/$$level/reports/; \
 	done
 	cp build/ndc_band/reports/6_final_shift_*.rpt $(BAD_DIR)/clocks/ndc_band/reports/
-	sed -E '0,/^clock estimate .* routed /s/( routed )([0-9.]+)/\1999.0/' \
+	sed -E '/^clock estimate clk_s +registers all /s/( routed )([0-9.]+)/\1999.0/' \
 	    build/ndc_band/reports/6_final_func_SS.rpt > $(BAD_DIR)/clocks/ndc_band/reports/6_final_func_SS.rpt
 	sed -E 's/ leaf$$/ trunk/' build/ndc_band/reports/6_final_clock_nets_func.txt \
 	    > $(BAD_DIR)/clocks/ndc_band/reports/6_final_clock_nets_func.txt
