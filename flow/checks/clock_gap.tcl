@@ -47,6 +47,25 @@ foreach group [clock_sink_groups] {
 }
 close $members
 
+# Return the input that the walk follows through a cell
+# Each view must follow the same pins, or a view whose latest input differs at a cell with two
+# clock inputs (the root mux, fed by two leaves of the port's tree) sums other stages. Of the
+# inputs that the flow's own choice would weigh, the first by name is taken.
+proc walk_input {cell} {
+    set chosen [clock_input $cell]
+    if {$chosen eq "" || [get_property $cell is_sequential]} {
+        return $chosen
+    }
+    set carries [expr {[get_property $chosen clocks] ne ""}]
+    set candidates {}
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[has_arrival $pin] && ([get_property $pin clocks] ne "") == $carries} {
+            lappend candidates [list [get_property $pin lib_pin_name] $pin]
+        }
+    }
+    return [lindex [lsort -index 0 $candidates] 0 1]
+}
+
 # Walk every sink up to its clock port, one stage per net
 # Each stage runs from the driving cell's clock input to the load and is written once, with
 # its net, driver, slew and delay.
@@ -68,7 +87,7 @@ dict for {name pin} $sinks {
             set cell [get_cells -of_objects $driver]
             set driver_name [get_full_name $cell]
             set driver_ref [get_property $cell ref_name]
-            set parent [clock_input $cell]
+            set parent [walk_input $cell]
         }
         set start [expr {$parent eq "" ? 0.0 : [clock_pin_arrival $parent]}]
         set arrival [clock_pin_arrival $load]
