@@ -10,9 +10,10 @@ budgets and kept only faults it could show with a failing case. The plan was the
 and Ironstone-NDC specification is the result. DR1 to DR20 come from that review. DR21 to
 DR26 are later findings that changed the architecture, recorded in the same form. DR27 to
 DR31 come from a review of the clock gating plan of release 1.1, made in the same way from
-the requirements and the clocking plan alone, and DR32 to DR41 from a review of the scan
-chain plan of release 1.2 (Ironstone-NDC specification, Scan), from the requirements and the
-plan alone.
+the requirements and the clocking plan alone, DR32 to DR41 from a review of the scan
+chain plan of release 1.2 (Ironstone-NDC specification, Scan), and DR42 to DR54 from a review
+of the clock tree plan of release 1.3 (Ironstone-NDC specification, Clock trees), each from the
+requirements and the plan alone.
 
 A finding is serious when the design as planned would compute a wrong result or miss a
 limit, moderate when it would compute the right result but leave a fault that no check or
@@ -361,3 +362,109 @@ records by their run name.
        shift mode behind the bypass muxes, the clock gates are named in Levels and units,
        and the scan capture covers every gate at both levels.
      - make scan-capture at both levels
+   * - DR42
+     - The clk_s limit of 595 ps allows (595 - 25) / 1.05 = 542.9 ps before derate at the
+       latest sink. With the top's target raised from 530 ps to the latest clock's mean and a
+       partition's spread and 10 ps of routed drift on top, a partition register reaches
+       546.6 ps, 598.9 ps derated.
+     - serious
+     - The top's target is the latest clock's own arrival with no fixed figure above it, so
+       the partitions' registers sit at that arrival, about 500 ps (run R39). The flat target check
+       measures the derated arrival at every sink against 595 and 714 ps.
+     - make check-targets (insertion at every sink), run R39
+   * - DR43
+     - No check was named that measures insertion at every sink or skew at every crossing
+       flop across the hierarchy.
+     - moderate
+     - The flat target check already measures the derated latest arrival at every sink of
+       clk_s, clk_h and clk_q, and the skew within each clock and at each crossing pair after
+       derate, and fails above 595, 714 and 100 ps. Clock insertion and skew now names it.
+     - make check-targets, run R39
+   * - DR44
+     - The padding residual (10 ps), pin residual (10 ps), tree skew (15 ps) and routed drift
+       (10 ps) add up past the 30 ps and 20 ps skew shares of the budget table.
+     - minor
+     - The shares are replaced by the figures of the release run, and the flat target check
+       holds the real skew to 100 ps, and the release to 91.2 ps. No finer delay cell is
+       open, because the x1p and xp cells are barred.
+     - make check-targets, run R39
+   * - DR45
+     - The estimate rule compared SS alone, the mean and latest alone, and left out the gates'
+       own clock pins and the dividers. A quarter of a 7,900-flop group 30 ps late moves the
+       mean by 7.5 ps.
+     - moderate
+     - The tree stage writes and the final report compares the earliest, mean and latest
+       arrival of every group at SS and FF in both modes, with gate clock pins and divider
+       registers as groups. A miss is mended in the tree stage's estimate. A group's earliest
+       and latest arrival bound every sink, so no group per leaf buffer is kept. The lockup
+       latches join after the tree stage and are timed by sign-off's hold in shift mode.
+     - make check-targets (clock estimate), run R39
+   * - DR46
+     - A trunk pushed to M2 or M3 by congestion runs slower than the estimate, and no check
+       read the routed layers of clock nets.
+     - moderate
+     - The target check measures the trunk wire below M4 on each final layout and fails above
+       5% of all trunk wire. In run R36 the trunks lay 98 to 100% on their clock layers, so no
+       tracks are reserved.
+     - make check-targets (trunk layers), run R39
+   * - DR47
+     - A partition whose insertion changes by 20 ps moves every pin target by 20 ps, which a
+       pin without padding cannot follow.
+     - minor
+     - The top's tree stage reads the partition's routed insertion and is built again when it
+       changes. With the target at the latest clock's own arrival, a later partition raises
+       the target by at most the change, and the flat target check holds 595 ps. A partition
+       ECO that moves the insertion is outside this release.
+     - make dependency of the top's tree stage on the partition's final report, make
+       check-targets
+   * - DR48
+     - The port budgets count from the built mean arrival, while chip integration balances
+       against one published insertion, so a band's registers 20 ps early hide a din miss.
+     - minor
+     - Port budgets follow the tree by sign-off's rule. Ironstone-NDC integration, Clocks
+       gives the insertion of each release from its run, and integration balances against
+       the figure of the release that it takes.
+     - sign-off's port budgets, the integration guide's table from run R39
+   * - DR49
+     - The scan stage adds lockup latches on leaf nets after the tree stage, and the final
+       check counted only added cells, so a resized or moved tree cell passed.
+     - moderate
+     - The rule names the latches as the scan stage's sinks. The tree stage fixes the clock
+       network in place, and the final report compares its cells with the tree stage's by
+       instance, master and place, with no exception.
+     - make check-targets (clock cells), check-targets-bad, run R39
+   * - DR50
+     - Clock insertion and skew gave the partition's clk_h as 530 ps beside clk_s at 210 ps
+       and tapped the dividers early, where Clock trees clocks them from the root.
+     - minor
+     - Clock insertion and skew gives one table of the release run and refers to Clock trees
+       for the mechanism.
+     - run R39
+   * - DR51
+     - Delay ahead of the clk_s root would also delay the dividers, so a divided clock that
+       is latest would never be caught up.
+     - minor
+     - The delay goes between the root net and the tree's first buffer alone. The dividers
+       hang on the root net ahead of it.
+     - the tree stage's log (delay buffers per clock), run R39
+   * - DR52
+     - Chain order rule 4 moves a run's latest group to its end, so one hop in each top chain
+       launches early by the run's spread at FF (8.8 ps for clk_q in release 1.1).
+     - minor
+     - The hop is an exception to rule 3 that hold repair covers. The floorplan check holds
+       the run order and not the bins within a run.
+     - sign-off's hold at FF in shift mode
+   * - DR53
+     - The 30 ps hold margin of the channel hops is not derived, and pin residuals, drift,
+       leaf spread and derate use up to 27.6 ps of it.
+     - minor
+     - No change. The hops' hold is measured at FF at both levels and flat in every release
+       run, and the partition's inputs keep their own margin.
+     - sign-off's hold at FF, make flat-timing
+   * - DR54
+     - No mode times a capture cycle, where every clock is scan_clk and the clk_s to pclk
+       synchronizer inputs meet on one edge.
+     - minor
+     - None in this release. Capture cycles stay an open item, and the scan capture
+       simulation checks their function without timing.
+     - make scan-capture (function only), open in the README

@@ -422,9 +422,11 @@ Clock trees
 -----------
 
 Each level builds its trees in the tree stage, balances them there and leaves them alone
-afterwards. No later stage adds, removes, resizes or moves a cell on a clock net, and the
-final report counts the cells on clock nets that the routed checkpoint lacks, which must be
-zero.
+afterwards. The tree stage fixes every cell of the clock network in place. The scan stage
+adds the lockup latches as sinks on leaf nets, and no later stage adds, removes, resizes or
+moves a buffer, inverter, gate, mux or divider on a clock net (DR49). The final report at SS
+compares the cells on the clock network of each mode with the tree stage's list by instance,
+master and place (1 um), and every difference counts against a limit of zero.
 
 .. list-table::
    :header-rows: 1
@@ -452,11 +454,14 @@ zero.
      - the signal layers M2 to M7 at the default rule
    * - Balance target before derate
      - 210 ps, raised to the latest clock's own arrival (clk_h, through its divider)
-     - 530 ps, raised to the latest clock's own arrival
+     - the latest clock's own arrival
 
 The router keeps a net on the clock layers only while it reaches no clock pin, so about three
 quarters of the leaf wire lies on M2 and M3 (run R36). Leaf nets are short, and on those
 layers they carry about the capacitance that the clock layers would, so they are left there.
+A trunk that congestion pushes below the clock layers runs slower than the estimate, so the
+target check measures the trunk wire below M4 on the final layout of each level and mode,
+against a limit of 5% of all trunk wire (DR46).
 
 The tree stage balances on a placement estimate that forecasts the extraction from the
 extraction rules, as the later repair passes do. It prices every net on the layers and
@@ -464,19 +469,31 @@ spacing that the router will give it: the trunks with their double spacing on th
 layers and the leaf nets on the signal layers. On release 1.2's routed trees this estimate
 came within 3.7 ps of the extracted mean of every partition group and within 8.5 ps at the
 top, where the estimate at the clock layers' normal values was 7 to 31 ps late (R36). The
-tree stage writes each clock's insertion by group (every register of a clock, the registers
-behind each clock gate, each partition pin and each SRAM pin) at SS in both modes, and the
-final report sets the routed, extracted figures beside them. The mean and the latest arrival
-of every group must lie within 10 ps of the tree stage's.
+tree stage writes each clock's insertion by group at SS and at FF in both modes: every
+register of a clock, the registers behind each clock gate, each gate's own clock pin, each
+divider register, each partition pin and each SRAM pin. The final report sets the routed,
+extracted figures beside them. The mean, the earliest and the latest arrival of every group
+must lie within 10 ps of the tree stage's at both corners (DR45). A miss means that the
+estimate no longer matches the router, and it is mended in the tree stage's estimate and the
+trees built again, never by a cell on a clock net after routing. The lockup latches join the
+clock nets only in the scan stage and are in no group. Sign-off's hold at FF in shift mode
+times them.
 
 Each clock is balanced by delay ahead of its own tree. After the trees are built, the tree
 stage measures every clock's mean arrival, raises the target to the latest of them, and puts
 BUFx4 cells ahead of each tree root until the clock lies within half a buffer's delay
-(about 10 ps) of the target. The port clocks get them ahead of their register tree, the
-divided clocks ahead of the tree behind their bypass mux.
+(about 10 ps) of the target. The delay goes between the root net and the tree's first
+buffer alone. The divider registers hang on the root net ahead of it, so delay for clk_s
+does not delay the divided clocks (DR51), and the bypass taps are chosen once every delay is
+in place. The port clocks get their delay
+ahead of their register tree, the divided clocks ahead of the tree behind their bypass mux.
+At the top the target is the latest clock's own arrival, with no fixed figure above it,
+because the clk_s insertion limit binds at the partitions' registers (DR42).
 
 The divided clocks start at the dividers. Each divider register is clocked from the root of
 the clk_s tree, and its output, inverter and bypass mux form the root of the divided tree.
+These cells are SLVT, because every other clock is delayed up to the divided clocks' own
+arrival and the partition's port budgets lose a tenth of every ps of insertion (run R37).
 At the top these cells are placed beside the root mux. At both levels the divider outputs'
 data loads go behind a buffer beside the divider, and the divider cells, that buffer and the
 nets between them are held from the tree stage on, so that no later repair can lengthen the
@@ -1501,38 +1518,43 @@ Clock insertion and skew
 ------------------------
 
 Every sink of clk_s, clk_h and clk_q, at the top and in the partitions, aims at one
-arrival of about 530 ps before derate (DR4). Each divider, the top's two and each
-partition's, is tapped from the clk_s tree early enough that its own tree ends at that
-arrival, and the top's tree builder is given the partition views' insertion delay.
+arrival before derate (DR4), which the latest of the top's clocks sets (Clock trees). Each
+divider, the top's two and each partition's, is clocked from the root of the clk_s tree, and
+the top's tree stage aims each partition pin at that arrival less the partition's routed
+insertion (DR50). The table gives the figures of release 1.3 (run R39). Before derate they are
+the flow's routed reports at SS, and the derated ones are the flat target check's at every
+sink, which holds them to the limits (DR43).
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 16 14 24 18
+   :widths: 24 22 18 20 16
 
    * - Item
-     - Top
-     - Partition
-     - Derated
+     - Top, before derate
+     - Partition, from its pin
+     - Flat, derated
      - Limit
    * - clk_s insertion
-     - 320 ps to the pins, 530 ps to top sinks
-     - 210 ps
-     - 530 x 1.05 + 25 = 582 ps
+     - 249.8 to 254.2 ps to the pins, 497.5 ps mean at top sinks
+     - 238.4 ps mean
+     - 535.5 ps at the latest sink
      - 595 ps
    * - clk_h, clk_q insertion
-     - 530 ps
-     - 530 ps (clk_h)
-     - 582 ps
+     - 506.9 and 496.7 ps mean
+     - 232.6 ps mean (clk_h)
+     - 552.7 ps (clk_h), 543.9 ps (clk_q), 525.4 ps (band clk_h)
      - 714 ps
    * - skew within a clock and at crossing flops
-     - 30 ps
-     - 20 ps
-     - 50 ps plus 50 ps OCV
+     - 22.2 ps over every top register
+     - 11.0 ps over every partition register
+     - 84.1 ps at the worst crossing (clk_h to clk_s)
      - 100 ps
 
-The derated figure applies the 5% late derate and adds 25 ps for the clock port's driver.
-The 50 ps kept for OCV covers the 5% early and late derates on the non-common part of the
-trees. An earlier split of 350 and 220 ps came to 598.5 ps before the driver (DR3).
+The derated figure applies the 5% late derate and adds 25 ps for the clock port's driver. The
+5% early and late derates on the non-common part of the trees take about 50 ps of the skew
+limit, and more the later the trees end, so the top aims at the latest clock's own arrival
+and no later (DR42). Release 1.2 aimed at 530 ps and reached 584.2 ps derated (run R34). An
+earlier split of 350 and 220 ps came to 598.5 ps before the driver (DR3).
 
 The divided clocks start at the root mux. Their divider registers, inverters and bypass muxes
 are placed beside it, with their data loads behind a held buffer of their own, so that their
