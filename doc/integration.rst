@@ -194,46 +194,60 @@ and is asynchronous to clk_s. scan_clk replaces both in shift mode.
      - 10 ns
      - every register in shift mode
 
-The block's trees aim every clk_s, clk_h and clk_q sink, at the top and in the partitions,
-at one arrival of about 530 ps before derate. The top's tree reaches the partitions' clk_s
-pins early enough that the partition's tree ends at the same arrival as the top's
-registers. The bands' din and dout registers are clk_s sinks inside the partitions, so the
-port budgets below count from that arrival. The table gives the routed trees at SS from the
-flow's final report of each level, as the mean of early and late arrival. A gated register
-counts among the registers of the clock ahead of its gate.
+The block's trees bring every clk_s, clk_h and clk_q sink, at the top and in the partitions,
+to one arrival before derate, which the latest of the top's clocks sets (Ironstone-NDC
+specification, Clock trees). The top's tree reaches the partitions' clk_s pins early enough
+that each partition's tree ends at the same arrival as the top's registers. The bands' din
+and dout registers are clk_s sinks inside the partitions, so the port budgets below count from
+that arrival. The table gives the routed trees from the flow's final report of each level, as
+the mean of early and late arrival, at SS and at FF. A gated register counts among the
+registers of the clock ahead of its gate. Balance the block's clk_s port against these
+figures of the release that you take. In shift mode scan_clk reaches every register through
+the root and bypass muxes, about 10 ps earlier than clk_s in the functional mode, and the
+two divider registers at 103.3 ps (SS), because they hang on the root of the clk_s tree.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 60 14
+   :widths: 26 30 30 14
 
    * - Clock and sinks
      - Insertion at SS
+     - Insertion at FF
      - Run
    * - clk_s, top registers
-     - 511.6 ps mean, 507.9 to 518.7 ps, skew 10.8 ps over 498 registers
-     - R25
+     - 497.5 ps mean, 494.6 to 500.5 ps, over 498 registers
+     - 294.4 ps mean, 289.8 to 297.3 ps
+     - R39
    * - clk_s, partition pins
-     - 284.8 ps (``u_band2``) to 292.4 ps (``u_band0``)
-     - R25
+     - 249.8 ps (``u_band2``) to 254.2 ps (``u_band0``)
+     - 146.7 ps (``u_band2``) to 153.8 ps (``u_band0``)
+     - R39
    * - clk_s, inside a partition
-     - 236.2 ps mean from the pin, 229.2 to 243.0 ps, skew 13.8 ps over 2,466 registers
-     - R25
+     - 238.4 ps mean from the pin, 235.2 to 242.6 ps, over 2,466 registers
+     - 138.3 ps mean from the pin, 134.7 to 141.6 ps
+     - R39
    * - clk_h, top registers
-     - 524.9 ps mean, 517.5 to 532.1 ps, skew 14.6 ps over 673 registers, SRAM clock pins
-       526.5 to 532.0 ps
-     - R25
+     - 506.9 ps mean, 504.3 to 510.9 ps, over 673 registers, SRAM clock pins 506.5 to
+       508.4 ps
+     - 293.7 ps mean, 290.1 to 300.5 ps, SRAM clock pins 290.6 to 293.5 ps
+     - R39
    * - clk_h, inside a partition
-     - 237.7 ps mean from the clk_s pin, skew 5.8 ps over 101 registers
-     - R25
+     - 232.6 ps mean from the clk_s pin, 231.6 to 233.5 ps, over 101 registers
+     - 136.3 ps mean from the clk_s pin, 135.1 to 137.2 ps
+     - R39
    * - clk_q, top registers
-     - 531.1 ps mean, 521.2 to 536.4 ps, skew 15.2 ps over 7,924 registers
-     - R25
+     - 496.7 ps mean, 488.7 to 501.9 ps, over 7,924 registers
+     - 282.5 ps mean, 277.6 to 286.8 ps
+     - R39
    * - pclk, top registers
-     - 524.4 ps mean, 523.8 to 524.8 ps, skew 1.0 ps over 94 registers
-     - R25
+     - 509.0 ps mean, 508.1 to 509.7 ps, over 94 registers
+     - 295.2 ps mean, 294.4 to 296.1 ps
+     - R39
    * - scan_clk, shift mode
-     - 519.5 ps mean over 9,191 registers, the partitions' pins at 276.5 to 284.1 ps
-     - R25
+     - 487.4 ps mean, 478.4 to 506.4 ps, over 9,189 top registers, the partitions' pins at
+       240.3 to 244.7 ps
+     - 278.7 ps mean, 272.2 to 294.2 ps, the partitions' pins at 142.3 to 149.3 ps
+     - R39
 
 Sign-off takes the mean arrival at the registers of each clock at every corner, and the port
 budgets count from it. These are the figures to balance against.

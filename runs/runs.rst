@@ -350,6 +350,46 @@ clocks and placement parasitics apply up to placement. Area is the standard-cell
      - not run
      - not run
      - 2,314 band, 6,365 top (R34)
+   * - R37
+     - d32fd74 to dc1cca3
+     - both
+     - tree stage balance, development builds to GDS
+     - +1.2 band, +61.0 top (sign-off timing at 143caf9)
+     - 0
+     - +1.3 band, +3.5 top at 143caf9, +2.8 top at dc1cca3
+     - 0
+     - not run
+     - 2,299 band, 6,324 top
+   * - R38
+     - 847ef8b
+     - both
+     - first release 1.3 sign-off, top failed crossings and shift hold
+     - +1.2 band, +63.9 top
+     - 0
+     - +1.3 band, -1.0 top (shift)
+     - 0
+     - 0
+     - 2,299 band, 6,351 top
+   * - R39
+     - 83b4548
+     - both
+     - release 1.3 sign-off, SIGNOFF PASS both levels
+     - +1.2 band, +55.9 top
+     - 0
+     - +1.3 band, +2.8 top
+     - 0
+     - 0
+     - 2,299 band, 6,324 top
+   * - R40
+     - 735a1f3
+     - both
+     - hand-off views of release 1.3
+     - +0.8 band (hand-off session)
+     - 0
+     - not run
+     - 0
+     - not run
+     - 2,299 band, 6,324 top
 
 Records:
 
@@ -397,6 +437,12 @@ Records:
 - R35, the hand-off views of release 1.2: ``r35_handoff_1_2.rst``
 - R36, the tree stage's clock estimate against release 1.2's routed trees:
   ``r36_clock_estimate_count.rst``
+- R37, the clock balance moved into the tree stage, development builds of release 1.3:
+  ``r37_tree_stage_balance.rst``
+- R38, the first sign-off run of release 1.3: ``r38_release_1_3_first_run.rst``
+- R39, the release 1.3 sign-off run, with the clocks, timing and hold buffers before and after:
+  ``r39_release_1_3_signoff.rst``
+- R40, the hand-off views of release 1.3: ``r40_handoff_1_3.rst``
 
 Correction: the message of commit c51b636 names the routed top whose hold gap set the shift
 hold margin as run R13. That top is run R15's (``r15_top_outline_grid.rst``), and R13 is the
