@@ -498,9 +498,12 @@ At the top these cells are placed beside the root mux. At both levels the divide
 data loads go behind a buffer beside the divider, and the divider cells, that buffer and the
 nets between them are held from the tree stage on, so that no later repair can lengthen the
 divided clock's root. Run R36 found the top's clk_h 38 ps later after the scan stage's repair
-had removed that buffer. The bypass input of each mux joins the clk_s tree on the net whose
-arrival equals that of the divided input, so in shift mode, where scan_clk reaches every
-register through the bypass muxes, the divided trees see the arrival of the clk_s registers.
+had removed that buffer. The bypass input of each mux joins the clk_s tree at the latest net
+that does not pass the divided input's arrival, and BUFx2 cells beside the mux delay it up to
+that arrival, so in shift mode, where scan_clk reaches every register through the bypass
+muxes, the divided trees see the arrival of the clk_s registers. Joined at the nearest tree
+net alone, the top's bypass lay 13.6 ps from its divided input, its clk_h registers came over
+20 ps late in shift mode, and sign-off missed shift hold by 1.0 ps (run R38).
 
 Gated subtrees are balanced by the tree builder, which builds each gate's subtree and
 balances it through the gate on the same estimate. The gate's delay is taken from the subtree
@@ -1120,8 +1123,9 @@ buffer:
    of one clock.
 6. Every chain starts and ends on a register of a port clock (clk_s or pclk), because the
    shift mode times scan_in and scan_out against the mean arrival at those registers, and
-   the partition's timing model does the same at its pins. A chain never ends on the
-   first stage of a synchronizer.
+   the partition's timing model does the same at its pins. Neither a chain nor a run ahead
+   of a lockup latch ends on the first stage of a synchronizer, because a latch's D counts
+   as a second load of that stage where a flop's scan input does not (run R38).
 7. The flops of each clock are split between the level's two chains by the x position of
    their groups, so each chain stays on its half of the die. Each clock's split gives the
    west chain half of its flops, rounded so that the two chains differ by at most one flop,
