@@ -10,6 +10,12 @@ LEVELS  := ndc_band $(if $(wildcard flow/ndc_top/level.mk),ndc_top)
 LEVEL   ?= ndc_band
 THREADS ?= 4
 
+# Speed grade that the layouts close at, clk_s in MHz
+# One layout of each level serves both grades, 1125 and 1250, so the flow closes it at the
+# faster one. Sign-off and the project's checks judge it at each grade.
+NDC_GRADE ?= 1250
+export NDC_GRADE
+
 # Folders of one level
 FLOW_DIR   := flow
 LEVEL_DIR  := $(FLOW_DIR)/$(LEVEL)
@@ -73,7 +79,7 @@ FLOW_COMMON := $(FLOW_DIR)/common.tcl $(filter-out %/targets.tcl %/picture.tcl $
 # own and moves it into place.
 define stamp
 	@mkdir -p $(STAMP_DIR) $(LOG_DIR) $(REPORT_DIR)
-	@new=$@.new.$$$$; { echo '$(strip $(2))'; sha256sum $(sort $(1)); } | sha256sum > $$new; \
+	@new=$@.new.$$$$; { echo '$(strip $(2)) grade $(NDC_GRADE)'; sha256sum $(sort $(1)); } | sha256sum > $$new; \
 	    if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 

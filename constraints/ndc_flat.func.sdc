@@ -16,7 +16,7 @@ foreach band {0 1 2 3} {
 foreach band {0 1 2 3} {
     create_generated_clock -name band${band}_clk_h -source [get_ports clk_s] -divide_by 2 \
         [clock_mux_output u_band$band/u_divider.u_clock_mux]
-    set_clock_uncertainty -setup 53.334 [get_clocks band${band}_clk_h]
+    set_clock_uncertainty -setup $unc_h [get_clocks band${band}_clk_h]
     set_clock_uncertainty -hold 8 [get_clocks band${band}_clk_h]
 }
 

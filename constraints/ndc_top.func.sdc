@@ -1,5 +1,23 @@
 # Top level, functional mode
 
+# Speed grade
+# One layout serves two grades of clk_s, 1,125 MHz (the specification's) and 1,250 MHz.
+# NDC_GRADE names the grade, as a variable (sign-off's modes) or in the environment (the
+# flow and the project's checks). A session with neither stops here.
+if {[info exists ::NDC_GRADE]} {
+    set grade $::NDC_GRADE
+} elseif {[info exists ::env(NDC_GRADE)]} {
+    set grade $::env(NDC_GRADE)
+} else {
+    error "NDC_GRADE is not set: give 1125 or 1250"
+}
+# clk_s period and the setup uncertainty of clk_s, clk_h and clk_q (3% of each period), in ps
+switch -- $grade {
+    1125 { lassign {888.888 26.667 53.334 106.667} period_s unc_s unc_h unc_q }
+    1250 { lassign {800 24 48 96} period_s unc_s unc_h unc_q }
+    default { error "NDC_GRADE $grade is no grade: give 1125 or 1250" }
+}
+
 # Find the output pin of a clock mux
 # The mux is behavioural, so synthesis picks its cells and names, but keeps the instance. The
 # output cell is the one that drives no other cell inside it. Synthesis reads this file before
@@ -43,8 +61,8 @@ proc clock_mux_bypass {mux clock} {
 }
 
 # clk_s
-create_clock -name clk_s -period 888.888 [get_ports clk_s]
-set_clock_uncertainty -setup 26.667 [get_clocks clk_s]
+create_clock -name clk_s -period $period_s [get_ports clk_s]
+set_clock_uncertainty -setup $unc_s [get_clocks clk_s]
 set_clock_uncertainty -hold 8 [get_clocks clk_s]
 
 # pclk
@@ -65,17 +83,17 @@ create_generated_clock -name clk_h -source [get_ports clk_s] -divide_by 2 \
     [clock_mux_output u_clock_reset.u_clk_h_mux]
 create_generated_clock -name clk_q -source [get_ports clk_s] -divide_by 4 \
     [clock_mux_output u_clock_reset.u_clk_q_mux]
-set_clock_uncertainty -setup 53.334 [get_clocks clk_h]
+set_clock_uncertainty -setup $unc_h [get_clocks clk_h]
 set_clock_uncertainty -hold 8 [get_clocks clk_h]
-set_clock_uncertainty -setup 106.667 [get_clocks clk_q]
+set_clock_uncertainty -setup $unc_q [get_clocks clk_q]
 set_clock_uncertainty -hold 8 [get_clocks clk_q]
 
 # Keep clk_s, clk_h and clk_q at their edge relations
 # All three rise together on every fourth clk_s edge. Setup is checked over one clk_s period
-# (888.888 ps) between clk_s and either divided clock, and over one clk_h period
-# (1,777.776 ps) between clk_h and clk_q. Hold is checked on the shared edge (0 ps). They take
-# no clock group, false path or multicycle. The clk_s registers that the divided clocks read
-# change mid-period, and the check still assumes the worst edge.
+# between clk_s and either divided clock, and over one clk_h period between clk_h and clk_q.
+# Hold is checked on the shared edge (0 ps). They take no clock group, false path or
+# multicycle. The clk_s registers that the divided clocks read change mid-period, and the
+# check still assumes the worst edge.
 
 # Hold the functional mode
 # test_mode = 0 selects clk_s, pclk and the dividers at the clock muxes, and scan_en = 0
@@ -104,8 +122,8 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 # req and reset_seen cross into clk_s, and ack, reset_flag and irq into pclk, through two-flop
 # synchronizers. The access and the answer are held stable while req or ack is high, so
 # these paths need only a delay well inside one clk_s period, and no hold check.
-set_max_delay -ignore_clock_latency 888.888 -from [get_clocks pclk] -to [get_clocks clk_s]
-set_max_delay -ignore_clock_latency 888.888 -from [get_clocks clk_s] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $period_s -from [get_clocks pclk] -to [get_clocks clk_s]
+set_max_delay -ignore_clock_latency $period_s -from [get_clocks clk_s] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_s]
 set_false_path -hold -from [get_clocks clk_s] -to [get_clocks pclk]
 
@@ -115,7 +133,7 @@ set_false_path -hold -from [get_clocks clk_s] -to [get_clocks pclk]
 # ports stay asynchronous.
 set_input_delay 0 -clock clk_s [get_ports rst_n]
 set_input_delay 0 -clock pclk [get_ports presetn]
-set_max_delay -ignore_clock_latency 888.888 -from [get_ports {rst_n presetn}]
+set_max_delay -ignore_clock_latency $period_s -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Bound the scan outputs
@@ -123,7 +141,7 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # only their delay is bounded. The shift mode times them against scan_clk. The zero output
 # delay only gives the timer an end point for the bound.
 set_output_delay 0 -clock clk_s [get_ports scan_out*]
-set_max_delay -ignore_clock_latency 888.888 -to [get_ports scan_out*]
+set_max_delay -ignore_clock_latency $period_s -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]
 
 # Set port budgets against the mean clock arrival

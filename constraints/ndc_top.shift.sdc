@@ -1,5 +1,23 @@
 # Top level, scan shift mode
 
+# Speed grade
+# One layout serves two grades of clk_s, 1,125 MHz (the specification's) and 1,250 MHz.
+# NDC_GRADE names the grade, as a variable (sign-off's modes) or in the environment (the
+# flow and the project's checks). A session with neither stops here.
+if {[info exists ::NDC_GRADE]} {
+    set grade $::NDC_GRADE
+} elseif {[info exists ::env(NDC_GRADE)]} {
+    set grade $::env(NDC_GRADE)
+} else {
+    error "NDC_GRADE is not set: give 1125 or 1250"
+}
+# clk_s period and the setup uncertainty of clk_s, clk_h and clk_q (3% of each period), in ps
+switch -- $grade {
+    1125 { lassign {888.888 26.667 53.334 106.667} period_s unc_s unc_h unc_q }
+    1250 { lassign {800 24 48 96} period_s unc_s unc_h unc_q }
+    default { error "NDC_GRADE $grade is no grade: give 1125 or 1250" }
+}
+
 # scan_clk
 # test_mode = 1 passes scan_clk through the clk_s root mux, the pclk mux and the divider
 # bypass muxes, so it clocks every register of the top and of the bands.
@@ -39,7 +57,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 # Bound the asynchronous resets
 # rst_n and presetn enter two-flop synchronizers, so their delay is bounded and hold is not
 # checked.
-set_max_delay -ignore_clock_latency 888.888 -from [get_ports {rst_n presetn}]
+set_max_delay -ignore_clock_latency $period_s -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Set port budgets against the mean clock arrival

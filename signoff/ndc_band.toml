@@ -15,10 +15,12 @@ workload = "$power_run"
 [[mode]]
 name = "func"
 sdc = ["constraints/ndc_band.func.sdc"]
+vars = { NDC_GRADE = "1125" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ndc_band.shift.sdc"]
+vars = { NDC_GRADE = "1125" }
 
 [[inserted]]
 hold = { scan_en = 0 }

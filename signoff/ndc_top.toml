@@ -17,10 +17,12 @@ workload = "$power_run"
 [[mode]]
 name = "func"
 sdc = ["constraints/ndc_top.func.sdc"]
+vars = { NDC_GRADE = "1125" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ndc_top.shift.sdc"]
+vars = { NDC_GRADE = "1125" }
 
 [[macro]]
 name = "ndc_band"
