@@ -215,15 +215,17 @@ $(CTS).odb: $(STAMP_DIR)/cts.sha
 # corner's latency and the ports' shift hold came out up to 28 ps better than at FF alone.
 # The layouts before repair and after the functional pass are kept for the hold buffer count.
 # HOLD_MARGINS gives the hold margins in ps of the functional and shift repair, the route
-# stage's repair and the ECO stage. Each covers the gap between that pass's timer and
-# sign-off's hold at FF (run R30).
+# stage's repair and the functional and shift passes of the ECO stage. Each covers the gap
+# between that pass's timer and sign-off's hold at FF (runs R30 and R41).
 REPAIR_CORNERS := SS FF
 SHIFT_CORNERS  := FF
-HOLD_MARGINS   ?= 4 4 6 4
+HOLD_MARGINS   ?= 4 4 6 4 4
+# PIN_HOLD_SLVT = 1 builds the functional hold delay of the data inputs from SLVT buffers
+# first (flow/scripts/repair.tcl). A level sets it where its pins have a narrow window.
+PIN_HOLD_SLVT  ?= 0
 export ROUTE_HOLD_MARGIN = $(word 3,$(HOLD_MARGINS))
-export ECO_HOLD_MARGIN = $(word 4,$(HOLD_MARGINS))
 define repair_pass
-	REPAIR_CORNERS="$(4)" SDC_FILE=$(1) REPAIR_CHECKS="$(2)" HOLD_MARGIN=$(3) \
+	REPAIR_CORNERS="$(4)" SDC_FILE=$(1) REPAIR_CHECKS="$(2)" HOLD_MARGIN=$(3) PIN_HOLD_SLVT=$(5) \
 	    INPUT_DB=$(SCAN).odb OUTPUT=$(SCAN) $(PNR_RUN) $(FLOW_DIR)/scripts/repair.tcl 2>&1 \
 	    | tee $(LOG_DIR)/5_2_repair_$(word 2,$(subst ., ,$(notdir $(1)))).log
 endef
@@ -232,17 +234,17 @@ $(STAMP_DIR)/scan.sha: $(CTS).odb FORCE
 	$(call stamp, $(CTS).odb $(FLOW_COMMON) $(SHIFT_SDC) $(FLOW_DIR)/scripts/scan_stitch.tcl \
 	    $(FLOW_DIR)/scripts/repair.tcl $(wildcard $(LEVEL_DIR)/scan_stitch.tcl $(LEVEL_DIR)/repair.tcl) \
 	    $(TIMER_ESTIMATES), \
-	    $(REPAIR_CORNERS) $(SHIFT_CORNERS) $(HOLD_MARGINS) $(HOLD_REPAIR_ARGS))
+	    $(REPAIR_CORNERS) $(SHIFT_CORNERS) $(HOLD_MARGINS) $(HOLD_REPAIR_ARGS) pin hold $(PIN_HOLD_SLVT))
 
 $(SCAN).odb: $(STAMP_DIR)/scan.sha
 	$(call pnr_stage,scan_stitch,5_2_scan,$(CTS).odb)
 	cp $(SCAN).v $(SCAN)_stitched.v
 	cp $(SCAN).def $(SCAN)_stitched.def
 	@date +%s > $(LOG_DIR)/5_2_repair.start
-	$(call repair_pass,$(SDC_FILE),setup hold,$(word 1,$(HOLD_MARGINS)),$(REPAIR_CORNERS))
+	$(call repair_pass,$(SDC_FILE),setup hold,$(word 1,$(HOLD_MARGINS)),$(REPAIR_CORNERS),$(PIN_HOLD_SLVT))
 	cp $(SCAN).v $(SCAN)_func.v
 	cp $(SCAN).def $(SCAN)_func.def
-	$(call repair_pass,$(SHIFT_SDC),hold,$(word 2,$(HOLD_MARGINS)),$(SHIFT_CORNERS))
+	$(call repair_pass,$(SHIFT_SDC),hold,$(word 2,$(HOLD_MARGINS)),$(SHIFT_CORNERS),0)
 	@echo "flow: repair took $$(( $$(date +%s) - $$(cat $(LOG_DIR)/5_2_repair.start) )) s"
 
 # Global route, antennas and detailed route
@@ -254,21 +256,22 @@ $(ROUTE).odb: $(STAMP_DIR)/route.sha
 	$(call pnr_stage,route,5_3_route,$(SCAN).odb)
 
 # Timing ECO on the routed layout, which mends the last misses of each mode
-# A pass gives its constraints, its checks, its corners and the layout it starts from.
+# A pass gives its constraints, its checks, its corners, the layout it starts from and its hold
+# margin in ps.
 define eco_pass
-	ECO_CHECKS="$(2)" ECO_CORNERS="$(3)" SDC_FILE=$(1) INPUT_DB=$(4) OUTPUT=$(ECO) \
+	ECO_CHECKS="$(2)" ECO_CORNERS="$(3)" SDC_FILE=$(1) INPUT_DB=$(4) OUTPUT=$(ECO) ECO_HOLD_MARGIN=$(5) \
 	    $(PNR_RUN) $(FLOW_DIR)/scripts/eco.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_$(word 2,$(subst ., ,$(notdir $(1)))).log
 endef
 
 $(STAMP_DIR)/eco.sha: $(ROUTE).odb FORCE
 	$(call stamp, $(ROUTE).odb $(FLOW_COMMON) $(SHIFT_SDC) $(FLOW_DIR)/scripts/eco.tcl $(wildcard $(LEVEL_DIR)/eco.tcl), \
 	    $(REPAIR_CORNERS) $(SHIFT_CORNERS) \
-	    $(ECO_HOLD_MARGIN) $(HOLD_REPAIR_ARGS))
+	    $(wordlist 4,5,$(HOLD_MARGINS)) $(HOLD_REPAIR_ARGS))
 
 $(ECO).odb: $(STAMP_DIR)/eco.sha
 	@echo "flow: eco of $(TOP)"
-	$(call eco_pass,$(SDC_FILE),setup hold,$(REPAIR_CORNERS),$(ROUTE).odb)
-	$(call eco_pass,$(SHIFT_SDC),hold,$(SHIFT_CORNERS),$(ECO).odb)
+	$(call eco_pass,$(SDC_FILE),setup hold,$(REPAIR_CORNERS),$(ROUTE).odb,$(word 4,$(HOLD_MARGINS)))
+	$(call eco_pass,$(SHIFT_SDC),hold,$(SHIFT_CORNERS),$(ECO).odb,$(word 5,$(HOLD_MARGINS)))
 
 # Fill, final checks, final layout, netlist and parasitics
 $(STAMP_DIR)/finish.sha: $(ECO).odb FORCE

@@ -23,3 +23,17 @@ VIEW_SOURCE = $(FINAL)
 EQUIV_CLOCKS          := clk_s
 EQUIV_CONSTANTS       := scan_en:0
 EQUIV_REMOVED_PORTS   := scan_out
+
+# Hold delay of the data inputs from SLVT buffers
+# The nb_in pins have a window of about 10 ps between their setup budget at SS and their hold
+# budget at FF, which chains of RVT buffers missed on both sides (run R41).
+PIN_HOLD_SLVT := 1
+
+# Hold margins of the functional and shift repair, the route stage and the functional and shift
+# ECO passes, in ps
+# The repair passes cover the 99th percentile of their gap to sign-off's FF hold, 3.1, 4.6 and
+# 4.6 ps, and the ECO passes the largest gap of their extracted hold, 3.4 and 6.4 ps, over the
+# endpoints within 30 ps of a miss (run R42, on the partition with the SLVT input chains). The
+# route stage keeps the 6 ps of release 1.3. The shift passes' 4 ps left a din input 0.05 ps
+# short in shift mode there.
+HOLD_MARGINS := 4 5 6 4 7

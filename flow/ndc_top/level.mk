@@ -58,13 +58,15 @@ GDS_ALLOW_EMPTY := fakeram_256x(64|128)
 # The partition's routed clock arrival, which the tree stage aims at
 CTS_INPUTS := build/ndc_band/reports/6_final_func_SS.rpt
 
-# Hold margins of the functional and shift repair, the route stage and the ECO stage, in ps
+# Hold margins of the functional and shift repair, the route stage and the functional and shift
+# ECO passes, in ps
 # The repair passes cover the 99th percentile of their gap to sign-off's FF hold on the top,
-# 3.1, 2.7 and 2.6 ps, and the ECO stage the largest gap of its extracted hold, 3.4 ps, over
-# the endpoints within 30 ps of a miss (run R37 at commit dc1cca3). Release 1.2 kept 8 ps in the ECO stage for
-# the 6.1 ps that a delay buffer ahead of a partition's clock pin opened (run R33), and no
-# stage puts one there now.
-HOLD_MARGINS := 3 3 3 4
+# 3.0, 2.8 and 2.4 ps, and the functional ECO the largest gap of its extracted hold, 3.8 ps,
+# over the endpoints within 30 ps of a miss (run R41, on the layouts of release 1.3's RTL closed
+# at 1,250 MHz). The shift ECO covers the clk_s registers that take a pclk register's data in
+# shift mode, where sign-off's capture clock comes 4.7 ps later at FF than the router's and the
+# gap reached 7.9 ps (runs R41 and R42).
+HOLD_MARGINS := 3 3 3 4 8
 
 # Threshold voltages open to synthesis
 SYNTH_VTS ?= LVT RVT

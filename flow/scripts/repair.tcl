@@ -30,6 +30,56 @@ if {"setup" in $checks} {
     set_dont_use $slvt_cells
 }
 
+# Build the hold delay of the data inputs from SLVT buffers
+# A data input meets setup against its -max budget at SS and hold against its -min budget at
+# FF, and its hold delay sits between the pin and the first register. An SLVT buffer is 1.7
+# times slower at SS than at FF, an RVT one 1.9 times and an LVT one 1.8 times, so an SLVT
+# chain gives the same hold for the least setup. The partition's nb_in pins had a window of
+# about 10 ps between the two, which RVT chains missed on both sides (run R41). PIN_HOLD_SLVT
+# opens only the nets from each data input up to its first register to this pass, and only
+# SLVT buffers.
+proc pin_chain_nets {} {
+    set nets {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        while {$net ni $nets} {
+            lappend nets $net
+            set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+            if {[llength $loads] != 1} {
+                break
+            }
+            set master [[[lindex $loads 0] getInst] getMaster]
+            if {![string match BUF* [$master getName]] && ![string match HB* [$master getName]]} {
+                break
+            }
+            set outputs [lmap iterm [[[lindex $loads 0] getInst] getITerms] \
+                {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+            set net [[lindex $outputs 0] getNet]
+            if {$net eq "NULL"} {
+                break
+            }
+        }
+    }
+    return $nets
+}
+
+if {"hold" in $checks && [info exists ::env(PIN_HOLD_SLVT)] && $::env(PIN_HOLD_SLVT)} {
+    set open [pin_chain_nets]
+    set closed [lmap net [[ord::get_db_block] getNets] \
+        {expr {$net ni $open && [$net getSigType] eq "SIGNAL" ? [$net getName] : [continue]}}]
+    set_dont_touch [get_nets $closed]
+    unset_dont_use $slvt_cells
+    set_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L INV*_ASAP7_75t_R INV*_ASAP7_75t_L}
+    puts "repair: hold of [llength $open] nets from the data inputs with SLVT buffers"
+    repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_REPAIR_ARGS)
+    unset_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L INV*_ASAP7_75t_R INV*_ASAP7_75t_L}
+    set_dont_use $slvt_cells
+    unset_dont_touch [get_nets $closed]
+}
+
 # Repair hold
 if {"hold" in $checks} {
     repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_REPAIR_ARGS)
