@@ -15,6 +15,7 @@ THREADS ?= 4
 # faster one. Sign-off and the project's checks judge it at each grade.
 NDC_GRADE ?= 1250
 export NDC_GRADE
+GRADE_SUFFIX := $(if $(filter 1250,$(NDC_GRADE)),_1250)
 
 # Folders of one level
 FLOW_DIR   := flow
@@ -378,28 +379,35 @@ include tests/tests.mk
 include flow/handoff.mk
 
 # Whole sign-off
-# Both levels are rebuilt to GDS and judged by the sign-off command, the partition first,
-# then by the project's own simulations and checks. Every step runs even when an earlier one
-# fails, and the target fails if any did.
-# Sign-off of both levels, then the project's own checks
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv with the run's figures.
-SIGNOFF_FLAGS ?=
+# Both levels are rebuilt to GDS at the thread count of the run records, so that a run repeats
+# them exactly. The sign-off command judges each level at both grades, the partition first,
+# then come the project's own simulations, and its flat timing, target checks and crossing
+# report at each grade. Every step runs even when an earlier one fails, and the target fails
+# if any did. SIGNOFF_FLAGS=--record renews runs/signoff.csv with the run's figures.
+SIGNOFF_FLAGS   ?=
+SIGNOFF_THREADS := 8
+SIGNOFF_CONFIGS := ndc_band ndc_band_1250 ndc_top ndc_top_1250
+GRADES          := 1125 1250
 signoff:
-	$(LEVEL_MAKE) LEVEL=ndc_band gds views final-report
-	$(LEVEL_MAKE) LEVEL=ndc_top gds final-report
+	$(LEVEL_MAKE) LEVEL=ndc_band THREADS=$(SIGNOFF_THREADS) gds views final-report
+	$(LEVEL_MAKE) LEVEL=ndc_top THREADS=$(SIGNOFF_THREADS) gds final-report
 	status=0; \
-	signoff run signoff/ndc_band.toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/ndc_top.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(LEVEL_MAKE) LEVEL=ndc_band scan-shift scan-capture reset-xcheck || status=1; \
-	$(LEVEL_MAKE) LEVEL=ndc_top scan-shift scan-capture reset-xcheck || status=1; \
-	$(MAKE) flat-timing check-targets crossing-report || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
+	done; \
+	$(LEVEL_MAKE) LEVEL=ndc_band THREADS=$(SIGNOFF_THREADS) scan-shift scan-capture reset-xcheck || status=1; \
+	$(LEVEL_MAKE) LEVEL=ndc_top THREADS=$(SIGNOFF_THREADS) scan-shift scan-capture reset-xcheck || status=1; \
+	for grade in $(GRADES); do \
+	    $(MAKE) THREADS=$(SIGNOFF_THREADS) NDC_GRADE=$$grade flat-timing check-targets crossing-report || status=1; \
+	done; \
 	exit $$status
 
 # Continuous integration
 # Sign-off's function checks and coverage run at both levels, the models and unit benches
 # run, the band is placed, its clock tree built and its chains stitched, its globally placed
 # netlist is proved against the RTL, and an early sign-off run holds each level's constraints
-# to its limits. The parts run side by side, each at a pinned job or thread count, and only
+# to its limits. The configurations of the 1,250 MHz grade take the lock, design and early
+# checks, since their RTL, bench and netlists are those of the 1,125 MHz grade. The parts run side by side, each at a pinned job or thread count, and only
 # the band's layout is shared.
 CI_DIR := build/ci
 CI_JOBS ?= 4
@@ -419,9 +427,11 @@ ci-probes:
 
 ci-function-band:
 	signoff run signoff/ndc_band.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/ndc_band.function
+	signoff run signoff/ndc_band_1250.toml -j $(CI_JOBS) --only lock,design --out $(CI_DIR)/ndc_band_1250.function
 
 ci-function-top:
 	signoff run signoff/ndc_top.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/ndc_top.function
+	signoff run signoff/ndc_top_1250.toml -j $(CI_JOBS) --only lock,design --out $(CI_DIR)/ndc_top_1250.function
 
 ci-function: ci-function-band ci-function-top
 
@@ -433,10 +443,12 @@ ci-equivalence: ci-flow
 
 ci-early-band: ci-flow
 	signoff run signoff/ndc_band.toml -j 2 --early build/ndc_band/4_1_gplace.def --out $(CI_DIR)/ndc_band.early
+	signoff run signoff/ndc_band_1250.toml -j 2 --early build/ndc_band/4_1_gplace.def --out $(CI_DIR)/ndc_band_1250.early
 
 ci-early-top: ci-flow
 	$(LEVEL_MAKE) LEVEL=ndc_top THREADS=2 synth
 	signoff run signoff/ndc_top.toml -j 2 --early build/ndc_top/1_synth.v --out $(CI_DIR)/ndc_top.early
+	signoff run signoff/ndc_top_1250.toml -j 2 --early build/ndc_top/1_synth.v --out $(CI_DIR)/ndc_top_1250.early
 
 ci-early: ci-early-band ci-early-top
 

@@ -5,12 +5,14 @@ HANDOFF_LEVEL_DIR := $(HANDOFF_DIR)/$(LEVEL)
 HANDOFF_LOG_DIR   := $(HANDOFF_DIR)/logs/$(LEVEL)
 HANDOFF_CORNERS   := SS TT FF
 HANDOFF_MODES     := func shift
+HANDOFF_GRADES    := 1125 1250
+HANDOFF_SDCS       = $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BASE)_$(grade).$(mode).sdc))
 HANDOFF_SCRIPTS   := $(FLOW_DIR)/scripts/handoff_common.tcl
 HANDOFF_BASE      := $(HANDOFF_LEVEL_DIR)/$(TOP)
 HANDOFF_LIBS      := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BASE)_$(corner).lib)
 HANDOFF_FILES     := $(HANDOFF_BASE).gds $(HANDOFF_BASE).lef $(HANDOFF_BASE).v $(HANDOFF_LIBS) \
                      $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BASE)_$(corner).spef) \
-                     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BASE).$(mode).sdc) \
+                     $(HANDOFF_SDCS) \
                      $(HANDOFF_BASE).pins.rpt $(HANDOFF_BASE).scan_chains.rpt
 
 # Views of the partitions in the hand-off, for the check of the top's plain constraints
@@ -30,12 +32,14 @@ handoff:
 # Check the plain constraints on the hand-off files alone, then list every file with its sum
 handoff-level: $(HANDOFF_FILES)
 	@mkdir -p $(HANDOFF_LOG_DIR)
-	for mode in $(HANDOFF_MODES); do \
-	    echo "handoff: check of $(TOP).$$mode.sdc"; \
-	    HANDOFF_LEVEL_DIR=$(HANDOFF_LEVEL_DIR) HANDOFF_SDC=$(HANDOFF_BASE).$$mode.sdc \
-	    HANDOFF_TIMING=$(HANDOFF_LOG_DIR)/$$mode.timing \
-	    HANDOFF_MACRO_LEFS="$(call HANDOFF_MACRO,$(MACRO_LEFS))" HANDOFF_MACRO_LIBS="$(call HANDOFF_MACRO,$(MACRO_LIBS))" \
-	        $(PNR_RUN) $(FLOW_DIR)/scripts/handoff_verify.tcl 2>&1 | tee $(HANDOFF_LOG_DIR)/verify_$$mode.log; \
+	for grade in $(HANDOFF_GRADES); do \
+	    for mode in $(HANDOFF_MODES); do \
+	        echo "handoff: check of $(TOP)_$$grade.$$mode.sdc"; \
+	        HANDOFF_LEVEL_DIR=$(HANDOFF_LEVEL_DIR) HANDOFF_SDC=$(HANDOFF_BASE)_$$grade.$$mode.sdc \
+	        HANDOFF_TIMING=$(HANDOFF_LOG_DIR)/$${grade}_$$mode.timing \
+	        HANDOFF_MACRO_LEFS="$(call HANDOFF_MACRO,$(MACRO_LEFS))" HANDOFF_MACRO_LIBS="$(call HANDOFF_MACRO,$(MACRO_LIBS))" \
+	            $(PNR_RUN) $(FLOW_DIR)/scripts/handoff_verify.tcl 2>&1 | tee $(HANDOFF_LOG_DIR)/verify_$${grade}_$$mode.log; \
+	    done; \
 	done
 	{ echo "# $(TOP) hand-off from commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . ':!build' || echo ', with uncommitted changes')"; \
 	  cd $(HANDOFF_LEVEL_DIR) && sha256sum $(notdir $(HANDOFF_FILES)); } > $(HANDOFF_LEVEL_DIR)/MANIFEST
@@ -73,12 +77,14 @@ $(HANDOFF_BASE).lef $(HANDOFF_LIBS) &: $(FINAL).odb $(MACRO_LIBS) $(VIEWS_SDC) $
 	done
 endif
 
-# Plain constraints of each mode, written from the routed level at SS
-$(HANDOFF_BASE).%.sdc: $(FINAL).odb $(MACRO_LIBS) $(SDC_FILE) $(SHIFT_SDC) $(FLOW_DIR)/scripts/handoff_sdc.tcl $(HANDOFF_SCRIPTS)
+# Plain constraints of each grade and mode, written from the routed level at SS
+# The stem is the grade and the mode, as in 1250.func.
+$(HANDOFF_BASE)_%.sdc: $(FINAL).odb $(MACRO_LIBS) $(SDC_FILE) $(SHIFT_SDC) $(FLOW_DIR)/scripts/handoff_sdc.tcl $(HANDOFF_SCRIPTS)
 	@mkdir -p $(@D) $(HANDOFF_LOG_DIR)
-	HANDOFF_SOURCE_SDC=$(if $(filter func,$*),$(SDC_FILE),$(SHIFT_SDC)) HANDOFF_SDC=$@ \
-	HANDOFF_TIMING=$(HANDOFF_LOG_DIR)/$*.timing \
-	    $(PNR_RUN) $(FLOW_DIR)/scripts/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_LOG_DIR)/sdc_$*.log
+	NDC_GRADE=$(word 1,$(subst ., ,$*)) \
+	HANDOFF_SOURCE_SDC=$(if $(filter func,$(word 2,$(subst ., ,$*))),$(SDC_FILE),$(SHIFT_SDC)) HANDOFF_SDC=$@ \
+	HANDOFF_TIMING=$(HANDOFF_LOG_DIR)/$(subst .,_,$*).timing \
+	    $(PNR_RUN) $(FLOW_DIR)/scripts/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_LOG_DIR)/sdc_$(subst .,_,$*).log
 
 # Scan chain order and polarity, which pattern generation reads
 $(HANDOFF_BASE).scan_chains.rpt: $(SCAN).odb
@@ -174,7 +180,7 @@ handoff-bad:
 # $(1) is the case and $(2) the message that the failure must print.
 define expect_handoff_failure
 	@echo "$@: $(1)"
-	@if HANDOFF_LEVEL_DIR=$(HANDOFF_LEVEL_DIR) HANDOFF_SDC=$(HANDOFF_BAD)/$(1).sdc HANDOFF_TIMING=$(HANDOFF_LOG_DIR)/func.timing \
+	@if HANDOFF_LEVEL_DIR=$(HANDOFF_LEVEL_DIR) HANDOFF_SDC=$(HANDOFF_BAD)/$(1).sdc HANDOFF_TIMING=$(HANDOFF_LOG_DIR)/1125_func.timing \
 	        HANDOFF_MACRO_LEFS="$(call HANDOFF_MACRO,$(MACRO_LEFS))" HANDOFF_MACRO_LIBS="$(call HANDOFF_MACRO,$(MACRO_LIBS))" \
 	        $(PNR_RUN) $(FLOW_DIR)/scripts/handoff_verify.tcl > $(HANDOFF_BAD)/$(1).log 2>&1; then \
 	    echo "$@: the check passed $(HANDOFF_BAD)/$(1).sdc"; exit 1; \
@@ -182,7 +188,7 @@ define expect_handoff_failure
 	@grep -E '$(2)' $(HANDOFF_BAD)/$(1).log || { echo "$@: no '$(2)' in $(HANDOFF_BAD)/$(1).log"; exit 1; }
 endef
 
-handoff-bad-level: $(HANDOFF_BASE).func.sdc
+handoff-bad-level: $(HANDOFF_BASE)_1125.func.sdc
 	@mkdir -p $(HANDOFF_BAD)
 	{ echo "source /opt/signoff/sdc.tcl"; cat $<; } > $(HANDOFF_BAD)/sourcing.sdc
 	sed -E '/get_ports \{din\[/ s/^(set_input_delay) 672\.0+ (.* -max )/\1 772.000000 \2/' $< > $(HANDOFF_BAD)/din_late.sdc

@@ -1,5 +1,6 @@
-# The 1,250 MHz grade, on the same layout, views and project settings as ndc_top.toml
-include = ["signoff/ndc_top.limits.toml", "signoff/ndc_top.bumps.toml"]
+# The 1,250 MHz grade, on the same layout, views and project settings as ndc_top.toml, with the
+# partition's power from its own run at this grade
+include = ["signoff/ndc_top_1250.limits.toml", "signoff/ndc_top.bumps.toml"]
 design = "designs/ndc_top.json"
 patience = 3
 
@@ -30,6 +31,7 @@ name = "ndc_band"
 lef = "$band_views/ndc_band.lef"
 gds = "build/ndc_band/6_final.gds"
 lib = { slow = "$band_views/ndc_band_SS.lib", typical = "$band_views/ndc_band_TT.lib", fast = "$band_views/ndc_band_FF.lib" }
+report = "build/signoff/ndc_band_1250/report.json"
 model = [
     "rtl/ndc_pkg.sv",
     "rtl/ndc_clock_mux.sv",

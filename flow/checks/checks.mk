@@ -1,6 +1,6 @@
 # Project checks across the hierarchy
 
-FLAT_DIR      := build/flat
+FLAT_DIR      := build/flat/$(NDC_GRADE)
 CHECKS_DIR    := flow/checks
 FLAT_SESSIONS := func:SS func:FF shift:SS shift:FF
 
@@ -21,7 +21,7 @@ flat-timing:
 	exit $$status
 
 # Clock, latency and Vt targets on the flat design, channels on the layouts, IR drop on the
-# sign-off reports
+# sign-off reports of the grade
 check-targets:
 	@mkdir -p $(FLAT_DIR)
 	@status=0; \
@@ -82,8 +82,8 @@ TOP_NETLIST  = $(firstword $(shell ls -t $(wildcard build/ndc_top/6_final.v buil
 TOP_LAYOUT   = $(firstword $(shell ls -t $(wildcard build/ndc_top/6_final.def build/ndc_top/5_2_scan.def \
                    build/ndc_top/5_1_cts.def build/ndc_top/4_place.def) 2>/dev/null))
 BAND_FINAL  := build/ndc_band/6_final
-BAND_SIGNOFF := build/signoff/ndc_band/report.json
-TOP_SIGNOFF  := build/signoff/ndc_top/report.json
+BAND_SIGNOFF := build/signoff/ndc_band$(GRADE_SUFFIX)/report.json
+TOP_SIGNOFF  := build/signoff/ndc_top$(GRADE_SUFFIX)/report.json
 
 # Run one check on a doctored input and require the named verdicts to fail
 # $(1) is the case, $(2) the environment, $(3) the script, $(4) the verdict patterns and $(5)

@@ -9,11 +9,20 @@ import time
 RAILS = ("VDD", "VSS")
 LIMIT_PCT = 3.0
 PARTITIONS = 4
-SRAM_MW = 4 * 3.0 + 2 * 1.5
+
+# Take the grade's sign-off reports and SRAM power
+# The SRAMs' power scales with the clock: 3.0 and 1.5 mW a macro at 1,125 MHz, 3.34 and 1.67 mW
+# at 1,250 MHz.
+GRADES = {"1125": ("", 4 * 3.0 + 2 * 1.5), "1250": ("_1250", 4 * 3.34 + 2 * 1.67)}
+GRADE = os.environ.get("NDC_GRADE", "")
+if GRADE not in GRADES:
+    sys.exit(f"targets: NDC_GRADE is '{GRADE}', not one of {', '.join(GRADES)}")
+SUFFIX, SRAM_MW = GRADES[GRADE]
 REPORTS = {
-    "ndc_band": os.environ.get("IR_BAND_REPORT", "build/signoff/ndc_band/report.json"),
-    "ndc_top": os.environ.get("IR_TOP_REPORT", "build/signoff/ndc_top/report.json"),
+    "ndc_band": os.environ.get("IR_BAND_REPORT", f"build/signoff/ndc_band{SUFFIX}/report.json"),
+    "ndc_top": os.environ.get("IR_TOP_REPORT", f"build/signoff/ndc_top{SUFFIX}/report.json"),
 }
+print(f"targets: grade {GRADE} MHz")
 failures = 0
 
 
@@ -34,8 +43,8 @@ def read_report(level, path):
     except ValueError as error:
         print(f"targets: report of {level} is not JSON: {error}")
         return None
-    if report.get("name") != level:
-        print(f"targets: {path} is the report of {report.get('name')}, not of {level}")
+    if report.get("name") != level + SUFFIX:
+        print(f"targets: {path} is the report of {report.get('name')}, not of {level}{SUFFIX}")
         return None
     return report
 
