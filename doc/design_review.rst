@@ -11,9 +11,10 @@ and Ironstone-NDC specification is the result. DR1 to DR20 come from that review
 DR26 are later findings that changed the architecture, recorded in the same form. DR27 to
 DR31 come from a review of the clock gating plan of release 1.1, made in the same way from
 the requirements and the clocking plan alone, DR32 to DR41 from a review of the scan
-chain plan of release 1.2 (Ironstone-NDC specification, Scan), and DR42 to DR54 from a review
-of the clock tree plan of release 1.3 (Ironstone-NDC specification, Clock trees), each from the
-requirements and the plan alone.
+chain plan of release 1.2 (Ironstone-NDC specification, Scan), DR42 to DR54 from a review
+of the clock tree plan of release 1.3 (Ironstone-NDC specification, Clock trees), and DR55 to
+DR62 from a review of the speed grade plan of release 2.0 (Ironstone-NDC specification, Speed
+grades), each from the requirements and the plan alone.
 
 A finding is serious when the design as planned would compute a wrong result or miss a
 limit, moderate when it would compute the right result but leave a fault that no check or
@@ -468,3 +469,70 @@ records by their run name.
      - None in this release. Capture cycles stay an open item, and the scan capture
        simulation checks their function without timing.
      - make scan-capture (function only), open in the README
+   * - DR55
+     - The grade could come from sign-off's modes or from the environment in no set order, and
+       the Makefile exports 1250. A 1,250 MHz run with 1125 left in the environment would time
+       release 1.3's stage 7, 69.6 ps short at 800 ps, at 888.888 ps and pass it. The crossing
+       report held only the 888.888 ps relations.
+     - moderate
+     - Every configuration names its grade in each mode, and the constraints take that variable
+       ahead of the environment. Sign-off's constraint check fails a file of the other grade
+       either way (period above 800 ps, uncertainty below 26.667 ps). The crossing report takes
+       its relations from the grade and prints it.
+     - run R42 (the 1,125 MHz partition timed at 888.888 ps with 1250 in the environment),
+       make crossing-report at both grades, run R43
+   * - DR56
+     - The workload that gives power and IR drop ran with clk_s at 888.888 ps for both grades,
+       so the 1,250 MHz cells' power, and a mostly dynamic drop, came out 10% low.
+     - moderate
+     - The 1,250 MHz configurations run the workload with +period_ns=0.8, which sign-off holds
+       to the constraints' period within 1%, and the top takes the partition's power from the
+       partition's run at that grade.
+     - sign-off's power and ir checks of ndc_band_1250 and ndc_top_1250, make check-targets at
+       1,250 MHz, run R43
+   * - DR57
+     - A bound of 888.888 ps on the pclk to clk_s handshake, the resets and scan_out would leave
+       those paths easier at 1,250 MHz (864.9 ps required) than at 1,125 MHz (862.2 ps), so a
+       layout closed at 1,250 MHz could fail the 1,125 MHz sign-off there.
+     - minor
+     - The bounds are one clk_s period of the grade, 800 ps at 1,250 MHz, so every setup check
+       of that grade is at least as hard as at 1,125 MHz.
+     - sign-off's slack at both grades, run R43
+   * - DR58
+     - nb_in's 230 ps inside the partition leave about 40 ps for its hold delay once the pin
+       buffer and the derate are paid, half of what the hop budget set aside, while the hop
+       keeps 46 ps of spare at 800 ps. SLVT chains widen the window by a few ps only.
+     - minor
+     - No change in this release. A wider share moves the 1,125 MHz configuration's nb_in
+       budget, which stays as release 1.3's. With SLVT chains nb_in met with 3.5 ps of hold and
+       over 1 ps of setup in sign-off's view, and the thin window is listed as open.
+     - sign-off's setup and hold at nb_in at both grades, make flat-timing, run R43
+   * - DR59
+     - The reserve stage 7 split was called exact without saying how the basis value is cut. With
+       both halves signed, B = 8 gives -8c and B = -1 gives -17c.
+     - minor
+     - The plan cuts B into a signed upper half B[7:4] and a zero-extended lower half B[3:0],
+       and shifts the upper product left by 4 before the stage 8 sum. The move is not made in
+       this release.
+     - none needed in this release; an exhaustive unit test over every coefficient and basis
+       pair comes with the move
+   * - DR60
+     - The plan gave every boundary path 86.2 ps less at the top, but cap_* reach the capture
+       SRAMs on clk_h with 48 ps of uncertainty, so the top keeps 602 ps, not 626 ps.
+     - minor
+     - Speed grades gives the cap_* share, 83.6 ps less than at 1,125 MHz.
+     - sign-off's setup of ndc_top_1250, make crossing-report at 1,250 MHz, run R43
+   * - DR61
+     - The plan pointed to hold margins that no section gave, while run R38 showed that a flow
+       clean by its own margins can miss sign-off's shift hold.
+     - minor
+     - Speed grades gives each level's margins for every pass and how they are traced.
+     - make hold-gap (runs R41 and R42), sign-off's hold at FF in both modes, run R43
+   * - DR62
+     - The plan gave 9.5 ms for a 2,048-sample fit at 1,250 MHz (9.56 ms), 10 um for the channel
+       hops (about 100 um, the corner hop about 30 um), and left out the clk_s to clk_q
+       crossings among the paths that lose 86 ps.
+     - minor
+     - Speed grades gives 9.6 ms, the hop lengths, and the crossings' 36.5 ps on release 1.3's
+       layout at 800 ps.
+     - run R41, make crossing-report at 1,250 MHz

@@ -1487,6 +1487,215 @@ and puts power on M8 and M9. Coordinates of every SRAM, channel and port group a
 Ironstone-NDC floorplan.
 
 
+Speed grades
+============
+
+Release 2.0 makes one die in two speed grades: the specification's 1,125 MHz grade and a
+1,250 MHz grade for a converter that runs each band at 5 GS/s. One GDS, one netlist and one
+set of partition views serve both, so the two grades differ only in the constraints that
+judge them. Sign-off judges each level in both: ``ndc_band`` and ``ndc_top`` at 1,125 MHz,
+``ndc_band_1250`` and ``ndc_top_1250`` at 1,250 MHz, with the same modes, files, macros,
+crossings and project settings. The project's flat timing, target checks and crossing report
+run at each grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Clock
+     - Period, 1,125 MHz
+     - Setup uncertainty
+     - Period, 1,250 MHz
+     - Setup uncertainty
+   * - clk_s
+     - 888.888 ps
+     - 26.667 ps
+     - 800 ps
+     - 24 ps
+   * - clk_h
+     - 1,777.776 ps
+     - 53.334 ps
+     - 1,600 ps
+     - 48 ps
+   * - clk_q
+     - 3,555.552 ps
+     - 106.667 ps
+     - 3,200 ps
+     - 96 ps
+   * - pclk, scan_clk
+     - 10 ns
+     - 300 ps
+     - 10 ns
+     - 300 ps
+
+Every other figure of the specification holds at both grades: hold uncertainty 8 ps, 5%
+OCV, the band ports' 400 ps input and 310 ps output delay, APB 5 ns, skew at most 100 ps,
+insertion at most 595 ps for clk_s and 714 ps for the divided clocks, the IR drop split,
+the SLVT limit, the layers, the outline and the latency of exactly 11 clk_s cycles in every
+band. For the power and IR checks the 1,250 MHz grade runs the workload with clk_s at 800 ps
+and loads each capture SRAM with 3.34 mW and each kernel SRAM with 1.67 mW, which scale with
+the clock, and the top takes the partition's power from the partition's run at that grade.
+
+Constraints and flow
+--------------------
+
+One set of constraint files serves both grades. ``NDC_GRADE`` names the grade (1125 or
+1250), and the files take the periods, uncertainties, partition pin budgets and the bounds
+of the asynchronous paths (one clk_s period) from it. Every sign-off configuration names its
+grade in each of its modes, and that variable wins over the environment, so a configuration
+is always timed at its own grade. The flow and the project's checks take the grade from the
+environment, and a session that names no grade stops. Sign-off's own constraint check fails a
+file of the other grade in either direction, because the 1,250 MHz limits allow no period
+above 800 ps and the 1,125 MHz limits no uncertainty below 26.667 ps. The crossing report takes
+its edge relations from the grade and prints it.
+
+The flow closes each layout once, at 1,250 MHz, because every setup check of that grade is
+at least as hard as the same check at 1,125 MHz, and hold does not depend on the grade.
+Synthesis, placement, the tree stage, the repair passes, routing and the ECO stage all read
+the 1,250 MHz constraints (the Makefile's ``NDC_GRADE``, 1250 by default). The partition's
+timing views are arcs of the layout, written once, and serve the top at both grades.
+
+The partition pin budgets keep the same share inside the partition at both grades (190 ps
+for an input, 150 ps for an output, 270 ps for kern_load and 230 ps for nb_in), so a pin
+that meets its budget at one grade meets it at the other by the same margin, and the top's
+share of every clk_s path across the boundary is 86.2 ps shorter at 1,250 MHz. The cap_*
+outputs reach the capture SRAMs on clk_h, whose uncertainty is 48 ps, so the top keeps 602 ps
+of them at 1,250 MHz (685.6 ps at 1,125 MHz), 83.6 ps less.
+
+.. list-table:: Partition pin delays
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Pins
+     - Inside the partition
+     - 1,125 MHz (-max)
+     - 1,250 MHz (-max)
+   * - data inputs
+     - 190 ps
+     - 672 ps
+     - 586 ps
+   * - kern_load
+     - 270 ps
+     - 592 ps
+     - 506 ps
+   * - nb_in (-min -30 ps at both)
+     - 230 ps
+     - 632 ps
+     - 546 ps
+   * - data outputs
+     - 150 ps
+     - 712 ps
+     - 626 ps
+
+The neighbor hop at 800 ps keeps 150 ps for the sending band and 230 ps for the capturing
+band. Of the 396 ps left after the setup uncertainty and those shares, the top's wire gets
+200 ps (250 ps at 1,125 MHz), the skew between the two partitions 100 ps and the OCV on the
+non-common clock paths 50 ps, which leaves 46 ps of spare. The two channel hops run about
+100 um along their plain channels with no cells, and the corner hop about 30 um, and the flat
+run of release 1.3's RTL at 1,250 MHz had at least 319.5 ps of setup on every hop (run R41).
+
+Pipeline and trainer
+--------------------
+
+No logic moves between stages, and the trainer's loop and schedule stay as they are. The
+count of release 1.3 at 1,250 MHz (run R41) found these paths short of 800 ps on release
+1.3's layouts, which were closed at 888.888 ps, in sign-off's view:
+
+- stage 7 of the kernel, the coefficient times basis product (u_coef.coef to
+  u_kernel.tap_product), by up to 69.6 ps, and stages 5, 6, 8, 9 and 10 by 16.3 to 67.4 ps,
+- the band inputs across the top (bandN_din to the partition's din pins), by up to 30.4 ps,
+- the boundary cell's weight update in the trainer (state to row_weight), by 9.2 ps at
+  3,200 ps.
+
+The clk_s to clk_q crossings, which lose 86 ps of their one-period relation, kept 36.5 ps on
+the same layout.
+
+The same RTL taken through the flow at 1,250 MHz met each of them with the flow's own
+sizing and threshold swaps: the partition's kernel and basis stages had 28.2 to 38.9 ps of
+setup in sign-off's view, the trainer's paths over 120 ps, and flat timing of both modes
+passed (run R41). The partition's SLVT share came to 24.6% and the top's to 10.2% against
+the limit of 28%. A stage split therefore buys no margin that the limits ask for, and it
+would cost registers, area and the review of a new swap rule. The arithmetic of every stage
+is unchanged, so the models stay bit-exact with the RTL without any change.
+
+Were a stage short of 800 ps in a later release, the planned moves are these, each exact in
+integer arithmetic and each keeping the active set at stage 7:
+
+- stage 7 registers two partial products of each coefficient c and basis value B, c times
+  the signed upper half B[7:4] and c times the zero-extended lower half B[3:0], and stage 8
+  adds the six partial products of each term, the upper ones shifted left by 4, where it now
+  adds three products. The sum over terms, the rounding and corr_enable stay in stage 9. The
+  move helps only while stage 8 has the time for six terms,
+- the trainer's boundary cell splits its add state into an align state, which registers the
+  increment's mantissa, exponent and exponent gap, and an add state. The cell takes one more
+  clk_q cycle a row, well inside the ring's turn of P = 81 cycles (Trainer arithmetic,
+  Schedule), so the fit's cycle count and its results are unchanged.
+
+Crossings and results
+---------------------
+
+Every path among clk_s, clk_h and clk_q keeps its edge relation at 1,250 MHz: one clk_s
+period of 800 ps between clk_s and either divided clock, and one clk_h period of 1,600 ps
+between clk_h and clk_q, with hold on the shared edge. No path moves between clock pairs,
+and no clock group, false path or multicycle path is added. The crossing report runs at both
+grades. The dividers' resets, the rst_s chains and the kern_apply registers are held by the
+same flat timing at both grades, so the dividers leave reset in phase and a new kernel set
+takes effect in all four bands on one clk_s edge at either grade, as the testbench checks on
+the RTL and the netlists, which are the same for both.
+
+A 2,048-sample fit at TAPS = 3 takes the same 2,987,118 clk_q cycles at both grades, 10.6 ms
+at 1,125 MHz and 9.6 ms at 1,250 MHz.
+
+Hold and threshold voltages
+---------------------------
+
+Hold is checked at FF with the same uncertainty at both grades, and shift mode times
+scan_clk at 10 ns in both, so one layout has one set of hold results. Only the lockup latch
+hops have a grade in their hold relation (half a clk_s period, 400 ps at 1,250 MHz), far from
+binding. Each hold repair of the flow keeps a margin over the gap between its own timer and
+sign-off's hold at FF, traced on the layouts of this release: the 99th percentile of the gap
+for the repair passes before routing and the largest gap for the ECO passes, over the
+endpoints within 30 ps of a miss.
+
+.. list-table:: Hold margins (ps)
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Level
+     - Functional repair
+     - Shift repair
+     - Route stage
+     - Functional ECO
+     - Shift ECO
+   * - partition
+     - 4
+     - 5
+     - 6
+     - 4
+     - 7
+   * - top
+     - 3
+     - 3
+     - 3
+     - 4
+     - 8
+
+The top's shift ECO covers the clk_s registers that take a pclk register's data in shift
+mode, where sign-off's capture clock comes about 5 ps later at FF than the router's.
+
+A data input of the partition meets setup at SS against its -max delay and hold at FF
+against its -min delay, and its hold delay sits between the pin and its first register. At
+nb_in, whose -min delay is -30 ps, the two leave a window of about 10 ps for that delay, and
+chains of RVT buffers, 1.9 times slower at SS than at FF, missed it on both sides (run R41).
+The partition's functional repair therefore builds the hold delay of its data inputs from
+SLVT buffers first, 1.7 times slower at SS than at FF, which leaves the most setup for the
+same hold. The window stays narrow at both grades, because the 1,125 MHz configuration keeps
+release 1.3's nb_in budgets and a wider one would move both (DR58).
+
+The SLVT budget is at most 27% of the partition's cells (24.6% in run R41, and about 1.5
+points for the input chains), at most 12% of the top's, and at most 28% overall.
+
+
 Budgets
 =======
 
