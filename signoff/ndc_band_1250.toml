@@ -1,9 +1,10 @@
-# The 1,250 MHz grade, on the same layout, views and project settings as ndc_band.toml
+# The 1,250 MHz grade, on the same layout, views and project settings as ndc_band.toml, with the
+# workload for power clocked at 800 ps
 include = "signoff/ndc_band_1250.limits.toml"
 design = "designs/ndc_band.json"
 
 [vars]
-power_run = "test=workload"
+power_run = "test=workload +period_ns=0.8"
 
 [files]
 synth = "build/ndc_band/1_synth.v"

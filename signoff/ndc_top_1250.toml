@@ -1,12 +1,13 @@
 # The 1,250 MHz grade, on the same layout, views and project settings as ndc_top.toml, with the
-# partition's power from its own run at this grade
+# workload for power clocked at 800 ps and the partition's power from its own run at this
+# grade
 include = ["signoff/ndc_top_1250.limits.toml", "signoff/ndc_top.bumps.toml"]
 design = "designs/ndc_top.json"
 patience = 3
 
 [vars]
 band_views = "build/ndc_band/views"
-power_run = "test=workload"
+power_run = "test=workload +period_ns=0.8"
 
 [files]
 synth = "build/ndc_top/1_synth.v"

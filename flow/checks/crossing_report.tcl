@@ -58,20 +58,27 @@ proc summary_line {text} {
 
 # Clock pairs of the crossing list, with the setup requirement of each in ps
 # Every hold requirement is 0, because all divided clocks rise with clk_s. Pairs that are not
-# listed, such as the top's clk_h and a band's clk_h, must time no functional path.
+# listed, such as the top's clk_h and a band's clk_h, must time no functional path. The
+# requirements are one clk_s period, and one clk_h period between clk_h and clk_q, of the
+# grade named in NDC_GRADE.
+switch -- $::env(NDC_GRADE) {
+    1125 { lassign {888.888 1777.776} period_s period_h }
+    1250 { lassign {800 1600} period_s period_h }
+    default { error "crossing: NDC_GRADE $::env(NDC_GRADE) is no grade" }
+}
+summary_line "grade $::env(NDC_GRADE) MHz, clk_s $period_s ps, clk_h $period_h ps"
 if {$level eq "flat"} {
     set clocks {clk_s clk_h clk_q band0_clk_h band1_clk_h band2_clk_h band3_clk_h}
-    set listed {
-        clk_s clk_h 888.888  clk_h clk_s 888.888
-        clk_s clk_q 888.888  clk_q clk_s 888.888
-        clk_h clk_q 1777.776 clk_q clk_h 1777.776
-    }
+    set listed [list \
+        clk_s clk_h $period_s clk_h clk_s $period_s \
+        clk_s clk_q $period_s clk_q clk_s $period_s \
+        clk_h clk_q $period_h clk_q clk_h $period_h]
     foreach band {0 1 2 3} {
-        lappend listed clk_s band${band}_clk_h 888.888 band${band}_clk_h clk_s 888.888
+        lappend listed clk_s band${band}_clk_h $period_s band${band}_clk_h clk_s $period_s
     }
 } else {
     set clocks {clk_s clk_h}
-    set listed {clk_s clk_h 888.888 clk_h clk_s 888.888}
+    set listed [list clk_s clk_h $period_s clk_h clk_s $period_s]
 }
 
 summary_line "$session, setup and hold printed, $judged judged"
