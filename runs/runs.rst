@@ -390,6 +390,26 @@ clocks and placement parasitics apply up to placement. Area is the standard-cell
      - 0
      - not run
      - 2,299 band, 6,324 top
+   * - R41
+     - 197fe13
+     - both
+     - release 1.3 at 1,250 MHz: its layouts, and its RTL closed at 1,250 MHz to GDS
+     - -69.6 band, -30.4 top (1.3 layouts); -1.1 band, -2.1 top (closed)
+     - -10,180 band, -1,022 top (1.3 layouts); -1.8, -2.1 (closed)
+     - +1.3, +2.8 (1.3 layouts); -0.4 band, -1.8 top shift (closed)
+     - 0
+     - 0
+     - 2,359 band (closed)
+   * - R42
+     - b47cb78
+     - both
+     - development builds at 1,250 MHz, SLVT input chains and new hold margins, GDS
+     - +0.8 band, +24.8 top (sign-off's view)
+     - 0
+     - +3.5 band, +3.4 top
+     - 0
+     - 0
+     - see run R43
 
 Records:
 
@@ -443,6 +463,9 @@ Records:
 - R39, the release 1.3 sign-off run, with the clocks, timing and hold buffers before and after:
   ``r39_release_1_3_signoff.rst``
 - R40, the hand-off views of release 1.3: ``r40_handoff_1_3.rst``
+- R41, the count of release 1.3 at 1,250 MHz, by class, level and clock pair:
+  ``r41_grade_count.rst``, with its tables in ``r41/``
+- R42, the closure at 1,250 MHz on development builds: ``r42_grade_closure.rst``
 
 Correction: the message of commit c51b636 names the routed top whose hold gap set the shift
 hold margin as run R13. That top is run R15's (``r15_top_outline_grid.rst``), and R13 is the
