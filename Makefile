@@ -61,6 +61,7 @@ include tools/tools.mk
 # Stage environment
 export LEVEL TOP THREADS FLOW_DIR LEVEL_DIR BUILD_DIR LOG_DIR REPORT_DIR VIEW_DIR
 export SDC_FILE VIEWS_SDC SHIFT_SDC MACRO_LEFS MACRO_LIBS RTL_FILES SYNTH_VTS SYNTH_BLACKBOXES CTS_ARGS HOLD_REPAIR_ARGS
+export PORT_LOADS
 
 # Make another level from this one
 # The level's own settings are exported to the stages, so they are cleared first.

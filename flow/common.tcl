@@ -146,6 +146,25 @@ proc setup_timing {} {
     set_dont_use [concat $::dont_use_cells $::slvt_cells]
 }
 
+# Load the outputs that drive a known wire of the level above
+# PORT_LOADS pairs an output pattern with the load in fF and the slew in ps that the wire
+# beyond the pin asks of its driver. The constraints keep the specification's 5 fF for
+# sign-off, so only the flow's sessions from the route stage on size those drivers for the
+# wire, and the placement and trees stay as they were.
+proc load_wired_ports {} {
+    if {![info exists ::env(PORT_LOADS)]} {
+        return
+    }
+    foreach {pattern load slew} $::env(PORT_LOADS) {
+        set ports [get_ports -quiet $pattern]
+        if {$ports ne ""} {
+            set_load $load $ports
+            set_max_transition $slew $ports
+            puts "constraints: [llength $ports] outputs $pattern loaded with $load fF, slew at most $slew ps"
+        }
+    }
+}
+
 # Time each partition by its own view of each corner
 # A checkpoint reads the slow view for every corner, and its clock-to-output hides hold at the
 # fast one. A view read for one corner gives that corner its delays.

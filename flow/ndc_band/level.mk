@@ -37,3 +37,10 @@ PIN_HOLD_SLVT := 1
 # route stage keeps the 6 ps of release 1.3. The shift passes' 4 ps left a din input 0.05 ps
 # short in shift mode there.
 HOLD_MARGINS := 4 5 6 4 7
+
+# Drivers of the neighbor hop
+# Each nb_out pin drives about 100 um of the top's wire along a plain channel, which holds no
+# cell, into the next band's nb_in pin, whose first cell allows 320 ps of slew. Hop nets of
+# 17 to 27 fF behind an INVx1 reached 327 ps at SS (run R43), so the flow sizes these drivers
+# for 30 fF and 150 ps.
+PORT_LOADS := nb_out* 30 150

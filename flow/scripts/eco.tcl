@@ -9,6 +9,7 @@ read_corner_views $corners
 foreach file $::env(TIMER_SETTINGS) {
     source $file
 }
+load_wired_ports
 set block [ord::get_db_block]
 set name $::env(OUTPUT)
 

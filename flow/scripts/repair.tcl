@@ -36,8 +36,9 @@ if {"setup" in $checks} {
 # times slower at SS than at FF, an RVT one 1.9 times and an LVT one 1.8 times, so an SLVT
 # chain gives the same hold for the least setup. The partition's nb_in pins had a window of
 # about 10 ps between the two, which RVT chains missed on both sides (run R41). PIN_HOLD_SLVT
-# opens only the nets from each data input up to its first register to this pass, and only
-# SLVT buffers.
+# opens only the nets from each data input up to its first logic cell to this pass, and only
+# SLVT buffers. An input whose buffer chain fans out, such as din_valid, stays closed: delay
+# on its trunk would hold back every branch, where the later passes pad only the short ones.
 proc pin_chain_nets {} {
     set nets {}
     foreach bterm [[ord::get_db_block] getBTerms] {
@@ -45,23 +46,26 @@ proc pin_chain_nets {} {
         if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
             continue
         }
-        while {$net ni $nets} {
-            lappend nets $net
+        set chain {}
+        while {1} {
             set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
             if {[llength $loads] != 1} {
+                set chain {}
                 break
             }
-            set master [[[lindex $loads 0] getInst] getMaster]
-            if {![string match BUF* [$master getName]] && ![string match HB* [$master getName]]} {
+            lappend chain $net
+            set inst [[lindex $loads 0] getInst]
+            if {![string match BUF* [[$inst getMaster] getName]] && ![string match HB* [[$inst getMaster] getName]]} {
                 break
             }
-            set outputs [lmap iterm [[[lindex $loads 0] getInst] getITerms] \
-                {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+            set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
             set net [[lindex $outputs 0] getNet]
-            if {$net eq "NULL"} {
+            if {$net eq "NULL" || $net in $chain} {
+                set chain {}
                 break
             }
         }
+        lappend nets {*}$chain
     }
     return $nets
 }

@@ -11,6 +11,7 @@ open_checkpoint $corner
 foreach file $::env(TIMER_SETTINGS) {
     source $file
 }
+load_wired_ports
 
 # Time each partition by its own view of the corner
 # The checkpoint reads the slow view, whose clock-to-output hides hold at the fast corner.

@@ -9,6 +9,7 @@ foreach file $::env(TIMER_SETTINGS) {
 }
 set report_dir $::env(REPORT_DIR)
 level_hook route
+load_wired_ports
 
 # Route globally
 # The route fails on overflow, so a congested placement stops here before detailed routing.
