@@ -61,7 +61,7 @@ include tools/tools.mk
 # Stage environment
 export LEVEL TOP THREADS FLOW_DIR LEVEL_DIR BUILD_DIR LOG_DIR REPORT_DIR VIEW_DIR
 export SDC_FILE VIEWS_SDC SHIFT_SDC MACRO_LEFS MACRO_LIBS RTL_FILES SYNTH_VTS SYNTH_BLACKBOXES CTS_ARGS HOLD_REPAIR_ARGS
-export PORT_LOADS
+export PORT_LOADS OUTLINE_CELL_AREA
 
 # Make another level from this one
 # The level's own settings are exported to the stages, so they are cleared first.
@@ -124,14 +124,19 @@ $(filter build/%,$(MACRO_GDS)): FORCE
 	$(LEVEL_MAKE) LEVEL=$(word 2,$(subst /, ,$@)) gds
 
 # Synthesis
+# Synthesis takes the constraints of the 1,125 MHz grade, so that the netlist, and the outline
+# sized from its cell area, stay those of release 1.3. The layout stages close it at the faster
+# grade. Synthesis at 1,250 MHz gave 1.8% more cell area, which grew the partition to 100.224 x
+# 41.58 um and the top with it (run R43).
+SYNTH_GRADE := 1125
 $(STAMP_DIR)/synth.sha: $(MACRO_LIBS) FORCE
 	$(call stamp, $(RTL_FILES) $(SDC_FILE) $(MACRO_LIBS) $(SYNTH_SCRIPT) tools/tools.mk $(LEVEL_DIR)/level.mk \
-	    $(FLOW_DIR)/common.tcl $(wildcard $(LEVEL_DIR)/settings.tcl), $(SYNTH_WORDS))
+	    $(FLOW_DIR)/common.tcl $(wildcard $(LEVEL_DIR)/settings.tcl), $(SYNTH_WORDS) synthesis grade $(SYNTH_GRADE))
 
 $(SYNTH_NET): $(STAMP_DIR)/synth.sha
-	@echo "flow: synthesis of $(TOP)"
+	@echo "flow: synthesis of $(TOP) at $(SYNTH_GRADE) MHz"
 	@date +%s > $(LOG_DIR)/1_synth.start
-	$(SYNTH_RUN) 2>&1 | tee $(LOG_DIR)/1_synth.log
+	NDC_GRADE=$(SYNTH_GRADE) $(SYNTH_RUN) 2>&1 | tee $(LOG_DIR)/1_synth.log
 	@echo "flow: synthesis took $$(( $$(date +%s) - $$(cat $(LOG_DIR)/1_synth.start) )) s"
 
 # Floorplan with outline, pins, taps and scan flop swap
@@ -258,11 +263,14 @@ $(ROUTE).odb: $(STAMP_DIR)/route.sha
 	$(call pnr_stage,route,5_3_route,$(SCAN).odb)
 
 # Timing ECO on the routed layout, which mends the last misses of each mode
-# A pass gives its constraints, its checks, its corners, the layout it starts from and its hold
-# margin in ps.
+# A pass gives its constraints, its checks, its corners, the layout it starts from, its hold
+# margin in ps and the name of its log. Setup is mended at SS alone, because with both corners
+# loaded a port budget's reference clock takes a mix of their latencies, and the partition's
+# din_valid inputs looked 11 ps better there than at SS alone (run R44). Hold is mended with
+# both corners loaded, so that it takes no setup slack.
 define eco_pass
 	ECO_CHECKS="$(2)" ECO_CORNERS="$(3)" SDC_FILE=$(1) INPUT_DB=$(4) OUTPUT=$(ECO) ECO_HOLD_MARGIN=$(5) \
-	    $(PNR_RUN) $(FLOW_DIR)/scripts/eco.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_$(word 2,$(subst ., ,$(notdir $(1)))).log
+	    $(PNR_RUN) $(FLOW_DIR)/scripts/eco.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_$(6).log
 endef
 
 $(STAMP_DIR)/eco.sha: $(ROUTE).odb FORCE
@@ -272,8 +280,9 @@ $(STAMP_DIR)/eco.sha: $(ROUTE).odb FORCE
 
 $(ECO).odb: $(STAMP_DIR)/eco.sha
 	@echo "flow: eco of $(TOP)"
-	$(call eco_pass,$(SDC_FILE),setup hold,$(REPAIR_CORNERS),$(ROUTE).odb,$(word 4,$(HOLD_MARGINS)))
-	$(call eco_pass,$(SHIFT_SDC),hold,$(SHIFT_CORNERS),$(ECO).odb,$(word 5,$(HOLD_MARGINS)))
+	$(call eco_pass,$(SDC_FILE),setup,SS,$(ROUTE).odb,$(word 4,$(HOLD_MARGINS)),func_setup)
+	$(call eco_pass,$(SDC_FILE),hold,$(REPAIR_CORNERS),$(ECO).odb,$(word 4,$(HOLD_MARGINS)),func)
+	$(call eco_pass,$(SHIFT_SDC),hold,$(SHIFT_CORNERS),$(ECO).odb,$(word 5,$(HOLD_MARGINS)),shift)
 
 # Fill, final checks, final layout, netlist and parasitics
 $(STAMP_DIR)/finish.sha: $(ECO).odb FORCE
@@ -399,7 +408,9 @@ signoff:
 	$(LEVEL_MAKE) LEVEL=ndc_band THREADS=$(SIGNOFF_THREADS) scan-shift scan-capture reset-xcheck || status=1; \
 	$(LEVEL_MAKE) LEVEL=ndc_top THREADS=$(SIGNOFF_THREADS) scan-shift scan-capture reset-xcheck || status=1; \
 	for grade in $(GRADES); do \
-	    $(MAKE) THREADS=$(SIGNOFF_THREADS) NDC_GRADE=$$grade flat-timing check-targets crossing-report || status=1; \
+	    for check in flat-timing check-targets crossing-report; do \
+	        $(MAKE) THREADS=$(SIGNOFF_THREADS) NDC_GRADE=$$grade $$check || status=1; \
+	    done; \
 	done; \
 	exit $$status
 

@@ -44,3 +44,8 @@ HOLD_MARGINS := 4 5 6 4 7
 # 17 to 27 fF behind an INVx1 reached 327 ps at SS (run R43), so the flow sizes these drivers
 # for 30 fF and 150 ps.
 PORT_LOADS := nb_out* 30 150
+
+# Outline of release 1.3
+# The outline is sized for the partition's 2,218.1 um2 of cells at synthesis in release 1.3 (run R39), whatever the
+# netlist at hand, so that both grades keep release 1.3's die, pins and places.
+OUTLINE_CELL_AREA := 2218.1

@@ -75,3 +75,8 @@ SYNTH_VTS ?= LVT RVT
 EQUIV_CLOCKS          := clk_s pclk scan_clk
 EQUIV_CONSTANTS       := scan_en:0
 EQUIV_REMOVED_PORTS   := scan_out
+
+# Outline of release 1.3
+# The outline is sized for the top's 28,388.5 um2, partitions and SRAMs included of cells at synthesis in release 1.3 (run R39), whatever the
+# netlist at hand, so that both grades keep release 1.3's die, pins and places.
+OUTLINE_CELL_AREA := 28388.5

@@ -23,7 +23,17 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 puts [format "floorplan: cell area %.1f um2 in %d instances" $cell_area [llength [$block getInsts]]]
+
+# Keep a frozen outline
+# OUTLINE_CELL_AREA gives the cell area in um2 that the outline was sized for, so that a netlist
+# of another size keeps the same die. The utilization below is still the netlist's own.
+set netlist_cell_area $cell_area
+if {[info exists ::env(OUTLINE_CELL_AREA)] && $::env(OUTLINE_CELL_AREA) ne ""} {
+    set cell_area $::env(OUTLINE_CELL_AREA)
+    puts [format "floorplan: outline sized for %.1f um2 of cells" $cell_area]
+}
 source $level_dir/outline.tcl
+set cell_area $netlist_cell_area
 initialize_floorplan -die_area $die_area -core_area $core_area -site $site
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
