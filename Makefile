@@ -264,10 +264,10 @@ $(ROUTE).odb: $(STAMP_DIR)/route.sha
 
 # Timing ECO on the routed layout, which mends the last misses of each mode
 # A pass gives its constraints, its checks, its corners, the layout it starts from, its hold
-# margin in ps and the name of its log. Setup is mended at SS alone, because with both corners
-# loaded a port budget's reference clock takes a mix of their latencies, and the partition's
-# din_valid inputs looked 11 ps better there than at SS alone (run R44). Hold is mended with
-# both corners loaded, so that it takes no setup slack.
+# margin in ps and the name of its log. The shift pass comes first, because it times hold at FF
+# alone and cannot see functional setup: it put a 30 ps buffer on a din_valid branch that had
+# 19 ps of setup (run R44). Functional setup is then mended at SS alone, and functional hold
+# with both corners loaded, so that it takes no setup slack.
 define eco_pass
 	ECO_CHECKS="$(2)" ECO_CORNERS="$(3)" SDC_FILE=$(1) INPUT_DB=$(4) OUTPUT=$(ECO) ECO_HOLD_MARGIN=$(5) \
 	    $(PNR_RUN) $(FLOW_DIR)/scripts/eco.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_$(6).log
@@ -276,13 +276,13 @@ endef
 $(STAMP_DIR)/eco.sha: $(ROUTE).odb FORCE
 	$(call stamp, $(ROUTE).odb $(FLOW_COMMON) $(SHIFT_SDC) $(FLOW_DIR)/scripts/eco.tcl $(wildcard $(LEVEL_DIR)/eco.tcl), \
 	    $(REPAIR_CORNERS) $(SHIFT_CORNERS) \
-	    $(wordlist 4,5,$(HOLD_MARGINS)) $(HOLD_REPAIR_ARGS))
+	    $(wordlist 4,5,$(HOLD_MARGINS)) $(HOLD_REPAIR_ARGS) shift hold then functional setup and hold)
 
 $(ECO).odb: $(STAMP_DIR)/eco.sha
 	@echo "flow: eco of $(TOP)"
-	$(call eco_pass,$(SDC_FILE),setup,SS,$(ROUTE).odb,$(word 4,$(HOLD_MARGINS)),func_setup)
+	$(call eco_pass,$(SHIFT_SDC),hold,$(SHIFT_CORNERS),$(ROUTE).odb,$(word 5,$(HOLD_MARGINS)),shift)
+	$(call eco_pass,$(SDC_FILE),setup,SS,$(ECO).odb,$(word 4,$(HOLD_MARGINS)),func_setup)
 	$(call eco_pass,$(SDC_FILE),hold,$(REPAIR_CORNERS),$(ECO).odb,$(word 4,$(HOLD_MARGINS)),func)
-	$(call eco_pass,$(SHIFT_SDC),hold,$(SHIFT_CORNERS),$(ECO).odb,$(word 5,$(HOLD_MARGINS)),shift)
 
 # Fill, final checks, final layout, netlist and parasitics
 $(STAMP_DIR)/finish.sha: $(ECO).odb FORCE
