@@ -410,6 +410,26 @@ clocks and placement parasitics apply up to placement. Area is the standard-cell
      - 0
      - 0
      - see run R43
+   * - R43
+     - 83b6f52
+     - both
+     - first release 2.0 sign-off, four configurations, FAIL (top slew, clock estimate)
+     - +0.8 band, +24.8 top (1,250 MHz); +1.0 band, +87.4 top (1,125 MHz)
+     - 0
+     - +3.5 band, +3.4 top
+     - 0
+     - 0
+     - 2,321 band, 6,194 top
+   * - R44
+     - db2d57f
+     - ndc_band
+     - development builds after R43, GDS
+     - +1.9 band (sign-off's view, 1,250 MHz)
+     - 0
+     - +4.4 band
+     - 0
+     - 0
+     - see run R45
 
 Records:
 
@@ -466,6 +486,9 @@ Records:
 - R41, the count of release 1.3 at 1,250 MHz, by class, level and clock pair:
   ``r41_grade_count.rst``, with its tables in ``r41/``
 - R42, the closure at 1,250 MHz on development builds: ``r42_grade_closure.rst``
+- R43, the first sign-off run of release 2.0: ``r43_release_2_0_first_run.rst``
+- R44, the closure after the first release run, on development builds:
+  ``r44_grade_closure_after_first_run.rst``
 
 Correction: the message of commit c51b636 names the routed top whose hold gap set the shift
 hold margin as run R13. That top is run R15's (``r15_top_outline_grid.rst``), and R13 is the
