@@ -1551,9 +1551,14 @@ its edge relations from the grade and prints it.
 
 The flow closes each layout once, at 1,250 MHz, because every setup check of that grade is
 at least as hard as the same check at 1,125 MHz, and hold does not depend on the grade.
-Synthesis, placement, the tree stage, the repair passes, routing and the ECO stage all read
-the 1,250 MHz constraints (the Makefile's ``NDC_GRADE``, 1250 by default). The partition's
-timing views are arcs of the layout, written once, and serve the top at both grades.
+Placement, the tree stage, the repair passes, routing and the ECO stage read the 1,250 MHz
+constraints (the Makefile's ``NDC_GRADE``, 1250 by default). Synthesis reads the 1,125 MHz
+constraints, which give release 1.3's netlist: synthesized at 1,250 MHz the partition had
+1.8% more cell area, which would start release 1.3's outline at 59.5% against the 58% target
+(run R43). Each level's outline is sized for release 1.3's cell area, so the die, the pins
+and the places of the partitions and SRAMs are release 1.3's whatever the netlist. The
+partition's timing views are arcs of the layout, written once, and serve the top at both
+grades.
 
 The partition pin budgets keep the same share inside the partition at both grades (190 ps
 for an input, 150 ps for an output, 270 ps for kern_load and 230 ps for nb_in), so a pin
@@ -1586,6 +1591,12 @@ of them at 1,250 MHz (685.6 ps at 1,125 MHz), 83.6 ps less.
      - 150 ps
      - 712 ps
      - 626 ps
+
+Each nb_out pin drives its hop's wire along a plain channel that holds no cell, so its driver
+in the sending band must hold the slew at the next band's nb_in pin under the 320 ps that the
+pin's first cell allows. The partition's constraints keep the specification's 5 fF on every
+output for sign-off, and the flow sizes the nb_out drivers for 30 fF and 150 ps of slew from
+the route stage on (hop nets of 17 to 27 fF, run R43).
 
 The neighbor hop at 800 ps keeps 150 ps for the sending band and 230 ps for the capturing
 band. Of the 396 ps left after the setup uncertainty and those shares, the top's wire gets
