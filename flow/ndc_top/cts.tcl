@@ -6,6 +6,13 @@
 # every tree, and the clk_s insertion limit then binds in the partitions.
 set insertion_target 0.0
 
+# Keep the trunk nets short
+# The tree stage's estimate misses the routed delay of a long trunk net by a share that grows
+# with its length. At 1,250 MHz the clk_q trunk nets spanned up to 172 um, their wire delay
+# came out up to 28% above the estimate, and the trainer's registers 11.1 ps later than the
+# estimate on average, over the 10 ps target (run R45). Trunk nets are split at 100 um.
+lappend cts_options -distance_between_buffers 100
+
 # Start each port clock's register tree behind its root mux
 proc clock_root_net {clock} {
     set root_muxes {clk_s u_clock_reset.u_root_mux pclk u_clock_reset.u_pclk_mux}

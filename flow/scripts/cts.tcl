@@ -19,6 +19,10 @@ estimate_parasitics -placement
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_L
+set delay_buffer_sizes {
+    BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R
+    BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R
+}
 set divider_register SDFHx4_ASAP7_75t_SL
 set port_buffer BUFx4_ASAP7_75t_L
 set insertion_target 210.0
@@ -199,7 +203,10 @@ proc pin_instance {pin} {
 }
 
 # Add delay ahead of a tree root until its clock reaches the target
-# Each buffer goes beside the root buffer, and stops once half a buffer's delay is left.
+# Each buffer goes beside the root buffer, and stops once half a buffer's delay is left. The
+# last one then takes the size and threshold voltage that bring the clock nearest the target,
+# because one BUFx4 is about 30 ps at SS, and the partition's clk_s overshot clk_h by 12 ps
+# with three of them (run R45).
 proc delay_root {clock root_pin prefix} {
     set count 0
     set step 20.0
@@ -213,6 +220,27 @@ proc delay_root {clock root_pin prefix} {
         set arrival [mean [clock_arrivals $clock]]
         set step [expr {$arrival - $previous}]
         incr count
+    }
+    if {$count > 0} {
+        set last [lindex $::clock_delay_buffers end]
+        if {![catch {get_full_name $last} name]} {
+            set last [odb::dbBlock_findInst [ord::get_db_block] $name]
+        }
+        set best [[$last getMaster] getName]
+        set best_gap [expr {abs($::insertion_target - $arrival)}]
+        foreach master $::delay_buffer_sizes {
+            $last swapMaster [[ord::get_db] findMaster $master]
+            estimate_parasitics -placement
+            set trial [mean [clock_arrivals $clock]]
+            if {abs($::insertion_target - $trial) < $best_gap} {
+                set best $master
+                set best_gap [expr {abs($::insertion_target - $trial)}]
+            }
+        }
+        $last swapMaster [[ord::get_db] findMaster $best]
+        estimate_parasitics -placement
+        set arrival [mean [clock_arrivals $clock]]
+        puts [format "cts: last delay buffer ahead of %s as %s" [get_full_name $clock] $best]
     }
     puts [format "cts: %d delay buffers ahead of %s, insertion %.1f ps" $count [get_full_name $clock] $arrival]
 }
