@@ -61,7 +61,7 @@ include tools/tools.mk
 # Stage environment
 export LEVEL TOP THREADS FLOW_DIR LEVEL_DIR BUILD_DIR LOG_DIR REPORT_DIR VIEW_DIR
 export SDC_FILE VIEWS_SDC SHIFT_SDC MACRO_LEFS MACRO_LIBS RTL_FILES SYNTH_VTS SYNTH_BLACKBOXES CTS_ARGS HOLD_REPAIR_ARGS
-export PORT_LOADS OUTLINE_CELL_AREA
+export PORT_LOADS OUTLINE_CELL_AREA SLVT_CAP
 
 # Make another level from this one
 # The level's own settings are exported to the stages, so they are cleared first.
@@ -257,7 +257,7 @@ $(SCAN).odb: $(STAMP_DIR)/scan.sha
 # Global route, antennas and detailed route
 $(STAMP_DIR)/route.sha: $(SCAN).odb FORCE
 	$(call stamp, $(SCAN).odb $(FLOW_COMMON) $(FLOW_DIR)/scripts/route.tcl $(wildcard $(LEVEL_DIR)/route.tcl), \
-	    $(ROUTE_HOLD_MARGIN) $(HOLD_REPAIR_ARGS))
+	    $(ROUTE_HOLD_MARGIN) $(HOLD_REPAIR_ARGS) slvt cap $(SLVT_CAP))
 
 $(ROUTE).odb: $(STAMP_DIR)/route.sha
 	$(call pnr_stage,route,5_3_route,$(SCAN).odb)

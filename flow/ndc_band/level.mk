@@ -49,3 +49,7 @@ PORT_LOADS := nb_out* 30 150
 # The outline is sized for the partition's 2,218.1 um2 of cells at synthesis in release 1.3 (run R39), whatever the
 # netlist at hand, so that both grades keep release 1.3's die, pins and places.
 OUTLINE_CELL_AREA := 2218.1
+
+# Largest SLVT share that the route stage leaves
+# The specification allows 28% of cells, and the ECO stage's setup pass may add a few.
+SLVT_CAP := 0.27

@@ -40,6 +40,75 @@ unset_dont_use $slvt_cells
 repair_timing -setup -skip_buffer_removal
 set_dont_use $slvt_cells
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
+
+# Give SLVT cells back to LVT where their paths have slack
+# SLVT_CAP is the largest share of SLVT cells that a level keeps. Held cells, such as the
+# dividers and the clock network, stay. The cells with the most slack at their outputs go back
+# first, in batches whose worst slack must stay at or above what it
+# was; an LVT twin has the same footprint, so nothing moves. Closing release 1.3's netlist at
+# 1,250 MHz left the partition at 30.7% against the specification's 28% (run R46).
+proc slvt_cells_and_count {} {
+    set slvt {}
+    set total 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+            continue
+        }
+        incr total
+        if {[string match *_ASAP7_75t_SL $master] && ![$inst isDoNotTouch]} {
+            lappend slvt $inst
+        }
+    }
+    return [list $slvt $total]
+}
+
+if {[info exists ::env(SLVT_CAP)] && $::env(SLVT_CAP) ne ""} {
+    lassign [slvt_cells_and_count] slvt total
+    set excess [expr {[llength $slvt] - int($::env(SLVT_CAP) * $total)}]
+    set ranked {}
+    foreach inst $slvt {
+        set slack 1e9
+        foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+            set value [get_property $pin slack_max]
+            if {[string is double -strict $value] && $value < $slack} {
+                set slack $value
+            }
+        }
+        lappend ranked [list $slack $inst]
+    }
+    set floor [expr {min(0.0, [worst_slack -max])}]
+    set given 0
+    set batch {}
+    foreach item [lsort -real -decreasing -index 0 $ranked] {
+        if {$given >= $excess} {
+            break
+        }
+        lassign $item slack inst
+        set twin [[ord::get_db] findMaster [string map {_ASAP7_75t_SL _ASAP7_75t_L} [[$inst getMaster] getName]]]
+        if {$twin eq "NULL"} {
+            continue
+        }
+        lappend batch [list $inst [[$inst getMaster] getName]]
+        $inst swapMaster $twin
+        if {[llength $batch] == 50 || $given + [llength $batch] >= $excess} {
+            if {[worst_slack -max] < $floor} {
+                foreach undo $batch {
+                    lassign $undo undo_inst undo_master
+                    $undo_inst swapMaster [[ord::get_db] findMaster $undo_master]
+                }
+                break
+            }
+            incr given [llength $batch]
+            set batch {}
+        }
+    }
+    set share 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        incr share [string match *_ASAP7_75t_SL [[$inst getMaster] getName]]
+    }
+    puts [format "route: %d SLVT cells back to LVT, SLVT share %.1f%%" $given [expr {100.0 * $share / $total}]]
+}
 detailed_placement
 check_placement
 global_route -end_incremental
