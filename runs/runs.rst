@@ -430,6 +430,37 @@ clocks and placement parasitics apply up to placement. Area is the standard-cell
      - 0
      - 0
      - see run R45
+   * - R45
+     - db2d57f
+     - both
+     - second release 2.0 sign-off, stopped at the top (clock estimate +14.4 ps at the top)
+     - +2.1 band (1,125 MHz), +1.9 band (1,250 MHz)
+     - 0
+     - +4.4 band
+     - 0
+     - 0
+     - 2,314 band
+   * - R46
+     - 4e6ba86
+     - both
+     - third release 2.0 sign-off, four configurations; 1,250 MHz top FAIL (slack), partition
+       SLVT 30.7%
+     - +3.5 band, +74.9 top (1,125 MHz); +3.3 band, -11.3 top (1,250 MHz)
+     - 0 (1,125 MHz); -11.3 top (1,250 MHz)
+     - +4.0 band, +5.9 top
+     - 0
+     - 0
+     - 2,311 band, 6,286 top
+   * - R47
+     - 4e6ba86
+     - both
+     - hand-off views, plain constraints of both modes for each grade
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 2,311 band, 6,286 top
 
 Records:
 
@@ -489,6 +520,10 @@ Records:
 - R43, the first sign-off run of release 2.0: ``r43_release_2_0_first_run.rst``
 - R44, the closure after the first release run, on development builds:
   ``r44_grade_closure_after_first_run.rst``
+- R45, the second sign-off run of release 2.0: ``r45_release_2_0_second_run.rst``
+- R46, the third sign-off run of release 2.0, with the before-and-after table against release
+  1.3 at both grades: ``r46_release_2_0_third_run.rst``
+- R47, the hand-off views of run R46's layouts: recorded in ``r46_release_2_0_third_run.rst``
 
 Correction: the message of commit c51b636 names the routed top whose hold gap set the shift
 hold margin as run R13. That top is run R15's (``r15_top_outline_grid.rst``), and R13 is the

@@ -51,14 +51,14 @@ def flat_worst(flat, mode, corner, check):
     return min(values)
 
 
-def target(flat, pattern):
+def target(flat, pattern, verdicts=None):
     values = []
     for line in lines(Path(flat) / "targets_flat.log", "targets: "):
-        match = re.match(rf"targets: ({pattern})\s+PASS\s+(-?[0-9.]+)", line)
+        match = re.match(rf"targets: ({pattern})\s+(PASS|FAIL)\s+(-?[0-9.]+)", line)
         if match:
-            values.append(float(match.group(2)))
-        elif re.match(rf"targets: ({pattern})\s+FAIL", line):
-            fail(f"{flat}/targets_flat.log fails: {line}")
+            values.append(float(match.group(3)))
+            if verdicts is not None:
+                verdicts.append(match.group(2))
     if not values:
         fail(f"no '{pattern}' in {flat}/targets_flat.log")
     return values
@@ -66,7 +66,9 @@ def target(flat, pattern):
 
 def slvt(flat, level):
     key = "top" if level == "ndc_top" else "u_band0"
-    return target(flat, f"SLVT share {key}")[0]
+    verdicts = []
+    share = target(flat, f"SLVT share {key}", verdicts)[0]
+    return f"{share:.1f}%" + (" (FAIL)" if "FAIL" in verdicts else "")
 
 
 def crossing(flat):
@@ -93,7 +95,7 @@ def column(spec):
         rows[f"sign-off, {short}"] = data["verdict"]
         rows[f"setup, {short} (ps)"] = f"{figures['setup_slack_ns'] * 1000:+.1f}"
         rows[f"hold, {short} (ps)"] = f"{figures['hold_slack_ns'] * 1000:+.1f}"
-        rows[f"SLVT share, {short}"] = f"{slvt(flat, level):.1f}%"
+        rows[f"SLVT share, {short}"] = slvt(flat, level)
         rows[f"placed cells, {short}"] = f"{figures['placed_cells']:,}"
         rows[f"standard-cell area, {short} (um²)"] = f"{figures['cell_area_um2']:,.1f}"
         rows[f"workload power, {short} (mW)"] = f"{figures['power_mw']:.3f}"
