@@ -1703,8 +1703,10 @@ SLVT buffers first, 1.7 times slower at SS than at FF, which leaves the most set
 same hold. The window stays narrow at both grades, because the 1,125 MHz configuration keeps
 release 1.3's nb_in budgets and a wider one would move both (DR58).
 
-The SLVT budget is at most 27% of the partition's cells (24.6% in run R41, and about 1.5
-points for the input chains), at most 12% of the top's, and at most 28% overall.
+The SLVT budget is at most 27% of the partition's cells, at most 12% of the top's, and at most
+28% overall. Closing release 1.3's netlist at 1,250 MHz takes the partition's placement repair to
+30.0% SLVT (run R46), so the route stage gives SLVT cells back to their LVT twins where their
+paths have slack, the most slack first, until the partition is at 27%.
 
 
 Budgets
