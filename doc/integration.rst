@@ -3,7 +3,7 @@ Ironstone-NDC integration
 =========================
 
 Ironstone-NDC is the cross-band distortion canceller of a four-band digitizer, built in
-ASAP7 and timed at 1,125 MHz. It takes four 64-bit sample streams on the west edge of an
+ASAP7 in two speed grades of one die, 1,125 MHz and 1,250 MHz. It takes four 64-bit sample streams on the west edge of an
 L-shaped die and returns the corrected streams on the two inner edges of the notch at its
 northeast corner, where the recombination filter abuts it. A host controls it through an
 APB3 slave on the south edge. The top level ``ndc_top`` holds four copies of the hardened
@@ -11,11 +11,12 @@ partition ``ndc_band``, six SRAMs, the clock dividers, the reset sequencer, the 
 file and the trainer.
 
 Release 1.1 adds clock gates to registers that hold their value for long stretches of the
-workload, as Clock gates below describes. Both levels of release 1.1 are signed off on the
-layouts of run R25 (commit 1c983b7), which built them from RTL to GDS, judged them with the
-sign-off command and ran the project's checks across the hierarchy, as Sign-off describes.
-The flow's reports of run R25 give the geometry, the clock trees and the scan chains, and run
-R27 made the hand-off views in the same build. Every figure names the run that made it.
+workload, as Clock gates below describes. Release 2.0 adds the 1,250 MHz grade on the same
+layout, with the clocks, latencies and port budgets of each grade given below. Its sign-off run
+R48 (commit ffff10c) is described under Sign-off, and it is not signed off yet, because one
+target of release 1.3 misses (the tree stage's clock estimate, by 0.4 ps). Release 1.3 (run
+R39) stays the signed-off release. The flow's reports of run R25 give the geometry and the
+scan chains where no later run is named. Every figure names the run that made it.
 
 
 Outline and pins
@@ -167,32 +168,43 @@ and is asynchronous to clk_s. scan_clk replaces both in shift mode.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 24 16 48
+   :widths: 12 22 14 14 38
 
    * - Clock
      - Source
-     - Period
+     - Period, 1,125 MHz
+     - Period, 1,250 MHz
      - Use
    * - clk_s
      - port, west edge
      - 888.888 ps
+     - 800 ps
      - band datapaths and every band port, core registers, reset sequencer
    * - clk_h
      - clk_s divided by 2, inside
      - 1,777.776 ps
+     - 1,600 ps
      - capture writers, shadow sets, the six SRAMs, loader
    * - clk_q
      - clk_s divided by 4, inside
      - 3,555.552 ps
+     - 3,200 ps
      - trainer, swap control
    * - pclk
      - port, south edge
+     - 10 ns
      - 10 ns
      - APB side of the register file
    * - scan_clk
      - port, south edge
      - 10 ns
+     - 10 ns
      - every register in shift mode
+
+Both grades are the same layout, netlist and views, so every clock tree figure below holds at
+either grade. The setup uncertainty is 3% of each period and the hold uncertainty 8 ps at both.
+A band sample takes 11 clk_s cycles from din to dout at either grade, 9.78 ns at 1,125 MHz
+and 8.8 ns at 1,250 MHz, and a 2,048-sample fit takes 10.6 ms and 9.6 ms.
 
 The block's trees bring every clk_s, clk_h and clk_q sink, at the top and in the partitions,
 to one arrival before derate, which the latest of the top's clocks sets (Ironstone-NDC
@@ -435,34 +447,40 @@ Port budgets
 
 Port delays count from the mean clock arrival at the registers behind the port. Each band
 path from a port to its partition register, or back, has one clk_s cycle, shared between
-you, the top's wires and the partition as below.
+you, the top's wires and the partition as below. Your share is the same at both grades, and
+the top's wires take the 86.2 ps that the 1,250 MHz grade removes from the cycle after its
+setup uncertainty.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 10 20 14 14 14
+   :widths: 26 8 18 12 12 12 12
 
    * - Ports
      - Clock
      - Your share
-     - Top
+     - Top, 1,125 / 1,250 MHz
      - Partition
-     - Spare
+     - Spare, 1,125 MHz
+     - Spare, 1,250 MHz
    * - bandN_din, bandN_din_valid
      - clk_s
      - 400 ps input delay
-     - 260 ps
+     - 260 / 174 ps
      - 190 ps
+     - 12 ps
      - 12 ps
    * - bandN_dout, bandN_dout_valid
      - clk_s
      - 310 ps output delay
-     - 350 ps
+     - 350 / 264 ps
      - 150 ps
+     - 52 ps
      - 52 ps
    * - apb_paddr, apb_psel, apb_penable, apb_pwrite, apb_pwdata
      - pclk
      - 5 ns input delay
      - 4.7 ns
+     -
      -
      -
    * - apb_prdata, apb_pready, apb_pslverr, irq
@@ -471,15 +489,18 @@ you, the top's wires and the partition as below.
      - 4.7 ns
      -
      -
+     -
    * - scan_in, scan_en, scan_out (shift mode)
      - scan_clk
      - 5 ns input or output delay
      - 4.7 ns
      -
      -
+     -
    * - rst_n, presetn
      - none
      - asynchronous
+     -
      -
      -
      -
@@ -489,8 +510,11 @@ you, the top's wires and the partition as below.
      -
      -
      -
+     -
 
-The setup uncertainty of clk_s (26.7 ps) is taken before the shares are split. The minimum
+The setup uncertainty of clk_s (26.7 ps at 1,125 MHz, 24 ps at 1,250 MHz) is taken before the
+shares are split. The partition keeps the same share at both grades, so its pin delays are
+86 ps shorter at 1,250 MHz (Ironstone-NDC specification, Speed grades). The minimum
 delays equal the maximum ones in the functional mode, and are 0 in shift mode, so the scan
 inputs keep a real hold check. The constraints drive every input with BUFx4_ASAP7_75t_R and
 load every output with 5 fF, because the specification names no driver or load. Time your
@@ -866,60 +890,54 @@ Two checks come with the views.
 Sign-off
 ========
 
-Run R25 is ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` from a clean checkout of commit
-1c983b7. It built both levels of the gated design from RTL to GDS, judged the partition and
-then the top with the sign-off command, and ran the project's checks across the hierarchy,
-in 37 minutes.
+Run R48 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit ffff10c. It
+built both levels from RTL to GDS, closed at 1,250 MHz, judged each level at both grades with
+the sign-off command and ran the project's checks across the hierarchy at both grades, in
+59 min 28 s. Every check below passed, but release 1.3's clock estimate target missed by 0.4 ps in
+shift mode, so release 2.0 is not signed off yet (Open items).
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 58 14
+   :widths: 26 37 37
 
    * - Check
-     - Result
-     - Run
+     - 1,125 MHz
+     - 1,250 MHz
    * - sign-off, partition
-     - SIGNOFF PASS, 27 checks, setup +1.9 ps at SS, hold +2.7 ps at FF
-     - R25
+     - SIGNOFF PASS, 27 checks, setup +0.7 ps at SS, hold +4.1 ps at FF
+     - SIGNOFF PASS, 27 checks, setup +0.5 ps, hold +4.1 ps
    * - sign-off, top
-     - SIGNOFF PASS, 29 checks, setup +23.4 ps at SS, hold +3.1 ps at FF (functional mode)
-     - R25
+     - SIGNOFF PASS, 29 checks, setup +85.7 ps, hold +3.8 ps
+     - SIGNOFF PASS, 29 checks, setup +35.6 ps, hold +3.8 ps
    * - flat timing, functional
-     - setup met in every path group at SS, worst +8.2 ps (clk_h to clk_s), hold met in
-       every path group at FF, worst +1.4 ps (clk_s to clk_q)
-     - R25
+     - setup +97.2 ps at SS, hold +4.6 ps at FF
+     - setup +11.0 ps at SS, hold +4.6 ps at FF
    * - flat timing, shift
-     - scan_clk setup +3,834.6 ps at SS and hold +4.6 ps at FF
-     - R25
+     - hold +7.5 ps at FF
+     - the same
    * - neighbor hops
-     - setup at least +399.8 ps at SS, hold at least +75.7 ps at FF
-     - R25
+     - setup at least +499.8 ps at SS, hold at least +83.2 ps at FF
+     - setup at least +413.6 ps at SS
    * - kern_apply
-     - reaches the four bands on one edge, spread 98.8 ps at SS, setup at least +487.4 ps,
-       hold at least +50.1 ps at FF
-     - R25
-   * - div_rst and rst_s chains
-     - div_rst reaches every divider on stage 4, and the div_rst and rst_s registers of the
-       top and the bands on stage 3, setup at least +211.3 ps at SS, hold at least +47.5 ps
-       at FF
-     - R25
+     - one edge in all four bands, spread 122.9 ps at SS
+     - the same at 800 ps
+   * - crossings
+     - 42 clock pairs at their edge relations, no clock group or false path
+     - the same at 800, 1,600 and 3,200 ps
    * - latency and SLVT share
-     - 11 register stages from din to dout in every band, SLVT 15.4% of 110,088 cells
-       (limit 28%)
-     - R25
+     - 11 register stages from din to dout in every band, 8.8 ns at 1,250 MHz and 9.78 ns at
+       1,125 MHz; SLVT 26.9% in the partition, 5.8% at the top, 18.9% overall
+     - the same
    * - scan shift, four-state reset, scan capture
      - every chain of both levels at its length and polarity, no control output unknown
-       after reset, the partition's seven capture cases through B3 and B4
-     - R25
-   * - die area
-     - 52,476 um² against the specification's goal of 53,300 um²
-     - R25
+       after reset, every clock gate holds and loads in a capture
+     - the same netlists
+   * - IR drop and workload power
+     - VDD 0.586%, VSS 0.580%; partition 6.830 mW, block 58.563 mW
+     - VDD 0.650%, VSS 0.637%; partition 7.639 mW, block 61.602 mW
 
-The kern_apply arrivals at the four partitions spread over 98.8 ps at SS, against 46.0 ps in
-release 1.0 (run R17, commit c5617ab), and div_rst reaches the five divider registers within
-55.5 ps (47.4 ps in run R17). Neither spread is a target, and the slacks above keep each
-kernel swap and each divider release on one clk_s edge in all four bands. The cause of the
-wider kern_apply spread was not traced.
+Release 1.1's sign-off (run R25, commit 1c983b7) had the partition at +1.9 ps of setup and
++2.7 ps of hold and the top at +23.4 ps and +3.1 ps, in 37 minutes.
 
 
 Open items
@@ -932,6 +950,12 @@ Open items
    * - Item
      - Figure
      - Run
+   * - clock tree estimate, release 2.0
+     - In shift mode at SS the trainer's gated registers came 9.0 ps later routed than the tree
+       stage's estimate on average and 10.4 ps at the latest, against release 1.3's target of
+       10 ps. Every functional group is within 7.4 ps. Balance scan_clk against the routed
+       figures, not the estimate.
+     - R48
    * - clock tree estimate
      - The tree stage's estimate runs 40 to 50 ps late against the routed trees at SS
        (clk_s 543.0 against 494.7 ps, partition pins 344.5 against 306.8 ps). It moves the

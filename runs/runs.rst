@@ -451,6 +451,17 @@ clocks and placement parasitics apply up to placement. Area is the standard-cell
      - 0
      - 0
      - 2,311 band, 6,286 top
+   * - R48
+     - ffff10c
+     - both
+     - fourth release 2.0 sign-off: SIGNOFF PASS for all four configurations, clock estimate
+       +10.4 ps in shift mode (limit 10)
+     - +0.7 band, +85.7 top (1,125 MHz); +0.5 band, +35.6 top (1,250 MHz)
+     - 0
+     - +4.1 band, +3.8 top
+     - 0
+     - 0
+     - 2,312 band, 6,130 top
    * - R47
      - 4e6ba86
      - both
@@ -524,6 +535,8 @@ Records:
 - R46, the third sign-off run of release 2.0, with the before-and-after table against release
   1.3 at both grades: ``r46_release_2_0_third_run.rst``
 - R47, the hand-off views of run R46's layouts: recorded in ``r46_release_2_0_third_run.rst``
+- R48, the fourth sign-off run of release 2.0, with the before-and-after table against release
+  1.3 at both grades: ``r48_release_2_0_fourth_run.rst``
 
 Correction: the message of commit c51b636 names the routed top whose hold gap set the shift
 hold margin as run R13. That top is run R15's (``r15_top_outline_grid.rst``), and R13 is the
