@@ -65,7 +65,7 @@ export PORT_LOADS OUTLINE_CELL_AREA SLVT_CAP
 
 # Make another level from this one
 # The level's own settings are exported to the stages, so they are cleared first.
-LEVEL_MAKE = env -u SDC_FILE -u VIEWS_SDC -u SHIFT_SDC -u SYNTH_VTS $(MAKE)
+LEVEL_MAKE = env -u SDC_FILE -u VIEWS_SDC -u SHIFT_SDC -u SYNTH_VTS -u PORT_LOADS -u OUTLINE_CELL_AREA -u SLVT_CAP $(MAKE)
 
 # Inputs common to every layout stage
 # A level's hooks for the stages after placement count only from their own stage on.

@@ -24,7 +24,7 @@ HANDOFF_MACRO = $(foreach file,$(1),$(if $(filter build/%/views/$(notdir $(file)
 # Defaults exported by this level are dropped, so each level takes its own constraints.
 handoff:
 	for level in $(LEVELS); do \
-	    env -u SDC_FILE -u VIEWS_SDC -u SHIFT_SDC -u SYNTH_VTS $(MAKE) LEVEL=$$level handoff-level; \
+	    env -u SDC_FILE -u VIEWS_SDC -u SHIFT_SDC -u SYNTH_VTS -u PORT_LOADS -u OUTLINE_CELL_AREA -u SLVT_CAP $(MAKE) LEVEL=$$level handoff-level; \
 	done
 	$(MAKE) check-views
 	@echo "handoff: $(LEVELS) in $(HANDOFF_DIR)"
@@ -119,7 +119,7 @@ define view_timing
 endef
 
 check-views:
-	env -u SDC_FILE -u VIEWS_SDC -u SHIFT_SDC -u SYNTH_VTS $(MAKE) LEVEL=$(CHECK_VIEWS_LEVEL) check-views-level
+	env -u SDC_FILE -u VIEWS_SDC -u SHIFT_SDC -u SYNTH_VTS -u PORT_LOADS -u OUTLINE_CELL_AREA -u SLVT_CAP $(MAKE) LEVEL=$(CHECK_VIEWS_LEVEL) check-views-level
 
 check-views-level:
 	@mkdir -p $(CHECK_VIEWS_OUT)
@@ -141,7 +141,7 @@ check-views-level:
 CHECK_VIEWS_BAD := $(CHECK_VIEWS_OUT)/doctored
 
 check-views-bad:
-	env -u SDC_FILE -u VIEWS_SDC -u SHIFT_SDC -u SYNTH_VTS $(MAKE) LEVEL=$(CHECK_VIEWS_LEVEL) check-views-bad-level
+	env -u SDC_FILE -u VIEWS_SDC -u SHIFT_SDC -u SYNTH_VTS -u PORT_LOADS -u OUTLINE_CELL_AREA -u SLVT_CAP $(MAKE) LEVEL=$(CHECK_VIEWS_LEVEL) check-views-bad-level
 
 check-views-bad-level:
 	@mkdir -p $(CHECK_VIEWS_BAD)
@@ -174,7 +174,7 @@ HANDOFF_BAD := $(HANDOFF_DIR)/doctored
 .PHONY: handoff-bad handoff-bad-level
 
 handoff-bad:
-	env -u SDC_FILE -u VIEWS_SDC -u SHIFT_SDC -u SYNTH_VTS $(MAKE) LEVEL=ndc_band handoff-bad-level
+	env -u SDC_FILE -u VIEWS_SDC -u SHIFT_SDC -u SYNTH_VTS -u PORT_LOADS -u OUTLINE_CELL_AREA -u SLVT_CAP $(MAKE) LEVEL=ndc_band handoff-bad-level
 
 # Run the check of the plain constraints on one doctored file, which it must fail
 # $(1) is the case and $(2) the message that the failure must print.
