@@ -345,7 +345,33 @@ proc tree_nets {net} {
 # in scan shift the divided registers see the arrival that clk_s registers see. With SLVT
 # dividers the nearest tree net lay 13.6 ps from the divided input, which put the top's clk_h
 # registers over 20 ps late in shift mode and missed hold at sign-off by 1.0 ps (run R38).
+# Only a net that stays within bypass_span of the mux, the mux pin counted, may be joined. At
+# the top the latest net was a trunk net 84 um from the mux, 131 um of half-perimeter with the
+# bypass pins. The tree stage's estimate put that detour 2.4 ps under the routed wire, which
+# took scan_clk at the trainer's gate 10.4 ps past the estimate (run R48). Joined to the
+# divider registers' own clock net beside the mux (3.9 um) behind three delay buffers, it came
+# 6.5 ps past it (run R49).
+set bypass_span 20.0
 set master_tree [tree_nets $master_net]
+
+# Return the half-perimeter in um of a net's pins together with more pins
+proc pins_span {net pins} {
+    set xs {}
+    set ys {}
+    foreach pin [concat [get_pins -of_objects $net] $pins] {
+        set iterm [[pin_instance $pin] findITerm [get_property $pin lib_pin_name]]
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            set box [[pin_instance $pin] getBBox]
+            set x [$box xMin]
+            set y [$box yMin]
+        }
+        lappend xs $x
+        lappend ys $y
+    }
+    return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+}
 foreach cell $divider_cells {
     if {[get_property $cell is_sequential]} {
         continue
@@ -369,7 +395,7 @@ foreach cell $divider_cells {
     foreach net $master_tree {
         set load [lindex [get_pins -of_objects $net -filter "direction == input"] 0]
         set arrival [pin_arrival $load]
-        if {$arrival <= $target && $arrival > $best_arrival} {
+        if {$arrival <= $target && $arrival > $best_arrival && [pins_span $net $bypass] <= $bypass_span} {
             set best $net
             set best_arrival $arrival
         }
@@ -396,8 +422,31 @@ foreach cell $divider_cells {
         set step [expr {max($arrival - $previous, 5.0)}]
         incr count
     }
-    puts [format "cts: bypass of %s joins %s behind %d delay buffers, %.1f ps against the divided input's %.1f ps" \
-        [get_full_name $cell] [get_full_name $best] $count $arrival $target]
+
+    # Fit the last delay buffer to the divided input
+    # A BUFx2 is about 24 ps at SS, so the chain alone can stop up to 12 ps from the target.
+    if {$count > 0} {
+        set last [lindex $clock_delay_buffers end]
+        if {![catch {get_full_name $last} name]} {
+            set last [odb::dbBlock_findInst [ord::get_db_block] $name]
+        }
+        set best_master [[$last getMaster] getName]
+        set best_gap [expr {abs($target - $arrival)}]
+        foreach master $delay_buffer_sizes {
+            $last swapMaster [[ord::get_db] findMaster $master]
+            estimate_parasitics -placement
+            set trial [pin_arrival $bypass]
+            if {abs($target - $trial) < $best_gap} {
+                set best_master $master
+                set best_gap [expr {abs($target - $trial)}]
+            }
+        }
+        $last swapMaster [[ord::get_db] findMaster $best_master]
+        estimate_parasitics -placement
+        set arrival [pin_arrival $bypass]
+    }
+    puts [format "cts: bypass of %s joins %s (%.1f um) behind %d delay buffers, %.1f ps against the divided input's %.1f ps" \
+        [get_full_name $cell] [get_full_name $best] [pins_span $best {}] $count $arrival $target]
 }
 estimate_parasitics -placement
 
