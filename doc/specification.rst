@@ -503,7 +503,13 @@ that does not pass the divided input's arrival, and BUFx2 cells beside the mux d
 that arrival, so in shift mode, where scan_clk reaches every register through the bypass
 muxes, the divided trees see the arrival of the clk_s registers. Joined at the nearest tree
 net alone, the top's bypass lay 13.6 ps from its divided input, its clk_h registers came over
-20 ps late in shift mode, and sign-off missed shift hold by 1.0 ps (run R38).
+20 ps late in shift mode, and sign-off missed shift hold by 1.0 ps (run R38). Only a net
+whose pins, the bypass pin counted, lie within 20 um of half-perimeter may be joined, and the
+last BUFx2 takes the size and threshold voltage that bring the bypass input nearest the
+divided one. The top's bypass inputs had joined a trunk net 84 um from the muxes, and the
+tree stage's estimate put that detour 2.4 ps under the routed wire, so in shift mode scan_clk
+reached the trainer's gated registers 10.4 ps after the estimate (run R48). They now join the
+divider registers' own clock net beside the muxes (run R49).
 
 Gated subtrees are balanced by the tree builder, which builds each gate's subtree and
 balances it through the gate on the same estimate. The gate's delay is taken from the subtree
