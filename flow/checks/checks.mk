@@ -5,7 +5,7 @@ CHECKS_DIR    := flow/checks
 FLAT_SESSIONS := func:SS func:FF shift:SS shift:FF
 
 .PHONY: flat-timing flat-timing-bad check-targets check-targets-bad crossing-report crossing-report-bad \
-        power-breakdown power-breakdown-bad clock-gates clock-gates-level
+        power-breakdown power-breakdown-bad clock-gates clock-gates-level clock-path
 
 # Flat timing, one session for each mode and corner
 # Every session runs, and the target fails when any of them fails.
@@ -396,3 +396,26 @@ clock-gap:
 	    --tree $(GAP_MODE)_tree --estimate $(GAP_MODE)_estimate --rules $(GAP_MODE)_rules \
 	    --extract $(GAP_MODE)_extract --final $(GAP_MODE)_final 2>&1 | tee $(GAP_DIR)/$(GAP_MODE)_report.txt; \
 	    exit $${PIPESTATUS[0]}
+
+# Clock path of one pin on the tree stage's estimate and on the routed layout
+# CLOCK_PATH_PIN is a clock pin in the layout's flat names; CLOCK_PATH_MODE and
+# CLOCK_PATH_CORNER pick the constraints and the corner. The report sets the two arrivals side
+# by side, pin by pin from the clock's port, to show where a clock estimate gap builds up.
+CLOCK_PATH_PIN    ?=
+CLOCK_PATH_MODE   ?= func
+CLOCK_PATH_CORNER ?= SS
+CLOCK_PATH_DIR    := build/clock_path
+CLOCK_PATH_NAME    = $(LEVEL)_$(CLOCK_PATH_MODE)_$(CLOCK_PATH_CORNER)
+clock-path:
+	@test -n "$(CLOCK_PATH_PIN)" || { echo "clock-path: name a clock pin with CLOCK_PATH_PIN"; exit 1; }
+	@mkdir -p $(CLOCK_PATH_DIR)
+	@for kind in estimate routed; do \
+	    if [ $$kind = estimate ]; then db=$(CTS).odb; else db=$(FINAL).odb; fi; \
+	    CLOCK_PATH_KIND=$$kind CLOCK_PATH_CORNER=$(CLOCK_PATH_CORNER) CLOCK_PATH_SPEF=$(FINAL).spef \
+	        CLOCK_PATH_OUT=$(CLOCK_PATH_DIR)/$(CLOCK_PATH_NAME)_$$kind.tsv \
+	        SDC_FILE=constraints/$(LEVEL).$(CLOCK_PATH_MODE).sdc INPUT_DB=$$db \
+	        $(PNR_RUN) $(CHECKS_DIR)/clock_path.tcl > $(CLOCK_PATH_DIR)/$(CLOCK_PATH_NAME)_$$kind.log 2>&1 \
+	        || { grep -h "clock-path:\|Error" $(CLOCK_PATH_DIR)/$(CLOCK_PATH_NAME)_$$kind.log; exit 1; }; \
+	done
+	python3 $(CHECKS_DIR)/clock_path.py $(CLOCK_PATH_DIR)/$(CLOCK_PATH_NAME)_estimate.tsv \
+	    $(CLOCK_PATH_DIR)/$(CLOCK_PATH_NAME)_routed.tsv | tee $(CLOCK_PATH_DIR)/$(CLOCK_PATH_NAME).rpt
