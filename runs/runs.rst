@@ -472,6 +472,17 @@ clocks and placement parasitics apply up to placement. Area is the standard-cell
      - 0
      - not run
      - 2,311 band, 6,286 top
+   * - R49
+     - ffc5789
+     - top
+     - development build: bypass inputs joined within 20 um of their muxes; clock estimate
+       within 7.9 ps in both modes
+     - +100.2 top (1,125 MHz), +40.9 top (1,250 MHz), sign-off's slack group
+     - 0
+     - +5.3 top
+     - 0
+     - not run
+     - 2,312 band (unchanged)
 
 Records:
 
@@ -537,6 +548,8 @@ Records:
 - R47, the hand-off views of run R46's layouts: recorded in ``r46_release_2_0_third_run.rst``
 - R48, the fourth sign-off run of release 2.0, with the before-and-after table against release
   1.3 at both grades: ``r48_release_2_0_fourth_run.rst``
+- R49, the shift-mode clock estimate at the trainer's gate traced and mended on a development
+  build: ``r49_bypass_span.rst``
 
 Correction: the message of commit c51b636 names the routed top whose hold gap set the shift
 hold margin as run R13. That top is run R15's (``r15_top_outline_grid.rst``), and R13 is the
