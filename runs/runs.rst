@@ -483,6 +483,27 @@ clocks and placement parasitics apply up to placement. Area is the standard-cell
      - 0
      - not run
      - 2,312 band (unchanged)
+   * - R50
+     - 9872259
+     - both
+     - release 2.0 sign-off: SIGNOFF PASS for all four configurations, every project check and
+       target passed at both grades, clock estimate within 7.9 ps
+     - +0.7 band, +100.2 top (1,125 MHz); +0.5 band, +40.9 top (1,250 MHz)
+     - 0
+     - +4.1 band, +5.3 top
+     - 0
+     - 0
+     - 2,312 band, 6,177 top
+   * - R51
+     - 9872259
+     - both
+     - hand-off views of run R50's layouts, plain constraints of both modes for each grade
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 2,312 band, 6,177 top
 
 Records:
 
@@ -550,6 +571,9 @@ Records:
   1.3 at both grades: ``r48_release_2_0_fourth_run.rst``
 - R49, the shift-mode clock estimate at the trainer's gate traced and mended on a development
   build: ``r49_bypass_span.rst``
+- R50, the release 2.0 sign-off run, with the before-and-after table against release 1.3 at
+  both grades: ``r50_release_2_0_signoff.rst``
+- R51, the hand-off views of run R50's layouts: recorded in ``r50_release_2_0_signoff.rst``
 
 Correction: the message of commit c51b636 names the routed top whose hold gap set the shift
 hold margin as run R13. That top is run R15's (``r15_top_outline_grid.rst``), and R13 is the
