@@ -13,9 +13,8 @@ file and the trainer.
 Release 1.1 adds clock gates to registers that hold their value for long stretches of the
 workload, as Clock gates below describes. Release 2.0 adds the 1,250 MHz grade on the same
 layout, with the clocks, latencies and port budgets of each grade given below. Its sign-off run
-R48 (commit ffff10c) is described under Sign-off, and it is not signed off yet, because one
-target of release 1.3 misses (the tree stage's clock estimate, by 0.4 ps). Release 1.3 (run
-R39) stays the signed-off release. The flow's reports of run R25 give the geometry and the
+R50 (commit 9872259) is described under Sign-off, and the views of its layouts are those of
+run R51. The flow's reports of run R25 give the geometry and the
 scan chains where no later run is named. Every figure names the run that made it.
 
 
@@ -215,8 +214,9 @@ that arrival. The table gives the routed trees from the flow's final report of e
 the mean of early and late arrival, at SS and at FF. A gated register counts among the
 registers of the clock ahead of its gate. Balance the block's clk_s port against these
 figures of the release that you take. In shift mode scan_clk reaches every register through
-the root and bypass muxes, about 10 ps earlier than clk_s in the functional mode, and the
-two divider registers at 103.3 ps (SS), because they hang on the root of the clk_s tree.
+the root and bypass muxes, about 13 ps earlier than clk_s in the functional mode, and the
+two divider registers at 109.4 ps (SS), because they hang on the root of the clk_s tree.
+Release 1.3's figures are in its own commit (run R39).
 
 .. list-table::
    :header-rows: 1
@@ -227,39 +227,39 @@ two divider registers at 103.3 ps (SS), because they hang on the root of the clk
      - Insertion at FF
      - Run
    * - clk_s, top registers
-     - 497.5 ps mean, 494.6 to 500.5 ps, over 498 registers
-     - 294.4 ps mean, 289.8 to 297.3 ps
-     - R39
+     - 466.7 ps mean, 461.7 to 471.1 ps, over 498 registers
+     - 274.6 ps mean, 271.5 to 277.7 ps
+     - R50
    * - clk_s, partition pins
-     - 249.8 ps (``u_band2``) to 254.2 ps (``u_band0``)
-     - 146.7 ps (``u_band2``) to 153.8 ps (``u_band0``)
-     - R39
+     - 217.6 ps (``u_band1``) to 221.2 ps (``u_band3``)
+     - 130.0 ps (``u_band1``) to 133.7 ps (``u_band3``)
+     - R50
    * - clk_s, inside a partition
-     - 238.4 ps mean from the pin, 235.2 to 242.6 ps, over 2,466 registers
-     - 138.3 ps mean from the pin, 134.7 to 141.6 ps
-     - R39
+     - 248.0 ps mean from the pin, 244.1 to 253.0 ps, over 2,466 registers
+     - 145.3 ps mean from the pin, 142.3 to 148.6 ps
+     - R50
    * - clk_h, top registers
-     - 506.9 ps mean, 504.3 to 510.9 ps, over 673 registers, SRAM clock pins 506.5 to
-       508.4 ps
-     - 293.7 ps mean, 290.1 to 300.5 ps, SRAM clock pins 290.6 to 293.5 ps
-     - R39
+     - 468.3 ps mean, 465.7 to 471.8 ps, over 673 registers, SRAM clock pins 467.0 to
+       470.4 ps
+     - 268.5 ps mean, 263.9 to 275.3 ps, SRAM clock pins 264.7 to 267.8 ps
+     - R50
    * - clk_h, inside a partition
-     - 232.6 ps mean from the clk_s pin, 231.6 to 233.5 ps, over 101 registers
-     - 136.3 ps mean from the clk_s pin, 135.1 to 137.2 ps
-     - R39
+     - 237.2 ps mean from the clk_s pin, 236.2 to 239.0 ps, over 101 registers
+     - 138.0 ps mean from the clk_s pin, 137.0 to 139.4 ps
+     - R50
    * - clk_q, top registers
-     - 496.7 ps mean, 488.7 to 501.9 ps, over 7,924 registers
-     - 282.5 ps mean, 277.6 to 286.8 ps
-     - R39
+     - 469.0 ps mean, 466.2 to 471.9 ps, over 7,924 registers
+     - 273.6 ps mean, 268.8 to 278.4 ps
+     - R50
    * - pclk, top registers
-     - 509.0 ps mean, 508.1 to 509.7 ps, over 94 registers
-     - 295.2 ps mean, 294.4 to 296.1 ps
-     - R39
+     - 464.1 ps mean, 463.4 to 464.7 ps, over 94 registers
+     - 266.5 ps mean, 266.1 to 267.0 ps
+     - R50
    * - scan_clk, shift mode
-     - 487.4 ps mean, 478.4 to 506.4 ps, over 9,189 top registers, the partitions' pins at
-       240.3 to 244.7 ps
-     - 278.7 ps mean, 272.2 to 294.2 ps, the partitions' pins at 142.3 to 149.3 ps
-     - R39
+     - 453.6 ps mean, 437.2 to 457.8 ps, over 9,189 top registers, the partitions' pins at
+       204.3 to 208.0 ps
+     - 264.8 ps mean, 250.4 to 271.0 ps, the partitions' pins at 123.2 to 126.9 ps
+     - R50
 
 Sign-off takes the mean arrival at the registers of each clock at every corner, and the port
 budgets count from it. These are the figures to balance against.
@@ -890,11 +890,11 @@ Two checks come with the views.
 Sign-off
 ========
 
-Run R48 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit ffff10c. It
+Run R50 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit 9872259. It
 built both levels from RTL to GDS, closed at 1,250 MHz, judged each level at both grades with
 the sign-off command and ran the project's checks across the hierarchy at both grades, in
-59 min 28 s. Every check below passed, but release 1.3's clock estimate target missed by 0.4 ps in
-shift mode, so release 2.0 is not signed off yet (Open items).
+54 min 21 s. Every check below passed, and every target of release 1.3's table was met on the
+same layouts, the tree stage's clock estimate within 7.9 ps of the routed trees included.
 
 .. list-table::
    :header-rows: 1
@@ -907,34 +907,34 @@ shift mode, so release 2.0 is not signed off yet (Open items).
      - SIGNOFF PASS, 27 checks, setup +0.7 ps at SS, hold +4.1 ps at FF
      - SIGNOFF PASS, 27 checks, setup +0.5 ps, hold +4.1 ps
    * - sign-off, top
-     - SIGNOFF PASS, 29 checks, setup +85.7 ps, hold +3.8 ps
-     - SIGNOFF PASS, 29 checks, setup +35.6 ps, hold +3.8 ps
+     - SIGNOFF PASS, 29 checks, setup +100.2 ps, hold +5.3 ps
+     - SIGNOFF PASS, 29 checks, setup +40.9 ps, hold +5.3 ps
    * - flat timing, functional
-     - setup +97.2 ps at SS, hold +4.6 ps at FF
+     - setup +87.4 ps at SS (clk_h; clk_s +97.2 ps), hold +4.6 ps at FF
      - setup +11.0 ps at SS, hold +4.6 ps at FF
    * - flat timing, shift
      - hold +7.5 ps at FF
      - the same
    * - neighbor hops
-     - setup at least +499.8 ps at SS, hold at least +83.2 ps at FF
-     - setup at least +413.6 ps at SS
+     - setup at least +503.5 ps at SS, hold at least +83.5 ps at FF
+     - setup at least +417.3 ps at SS
    * - kern_apply
-     - one edge in all four bands, spread 122.9 ps at SS
+     - one edge in all four bands, spread 88.1 ps at SS
      - the same at 800 ps
    * - crossings
      - 42 clock pairs at their edge relations, no clock group or false path
      - the same at 800, 1,600 and 3,200 ps
    * - latency and SLVT share
      - 11 register stages from din to dout in every band, 8.8 ns at 1,250 MHz and 9.78 ns at
-       1,125 MHz; SLVT 26.9% in the partition, 5.8% at the top, 18.9% overall
+       1,125 MHz; SLVT 26.9% in the partition, 8.4% at the top, 19.8% overall
      - the same
    * - scan shift, four-state reset, scan capture
      - every chain of both levels at its length and polarity, no control output unknown
        after reset, every clock gate holds and loads in a capture
      - the same netlists
    * - IR drop and workload power
-     - VDD 0.586%, VSS 0.580%; partition 6.830 mW, block 58.563 mW
-     - VDD 0.650%, VSS 0.637%; partition 7.639 mW, block 61.602 mW
+     - VDD 0.586%, VSS 0.584%; partition 6.830 mW, block 58.682 mW
+     - VDD 0.650%, VSS 0.641%; partition 7.639 mW, block 61.734 mW
 
 Release 1.1's sign-off (run R25, commit 1c983b7) had the partition at +1.9 ps of setup and
 +2.7 ps of hold and the top at +23.4 ps and +3.1 ps, in 37 minutes.
@@ -950,12 +950,6 @@ Open items
    * - Item
      - Figure
      - Run
-   * - clock tree estimate, release 2.0
-     - In shift mode at SS the trainer's gated registers came 9.0 ps later routed than the tree
-       stage's estimate on average and 10.4 ps at the latest, against release 1.3's target of
-       10 ps. Every functional group is within 7.4 ps. Balance scan_clk against the routed
-       figures, not the estimate.
-     - R48
    * - clock tree estimate
      - The tree stage's estimate runs 40 to 50 ps late against the routed trees at SS
        (clk_s 543.0 against 494.7 ps, partition pins 344.5 against 306.8 ps). It moves the
