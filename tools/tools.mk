@@ -20,6 +20,10 @@ TIMER_SETTINGS  := tools/timer_inputs.tcl
 TIMER_ESTIMATES := tools/timer_estimates.tcl
 export TIMER_SETTINGS TIMER_ESTIMATES
 
+# Router command that keeps single nets on a range of layers
+NET_LAYERS := tools/net_layers.tcl
+export NET_LAYERS
+
 # Options of the router's own tree builder
 # Without a bound the builder spends skew on timing, and the partition allows 20 ps.
 CTS_ARGS = -max_skew 15
