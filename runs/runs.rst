@@ -504,6 +504,17 @@ clocks and placement parasitics apply up to placement. Area is the standard-cell
      - 0
      - not run
      - 2,312 band, 6,177 top
+   * - R52
+     - 9872259
+     - top
+     - count of the long hops on R50's layouts: 61 groups over 50 um, din hops of bands 1 and 0
+       143 to 150 ps through 3 to 7 SLVT buffers, kern_apply spread 88.1 ps
+     - +40.9 top (1,250 MHz, din of band 1)
+     - not run
+     - +7.9 (cap_wdata of band 2)
+     - not run
+     - not run
+     - 6,177 top (R50)
 
 Records:
 
@@ -574,6 +585,8 @@ Records:
 - R50, the release 2.0 sign-off run, with the before-and-after table against release 1.3 at
   both grades: ``r50_release_2_0_signoff.rst``
 - R51, the hand-off views of run R50's layouts: recorded in ``r50_release_2_0_signoff.rst``
+- R52, the count of the top's long hops on release 2.0's layouts: ``r52_long_hop_count.rst``,
+  with its tables in ``r52/``
 
 Correction: the message of commit c51b636 names the routed top whose hold gap set the shift
 hold margin as run R13. That top is run R15's (``r15_top_outline_grid.rst``), and R13 is the
