@@ -1492,6 +1492,129 @@ for the top on M5. The top routes signals on M1 to M7, over the partitions on M6
 and puts power on M8 and M9. Coordinates of every SRAM, channel and port group are given in
 Ironstone-NDC floorplan.
 
+Long hops
+---------
+
+A long hop is a top-level net group that runs further than 50 um between a port, a register,
+an SRAM and a partition pin. Run R52 counted 61 such groups in release 2.0. The din hops of
+bands 1 and 0 set the top's setup at 1,250 MHz (+40.9 ps), and the placer and the repair
+passes had built each of them from three to seven SLVT buffers, so their delay (143 to 150
+ps) changed from build to build. kern_apply reached band 2 from 4 um away and bands 1 and 3
+from about 55 um, so its arrival spread by 88.1 ps. The plan below places the registers and
+repeaters of these hops by script and holds them, so their delay follows from the floorplan.
+
+What the layers offer
+~~~~~~~~~~~~~~~~~~~~~
+
+The top routes signals on M2 to M7. M6 runs east to west and M7 north to south, both at a
+0.064 um pitch. Over a partition only M6 and M7 are free, and the top's M8 straps reach the
+partition's M5 straps through via stacks, whose M6 and M7 shapes stand at the crossings of
+those straps. The neighbor hops cross the partitions there in 24 to 32 ps for 126 um without a
+buffer (runs R52 and R53).
+
+Over the SRAMs the grid joins each M4 supply stripe of the SRAM (one every 0.384 um,
+alternately VDD and VSS) to every M9 strap of its net above it. A via stack of 0.6 x 0.1 um
+therefore crosses M6 and M7 at every stripe under every strap, and the straps stand 1.35 um
+apart. A single wire finds straight M6 tracks between the stacks, so din_valid crosses the hub
+with 93 to 96% of its wire on M6. A bus of 65 wires at the partition's pin pitch of 0.096 um
+cannot keep one straight track for each wire, and its wires weave through M7 every 1 to 2 um
+with 20 to 30 vias. In run R53 that gave 2.0 to 2.8 kOhm against 1.6 kOhm for a straight wire,
+and up to 11 fF of coupling between neighbors.
+
+The hub has rows only in the west strip (x < 12 um), in the two inner SRAM pin channels and in
+a 2.3 um strip along its east edge. The plain channels between the partitions hold no rows.
+
+Budgets
+~~~~~~~
+
+An input budget counts from the mean clock arrival at the top's registers, and the tree
+brings clk_s to a partition pin earlier by the partition's own insertion delay, about 300 ps
+(DL = 302 ps in run R52). The partition's timing view gives din a setup time of -97 ps at SS
+(din_valid -84 ps). With the input delay d = 400 ps and the setup uncertainty u, the hop from
+port to pin has
+
+    B = T - d - u - DL + 97 ps
+
+that is 257 ps at 1,125 MHz (T = 888.9 ps, u = 26.7 ps) and 171 ps at 1,250 MHz (T = 800 ps,
+u = 24 ps). din_valid has 13 ps less. The placed layout has ideal clocks and sees DL = 0, so
+its slack on these hops is about 300 ps too good. That is why no pass before the tree acted on
+them in release 2.0.
+
+Shift mode gives the data inputs a -min budget of 0 against scan_clk, and the partition holds
+din and din_valid until about 40 ps at FF after the top's registers see the clock. A hop of
+26 um (bands 3 and 2) is faster than that and needs hold delay ahead of its buffer. A hop of
+132 um (bands 1 and 0) is not.
+
+The plan
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 16 34
+
+   * - Group
+     - Cells, place and how they are found
+     - Layers
+     - Delay and margin at SS
+   * - din and din_valid, bands 1 and 0 (130 bits)
+     - one BUFx12f (LVT) on each port's net, placed FIRM at the free site nearest the port,
+       named after the port; no other repeater
+     - M6 and M7, one wire of 132 um
+     - estimate 48 to 52 ps, routed 50 to 90 ps (R53); margin at 1,250 MHz at least 66 ps
+       (din) and 77 ps (din_valid), against 41 and 64 ps in R50
+   * - din and din_valid, bands 3 and 2 (130 bits)
+     - one BUFx4 (LVT) on each port's net, placed as above; hold delay by the repair
+       passes ahead of the buffer
+     - M6 and M7, 26 um
+     - 78 to 101 ps with the hold delay; margin at 1,250 MHz at least 58 ps (R53)
+   * - kern_apply, kern_load, div_rst, rst_s (16 pins)
+     - the last register and its output inverter (sized to INVx2), found by walking back
+       from the partition pin, placed FIRM at the free site nearest the pin: within 3.5 um
+       for bands 0 and 2 (the row under the partition), within 22 um for bands 1 and 3 (the
+       hub's east strip and the west strip at the mouth of the plain channel)
+     - free
+     - 16 to 40 ps from register to pin (64 ps for band 0's kern_load, whose wire took a
+       detour); kern_apply's spread at most 50 ps, 35.3 ps in R53
+   * - nb_out to nb_in, bands 3 to 2 and 1 to 0 (128 bits)
+     - plain wire, no cell
+     - M6 and M7
+     - 24 to 32 ps, margin over 400 ps
+   * - other groups (kern_data, cap_wdata, cap_addr, cap_ce, cap_we, band 0's dout, the
+       corner hop from band 2 to band 1, scan and test ports, rst_n)
+     - left to placement and repair
+     - free
+     - at least +97 ps setup at 1,250 MHz in R52, hold at least +7.9 ps (cap_wdata of band 2)
+
+A held cell or net (dont_touch) keeps its master, place and wire through every later pass. The
+din buffers and their output nets are held, and so are the pulse inverters and their output
+nets and the two stacked neighbor hops. The net from a din port to its buffer stays open to
+the hold repair, which adds the shift-mode hold delay of bands 3 and 2 there. The pulse
+registers themselves are not held, because a held register stops the tree builder, and the
+repair may size them. The scan path leaves each pulse register through a buffer of its own
+(``scan_tap``), which the scan stage adds, so the repair never buffers a pulse hop for the
+scan wire. A repeater in each SRAM pin channel was tried on bands 1 and 0 (R53), and gave 111
+to 118 ps at placement and 110 to 140 ps routed, so the hop keeps one buffer.
+
+kern_apply reaches band N at L_N + t_cq + h_N, where L_N is the clock arrival at the register,
+t_cq its clock-to-output and h_N the hop. The tree delivers the four registers within 3.7 ps
+of each other (R53), and h_N is 16 to 18 ps for bands 0 and 2 and 32 to 39 ps for bands 1 and
+3, so the spread is about 25 ps plus the partitions' own difference, and the target is 50 ps.
+
+The flow's estimate at placement sees each din hop of bands 1 and 0 as a straight M6 wire and
+puts it at 48 to 52 ps. The routed bus weaves, so the routed hop is up to 38 ps slower. The
+target of 10 ps between the estimate and sign-off is met for the lone din_valid wires and not
+for the buses. The attempts are recorded in run R53.
+
+SLVT share of the top
+~~~~~~~~~~~~~~~~~~~~~
+
+Of the top's 3,259 SLVT cells in release 2.0 (8.4% of 38,938), 611 were din buffers, which the
+plan replaces by LVT ones, and 1,113 were HB1xp67 cells that the setup repair had taken as
+buffers, each with an LVT twin of the same size. The other 1,535 are 3.9% of the cells. The
+route stage therefore caps the top at 4.0%, release 1.3's share, as it caps the partition at
+27%, and gives SLVT cells back to LVT where their paths have slack. In run R53 it gave back
+1,970 cells and left 1,523 of 38,138 (3.99%).
+
 
 Speed grades
 ============
