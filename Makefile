@@ -71,7 +71,7 @@ LEVEL_MAKE = env -u SDC_FILE -u VIEWS_SDC -u SHIFT_SDC -u SYNTH_VTS -u PORT_LOAD
 # A level's hooks for the stages after placement count only from their own stage on.
 LATE_HOOKS  := $(addprefix $(LEVEL_DIR)/,scan_stitch.tcl cts.tcl repair.tcl route.tcl eco.tcl finish.tcl report_final.tcl)
 FLOW_COMMON := $(FLOW_DIR)/common.tcl $(filter-out %/targets.tcl %/picture.tcl $(LATE_HOOKS),$(wildcard $(LEVEL_DIR)/*.tcl)) \
-               $(LEVEL_DIR)/level.mk $(TIMER_SETTINGS) \
+               $(LEVEL_DIR)/level.mk $(TIMER_SETTINGS) $(NET_LAYERS) \
                $(SDC_FILE) $(MACRO_LEFS) $(MACRO_LIBS)
 
 # Rewrite a stage stamp only when the hash of its inputs changes

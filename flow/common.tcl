@@ -43,6 +43,11 @@ set clock_layers M4-M5
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
+# Keep single nets on a range of layers
+if {[info exists ::env(NET_LAYERS)]} {
+    source $::env(NET_LAYERS)
+}
+
 # Level settings over these defaults
 if {[info exists ::env(LEVEL_DIR)] && [file exists $::env(LEVEL_DIR)/settings.tcl]} {
     source $::env(LEVEL_DIR)/settings.tcl

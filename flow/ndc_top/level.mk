@@ -80,3 +80,6 @@ EQUIV_REMOVED_PORTS   := scan_out
 # The outline is sized for the top's 28,388.5 um2, partitions and SRAMs included of cells at synthesis in release 1.3 (run R39), whatever the
 # netlist at hand, so that both grades keep release 1.3's die, pins and places.
 OUTLINE_CELL_AREA := 28388.5
+
+# Largest share of SLVT cells that the route stage leaves at the top
+SLVT_CAP := 0.04

@@ -59,4 +59,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # Place the pins
 source $level_dir/pins.tcl
 
+# Place the planned hops
+level_hook hops
+
 save_checkpoint

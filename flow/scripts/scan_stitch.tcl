@@ -396,6 +396,36 @@ foreach port [get_ports $scan_in_ports] {
 }
 puts "scan: $port_buffers scan input buffers"
 
+# Give the scan path a buffer of its own at the planned hops
+# A register that drives a planned hop keeps that net to the hop alone, so that repair never
+# buffers the hop for the scan wire to the next register of its chain.
+set scan_taps 0
+foreach inst [$block getInsts] {
+    if {[odb::dbIntProperty_find $inst planned_hop] eq "NULL"} {
+        continue
+    }
+    foreach input [$inst getITerms] {
+        set net [$input getNet]
+        if {![$input isInputSignal] || $net eq "NULL"} {
+            continue
+        }
+        set others {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getInst] ne $inst} {
+                lappend others [get_pins [timing_name [$iterm getInst]]/[[$iterm getMTerm] getName]]
+            }
+        }
+        if {[llength $others] > 0} {
+            lassign [$inst getLocation] x y
+            insert_buffer -buffer_cell $port_buffer -load_pins $others -buffer_name scan_tap -net_name scan_tap_net \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+            incr scan_taps
+        }
+        set_dont_touch [get_nets [timing_name $net]]
+    }
+}
+puts "scan: $scan_taps scan paths taken off the planned hops through buffers of their own"
+
 # Connect and legalize the latches and buffers
 # The latches keep their cell through repair.
 global_connect
