@@ -86,7 +86,8 @@ define stamp
 endef
 
 .PHONY: all level flow $(STAGES) picture floorplan-picture doc-picture signoff ci ci-model ci-crossing ci-probes ci-function-band ci-function-top \
-        ci-equivalence ci-early-band ci-early-top ci-floorplan ci-function ci-early ci-flow check-floorplan check-floorplan-bad \
+        ci-equivalence ci-early-band ci-early-top ci-floorplan ci-floorplan-top ci-function ci-early ci-flow ci-top-flow \
+        check-floorplan check-floorplan-bad check-hops check-hops-bad \
         clean-level FORCE
 
 # Every level from RTL to its placed layout and views
@@ -372,6 +373,26 @@ check-floorplan-bad: $(SCAN).odb
 	    { echo "check-floorplan-bad: no '$(FLOORPLAN_CUT)' on the cut chain"; exit 1; }
 	@echo "check-floorplan-bad: the check failed on both doctored layouts, as it must"
 
+# Planned hops of the top on the placed layout
+check-hops: $(PLACE).odb
+	$(PNR_RUN) $(FLOW_DIR)/checks/hop_check.tcl 2>&1 | tee $(LOG_DIR)/check_hops.log
+
+# Show the hop check failing on a doctored copy of the placed top
+HOPS_BAD := hop-buffers pulse-registers neighbor-hops hop-layers
+check-hops-bad: $(PLACE).odb
+	@mkdir -p $(BUILD_DIR)/doctored
+	DOCTORED_DB=$(BUILD_DIR)/doctored/4_place.odb $(PNR_RUN) $(FLOW_DIR)/checks/doctor_hops.tcl 2>&1 \
+	    | tee $(LOG_DIR)/doctor_hops.log
+	status=0; CHECK_DB=$(BUILD_DIR)/doctored/4_place.odb $(PNR_RUN) $(FLOW_DIR)/checks/hop_check.tcl \
+	    > $(LOG_DIR)/check_hops_bad.log 2>&1 || status=$$?; \
+	    grep '^check:' $(LOG_DIR)/check_hops_bad.log; \
+	    if [ $$status -eq 0 ]; then echo "check-hops-bad: the check passed a doctored layout"; exit 1; fi
+	for name in $(HOPS_BAD); do \
+	    grep -Eq "check: $$name +FAIL" $(LOG_DIR)/check_hops_bad.log || \
+	        { echo "check-hops-bad: no '$$name FAIL' on the doctored layout"; exit 1; }; \
+	done
+	@echo "check-hops-bad: the check failed on the doctored layout, as it must"
+
 # Small layout pictures for the documents, at 0.2 um a pixel unless DOC_RESOLUTION says
 DOC_RESOLUTION ?= 0.2
 doc-picture: doc/images/$(TOP)_layout.png
@@ -418,12 +439,13 @@ signoff:
 # Sign-off's function checks and coverage run at both levels, the models and unit benches
 # run, the band is placed, its clock tree built and its chains stitched, its globally placed
 # netlist is proved against the RTL, and an early sign-off run holds each level's constraints
-# to its limits. The configurations of the 1,250 MHz grade take the lock, design and early
+# to its limits. The top is placed on the band's views, and its planned hops are checked. The configurations of the 1,250 MHz grade take the lock, design and early
 # checks, since their RTL, bench and netlists are those of the 1,125 MHz grade. The parts run side by side, each at a pinned job or thread count, and only
 # the band's layout is shared.
 CI_DIR := build/ci
 CI_JOBS ?= 4
-CI_PARTS := ci-model ci-crossing ci-probes ci-function-band ci-function-top ci-equivalence ci-early-band ci-early-top ci-floorplan
+CI_PARTS := ci-model ci-crossing ci-probes ci-function-band ci-function-top ci-equivalence ci-early-band ci-early-top ci-floorplan \
+            ci-floorplan-top
 
 ci-model:
 	python3 model/check_trainer_precision.py
@@ -457,8 +479,10 @@ ci-early-band: ci-flow
 	signoff run signoff/ndc_band.toml -j 2 --early build/ndc_band/4_1_gplace.def --out $(CI_DIR)/ndc_band.early
 	signoff run signoff/ndc_band_1250.toml -j 2 --early build/ndc_band/4_1_gplace.def --out $(CI_DIR)/ndc_band_1250.early
 
-ci-early-top: ci-flow
-	$(LEVEL_MAKE) LEVEL=ndc_top THREADS=2 synth
+ci-top-flow: ci-flow
+	$(LEVEL_MAKE) LEVEL=ndc_top THREADS=4 place
+
+ci-early-top: ci-top-flow
 	signoff run signoff/ndc_top.toml -j 2 --early build/ndc_top/1_synth.v --out $(CI_DIR)/ndc_top.early
 	signoff run signoff/ndc_top_1250.toml -j 2 --early build/ndc_top/1_synth.v --out $(CI_DIR)/ndc_top_1250.early
 
@@ -466,6 +490,9 @@ ci-early: ci-early-band ci-early-top
 
 ci-floorplan: ci-flow
 	$(LEVEL_MAKE) LEVEL=ndc_band check-floorplan check-floorplan-bad
+
+ci-floorplan-top: ci-top-flow
+	$(LEVEL_MAKE) LEVEL=ndc_top THREADS=2 check-hops check-hops-bad
 
 ci:
 	$(MAKE) -j $(words $(CI_PARTS)) --output-sync=line $(CI_PARTS)

@@ -51,3 +51,16 @@ set plain_flop_masters {DFFHQN* DFFHQx4* DFFLQ*}
 set scan_chain_ports {{scan_in[8] scan_out[8]} {scan_in[9] scan_out[9]}}
 set scan_port_clocks {clk_s pclk}
 set scan_run_order {pclk clk_s clk_h clk_q clk_s}
+
+# Planned hops
+# The band inputs' buffers and their reach from the ports, the reach of the pulse registers
+# from their partition pins, the held neighbor hops, and the layers of the held hops with the
+# least share of each hop's route guides on them.
+array set hop_buffer {0 BUFx12f_ASAP7_75t_L 1 BUFx12f_ASAP7_75t_L 2 BUFx4_ASAP7_75t_L 3 BUFx4_ASAP7_75t_L}
+set hop_buffer_reach 6.0
+set pulse_pins {kern_apply kern_load div_rst rst_s}
+array set pulse_reach {0 5.0 1 25.0 2 5.0 3 25.0}
+set held_neighbors {3 2 1 0}
+set hop_layers {M6 M7}
+set hop_layer_share 0.9
+set hop_layer_share_short 0.5
