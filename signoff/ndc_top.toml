@@ -29,6 +29,7 @@ name = "ndc_band"
 lef = "$band_views/ndc_band.lef"
 gds = "build/ndc_band/6_final.gds"
 lib = { slow = "$band_views/ndc_band_SS.lib", typical = "$band_views/ndc_band_TT.lib", fast = "$band_views/ndc_band_FF.lib" }
+report = "build/signoff/ndc_band/report.json"
 model = [
     "rtl/ndc_pkg.sv",
     "rtl/ndc_clock_mux.sv",

@@ -124,6 +124,7 @@ check-targets-bad:
 	@mkdir -p $(BAD_DIR)/latency $(BAD_DIR)/clock
 	$(DOCTOR_IR) drop $(TOP_SIGNOFF) $(BAD_DIR)/top_drop.json
 	$(DOCTOR_IR) unload $(TOP_SIGNOFF) $(BAND_SIGNOFF) $(BAD_DIR)/top_unloaded.json
+	$(DOCTOR_IR) regrade $(TOP_SIGNOFF) $(BAD_DIR)/top_regraded.json
 	$(DOCTOR) channel $(TOP_LAYOUT) $(BAD_DIR)/top_moved.def
 	$(DOCTOR) slvt $(BAND_FINAL).v $(BAD_DIR)/band_slvt.v
 	$(DOCTOR) latency $(BAND_FINAL).v $(BAD_DIR)/band_bypassed.v
@@ -144,6 +145,8 @@ check-targets-bad:
 	    'ir VDD +FAIL',python3)
 	$(call expect_failure,ir_load,IR_TOP_REPORT=$(BAD_DIR)/top_unloaded.json,$(CHECKS_DIR)/ir_budget.py,\
 	    'partition load ndc_top +FAIL',python3)
+	$(call expect_failure,ir_grade,IR_TOP_REPORT=$(BAD_DIR)/top_regraded.json,$(CHECKS_DIR)/ir_budget.py,\
+	    'partition power grade ndc_top +FAIL',python3)
 	$(call expect_failure,ir_missing,IR_BAND_REPORT=$(BAD_DIR)/missing/report.json,$(CHECKS_DIR)/ir_budget.py,\
 	    'ir VDD +FAIL +not measured in ndc_band' 'ir VSS +FAIL +not measured in ndc_band',python3)
 	@rm -rf $(BAD_DIR)/clocks

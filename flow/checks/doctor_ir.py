@@ -20,6 +20,14 @@ elif kind == "unload":
     unloaded = report["figures"]["macro_power_mw"] - 4 * band["figures"]["power_mw"]
     report["figures"]["macro_power_mw"] = unloaded
     print(f"doctor: macro power of {report['name']} lowered to {unloaded:.2f} mW")
+elif kind == "regrade":
+    # Name another grade's partition figure in the top's power notes
+    notes = report["checks"]["power"]["notes"]
+    marked = [i for i, note in enumerate(notes) if "ndc_band counts with the" in note]
+    if len(marked) != 1:
+        sys.exit(f"doctor: no partition figure in the power notes of {source}")
+    notes[marked[0]] = re.sub(r"with the [0-9.]+ mW", "with the 9.999 mW", notes[marked[0]])
+    print(f"doctor: power note of {report['name']} changed: {notes[marked[0]]}")
 else:
     sys.exit(f"doctor: unknown kind {kind}")
 

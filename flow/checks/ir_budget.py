@@ -84,7 +84,22 @@ else:
     least_mw = PARTITIONS * band_mw + SRAM_MW
     verdict("partition load ndc_top", macro_mw >= least_mw,
             f"macro power {macro_mw:.2f} mW, at least {least_mw:.2f} mW "
-            f"({PARTITIONS} x {band_mw:.3f} mW of ndc_band and {SRAM_MW:g} mW of SRAMs)")
+            f"({PARTITIONS} x {band_mw:.3f} mW of ndc_band and {SRAM_MW:g} mW of assumed SRAM power, "
+            f"to which the SRAMs' own views add)")
+
+# Require the partition figure of the same grade in the top's power
+# Sign-off names the figure it took for each partition in a note of the top's power check, and
+# takes the newest partition run unless the configuration names the grade's own report.
+if reports["ndc_band"] and reports["ndc_top"]:
+    band_mw = reports["ndc_band"]["figures"].get("power_mw")
+    notes = reports["ndc_top"]["checks"].get("power", {}).get("notes", [])
+    taken = [float(match.group(1)) for note in notes
+             for match in [re.search(r"ndc_band counts with the ([0-9.]+) mW", note)] if match]
+    if band_mw is None or len(taken) != 1:
+        verdict("partition power grade ndc_top", False, "the top's power names no partition figure")
+    else:
+        verdict("partition power grade ndc_top", abs(taken[0] - band_mw) < 0.0005,
+                f"each ndc_band at {taken[0]:.3f} mW, the grade's partition run {band_mw:.3f} mW")
 
 # Add the levels' drops on each rail
 for rail in RAILS:
