@@ -1602,8 +1602,8 @@ of each other (R53), and h_N is 16 to 18 ps for bands 0 and 2 and 32 to 39 ps fo
 
 The flow's estimate at placement sees each din hop of bands 1 and 0 as a straight M6 wire and
 puts it at 48 to 52 ps. The routed bus weaves, so the routed hop is up to 38 ps slower. The
-target of 10 ps between the estimate and sign-off is met for the lone din_valid wires and not
-for the buses. The attempts are recorded in run R53.
+target of 10 ps between the estimate and sign-off is met for band 1's din_valid, a lone wire,
+and not for the buses. The attempts are recorded in run R53.
 
 SLVT share of the top
 ~~~~~~~~~~~~~~~~~~~~~

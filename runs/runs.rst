@@ -515,6 +515,28 @@ clocks and placement parasitics apply up to placement. Area is the standard-cell
      - not run
      - not run
      - 6,177 top (R50)
+   * - R53
+     - e52405e
+     - top
+     - development builds of the planned long hops: din hops 84 to 90 ps with one held buffer,
+       five trials on the estimate gap, kern_apply spread 35.3 ps, SLVT 3.99%
+     - +46.6 top (1,250 MHz, flow's routed timing)
+     - 0
+     - +8.2 top (flow's routed timing at FF)
+     - 0
+     - not run
+     - not run
+   * - R54
+     - 0a5e107
+     - top
+     - workload power of R50 by part; the 1,125 MHz top took the 1,250 MHz partition figure,
+       mended in its configuration; block 55.444 mW at 1,125 MHz on R50's power table
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 6,177 top (R50)
 
 Records:
 
@@ -587,6 +609,10 @@ Records:
 - R51, the hand-off views of run R50's layouts: recorded in ``r50_release_2_0_signoff.rst``
 - R52, the count of the top's long hops on release 2.0's layouts: ``r52_long_hop_count.rst``,
   with its tables in ``r52/``
+- R53, the planned long hops on development builds, with the trials on the estimate gap:
+  ``r53_planned_hops.rst``
+- R54, the block's workload power by part and the partition figure of the 1,125 MHz top:
+  ``r54_power_by_part.rst``, with its generator and tables in ``r54/``
 
 Correction: the message of commit c51b636 names the routed top whose hold gap set the shift
 hold margin as run R13. That top is run R15's (``r15_top_outline_grid.rst``), and R13 is the
