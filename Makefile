@@ -412,8 +412,8 @@ include flow/handoff.mk
 # Whole sign-off
 # Both levels are rebuilt to GDS at the thread count of the run records, so that a run repeats
 # them exactly. The sign-off command judges each level at both grades, the partition first,
-# then come the project's own simulations, and its flat timing, target checks and crossing
-# report at each grade. Every step runs even when an earlier one fails, and the target fails
+# then come the project's own simulations, its flat timing, target checks and crossing
+# report at each grade, and the top's hop check, long hop count and hop estimate. Every step runs even when an earlier one fails, and the target fails
 # if any did. SIGNOFF_FLAGS=--record renews runs/signoff.csv with the run's figures.
 SIGNOFF_FLAGS   ?=
 SIGNOFF_THREADS := 8
@@ -433,6 +433,7 @@ signoff:
 	        $(MAKE) THREADS=$(SIGNOFF_THREADS) NDC_GRADE=$$grade $$check || status=1; \
 	    done; \
 	done; \
+	$(LEVEL_MAKE) LEVEL=ndc_top THREADS=$(SIGNOFF_THREADS) check-hops long-hops hop-estimate || status=1; \
 	exit $$status
 
 # Continuous integration

@@ -5,7 +5,7 @@ CHECKS_DIR    := flow/checks
 FLAT_SESSIONS := func:SS func:FF shift:SS shift:FF
 
 .PHONY: flat-timing flat-timing-bad check-targets check-targets-bad crossing-report crossing-report-bad \
-        power-breakdown power-breakdown-bad clock-gates clock-gates-level clock-path long-hops
+        power-breakdown power-breakdown-bad clock-gates clock-gates-level clock-path long-hops hop-estimate
 
 # Flat timing, one session for each mode and corner
 # Every session runs, and the target fails when any of them fails.
@@ -451,3 +451,25 @@ long-hops:
 	python3 $(CHECKS_DIR)/long_hops.py $(foreach session,$(HOPS_SESSIONS),--session $(session)=$(HOPS_DIR)/$(HOPS_STAGE)_$(subst :,_,$(session)).tsv) \
 	    $(if $(filter final,$(HOPS_STAGE)),--def $(FINAL).def) $$signoff --tsv $(HOPS_DIR)/$(HOPS_STAGE)_groups.tsv \
 	    --note "$(HOPS_NOTE)"
+
+# Placement estimate of the din hops against sign-off's parasitics
+# The worst planned stage of the din and din_valid hops of each band at SS (the port buffer and
+# its wire to the partition pin), on the placed layout's estimates and on the routed layout
+# with sign-off's extracted parasitics, may differ by at most HOP_GAP ps. The hold delay that
+# the repair adds ahead of the buffers of bands 3 and 2 is not part of the plan.
+# Sign-off writes its parasitics with | as the hierarchy divider, which the flat names of the
+# top never use, so the copy read here names / instead.
+HOP_GAP         := 10
+HOP_SIGNOFF_RC  := build/signoff/ndc_top_1250/parasitics/SS.spef
+hop-estimate:
+	@test "$(LEVEL)" = ndc_top || { echo "hop-estimate: run it with LEVEL=ndc_top"; exit 1; }
+	@test -f $(HOP_SIGNOFF_RC) || { echo "hop-estimate: no sign-off parasitics $(HOP_SIGNOFF_RC)"; exit 1; }
+	@mkdir -p $(HOPS_DIR)
+	NDC_GRADE=1250 HOPS_CORNER=SS HOPS_SPEF= HOPS_OUT=$(HOPS_DIR)/estimate_place.tsv INPUT_DB=$(PLACE).odb \
+	    $(PNR_RUN) $(CHECKS_DIR)/long_hops.tcl > $(HOPS_DIR)/estimate_place.log 2>&1
+	@test "$$(grep -c '|' $(HOP_SIGNOFF_RC))" = 1 || { echo "hop-estimate: names with | in $(HOP_SIGNOFF_RC)"; exit 1; }
+	sed 's/^\*DIVIDER |$$/*DIVIDER \//' $(HOP_SIGNOFF_RC) > $(HOPS_DIR)/signoff_SS.spef
+	NDC_GRADE=1250 HOPS_CORNER=SS HOPS_SPEF=$(HOPS_DIR)/signoff_SS.spef HOPS_OUT=$(HOPS_DIR)/estimate_signoff.tsv \
+	    INPUT_DB=$(FINAL).odb $(PNR_RUN) $(CHECKS_DIR)/long_hops.tcl > $(HOPS_DIR)/estimate_signoff.log 2>&1
+	python3 $(CHECKS_DIR)/long_hops.py --compare $(HOPS_DIR)/estimate_place.tsv $(HOPS_DIR)/estimate_signoff.tsv \
+	    'band[0-9] din(_valid)?' $(HOP_GAP) last_stage_ps | tee $(HOPS_DIR)/estimate.rpt; exit $${PIPESTATUS[0]}

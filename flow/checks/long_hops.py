@@ -78,7 +78,36 @@ def number(text):
     return float(text) if text not in ("", None) else None
 
 
+def compare(estimate_path, routed_path, pattern, limit, column):
+    # Compare the worst delay of each group on the estimate and on the routed layout
+    worst = []
+    for path in (estimate_path, routed_path):
+        rows = read_sessions([f"{path}={path}"])[path]
+        delays = {}
+        for row in rows:
+            if re.fullmatch(pattern, row["group"]) and row.get(column):
+                delays[row["group"]] = max(delays.get(row["group"], -1e9), float(row[column]))
+        worst.append(delays)
+    groups = sorted(set(worst[0]) | set(worst[1]))
+    if not groups:
+        sys.exit(f"long-hops: no group matches {pattern}")
+    failures = 0
+    for group in groups:
+        estimate, routed = worst[0].get(group), worst[1].get(group)
+        if estimate is None or routed is None:
+            print(f"long-hops: {group:16} FAIL  timed in one of the two layouts only")
+            failures += 1
+            continue
+        passed = abs(routed - estimate) <= limit
+        failures += not passed
+        print(f"long-hops: {group:16} {'PASS' if passed else 'FAIL'}  estimate at placement {estimate:.1f} ps, "
+              f"routed {routed:.1f} ps, gap {routed - estimate:+.1f} ps, limit {limit:g} ps")
+    sys.exit(1 if failures else 0)
+
+
 def main():
+    if len(sys.argv) > 1 and sys.argv[1] == "--compare":
+        compare(sys.argv[2], sys.argv[3], sys.argv[4], float(sys.argv[5]), sys.argv[6])
     parser = argparse.ArgumentParser()
     parser.add_argument("--session", action="append", required=True, help="GRADE:CORNER=TSV")
     parser.add_argument("--def", dest="def_path")

@@ -186,7 +186,7 @@ puts "long-hops: [dict size $hops] hops from [llength $partitions] partitions an
 # Write one row for each hop
 set out [open $::env(HOPS_OUT) w]
 puts $out [join {group source sink source_x source_y sink_x sink_y distance_um repeaters cells instances nets
-    wire_um delay_ps setup_slack_ps hold_slack_ps placed} \t]
+    wire_um delay_ps setup_slack_ps hold_slack_ps placed last_stage_ps} \t]
 foreach key [dict keys $hops] {
     lassign [dict get $hops $key] group source sink cells nets
     lassign [pin_place $source] source_x source_y
@@ -206,12 +206,22 @@ foreach key [dict keys $hops] {
     set start [arrival $source max]
     set end [arrival $sink max]
     set delay [expr {$start ne "" && $end ne "" ? $end - $start : ""}]
+
+    # Time the last repeater and its wire alone
+    set last_stage ""
+    if {[llength $cells] > 0 && $end ne ""} {
+        set input [get_pins -of_objects [get_cells [lindex $cells end]] -filter "direction == input"]
+        set last_start [arrival $input max]
+        if {$last_start ne ""} {
+            set last_stage [format %.1f [expr {$end - $last_start}]]
+        }
+    }
     puts $out [join [list $group [get_full_name $source] [get_full_name $sink] \
         [format %.2f $source_x] [format %.2f $source_y] [format %.2f $sink_x] [format %.2f $sink_y] \
         [format %.2f [expr {abs($sink_x - $source_x) + abs($sink_y - $source_y)}]] [llength $cells] \
         [join $masters ,] [join $cells ,] [join $nets ,] [format %.2f $wire] \
         [expr {$delay eq "" ? "" : [format %.1f $delay]}] [slack_of $sink max] [slack_of $sink min] \
-        [join $places " "]] \t]
+        [join $places " "] $last_stage] \t]
 }
 close $out
 puts "long-hops: $::env(HOPS_OUT) written"
