@@ -14,7 +14,8 @@ the requirements and the clocking plan alone, DR32 to DR41 from a review of the 
 chain plan of release 1.2 (Ironstone-NDC specification, Scan), DR42 to DR54 from a review
 of the clock tree plan of release 1.3 (Ironstone-NDC specification, Clock trees), and DR55 to
 DR62 from a review of the speed grade plan of release 2.0 (Ironstone-NDC specification, Speed
-grades), each from the requirements and the plan alone.
+grades), and DR63 to DR68 from a review of the long hop plan of release 2.1 (Ironstone-NDC
+specification, Floorplan, Long hops), each from the requirements and the plan alone.
 
 A finding is serious when the design as planned would compute a wrong result or miss a
 limit, moderate when it would compute the right result but leave a fault that no check or
@@ -536,3 +537,58 @@ records by their run name.
      - Speed grades gives 9.6 ms, the hop lengths, and the crossings' 36.5 ps on release 1.3's
        layout at 800 ps.
      - run R41, make crossing-report at 1,250 MHz
+   * - DR63
+     - Shift mode asks the band inputs for about 48 ps of hold at FF (40 ps and 8 ps of
+       uncertainty). The 132 um hops of bands 1 and 0 are shorter than that at FF, so the
+       hold repair puts delay ahead of their buffers too, and "no other repeater" does not
+       hold. In shift mode no register takes din, yet bands 3 and 2 carry 55 to 80 ps of hold
+       delay for it, which costs them about 70 ps of setup at 1,250 MHz.
+     - minor
+     - The plan says that the net from each port to its buffer takes hold delay in every
+       band. The delay is not removed in this release: the partition's view is written with
+       scan_en free (DR18), so the top's timer cannot see that scan_en blocks din, and a
+       hold exception inside scan_clk needs a proof first. Listed as open.
+     - check-hops (held stage unchanged), sign-off's shift hold at FF, run R55
+   * - DR64
+     - With the stated 302 ps and hops of 143 to 150 ps, B = T - d - u - DL + 97 ps leaves
+       21 to 28 ps at 1,250 MHz, against +40.9 ps in sign-off, and the table's margins do not
+       follow from it.
+     - minor
+     - The plan gives B for din[52], whose view setup is -97 ps, says that the view's setup
+       differs from bit to bit and that the arrivals carry the 5% derates, and takes every
+       margin from the routed timing of the named run.
+     - long-hops and sign-off's setup of ndc_top_1250, run R55
+   * - DR65
+     - Over the SRAMs the grid's via stacks leave 32 to 49 straight M6 tracks in the 6.24 um
+       of each 65-bit bus, so the bus weaves, its delay is set by the router, and the plan
+       misses its own 10 ps estimate target by up to 38 ps. Up to 11 fF of coupling moves a
+       bit by about 12 ps, which no sign-off check times.
+     - moderate
+     - None in this release. Ports one and two rows apart and four other trials did not close
+       the gap (run R53). Joining each SRAM stripe to every other strap, which halves the
+       stacks, is left for a later release. The miss stays in signoff/pending.
+     - make hop-estimate, runs R53 and R55
+   * - DR66
+     - The 4.0% cap was derived on 38,938 cells. R53 ended at 1,523 SLVT cells of 38,138
+       against a cap of 1,525, so three SLVT cells from the ECO stage break it.
+     - minor
+     - The route stage caps the top at 3.8%, so the ECO stage has 0.2 points, about 75
+       cells, within release 1.3's 4.0%. Taps, fill and decaps are not counted.
+     - the SLVT share of the target check, run R55
+   * - DR67
+     - The rule is one clk_s edge in all four bands, which each band's setup and hold decide,
+       not the spread. A band whose clock pin arrives late within the skew limit could take
+       the pulse an edge early while the spread passes, and the plan gives no FF hold for the
+       16 pulse pins.
+     - minor
+     - The spread stays a target. Flat timing holds setup at SS and hold at FF of each band's
+       kern_apply, div_rst and rst_s chain in both modes, and the testbench checks the same
+       edge. The plan gives the FF hold of the pulse pins (55 to 83 ps in run R53).
+     - make flat-timing at both grades, the testbench's swap runs, run R55
+   * - DR68
+     - Two 256x64 kernel SRAMs hold 32,768 bits, enough for 128 sets at TAPS = 2, while the
+       partitions are sized at TAPS = 3, which needs 46,080 bits for 128 sets.
+     - serious
+     - No change. This is DR7: TAPS = 3 was chosen, so a set takes two kernel words and only
+       64 sets exist, as the specification states and the README lists as open.
+     - train_known, train_band3, errors (DR7)

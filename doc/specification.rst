@@ -1529,21 +1529,26 @@ Budgets
 
 An input budget counts from the mean clock arrival at the top's registers, and the tree
 brings clk_s to a partition pin earlier by the partition's own insertion delay, about 300 ps
-(DL = 302 ps in run R52). The partition's timing view gives din a setup time of -97 ps at SS
-(din_valid -84 ps). With the input delay d = 400 ps and the setup uncertainty u, the hop from
-port to pin has
+(DL = 302 ps in run R52, with the 5% derates in the arrivals). The partition's timing view
+gives din[52] a setup time of -97 ps at SS, and the other bits and din_valid (-84 ps) up to
+about 13 ps more. With the input delay d = 400 ps and the setup uncertainty u, the hop from
+port to pin of din[52] has
 
     B = T - d - u - DL + 97 ps
 
 that is 257 ps at 1,125 MHz (T = 888.9 ps, u = 26.7 ps) and 171 ps at 1,250 MHz (T = 800 ps,
-u = 24 ps). din_valid has 13 ps less. The placed layout has ideal clocks and sees DL = 0, so
+u = 24 ps). Because B differs from bit to bit, the margins below are taken from the routed
+timing of the named run, not from B. The placed layout has ideal clocks and sees DL = 0, so
 its slack on these hops is about 300 ps too good. That is why no pass before the tree acted on
 them in release 2.0.
 
 Shift mode gives the data inputs a -min budget of 0 against scan_clk, and the partition holds
-din and din_valid until about 40 ps at FF after the top's registers see the clock. A hop of
-26 um (bands 3 and 2) is faster than that and needs hold delay ahead of its buffer. A hop of
-132 um (bands 1 and 0) is not.
+din and din_valid until about 40 ps at FF after the top's registers see the clock, 48 ps with
+the hold uncertainty. A hop of 26 um (bands 3 and 2) is faster than that and needs hold delay
+ahead of its buffer. A hop of 132 um (bands 1 and 0) is close to it, and its port side may take
+some (band 0's din_valid in run R53). No register takes din in shift mode, but the partition's
+view is written with scan_en free, so the top's timer cannot see that, and the hold delay stays
+(DR63).
 
 The plan
 ~~~~~~~~
@@ -1558,7 +1563,8 @@ The plan
      - Delay and margin at SS
    * - din and din_valid, bands 1 and 0 (130 bits)
      - one BUFx12f (LVT) on each port's net, placed FIRM at the free site nearest the port,
-       named after the port; no other repeater
+       named after the port; no repeater beyond it, and hold delay by the repair passes
+       ahead of it where shift mode needs it
      - M6 and M7, one wire of 132 um
      - estimate 48 to 52 ps, routed 50 to 90 ps (R53); margin at 1,250 MHz at least 66 ps
        (din) and 77 ps (din_valid), against 41 and 64 ps in R50
@@ -1574,7 +1580,7 @@ The plan
        hub's east strip and the west strip at the mouth of the plain channel)
      - free
      - 16 to 40 ps from register to pin (64 ps for band 0's kern_load, whose wire took a
-       detour); kern_apply's spread at most 50 ps, 35.3 ps in R53
+       detour); kern_apply's spread at most 50 ps, 35.3 ps in R53; hold at FF 55 to 83 ps
    * - nb_out to nb_in, bands 3 to 2 and 1 to 0 (128 bits)
      - plain wire, no cell
      - M6 and M7
@@ -1599,6 +1605,8 @@ kern_apply reaches band N at L_N + t_cq + h_N, where L_N is the clock arrival at
 t_cq its clock-to-output and h_N the hop. The tree delivers the four registers within 3.7 ps
 of each other (R53), and h_N is 16 to 18 ps for bands 0 and 2 and 32 to 39 ps for bands 1 and
 3, so the spread is about 25 ps plus the partitions' own difference, and the target is 50 ps.
+The same edge in all four bands rests on each band's setup at SS and hold at FF, which flat
+timing holds for every pulse chain (DR67).
 
 The flow's estimate at placement sees each din hop of bands 1 and 0 as a straight M6 wire and
 puts it at 48 to 52 ps. The routed bus weaves, so the routed hop is up to 38 ps slower. The
@@ -1611,9 +1619,11 @@ SLVT share of the top
 Of the top's 3,259 SLVT cells in release 2.0 (8.4% of 38,938), 611 were din buffers, which the
 plan replaces by LVT ones, and 1,113 were HB1xp67 cells that the setup repair had taken as
 buffers, each with an LVT twin of the same size. The other 1,535 are 3.9% of the cells. The
-route stage therefore caps the top at 4.0%, release 1.3's share, as it caps the partition at
-27%, and gives SLVT cells back to LVT where their paths have slack. In run R53 it gave back
-1,970 cells and left 1,523 of 38,138 (3.99%).
+top's share must stay within 4.0%, release 1.3's share. The route stage caps it at 3.8%, as it
+caps the partition at 27%, and gives SLVT cells back to LVT where their paths have slack, so
+the ECO stage after it has 0.2 points (about 75 cells) in hand (DR66). Taps, fill and decaps
+are not counted. In run R53, capped at 4.0%, it gave back 1,970 cells and left 1,523 of 38,138
+(3.99%).
 
 
 Speed grades

@@ -268,6 +268,16 @@ foreach level [concat top $bands all] {
         [format "%.1f%% (%d of %d cells), limit %.0f%%" $share $slvt $total $slvt_limit]
 }
 
+# Hold the top to release 1.3's SLVT share
+# The specification's limit is 28% for every level. The top's route stage caps it at 3.8%, and
+# the release keeps it within 4.0% (Ironstone-NDC specification, Floorplan, Long hops).
+set top_slvt_limit 4.0
+set total [expr {[dict exists $counts "top all"] ? [dict get $counts "top all"] : 0}]
+set slvt [expr {[dict exists $counts "top slvt"] ? [dict get $counts "top slvt"] : 0}]
+set share [expr {$total > 0 ? 100.0 * $slvt / $total : 100.0}]
+verdict "SLVT share top, release" [expr {$total > 0 && $share <= $top_slvt_limit}] \
+    [format "%.2f%% (%d of %d cells), limit %.1f%%" $share $slvt $total $top_slvt_limit]
+
 if {$failures > 0} {
     puts "targets: $failures checks failed"
     exit 1

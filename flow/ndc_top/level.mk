@@ -82,4 +82,5 @@ EQUIV_REMOVED_PORTS   := scan_out
 OUTLINE_CELL_AREA := 28388.5
 
 # Largest share of SLVT cells that the route stage leaves at the top
-SLVT_CAP := 0.04
+# The top keeps release 1.3's 4.0%, and the ECO stage after the route stage has 0.2 points.
+SLVT_CAP := 0.038
