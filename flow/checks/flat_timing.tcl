@@ -146,8 +146,9 @@ proc chain_end {args} {
 }
 
 # Judge a set of chain ends for one edge
-# Every end must be timed, with positive slack at the check that the session judges.
-proc report_arrivals {name ends} {
+# Every end must be timed, with positive slack at the check that the session judges. Where a
+# spread limit in ps is given, the setup session also judges the spread of the arrivals.
+proc report_arrivals {name ends {spread_limit ""}} {
     set arrivals {}
     foreach {label found} $ends {
         if {$found eq ""} {
@@ -164,8 +165,15 @@ proc report_arrivals {name ends} {
         }
     }
     if {[llength $arrivals] > 0} {
-        summary_line [format "  %s arrival spread %.1f ps" $name \
-            [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+        set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+        if {$spread_limit ne "" && $::judged eq "setup"} {
+            summary_line [format "  %s arrival spread %.1f ps, limit %.0f ps" $name $spread $spread_limit]
+            if {$spread > $spread_limit} {
+                lappend ::failures "$name spread"
+            }
+        } else {
+            summary_line [format "  %s arrival spread %.1f ps" $name $spread]
+        }
     }
 }
 
@@ -175,7 +183,8 @@ set ends {}
 foreach band $bands {
     lappend ends $band/kern_apply [chain_end -through [get_pins $band/kern_apply]]
 }
-report_arrivals kern_apply $ends
+set kern_apply_spread_limit 50.0
+report_arrivals kern_apply $ends $kern_apply_spread_limit
 
 # Registers of one name, found by their synthesized name
 proc register {name} {
