@@ -29,10 +29,14 @@ $inst setDoNotTouch 1
 puts "doctor: hop_band0_din_5 swapped to BUFx4"
 
 # Release one hop net and one neighbor hop
-[must_find Net hop_band2_din_3] setDoNotTouch 0
+[must_find Net hop_band2_din_3_wire] setDoNotTouch 0
 set neighbor [[[must_find Inst u_band3] findITerm {nb_out[0]}] getNet]
 $neighbor setDoNotTouch 0
-puts "doctor: hop_band2_din_3 and [$neighbor getName] released"
+puts "doctor: hop_band2_din_3_wire and [$neighbor getName] released"
+
+# Give one hop net its buffer's name
+[must_find Net hop_band3_din_9_wire] rename hop_band3_din_9
+puts "doctor: hop_band3_din_9_wire renamed hop_band3_din_9"
 
 # Move band 1's kern_apply register 60 um away
 set register [must_find Inst {u_kernel.kern_apply\[1\]$_DFF_P_}]
@@ -43,8 +47,8 @@ $register setPlacementStatus FIRM
 puts "doctor: [$register getName] moved 60 um north"
 
 # Route one long hop on M2 to M5
-keep_net_layers hop_band1_din_7 M2-M5
-puts "doctor: hop_band1_din_7 kept on M2 to M5"
+keep_net_layers hop_band1_din_7_wire M2-M5
+puts "doctor: hop_band1_din_7_wire kept on M2 to M5"
 
 write_db $::env(DOCTORED_DB)
 puts "doctor: $::env(DOCTORED_DB) written"

@@ -78,6 +78,9 @@ foreach band {0 1 2 3} {
         if {![$net isDoNotTouch]} {
             lappend bad "net [$net getName] is not held"
         }
+        if {[$block findInst [$net getName]] ne "NULL"} {
+            lappend bad "net [$net getName] has the name of a cell, which breaks the written netlist"
+        }
         lappend hop_nets $net
     }
 }

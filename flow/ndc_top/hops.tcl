@@ -99,13 +99,16 @@ foreach band {0 1 2 3} {
         set name [string map {[ _ ] {}} hop_$port]
         lassign [term_centre [$block findBTerm $port]] port_x port_y
         set new [insert_buffer -buffer_cell $buffer -net [get_nets -of_objects [get_ports $port]] \
-            -buffer_name $name -net_name $name]
+            -buffer_name $name -net_name ${name}_wire]
         set cell [$block findInst [get_full_name $new]]
+
+        # Name the buffer after its port and its net after the buffer
+        # A net and a cell of the same name break the netlist that sign-off writes.
         $cell rename $name
-        [[$cell findITerm Y] getNet] rename $name
+        [[$cell findITerm Y] getNet] rename ${name}_wire
         place_beside $cell $port_x $port_y
         lappend hop_buffers [$cell getName]
-        lappend hop_nets $name
+        lappend hop_nets ${name}_wire
     }
     puts "hops: [llength [band_ports $band din*]] inputs of u_band$band buffered with $buffer beside their ports"
 }
