@@ -1563,15 +1563,16 @@ The plan
      - Delay and margin at SS
    * - din and din_valid, bands 1 and 0 (130 bits)
      - one BUFx12f (LVT) on each port's net, placed FIRM at the free site nearest the port,
-       named after the port; no repeater beyond it, and hold delay by the repair passes
+       named after the port (``hop_band1_din_5``) and its net after the buffer
+       (``hop_band1_din_5_wire``); no repeater beyond it, and hold delay by the repair passes
        ahead of it where shift mode needs it
-     - M6 and M7, one wire of 132 um
+     - no range; the router puts 80 to 98% on M6, one wire of 132 um
      - estimate 48 to 52 ps, routed 50 to 90 ps (R53); margin at 1,250 MHz at least 66 ps
        (din) and 77 ps (din_valid), against 41 and 64 ps in R50
    * - din and din_valid, bands 3 and 2 (130 bits)
      - one BUFx4 (LVT) on each port's net, placed as above; hold delay by the repair
        passes ahead of the buffer
-     - M6 and M7, 26 um
+     - no range, 26 um
      - 78 to 101 ps with the hold delay; margin at 1,250 MHz at least 58 ps (R53)
    * - kern_apply, kern_load, div_rst, rst_s (16 pins)
      - the last register and its output inverter (sized to INVx2), found by walking back
@@ -1593,7 +1594,12 @@ The plan
 
 A held cell or net (dont_touch) keeps its master, place and wire through every later pass. The
 din buffers and their output nets are held, and so are the pulse inverters and their output
-nets and the two stacked neighbor hops. The net from a din port to its buffer stays open to
+nets and the two stacked neighbor hops. Only the neighbor hops keep a layer range (M6 and M7).
+The din hops had one in the first release run, and their weave then crowded M7 in the SRAM
+pin channels, where the clk_h and scan_clk trunks to the SRAMs run, so those trunks came 13 to
+15 ps later than the tree stage's estimate, against the 10 ps of release 1.3's target. Without
+the range the router still puts 80 to 98% of each din hop on M6, and the trunks came within
+4.6 ps (run R55). The net from a din port to its buffer stays open to
 the hold repair, which adds the shift-mode hold delay of bands 3 and 2 there. The pulse
 registers themselves are not held, because a held register stops the tree builder, and the
 repair may size them. The scan path leaves each pulse register through a buffer of its own
@@ -1610,8 +1616,10 @@ timing holds for every pulse chain (DR67).
 
 The flow's estimate at placement sees each din hop of bands 1 and 0 as a straight M6 wire and
 puts it at 48 to 52 ps. The routed bus weaves, so the routed hop is up to 38 ps slower. The
-target of 10 ps between the estimate and sign-off is met for band 1's din_valid, a lone wire,
-and not for the buses. The attempts are recorded in run R53.
+target of 10 ps between the estimate and sign-off is taken on the planned stage, the port
+buffer and its wire, since the hold delay ahead of it is left to the repair. In run R53 it was
+met for both din_valid wires and for bands 3 and 2, and missed by the buses of bands 1 and 0.
+The attempts are recorded in run R53.
 
 SLVT share of the top
 ~~~~~~~~~~~~~~~~~~~~~

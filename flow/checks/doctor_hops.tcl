@@ -46,9 +46,10 @@ $register setLocation $x [expr {$y + 60000}]
 $register setPlacementStatus FIRM
 puts "doctor: [$register getName] moved 60 um north"
 
-# Route one long hop on M2 to M5
-keep_net_layers hop_band1_din_7_wire M2-M5
-puts "doctor: hop_band1_din_7_wire kept on M2 to M5"
+# Route one neighbor hop on M2 to M5
+set neighbor [[[must_find Inst u_band1] findITerm {nb_out[7]}] getNet]
+keep_net_layers [$neighbor getName] M2-M5
+puts "doctor: [$neighbor getName] kept on M2 to M5"
 
 write_db $::env(DOCTORED_DB)
 puts "doctor: $::env(DOCTORED_DB) written"

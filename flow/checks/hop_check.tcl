@@ -42,7 +42,6 @@ proc held {inst} {
 # Check each band input's buffer
 # The buffer must stand beside its port with its planned cell, held, and drive the partition
 # pin alone over a held net.
-set hop_nets {}
 set bad {}
 set checked 0
 foreach band {0 1 2 3} {
@@ -81,7 +80,6 @@ foreach band {0 1 2 3} {
         if {[$block findInst [$net getName]] ne "NULL"} {
             lappend bad "net [$net getName] has the name of a cell, which breaks the written netlist"
         }
-        lappend hop_nets $net
     }
 }
 verdict hop-buffers [expr {$checked == 260 && [llength $bad] == 0}] \
@@ -139,6 +137,7 @@ verdict pulse-registers [expr {[llength $bad] == 0}] \
 
 # Check the stacked neighbor hops
 # Each must run from partition to partition as one held net.
+set hop_nets {}
 set bad {}
 set checked 0
 foreach {from to} $held_neighbors {
@@ -159,9 +158,10 @@ foreach {from to} $held_neighbors {
 verdict neighbor-hops [expr {$checked == 128 && [llength $bad] == 0}] \
     [expr {[llength $bad] == 0 ? "$checked held partition-to-partition nets" : "[llength $bad] faults in $checked nets: [join [lrange $bad 0 3] {; }]"}]
 
-# Route globally and check the layers of the held hops
+# Route globally and check the layers of the neighbor hops
 # The share of each hop's route guides on the planned layers must reach the target, which is
-# lower for hops under 50 um, since the guides at the two ends go down to the pins.
+# lower for hops under 50 um, since the guides at the two ends go down to the pins. The band
+# inputs' hops have no layer range, and the long hop count reports their routed layers.
 set_thread_count $::env(THREADS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -allow_congestion

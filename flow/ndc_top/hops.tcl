@@ -114,12 +114,11 @@ foreach band {0 1 2 3} {
 }
 # Hold the buffers and their hops
 # The net from each port to its buffer stays open, because the hold repair adds the
-# shift-mode hold delay of bands 3 and 2 there.
+# shift-mode hold delay of bands 3 and 2 there. The hops get no layer range: the router puts
+# them on M6 by itself, and a range on M6 and M7 crowded the SRAM channels and slowed the
+# clk_h trunks there by 5 ps over the tree stage's estimate.
 set_dont_touch [get_cells $hop_buffers]
 set_dont_touch [get_nets $hop_nets]
-
-# Route the hops on M6 and M7
-keep_net_layers $hop_nets M6-M7
 
 # Place the last register of each band pulse beside the band pin
 # kern_apply, kern_load, div_rst and rst_s reach the four bands on one edge, so each register

@@ -54,8 +54,8 @@ set scan_run_order {pclk clk_s clk_h clk_q clk_s}
 
 # Planned hops
 # The band inputs' buffers and their reach from the ports, the reach of the pulse registers
-# from their partition pins, the held neighbor hops, and the layers of the held hops with the
-# least share of each hop's route guides on them.
+# from their partition pins, the held neighbor hops, and their layers with the least share of
+# each hop's route guides on them.
 array set hop_buffer {0 BUFx12f_ASAP7_75t_L 1 BUFx12f_ASAP7_75t_L 2 BUFx4_ASAP7_75t_L 3 BUFx4_ASAP7_75t_L}
 set hop_buffer_reach 6.0
 set pulse_pins {kern_apply kern_load div_rst rst_s}
