@@ -537,6 +537,28 @@ clocks and placement parasitics apply up to placement. Area is the standard-cell
      - not run
      - not run
      - 6,177 top (R50)
+   * - R55
+     - d961d97
+     - both
+     - release 2.1 sign-off: SIGNOFF PASS for all four configurations, every project check at
+       both grades but the hop estimate (din buses of bands 1 and 0, +30.3 and +17.8 ps against
+       10 ps); three earlier tries recorded
+     - +0.7 band, +153.5 top (1,125 MHz); +0.5 band, +67.3 top (1,250 MHz)
+     - 0
+     - +4.1 band, +2.3 top
+     - 0
+     - 0
+     - 2,312 band, 6,128 top
+   * - R56
+     - d961d97
+     - both
+     - hand-off views of run R55's layouts, plain constraints of both modes for each grade
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 2,312 band, 6,128 top
 
 Records:
 
@@ -613,6 +635,9 @@ Records:
   ``r53_planned_hops.rst``
 - R54, the block's workload power by part and the partition figure of the 1,125 MHz top:
   ``r54_power_by_part.rst``, with its generator and tables in ``r54/``
+- R55, the release 2.1 sign-off run, with its tries and the before-and-after table against
+  release 2.0 at both grades: ``r55_release_2_1_signoff.rst``, with its tables in ``r55/``
+- R56, the hand-off views of run R55's layouts: recorded in ``r55_release_2_1_signoff.rst``
 
 Correction: the message of commit c51b636 names the routed top whose hold gap set the shift
 hold margin as run R13. That top is run R15's (``r15_top_outline_grid.rst``), and R13 is the
