@@ -12,9 +12,10 @@ file and the trainer.
 
 Release 1.1 adds clock gates to registers that hold their value for long stretches of the
 workload, as Clock gates below describes. Release 2.0 adds the 1,250 MHz grade on the same
-layout, with the clocks, latencies and port budgets of each grade given below. Its sign-off run
-R50 (commit 9872259) is described under Sign-off, and the views of its layouts are those of
-run R51. The flow's reports of run R25 give the geometry and the
+layout, with the clocks, latencies and port budgets of each grade given below. Release 2.1
+places the top's long hops by script and counts each partition's power at its own grade. Its
+sign-off run R55 (commit d961d97) is described under Sign-off, and the views of its layouts are
+those of run R56. The flow's reports of run R25 give the geometry and the
 scan chains where no later run is named. Every figure names the run that made it.
 
 
@@ -58,7 +59,10 @@ the hub in the southwest. Coordinates are in microns from the die's southwest co
 Every port is a pin on the die's edge, 0.084 um deep and on a routing track. Pins on
 vertical edges are on M4 and pins on horizontal edges on M5. The band inputs stand level
 with the partition pins that they feed, so each band's ports cover a stretch of about 6 um.
-The stretches below are the centres of the first and last pin of each group.
+From release 2.1 each band input drives one buffer beside its port, a BUFx12f for bands 1 and 0
+and a BUFx4 for bands 3 and 2, so your driver sees that buffer's input and a wire of a few
+microns (Ironstone-NDC specification, Floorplan, Long hops). The stretches below are the centres
+of the first and last pin of each group.
 
 .. list-table::
    :header-rows: 1
@@ -522,11 +526,11 @@ own drivers and loads with the hand-off models, which are written without port d
 Every APB output comes from a register, since an input-to-output path cannot close with
 5 ns outside on each side of a 10 ns period.
 
-With these budgets the worst band input of the top at SS is band0_din[10] into ``u_band0``,
-at +58.2 ps. The top's setup slack given under Sign-off is set inside the top, on the
-kernel read-back path from ``u_kernel.host_ack`` (clk_h) into ``u_core.kern_data`` (clk_s).
-Every output meets setup with at least +157.9 ps at SS (scan_out[6] in the functional mode).
-These figures are those of run R25.
+With these budgets the worst band input of the top at SS is band0_din[30] into ``u_band0``,
+at +153.5 ps at 1,125 MHz and +67.3 ps at 1,250 MHz, which is also the top's setup slack under
+Sign-off. Its hop is one held BUFx12f beside the port and 132 um of wire, 78 to 91 ps for the
+din bits of bands 1 and 0 (run R55). Every output met setup with at least +157.9 ps at SS in
+run R25 (scan_out[6] in the functional mode).
 
 
 Resets
@@ -756,9 +760,11 @@ run R16's points, 0.81 um further north on the same straps, and run R28 gives th
 the new ones.
 
 Sign-off loads the analysis with the power of the workload run at the typical corner
-(0.7 V). The top counts each partition with the power of the partition's sign-off run,
-placed at its strap connections, and each SRAM with what its typical view and the
-specification give (3 mW for a capture SRAM, 1.5 mW for a kernel SRAM).
+(0.7 V). The top counts each partition with the power of the partition's sign-off run at the
+same grade, placed at its strap connections, and each SRAM with what its typical view gives
+plus the specification's assumed power (3 mW for a capture SRAM and 1.5 mW for a kernel
+SRAM at 1,125 MHz, 3.34 and 1.67 mW at 1,250 MHz). Until release 2.1 the 1,125 MHz top took
+the 1,250 MHz partition figure, 3.238 mW too much in all (run R54).
 
 .. list-table::
    :header-rows: 1
@@ -775,9 +781,52 @@ specification give (3 mW for a capture SRAM, 1.5 mW for a kernel SRAM).
      - R25
 
 These are the sign-off figures of the gated layouts. The top's own cells take 3.21 mW, against
-11.12 mW in release 1.0 (run R17, commit c5617ab). The trainer alone took 6.84 mW of release
-1.0's workload power (run R23, on the layouts of commit 3fa0ad2), and T1 now stops it between
-fits.
+11.12 mW in release 1.0 (run R17, commit c5617ab).
+
+Release 2.1's block power by part, from the sign-off reports of run R55 (commit d961d97), is in
+the table below, written by ``runs/r54/power_by_part.py``. The top's cells are grouped by what
+they drive, and each row adds to sign-off's figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Part (mW)
+     - 1,125 MHz
+     - 1,250 MHz
+   * - top cells, clock network
+     - 1.092
+     - 1.211
+   * - top cells, din and din_valid hops (260 buffers)
+     - 0.988
+     - 1.098
+   * - top cells, register file
+     - 0.676
+     - 0.747
+   * - top cells, loader
+     - 0.171
+     - 0.189
+   * - top cells, trainer
+     - 0.055
+     - 0.057
+   * - top cells, capture control, resets, output repeaters, hub hops, scan
+     - 0.287
+     - 0.320
+   * - SRAMs, their own timing views (clock pin and leakage)
+     - 9.848
+     - 10.846
+   * - SRAMs, assumed power
+     - 15.000
+     - 16.700
+   * - partitions, four at the grade's partition run
+     - 27.319
+     - 30.557
+   * - block
+     - 55.436
+     - 61.725
+
+The trainer alone took 6.84 mW of release 1.0's workload power (run R23, on the layouts of
+commit 3fa0ad2), and T1 now stops it between fits.
 
 The static drop limit of 3% per rail is split between the levels, because their drops add.
 The worst drop of the top lies in the top cells east of ``u_band3``, in the margin beside the
@@ -890,11 +939,12 @@ Two checks come with the views.
 Sign-off
 ========
 
-Run R50 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit 9872259. It
+Run R55 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit d961d97. It
 built both levels from RTL to GDS, closed at 1,250 MHz, judged each level at both grades with
 the sign-off command and ran the project's checks across the hierarchy at both grades, in
-54 min 21 s. Every check below passed, and every target of release 1.3's table was met on the
-same layouts, the tree stage's clock estimate within 7.9 ps of the routed trees included.
+66 min 52 s. Sign-off passed in all four configurations, and every project check passed but the
+hop estimate, whose din buses of bands 1 and 0 route 30.3 and 17.8 ps slower than the placement
+estimate against a target of 10 ps.
 
 .. list-table::
    :header-rows: 1
@@ -907,37 +957,38 @@ same layouts, the tree stage's clock estimate within 7.9 ps of the routed trees 
      - SIGNOFF PASS, 27 checks, setup +0.7 ps at SS, hold +4.1 ps at FF
      - SIGNOFF PASS, 27 checks, setup +0.5 ps, hold +4.1 ps
    * - sign-off, top
-     - SIGNOFF PASS, 29 checks, setup +100.2 ps, hold +5.3 ps
-     - SIGNOFF PASS, 29 checks, setup +40.9 ps, hold +5.3 ps
+     - SIGNOFF PASS, 29 checks, setup +153.5 ps, hold +2.3 ps
+     - SIGNOFF PASS, 29 checks, setup +67.3 ps (band0_din[30]), hold +2.3 ps
    * - flat timing, functional
-     - setup +87.4 ps at SS (clk_h; clk_s +97.2 ps), hold +4.6 ps at FF
-     - setup +11.0 ps at SS, hold +4.6 ps at FF
+     - setup +97.2 ps at SS (clk_s), hold +5.4 ps at FF
+     - setup +11.0 ps at SS, hold +5.4 ps at FF
    * - flat timing, shift
      - hold +7.5 ps at FF
      - the same
-   * - neighbor hops
-     - setup at least +503.5 ps at SS, hold at least +83.5 ps at FF
-     - setup at least +417.3 ps at SS
    * - kern_apply
-     - one edge in all four bands, spread 88.1 ps at SS
+     - one edge in all four bands, spread 37.5 ps at SS (limit 50 ps)
      - the same at 800 ps
    * - crossings
      - 42 clock pairs at their edge relations, no clock group or false path
      - the same at 800, 1,600 and 3,200 ps
    * - latency and SLVT share
      - 11 register stages from din to dout in every band, 8.8 ns at 1,250 MHz and 9.78 ns at
-       1,125 MHz; SLVT 26.9% in the partition, 8.4% at the top, 19.8% overall
+       1,125 MHz; SLVT 26.9% in the partition, 3.79% at the top, 18.2% overall
      - the same
+   * - long hops
+     - the hop check passed on the placed top; the din buses of bands 1 and 0 route 30.3 and
+       17.8 ps slower than their placement estimate, against 10 ps
+     - the same layout
    * - scan shift, four-state reset, scan capture
      - every chain of both levels at its length and polarity, no control output unknown
        after reset, every clock gate holds and loads in a capture
      - the same netlists
    * - IR drop and workload power
-     - VDD 0.586%, VSS 0.584%; partition 6.830 mW, block 58.682 mW
-     - VDD 0.650%, VSS 0.641%; partition 7.639 mW, block 61.734 mW
+     - VDD 0.602%, VSS 0.533%; partition 6.830 mW, block 55.436 mW
+     - VDD 0.668%, VSS 0.594%; partition 7.639 mW, block 61.725 mW
 
-Release 1.1's sign-off (run R25, commit 1c983b7) had the partition at +1.9 ps of setup and
-+2.7 ps of hold and the top at +23.4 ps and +3.1 ps, in 37 minutes.
+Release 2.0's sign-off (run R50, commit 9872259) had the top at +100.2 ps of setup at 1,125 MHz
+and +40.9 ps at 1,250 MHz, +5.3 ps of hold, and kern_apply's spread at 88.1 ps.
 
 
 Open items
