@@ -573,10 +573,9 @@ after the reset (run R25).
        pclk cycles.
    * - presetn
      - Resets the APB state machine, its registered outputs, the irq register and its half
-       of the core-reset handshake. pready, pslverr, prdata and irq are held low. The core,
-       the bands, the SRAMs and any running capture, swap or fit carry on, and din and dout
-       are unaffected. An access that starts within two pclk cycles after presetn rises
-       gets at most two wait states.
+       of the core-reset handshake. The core, the bands, the SRAMs and any running capture,
+       swap or fit carry on, and din and dout are unaffected. The APB outputs and irq during
+       and after this reset are given in Ironstone-NDC interface (Resets).
    * - both
      - Each side recovers as above, and the core-reset handshake starts again.
 

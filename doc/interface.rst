@@ -264,8 +264,9 @@ These rules hold in each band, for every cycle after the reset sequence has ende
 - The output of a valid sample follows the arithmetic of Ironstone-NDC specification (Band
   pipeline) with the active set and corr_enable of the band.
 
-A change of CTRL.corr_enable affects each output sample as a whole. It shows on every
-sample that leaves dout later than 32 clk_s cycles after the write's pready.
+A change of CTRL.corr_enable affects each output sample as a whole, on the same output
+cycle in all four bands. It shows on every sample that leaves dout later than 32 clk_s
+cycles after the write's pready.
 
 
 Register map
@@ -481,12 +482,15 @@ The fields behave as follows.
 
 - A CMD write must be exactly 1, 2 or 4, and a KERN_CMD write exactly 1 or 2, so that one
   command bit is set and every other bit is zero.
-- STATUS busy bits are set by the time the pready of the accepted command rises. Capture
-  busy clears after word 255 is in all four capture SRAMs, swap busy on the clk_s edge on
-  which the bands take kern_apply, and fit busy when the fit has ended. Fit error is set
-  when a fit ends with an error and cleared by the next fit start. Active set is the set of
-  the last swap and changes together with swap busy. After a core reset it reads 0 while
-  both coefficient sets of every band are zero.
+- Capture busy and fit busy are set by the time the pready of the accepted command rises.
+  A host swap applies (edge e) at most 32 clk_s cycles after the core executes its start,
+  before the command's pready rises, so STATUS then already shows swap busy clear and the
+  new active set. Capture busy clears after word 255 is in all four capture SRAMs, within
+  16 clk_s cycles after edge s + 512, swap busy on the clk_s edge on which the bands take
+  kern_apply, and fit busy when the fit has ended. Fit error is set when a fit ends with an
+  error and cleared by the next fit start. Active set is the set of the last swap and
+  changes together with swap busy. After a core reset it reads 0 while both coefficient
+  sets of every band are zero.
 - SWAP_SET[6] and FIT_CFG[14] ignore writes and read 0, as does STATUS[14], because a set
   takes two kernel words (Ironstone-NDC specification, Kernel sets and the swap).
 - A swap start loads set SWAP_SET in all four bands. With auto_swap set, a fit that ends
@@ -533,13 +537,13 @@ An access has taken effect in the core when its pready rises, so accesses execut
 order. A core access with no reset in progress ends within 16 pclk cycles.
 
 The core-reset flag tells the APB side about a core reset. Its reset value is 1, so every
-core reset sets it. While the APB side sees the flag, a pending core access ends with
-pslverr unless the core had already executed it, in which case it completes normally. A
-new core access ends with pslverr in its first access cycle. The APB side
-acknowledges the flag, the core clears it only after it has seen that acknowledge, and the
-APB side drops its acknowledge when it sees the flag clear. A core reset is therefore
-always seen by the APB side, however short, and a request left high across a core reset is
-never executed.
+core reset sets it. The APB side sees the flag within 4 pclk cycles after rst_n falls.
+While the APB side sees the flag, a pending core access ends with pslverr unless the core
+had already executed it, in which case it completes normally. A new core access ends with
+pslverr in its first access cycle. The APB side acknowledges the flag, the core clears it
+only after it has seen that acknowledge, and the APB side drops its acknowledge when it sees
+the flag clear. A core reset is therefore always seen by the APB side, however short, and a
+request left high across a core reset is never executed.
 
 
 Capture
@@ -571,8 +575,10 @@ capture, and the trainer reads sample m by this index. CAP_DATAi holds samples 2
 
 cap_start is high at the band pins for two clk_s cycles (one clk_h period), starting right
 after a clk_h edge. The writer starts on the first clk_h edge s at which its registered
-cap_start is high, and takes cap_source at that edge. Word 0 holds the source values
-loaded on edges s+1 and s+2, and word w those loaded on edges s+2w+1 and s+2w+2.
+cap_start is high, and takes cap_source at that edge. Edge s comes at most 12 clk_s cycles
+after the core executes the capture start, before the command's pready rises. Word 0 holds
+the source values loaded on edges s+1 and s+2, and word w those loaded on edges s+2w+1 and
+s+2w+2.
 
 - Raw source: the S1 values, which are the samples on din at those edges, with invalid
   cycles as zeros.
@@ -731,11 +737,12 @@ A core reset (rst_n) resets every clk_s, clk_h and clk_q register, the bands inc
 core registers return to their reset values, a running capture, swap or fit stops, and both
 coefficient sets of every band are zero. A band drops din on every edge on which its
 registered rst_s is high, and the samples already in its pipeline are lost, so dout_valid
-stays low and dout zero. Seen from the ports, this starts a few clk_s cycles after rst_n
-falls. The band accepts din again from the clk_s edge after the first edge on which its
-rst_s pin is low, which is at most 64 clk_s cycles after rst_n rises. The SRAMs keep their
-contents. A capture stopped by the reset leaves the words it wrote, and an SRAM word being
-written holds either its old or its new value. The APB side keeps running and answers ID.
+stays low and dout zero. Seen from the ports, this starts within 12 clk_s cycles after
+rst_n falls. The band accepts din again from the clk_s edge after the first edge on which
+its rst_s pin is low, which is at most 64 clk_s cycles after rst_n rises. The SRAMs keep
+their contents. A capture stopped by the reset leaves the words it wrote, and an SRAM word
+being written holds either its old or its new value. The APB side keeps running and answers
+ID.
 
 An APB reset (presetn) resets the APB side only, which holds the APB state machine, the
 request, the registered outputs, the irq register and the APB half of the core-reset flag
@@ -770,17 +777,20 @@ are not affected, and din and dout carry on.
    * - irq during a core reset
      - falls within 4 pclk cycles, because IRQ_STATUS is cleared
    * - transfer while presetn is low
-     - not accepted, pready, pslverr and prdata are held low
+     - pready, pslverr and prdata are low from the third pclk edge after presetn falls, and
+       no transfer is accepted from that edge on
    * - access pending when presetn falls
      - abandoned on the APB side. The core may still execute it, and no later access is
        affected
    * - any access that starts within two pclk cycles after presetn rises
      - held with wait states until the APB side leaves reset, at most two, because presetn
        reaches it through a two-flop synchronizer. The access is then answered normally,
-       and a core access also waits until the APB side has seen the acknowledge low. At
+       and a core access also waits until the APB side has seen the acknowledge low. A
+       core access that starts then ends within 20 pclk cycles after presetn rises. At
        any other time ID is answered with no wait state
    * - irq during and after presetn
-     - low during presetn, then follows the core within 4 pclk cycles
+     - low from the third pclk edge after presetn falls, then follows the core within 4 pclk
+       cycles
    * - both resets at once
      - each side recovers as above, and the core-reset flag handshake starts again
 

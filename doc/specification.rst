@@ -2011,7 +2011,7 @@ loader to kern_load and kern_data had at least 180.6 ps to spare in the flat run
      -
    * - cap_* registers to the capture SRAM inputs
      -
-     - 712 ps
+     - 685.6 ps (602 ps at 1,250 MHz)
      - 150 ps
      -
    * - APB inputs to registers
