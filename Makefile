@@ -85,7 +85,7 @@ define stamp
 	    if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: all level flow $(STAGES) picture floorplan-picture doc-picture signoff ci ci-model ci-crossing ci-probes ci-function-band ci-function-top \
+.PHONY: all level flow $(STAGES) picture floorplan-picture doc-picture signoff ci ci-model trainer-model trainer-model-bad ci-crossing ci-probes ci-function-band ci-function-top \
         ci-equivalence ci-early-band ci-early-top ci-floorplan ci-floorplan-top ci-function ci-early ci-flow ci-top-flow \
         check-floorplan check-floorplan-bad check-hops check-hops-bad \
         clean-level FORCE
@@ -448,9 +448,21 @@ CI_JOBS ?= 4
 CI_PARTS := ci-model ci-crossing ci-probes ci-function-band ci-function-top ci-equivalence ci-early-band ci-early-top ci-floorplan \
             ci-floorplan-top
 
-ci-model:
-	python3 model/check_trainer_precision.py
+ci-model: trainer-model trainer-model-bad
 	$(MAKE) UNIT_DIR=$(CI_DIR) band-unit band-unit-bad trainer-unit trainer-unit-bad
+
+# Trainer precision and cancellation on the model
+trainer-model:
+	python3 model/check_trainer_precision.py
+	python3 model/check_trainer_cancellation.py
+
+# Show both trainer checks failing on coefficients scaled off the fit
+trainer-model-bad:
+	@if python3 model/check_trainer_precision.py --captures 1 --scale 1.1; then \
+	    echo "trainer model: the precision check passed coefficients scaled by 1.1"; exit 1; fi
+	@if python3 model/check_trainer_cancellation.py --captures 1 --scale -1; then \
+	    echo "trainer model: the cancellation check passed a kernel of the wrong sign"; exit 1; fi
+	@echo "trainer model: both checks failed the scaled coefficients, as they must"
 
 ci-crossing:
 	$(MAKE) THREADS=4 lockstep lockstep-bad

@@ -207,7 +207,7 @@ and is asynchronous to clk_s. scan_clk replaces both in shift mode.
 Both grades are the same layout, netlist and views, so every clock tree figure below holds at
 either grade. The setup uncertainty is 3% of each period and the hold uncertainty 8 ps at both.
 A band sample takes 11 clk_s cycles from din to dout at either grade, 9.78 ns at 1,125 MHz
-and 8.8 ns at 1,250 MHz, and a 2,048-sample fit takes 10.6 ms and 9.6 ms.
+and 8.8 ns at 1,250 MHz, and a 2,048-sample fit takes 10.7 ms and 9.6 ms.
 
 The block's trees bring every clk_s, clk_h and clk_q sink, at the top and in the partitions,
 to one arrival before derate, which the latest of the top's clocks sets (Ironstone-NDC

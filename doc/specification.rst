@@ -352,7 +352,9 @@ a floating-point block is a single element, and the diagonal weights are 28-bit 
 with exponents. A full-scale element keeps 12 fraction bits below its mantissa, and a small
 one more, so a 2,048-sample fit keeps learning (DR21). The regularization weight
 (FIT_LAMBDA) enters as the initial diagonal weight and has a nonzero floor, because band
-3's neighbor columns and the columns of disabled tones are all zero (DR16). The 3·TAPS
+3's neighbor columns and the columns of disabled tones are all zero (DR16). After the last
+sample, eight release rows of negative weight take the tone columns back to the floor, so λ
+penalizes the basis weights alone and cannot shift the tones into the cube terms. The 3·TAPS
 basis coefficients are quantized to 10 bits with saturation and written as set FIT_CFG.set
 of the band, in its two kernel words. The formats, the floor and the error condition are
 given in Trainer arithmetic.
@@ -1801,7 +1803,7 @@ same flat timing at both grades, so the dividers leave reset in phase and a new 
 takes effect in all four bands on one clk_s edge at either grade, as the testbench checks on
 the RTL and the netlists, which are the same for both.
 
-A 2,048-sample fit at TAPS = 3 takes the same 2,987,118 clk_q cycles at both grades, 10.6 ms
+A 2,048-sample fit at TAPS = 3 takes the same 2,998,782 clk_q cycles at both grades, 10.7 ms
 at 1,125 MHz and 9.6 ms at 1,250 MHz.
 
 Hold and threshold voltages
@@ -2067,8 +2069,9 @@ The reference model in model/ is written in Python from this specification. It c
 the band outputs, the capture words and the trainer's kernel words bit for bit, and a
 double-precision least-squares fit of the same rows. Its precision check fits 2,048
 samples and must agree with the double-precision coefficients within one step of the
-10-bit coefficient (DR21). With three taps it needs a λ of at least 2^-6 (Trainer
-arithmetic, Model and checks).
+10-bit coefficient (DR21). It holds at λ = 1.0 at TAPS = 1 to 3, and its cancellation check
+requires a fitted kernel that leaves less distortion than the input (Trainer arithmetic,
+Model and checks).
 
 The testbench in tb/ is self-checking and is written from this specification, not from the
 RTL. It drives the top and checks every dout sample against its own prediction from this

@@ -46,7 +46,11 @@ included.
 
 Every column value v enters the array as ``v << 13``, which makes a full-scale value 1.0 in
 the element format below. The fit minimizes the sum of squared target errors over all rows
-plus λ times the sum of squared weights. The weight β of basis column 8 + i, in element
+plus λ times the sum of squared basis weights and 2^-10, the floor of λ, times the sum of
+squared tone weights. The tone weights are about as large as the tones themselves. A penalty
+of λ on them would shrink the fitted tones, and the cube columns, which contain the
+fundamentals, would take up the difference, so the replica would remove part of each tone and
+add cube terms. The weight β of basis column 8 + i, in element
 units, gives the kernel coefficient ``coef[i] = round(β·2^14)``. This is 64 times the
 least-squares weight of the 8-bit basis value predicting the target in sample LSBs, which
 is what the band's replica ``(sum + 32) >>> 6`` needs.
@@ -66,7 +70,8 @@ Number formats
    * - diagonal weight d
      - 28-bit unsigned mantissa from 2^27 to 2^28 − 1 and a signed exponent
    * - row weight w (δ of the square-root-free rotation)
-     - 16-bit mantissa from 2^14 to 2^15 − 1 and a signed exponent, or zero
+     - 16-bit signed mantissa and a signed exponent, or zero, positive on a sample row and
+       negative on a release row
    * - rotation weight s
      - 16-bit signed mantissa with 15 magnitude bits and a signed exponent
    * - multiplier operand
@@ -138,7 +143,8 @@ Boundary cell
 
 The boundary cell holds nothing of its own. For row i it takes the rotated pivot x[i], the
 stored diagonal d[i] = (dm, de) and the row weight w = (wm, we), which is (2^14, −14) for
-every new row. Real values are mantissa·2^exponent.
+every new sample row and the release weight below for a release row. Real values are
+mantissa·2^exponent.
 
 .. code-block:: python
 
@@ -150,19 +156,26 @@ every new row. Real values are mantissa·2^exponent.
    tm, tk = normalize(wm * pm)
    te = tk + we + pe
 
-   # new diagonal d' = d + t * pivot, truncated
-   u = tm * pm                                    # never negative
+   # new diagonal d' = d + t * pivot, truncated, smaller on a release row
+   u = tm * pm                                    # negative on a release row
    if u == 0:
        nm, ne = dm, de
    else:
-       um, uk = normalize(u, 29)
+       um, uk = normalize(abs(u), 29)
        ue = uk + te + pe
        if de >= ue:
-           nm, ne = dm + (um >> (de - ue)), de
+           nm = dm - (um >> (de - ue)) if u < 0 else dm + (um >> (de - ue))
+           ne = de
+       elif u < 0:
+           nm = 0
        else:
            nm, ne = um + (dm >> (ue - de)), ue
+       if nm <= 0:                                # sets the error output
+           nm, ne = dm, de
        if nm >= 2**28:
            nm, ne = nm >> 1, ne + 1
+       while nm < 2**27:
+           nm, ne = nm << 1, ne - 1
 
    # rotation weights c = d / d' and s = t / d', one division
    def divide(a, b):                              # a, b near 2**27
@@ -189,10 +202,31 @@ with its exponent lowered by 10. For each row the boundary cell runs rows i = 0 
 order, and the internal cells run columns j = i + 1 to R of row i after it.
 
 
+Release rows
+------------
+
+After the last sample, one release row for each tone column c = 0 to 7 takes λ off the tone
+weights down to the floor. Element c of the row is 0.5 (value 0x4000) when tone ⌊c/2⌋ is
+enabled, and every other element is zero. Its weight is negative, so that 0.25·w removes
+λ − 2^-10 from the penalty on column c.
+
+.. code-block:: python
+
+   a = max(lambda, 1) - 1                         # 15 bits are kept
+   w = (-(a >> 1), -7) if a >= 2**15 else (-a, -8)
+
+A release row is rotated through the factor like a sample row, and lowers the diagonal of
+its tone row and of the rows after it. The diagonal of a tone row is at least λ after the
+samples, so in exact arithmetic it stays at least 2^-10. The error output is set if a new
+diagonal would not be positive. At the floor the weight is zero and the release rows change
+nothing, as does the all-zero row of a disabled tone. The tone rows keep λ while the
+samples are rotated in, which holds the elements of the first rows within range.
+
+
 Back-substitution and quantizer
 -------------------------------
 
-Only the basis weights are solved, from the last row up. The tone rows are not needed,
+Only the basis weights are solved, from the last row up, after the release rows. The tone rows are not needed,
 because the factor is upper triangular and the tones come first.
 
 .. code-block:: python
@@ -208,8 +242,9 @@ because the factor is upper triangular and the tones come first.
 
 Coefficient i is placed at kernel word bits [10i+9:10i], as in the band.
 
-The error output is set when any saturation happened during the fit: an x or r element, a
-back-substitution value or a coefficient. The kernel word is written in every case, with the
+The error output is set when any saturation happened during the fit (an x or r element, a
+back-substitution value or a coefficient) or a release row would have left a diagonal that is
+not positive. The kernel word is written in every case, with the
 saturated values.
 
 
@@ -319,7 +354,7 @@ the first rotated element. A fit therefore takes
 
 - up to P cycles to reach slot 0, then P cycles to clear the factor,
 - P cycles for each of the TAPS − 1 primed samples,
-- (R + 1)·P cycles for each of the L − TAPS + 1 rows,
+- (R + 1)·P cycles for each of the L − TAPS + 1 sample rows and the eight release rows,
 - at most (3·TAPS·(3·TAPS + 1)/2 + 1)·P cycles of back-substitution, one element per turn,
 - the kernel write handshake.
 
@@ -335,7 +370,7 @@ the first rotated element. A fit therefore takes
      - 11
      - 36
      - 432
-     - 3.1 ms
+     - 3.2 ms
    * - 2
      - 14
      - 56
@@ -345,13 +380,14 @@ the first rotated element. A fit therefore takes
      - 17
      - 81
      - 1,458
-     - 10.6 ms
+     - 10.7 ms
 
 These counts hold while each capture read is acknowledged within R·P cycles, since the next
 sample is read while the current one is rotated. A pass waits for a later turn when its
 weights are not ready, which does not happen at TAPS = 1 to 3. A fit of L samples ends within
-(L + 3)·(R + 1)·P clk_q cycles plus the handshake waits, which you can use as a watchdog
-bound (15,960 cycles for L = 16 at TAPS = 2 and 27,702 at TAPS = 3).
+(L + 11)·(R + 1)·P clk_q cycles after the core executes the fit start, the capture reads and
+the kernel write included, which you can use as a watchdog bound (22,680 cycles for L = 16
+at TAPS = 2 and 39,366 at TAPS = 3).
 
 
 Model and checks
@@ -367,12 +403,14 @@ line, and prints the coefficients, the error flag and the kernel word.
 
 Its ``fit`` function returns the same three results for use in a test generator.
 
-``model/check_trainer_precision.py`` fits a synthetic 2,048-sample capture of three tones,
-a known kernel and noise at −60 dBFS, and compares the coefficients with a double-precision
-solution of the same rows and λ. It fails when any coefficient is more than one
-quantization step away. TAPS is taken from the RTL package unless you give ``--taps``.
+``model/check_trainer_precision.py`` fits synthetic 2,048-sample captures, each of three
+tones at −16.5 to −12 dBFS with random phases, the distortion of a random kernel within ±60
+and noise at −60 dBFS. It compares the coefficients with a double-precision solution of the
+same rows and penalties, and fails when a fit ends with an error or any coefficient is more
+than one quantization step away. It fits four captures unless you give ``--captures``, and
+takes TAPS from the RTL package unless you give ``--taps``.
 
-.. list-table:: Largest coefficient error against double precision, 2,048 samples
+.. list-table:: Largest coefficient error against double precision over ten captures (run R57)
    :header-rows: 1
 
    * - λ
@@ -380,27 +418,85 @@ quantization step away. TAPS is taken from the RTL package unless you give ``--t
      - TAPS = 2
      - TAPS = 3
    * - 1.0 (lambda 0x0400)
-     - 0.32
-     - 0.30
-     - 0.51
-   * - 2^-6 (lambda 0x0010)
-     - 0.52
-     - 0.53
      - 0.84
+     - 0.93
+     - 0.62
+   * - 2^-2 (lambda 0x0100)
+     - 1.08
+     - 1.06
+     - 0.87
+   * - 2^-4 (lambda 0x0040)
+     - 1.09
+     - 1.38
+     - 1.29
+   * - 2^-6 (lambda 0x0010)
+     - 1.08
+     - 1.80
+     - 1.77
    * - 2^-10 (the floor)
-     - 0.38
-     - 0.47
+     - 1.08
      - 1.53
+     - 2.35
 
 The errors are in quantization steps and include the rounding of the model's own
-coefficient. At the floor with TAPS = 3 the three taps of each term are nearly collinear, so
-the solution is sensitive to the 16-bit mantissas and the check can fail there. Use a λ of at
-least 2^-6 with three taps.
+coefficient. With a small λ the three taps of each term are nearly collinear, so the
+solution is sensitive to the 16-bit mantissas.
 
-The fitted weights differ from the kernel built into the capture. The basis is computed from
-the noisy sample, so the cube columns pick up part of the noise, and that bias is the same in
-double precision.
+``model/check_trainer_cancellation.py`` builds four bands of three tones at −14 to −11 dBFS
+with random phases, noise uniform within ±57 LSB and the distortion of a random kernel within
+±100, so that the band's own replica of that kernel removes it exactly. It fits one band over
+2,048 samples at λ = 1.0, applies the fitted kernel through the band arithmetic, and fails
+when a fit ends with an error or the corrected output carries more distortion and noise
+against the clean tones than the input does. It runs four captures unless you give
+``--captures``.
+
+.. list-table:: Distortion left by the fitted kernel over ten captures at TAPS = 3 (run R57)
+   :header-rows: 1
+
+   * - λ
+     - least
+     - median
+     - largest
+     - fits that added distortion
+   * - 4.0 (lambda 0x1000)
+     - 4.7%
+     - 9.9%
+     - 40.8%
+     - 0
+   * - 1.0 (lambda 0x0400)
+     - 1.4%
+     - 4.9%
+     - 40.1%
+     - 0
+   * - 2^-2 (lambda 0x0100)
+     - 0.4%
+     - 2.0%
+     - 54.6%
+     - 0
+   * - 2^-4 (lambda 0x0040)
+     - 0.3%
+     - 2.0%
+     - 119.7%
+     - 1
+   * - 2^-6 (lambda 0x0010)
+     - 0.7%
+     - 2.9%
+     - 255.5%
+     - 1
+   * - 2^-10 (the floor)
+     - 0.9%
+     - 4.0%
+     - 403.2%
+     - 2
+
+Use λ = 1.0. It is the only value at which every coefficient stayed within one step of double
+precision at TAPS = 1 to 3 and every fit removed distortion. A smaller λ cancels more in most
+captures, but the basis is computed from the noisy sample, so the cube columns pick up part of
+the noise, and with little penalty some fits put the cube coefficients far from the kernel and
+add distortion. That bias is the same in double precision. A larger λ shrinks the kernel and
+leaves more distortion.
 
 ``make trainer-unit`` runs three short fits through the RTL (three tones, band 3 with
-two tones at the λ floor, and clipped samples that saturate) and compares each kernel word and
-error flag with the model.
+two tones at the λ floor, and clipped samples that saturate) and a 2,048-sample fit at
+λ = 1.0 of a capture built as in the cancellation check. It compares each kernel word and error flag
+with the model, and holds each fit to the watchdog bound of the schedule.

@@ -18,9 +18,11 @@ LENGTH = 2048
 NOISE_DBFS = -60.0
 FULL_SCALE = 32768
 
-# Tones as (increment, amplitude, phase); four periods of 2**32 split unevenly
-OWN_TONES = [(0x0A3D70A4, 0.22, 0.3), (0x1EB851EC, 0.18, 1.9), (0x33333333, 0.15, -0.7)]
-NEIGHBOR_TONES = [(0x147AE148, 0.25, 0.8), (0x2E147AE1, 0.2, -2.1)]
+# Tone increments, amplitudes and the kernel range of the captures
+OWN_INCREMENTS = [0x0A3D70A4, 0x1EB851EC, 0x33333333]
+NEIGHBOR_INCREMENTS = [0x147AE148, 0x2E147AE1]
+AMPLITUDE = (0.15, 0.25)
+COEFFICIENT_LIMIT = 60
 
 
 def multitone(tones, n):
@@ -30,12 +32,17 @@ def multitone(tones, n):
     return total * FULL_SCALE
 
 
-def synthesize(coefficients, taps, seed):
+def random_tones(rng, increments):
+    return [(increment, rng.uniform(*AMPLITUDE), rng.uniform(-math.pi, math.pi)) for increment in increments]
+
+
+def synthesize(coefficients, taps, rng):
     """Own capture with the kernel's distortion built in, and a neighbor capture"""
-    rng = random.Random(seed)
     noise_rms = FULL_SCALE * 10 ** (NOISE_DBFS / 20)
-    clean = [multitone(OWN_TONES, n) + rng.gauss(0.0, noise_rms) for n in range(LENGTH)]
-    neighbor = [saturate16(round(multitone(NEIGHBOR_TONES, n))) for n in range(LENGTH)]
+    own_tones = random_tones(rng, OWN_INCREMENTS)
+    neighbor_tones = random_tones(rng, NEIGHBOR_INCREMENTS)
+    clean = [multitone(own_tones, n) + rng.gauss(0.0, noise_rms) for n in range(LENGTH)]
+    neighbor = [saturate16(round(multitone(neighbor_tones, n))) for n in range(LENGTH)]
 
     # Iterate until the distortion of the captured samples reproduces them
     own = [saturate16(round(value)) for value in clean]
@@ -70,8 +77,7 @@ def reference_fit(own, neighbor, lam, tone_enable, increments, taps):
         phases = [(phase + increment) & trainer.PHASE_MASK for phase, increment in zip(phases, increments)]
     matrix = numpy.array(rows)
     target = numpy.array(targets)
-    weight = max(lam, trainer.LAMBDA_FLOOR) / 2 ** trainer.LAMBDA_FRACTION
-    normal = matrix.T @ matrix + weight * numpy.eye(matrix.shape[1])
+    normal = matrix.T @ matrix + numpy.diag(trainer.penalties(lam, tone_enable, taps))
     solution = numpy.linalg.solve(normal, matrix.T @ target)
     return solution[trainer.TONE_COLUMNS:] * 2 ** 14
 
@@ -80,34 +86,38 @@ def main():
     parser = argparse.ArgumentParser(description="Trainer precision check")
     parser.add_argument("--taps", type=int, default=trainer.package_taps())
     parser.add_argument("--lambda", dest="lam", type=lambda text: int(text, 0), default=1 << trainer.LAMBDA_FRACTION)
+    parser.add_argument("--captures", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--scale", type=float, default=1.0,
                         help="factor on the fitted coefficients (a bad input for the check)")
     args = parser.parse_args()
 
     taps = args.taps
-    known = [37, -12, -45, 9, 60, -21, 24, -6, 15][:3 * taps]
-    increments = [tone[0] for tone in OWN_TONES] + [0]
+    increments = OWN_INCREMENTS + [0]
     tone_enable = 0x7
-
-    print(f"precision: synthesizing {LENGTH} samples, noise {NOISE_DBFS:.0f} dBFS, TAPS {taps}")
-    own, neighbor = synthesize(known, taps, args.seed)
-
-    print("precision: fitting the bit-exact model")
-    coefficients, word, error = trainer.fit(own, neighbor, LENGTH, args.lam, tone_enable, increments, taps)
-    coefficients = [round(value * args.scale) for value in coefficients]
-
-    print("precision: solving in double precision")
-    reference = reference_fit(own, neighbor, args.lam, tone_enable, increments, taps)
-
-    print(f"{'coef':>4} {'known':>6} {'double':>10} {'model':>6} {'error':>7}")
+    rng = random.Random(args.seed)
     worst = 0.0
-    for index, (model_value, exact) in enumerate(zip(coefficients, reference)):
-        difference = model_value - exact
-        worst = max(worst, abs(difference))
-        print(f"{index:>4} {known[index]:>6} {exact:>10.3f} {model_value:>6} {difference:>7.3f}")
-    print(f"precision: kernel word {word:x}, saturation flag {int(error)}")
-    print(f"precision: largest error {worst:.3f} quantization steps")
+    for capture in range(args.captures):
+        known = [rng.randint(-COEFFICIENT_LIMIT, COEFFICIENT_LIMIT) for _ in range(3 * taps)]
+        print(f"precision: capture {capture}, {LENGTH} samples, noise {NOISE_DBFS:.0f} dBFS, TAPS {taps}, "
+              f"lambda {args.lam:#x}")
+        own, neighbor = synthesize(known, taps, rng)
+        coefficients, word, error = trainer.fit(own, neighbor, LENGTH, args.lam, tone_enable, increments, taps)
+        coefficients = [round(value * args.scale) for value in coefficients]
+        reference = reference_fit(own, neighbor, args.lam, tone_enable, increments, taps)
+
+        print(f"{'coef':>4} {'known':>6} {'double':>10} {'model':>6} {'error':>7}")
+        largest = 0.0
+        for index, (model_value, exact) in enumerate(zip(coefficients, reference)):
+            difference = model_value - exact
+            largest = max(largest, abs(difference))
+            print(f"{index:>4} {known[index]:>6} {exact:>10.3f} {model_value:>6} {difference:>7.3f}")
+        print(f"precision: capture {capture}, kernel word {word:x}, saturation flag {int(error)}, "
+              f"largest error {largest:.3f} quantization steps")
+        if error:
+            largest = math.inf
+        worst = max(worst, largest)
+    print(f"precision: largest error over {args.captures} captures {worst:.3f} quantization steps")
     if worst > 1.0:
         print("precision: FAIL")
         sys.exit(1)

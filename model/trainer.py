@@ -29,6 +29,8 @@ WEIGHT_FLUSH = -62
 
 LAMBDA_FRACTION = 10
 LAMBDA_FLOOR = 1
+RELEASE_VALUE = 1 << 14
+RELEASE_SHIFT = LAMBDA_FRACTION - 2
 LENGTH_MIN = 16
 LENGTH_MAX = 2048
 COEF_SHIFT = ELEMENT_FRACTION - 14
@@ -123,22 +125,34 @@ def update_step(factor, weight_mantissa, weight_exponent, element, flags):
 
 
 def diagonal_add(diagonal, increment, increment_exponent):
-    """Floating sum of the stored diagonal and a nonnegative increment, truncated"""
+    """Floating sum of the stored diagonal and a signed increment, truncated
+
+    Returns the new diagonal and False when the sum is not positive, in which case the
+    diagonal keeps its value.
+    """
     mantissa, exponent = diagonal
     if increment == 0:
-        return mantissa, exponent
-    increment_mantissa, shift = normalize(increment, DIAGONAL_W + 1)
+        return (mantissa, exponent), True
+    increment_mantissa, shift = normalize(abs(increment), DIAGONAL_W + 1)
     increment_exponent += shift
     if exponent >= increment_exponent:
-        total = mantissa + (increment_mantissa >> (exponent - increment_exponent))
+        aligned = increment_mantissa >> (exponent - increment_exponent)
+        total = mantissa - aligned if increment < 0 else mantissa + aligned
         total_exponent = exponent
+    elif increment < 0:
+        return (mantissa, exponent), False
     else:
         total = increment_mantissa + (mantissa >> (increment_exponent - exponent))
         total_exponent = increment_exponent
+    if total <= 0:
+        return (mantissa, exponent), False
     if total >> DIAGONAL_W:
         total >>= 1
         total_exponent += 1
-    return total, total_exponent
+    while not total >> (DIAGONAL_W - 1):
+        total <<= 1
+        total_exponent -= 1
+    return (total, total_exponent), True
 
 
 def divide(numerator, denominator):
@@ -171,7 +185,7 @@ def boundary_step(pivot, diagonal, weight):
 
     # New diagonal d' = d + t * pivot
     increment = scaled_mantissa * pivot_mantissa
-    new_diagonal = diagonal_add(diagonal, increment, scaled_exponent + pivot_exponent)
+    new_diagonal, positive = diagonal_add(diagonal, increment, scaled_exponent + pivot_exponent)
 
     # Rotation weights c = d / d' and s = t / d'
     cosine_quotient, cosine_extra = divide(diagonal[0], new_diagonal[0])
@@ -191,7 +205,7 @@ def boundary_step(pivot, diagonal, weight):
         new_weight = (new_weight_mantissa, new_weight_exponent)
 
     return ((pivot_mantissa, pivot_exponent), (sine_mantissa, sine_exponent),
-            new_diagonal, new_weight)
+            new_diagonal, new_weight, positive)
 
 
 def initial_diagonal(lam):
@@ -214,12 +228,14 @@ class Factor:
         self.elements = [[0] * (self.rows + 1) for _ in range(self.rows)]
         self.flags = Flags()
 
-    def rotate(self, row):
-        """Rotate one incoming row (rows + 1 values in Q3.28) into the factor"""
+    def rotate(self, row, weight=(1 << (MANTISSA_W - 2), -(MANTISSA_W - 2))):
+        """Rotate one incoming row (rows + 1 values in Q3.28) of the given weight into the factor"""
         x = list(row)
-        weight = (1 << (MANTISSA_W - 2), -(MANTISSA_W - 2))
         for i in range(self.rows):
-            pivot, rotation, self.diagonal[i], weight = boundary_step(x[i], self.diagonal[i], weight)
+            pivot, rotation, self.diagonal[i], weight, positive = boundary_step(x[i], self.diagonal[i],
+                                                                                weight)
+            if not positive:
+                self.flags.saturated = True
             for j in range(i + 1, self.rows + 1):
                 x[j] = rotate_step(x[j], pivot[0], pivot[1], self.elements[i][j], self.flags)
                 self.elements[i][j] = update_step(self.elements[i][j], rotation[0], rotation[1],
@@ -272,6 +288,33 @@ def regressor_row(phases, tone_enable, history, own, taps):
     return [value << INPUT_SHIFT for value in values]
 
 
+def release_weight(lam):
+    """Negative weight that takes lambda down to the floor on a release row of 0.5
+
+    The amount lambda - 1 keeps 15 bits, so the floor itself releases nothing.
+    """
+    amount = max(lam, LAMBDA_FLOOR) - LAMBDA_FLOOR
+    if amount >> (MANTISSA_W - 1):
+        return -(amount >> 1), 1 - RELEASE_SHIFT
+    return -amount, -RELEASE_SHIFT
+
+
+def release_row(column, tone_enable, taps):
+    """Row of 0.5 in one enabled tone column"""
+    values = [0] * column_count(taps)
+    if (tone_enable >> (column // 2)) & 1:
+        values[column] = RELEASE_VALUE
+    return [value << INPUT_SHIFT for value in values]
+
+
+def penalties(lam, tone_enable, taps):
+    """Weight on each squared solution value: the floor on enabled tones, lambda elsewhere"""
+    basis = max(lam, LAMBDA_FLOOR) / (1 << LAMBDA_FRACTION)
+    release = -release_weight(lam)[0] * 2.0 ** release_weight(lam)[1] * 0.25
+    tones = [basis - release if (tone_enable >> (column // 2)) & 1 else basis for column in range(TONE_COLUMNS)]
+    return tones + [basis] * (3 * taps)
+
+
 def fit(own, neighbor, length, lam, tone_enable, tone_increments, taps):
     """Fit one band.  Returns (coefficients, kernel word, error flag)."""
     length = saturate(length, LENGTH_MIN, LENGTH_MAX)
@@ -284,6 +327,9 @@ def fit(own, neighbor, length, lam, tone_enable, tone_increments, taps):
             factor.rotate(regressor_row(phases, tone_enable, history, own[n], taps))
         phases = [(phase + increment) & PHASE_MASK
                   for phase, increment in zip(phases, tone_increments)]
+    weight = release_weight(lam)
+    for column in range(TONE_COLUMNS):
+        factor.rotate(release_row(column, tone_enable, taps), weight)
     coefficients = quantize(factor.solve(), factor.flags)
     return coefficients, kernel_word(coefficients), factor.flags.saturated
 

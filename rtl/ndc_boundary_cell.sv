@@ -7,6 +7,9 @@ module ndc_boundary_cell
     input  logic                          rst_s,
     input  logic                          init,
     input  logic                          start,
+    input  logic                          release_row,
+    input  mantissa_t                     release_mantissa,
+    input  exponent_t                     release_exponent,
     input  element_t                      pivot_value,
     input  logic                          direct,
     input  element_t                      direct_value,
@@ -16,6 +19,7 @@ module ndc_boundary_cell
     output logic                          diagonal_write,
     output logic [STORED_DIAGONAL_W-1:0]  diagonal_value,
     output logic                          ready,
+    output logic                          not_positive,
     output mantissa_t                     pivot_mantissa,
     output logic [SIGNS_W-1:0]             pivot_signs,
     output mantissa_t                     weight_mantissa,
@@ -70,15 +74,20 @@ module ndc_boundary_cell
     logic signed [31:0]     product;
     logic [SIGNS_W-1:0]      product_signs;
     mantissa_t              product_mantissa;
+    logic                   increment_negative;
+    logic [31:0]            increment_magnitude;
     logic [SIGNS_W-1:0]      increment_signs;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [31:0]            increment_shifted;
     /* verilator lint_on UNUSEDSIGNAL */
+    logic [DIAGONAL_W-1:0]  increment_aligned;
     logic [DIAGONAL_W-1:0]  increment_mantissa;
     exponent_t              increment_exponent;
     exponent_t              exponent_gap;
-    logic [DIAGONAL_W:0]    sum;
+    logic signed [DIAGONAL_W+1:0] sum;
     exponent_t              sum_exponent;
+    logic                   sum_failed;
+    logic [4:0]             sum_zeros;
     logic [DIAGONAL_W:0]    sine_numerator;
     exponent_t              cosine_exponent;
     exponent_t              next_weight_exponent;
@@ -109,30 +118,53 @@ module ndc_boundary_cell
     assign product_mantissa = top_mantissa(product, product_signs);
 
     // Align increment with diagonal
-    assign increment_signs = sign_count(increment);
-    assign increment_shifted = increment << increment_signs;
+    // A release row has a negative weight, so its increment is negative and is subtracted as a magnitude.
+    assign increment_negative = increment[31];
+    assign increment_magnitude = increment_negative ? -increment : increment;
+    assign increment_signs = sign_count(increment_magnitude);
+    assign increment_shifted = increment_magnitude << increment_signs;
     assign increment_mantissa = increment_shifted[30:3];
     assign increment_exponent = exponent_t'(3) - exponent_t'(increment_signs) + scaled_exponent + pivot_exponent;
     assign exponent_gap = diagonal_exponent - increment_exponent;
 
+    assign increment_aligned = (exponent_gap >= exponent_t'(DIAGONAL_W)) ? '0 : increment_mantissa >> exponent_gap;
+
     always_comb begin
+        sum_failed = 1'b0;
+        sum_exponent = diagonal_exponent;
         if (increment == '0) begin
-            sum = {1'b0, diagonal_mantissa};
-            sum_exponent = diagonal_exponent;
+            sum = {2'b00, diagonal_mantissa};
         end else if (!exponent_gap[EXPONENT_W-1]) begin
-            if (exponent_gap >= exponent_t'(DIAGONAL_W)) begin
-                sum = {1'b0, diagonal_mantissa};
+            if (increment_negative) begin
+                sum = {2'b00, diagonal_mantissa} - {2'b00, increment_aligned};
             end else begin
-                sum = {1'b0, diagonal_mantissa} + {1'b0, increment_mantissa >> exponent_gap};
+                sum = {2'b00, diagonal_mantissa} + {2'b00, increment_aligned};
             end
-            sum_exponent = diagonal_exponent;
+        end else if (increment_negative) begin
+            sum = {2'b00, diagonal_mantissa};
+            sum_failed = 1'b1;
         end else begin
             if (-exponent_gap >= exponent_t'(DIAGONAL_W)) begin
-                sum = {1'b0, increment_mantissa};
+                sum = {2'b00, increment_mantissa};
             end else begin
-                sum = {1'b0, increment_mantissa} + {1'b0, diagonal_mantissa >> (-exponent_gap)};
+                sum = {2'b00, increment_mantissa} + {2'b00, diagonal_mantissa >> (-exponent_gap)};
             end
             sum_exponent = increment_exponent;
+        end
+        if (sum <= 0) begin
+            sum = {2'b00, diagonal_mantissa};
+            sum_exponent = diagonal_exponent;
+            sum_failed = 1'b1;
+        end
+    end
+
+    // Count the zeros above a sum that a release row left short
+    always_comb begin
+        sum_zeros = '0;
+        for (int b = 0; b < DIAGONAL_W; b++) begin
+            if (sum[b]) begin
+                sum_zeros = 5'(DIAGONAL_W - 1 - b);
+            end
         end
     end
 
@@ -146,6 +178,7 @@ module ndc_boundary_cell
             state <= CELL_IDLE;
             pending <= 1'b0;
             ready <= 1'b0;
+            not_positive <= 1'b0;
             row <= '0;
         end else begin
             if (start) begin
@@ -153,6 +186,9 @@ module ndc_boundary_cell
             end
             if (consume) begin
                 ready <= 1'b0;
+            end
+            if (state != CELL_ADD) begin
+                not_positive <= 1'b0;
             end
             case (state)
                 CELL_IDLE: begin
@@ -162,8 +198,8 @@ module ndc_boundary_cell
                         signs_work <= held_signs;
                         pivot_exponent <= -exponent_t'(12) - exponent_t'(held_signs);
                         if (row == '0) begin
-                            row_weight <= mantissa_t'(16'sd16384);
-                            row_weight_exponent <= -exponent_t'(14);
+                            row_weight <= release_row ? release_mantissa : mantissa_t'(16'sd16384);
+                            row_weight_exponent <= release_row ? release_exponent : -exponent_t'(14);
                         end
                         state <= CELL_WEIGHTED;
                     end
@@ -182,9 +218,10 @@ module ndc_boundary_cell
                         new_mantissa <= sum[DIAGONAL_W:1];
                         new_exponent <= sum_exponent + exponent_t'(1);
                     end else begin
-                        new_mantissa <= sum[DIAGONAL_W-1:0];
-                        new_exponent <= sum_exponent;
+                        new_mantissa <= sum[DIAGONAL_W-1:0] << sum_zeros;
+                        new_exponent <= sum_exponent - exponent_t'(sum_zeros);
                     end
+                    not_positive <= sum_failed;
                     state <= CELL_PREPARE;
                 end
                 CELL_PREPARE: begin

@@ -36,6 +36,13 @@ module ndc_trainer
     logic [15:0]                        lambda_floor;
     logic [4:0]                         lambda_zeros;
     logic [STORED_DIAGONAL_W-1:0]       lambda_diagonal;
+    logic [15:0]                        release_amount;
+    mantissa_t                          release_mantissa;
+    exponent_t                          release_exponent;
+    logic                               release_load;
+    logic [2:0]                         release_column;
+    logic                               release_row;
+    logic                               not_positive;
     logic [SLOT_W-1:0]                  slot;
     logic                               regressor_init;
     logic                               regressor_load;
@@ -107,6 +114,13 @@ module ndc_trainer
     assign lambda_diagonal = {DIAGONAL_EXPONENT_W'(-8'sd22 - $signed({3'b000, lambda_zeros})),
                               16'(lambda_floor << lambda_zeros), 12'd0};
 
+    // Release weight of the tone columns
+    // A release row of 0.5 at this weight takes lambda down to the floor, so the tone weights
+    // carry no more than the floor. The amount keeps 15 bits, and the floor releases nothing.
+    assign release_amount = lambda_floor - 16'd1;
+    assign release_mantissa = release_amount[15] ? -mantissa_t'({1'b0, release_amount[15:1]}) : -mantissa_t'(release_amount);
+    assign release_exponent = release_amount[15] ? -exponent_t'(7) : -exponent_t'(8);
+
     // Gate the trainer's clock between fits
     // The gate opens for a start, through the fit, for the edge that clears done, and in
     // reset, so rst_s acts as before. The slot count and the factor ring stop together, so
@@ -131,6 +145,9 @@ module ndc_trainer
         .slot                 (slot),
         .regressor_init       (regressor_init),
         .regressor_load       (regressor_load),
+        .release_load         (release_load),
+        .release_column       (release_column),
+        .release_row          (release_row),
         .sample_ready         (sample_ready),
         .pivot_valid          (pivot_valid),
         .pair_valid           (pair_valid),
@@ -148,6 +165,7 @@ module ndc_trainer
         .solve_start          (solve_start),
         .solve_done           (solve_done),
         .cell_saturated       (|cell_saturated),
+        .not_positive         (not_positive),
         .coefficient_saturated(coefficient_saturated),
         .kern_wr_req          (kern_wr_req),
         .kern_wr_ack          (kern_wr_ack)
@@ -161,6 +179,8 @@ module ndc_trainer
         .tone_en      (tone_en),
         .tone_inc     (tone_inc),
         .load         (regressor_load),
+        .release_load (release_load),
+        .release_column(release_column),
         .sample_ready (sample_ready),
         .pivot_valid  (pivot_valid),
         .pivot_value  (pivot_value),
@@ -178,6 +198,9 @@ module ndc_trainer
         .rst_s          (rst_s),
         .init           (boundary_init),
         .start          (boundary_start),
+        .release_row    (release_row),
+        .release_mantissa(release_mantissa),
+        .release_exponent(release_exponent),
         .pivot_value    (boundary_from_cells ? rotated_pair[ELEMENT_W-1:0] : pivot_value),
         .direct         (direct),
         .direct_value   (direct_value),
@@ -187,6 +210,7 @@ module ndc_trainer
         .diagonal_write (boundary_diagonal_write),
         .diagonal_value (boundary_diagonal),
         .ready          (boundary_ready),
+        .not_positive   (not_positive),
         .pivot_mantissa (pivot_mantissa),
         .pivot_signs     (pivot_signs),
         .weight_mantissa(weight_mantissa),

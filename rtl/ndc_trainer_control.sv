@@ -14,6 +14,9 @@ module ndc_trainer_control
     output logic [SLOT_W-1:0]  slot,
     output logic               regressor_init,
     output logic               regressor_load,
+    output logic               release_load,
+    output logic [2:0]         release_column,
+    output logic               release_row,
     input  logic               sample_ready,
     input  logic               pivot_valid,
     input  logic               pair_valid,
@@ -31,6 +34,7 @@ module ndc_trainer_control
     output logic               solve_start,
     input  logic               solve_done,
     input  logic               cell_saturated,
+    input  logic               not_positive,
     input  logic               coefficient_saturated,
     output logic               kern_wr_req,
     input  logic               kern_wr_ack
@@ -52,6 +56,8 @@ module ndc_trainer_control
 
     fit_state_t          state;
     logic [11:0]         loaded;
+    logic [3:0]          released;
+    logic                rows_done;
     logic                priming;
     logic [ROW_W-1:0]    row;
     logic                passing;
@@ -121,8 +127,12 @@ module ndc_trainer_control
     assign clear = (state == FIT_CLEAR);
     assign boundary_init = (state == FIT_CLEAR) && revolution_end;
     assign regressor_init = (state == FIT_ALIGN) && revolution_end;
-    assign regressor_load = (state == FIT_LOAD_WAIT) && (slot == '0) && sample_ready;
-    assign solve_start = (state == FIT_PASS) && pass_active && pass_step == last_step && last_row && loaded == length;
+    // Follow the samples with one release row per tone column
+    assign release_load = (loaded == length);
+    assign release_column = released[2:0];
+    assign rows_done = (loaded == length) && (released == 4'(TONE_COLUMNS));
+    assign regressor_load = (state == FIT_LOAD_WAIT) && (slot == '0) && (sample_ready || release_load);
+    assign solve_start = (state == FIT_PASS) && pass_active && pass_step == last_step && last_row && rows_done;
     assign busy = (state != FIT_IDLE);
 
     // Fit sequence
@@ -135,7 +145,7 @@ module ndc_trainer_control
             passing <= 1'b0;
         end else begin
             done <= 1'b0;
-            if (busy && cell_saturated) begin
+            if (busy && (cell_saturated || not_positive)) begin
                 error <= 1'b1;
             end
             case (state)
@@ -143,6 +153,7 @@ module ndc_trainer_control
                     if (start) begin
                         error <= 1'b0;
                         loaded <= '0;
+                        released <= '0;
                         state <= FIT_ALIGN;
                     end
                 end
@@ -158,8 +169,14 @@ module ndc_trainer_control
                 end
                 FIT_LOAD_WAIT: begin
                     if (regressor_load) begin
-                        priming <= (loaded < 12'(TAPS - 1));
-                        loaded <= loaded + 1'b1;
+                        if (release_load) begin
+                            priming <= 1'b0;
+                            released <= released + 1'b1;
+                        end else begin
+                            priming <= (loaded < 12'(TAPS - 1));
+                            loaded <= loaded + 1'b1;
+                        end
+                        release_row <= release_load;
                         state <= FIT_LOADING;
                     end
                 end
@@ -180,7 +197,7 @@ module ndc_trainer_control
                         passing <= 1'b0;
                         if (!last_row) begin
                             row <= row + 1'b1;
-                        end else if (loaded == length) begin
+                        end else if (rows_done) begin
                             state <= FIT_SOLVE;
                         end else begin
                             state <= FIT_LOAD_WAIT;

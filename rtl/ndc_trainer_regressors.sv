@@ -11,6 +11,8 @@ module ndc_trainer_regressors
     input  logic [3:0]              tone_en,
     input  logic [127:0]            tone_inc,
     input  logic                    load,
+    input  logic                    release_load,
+    input  logic [2:0]              release_column,
     output logic                    sample_ready,
     output logic                    pivot_valid,
     output element_t                pivot_value,
@@ -63,6 +65,9 @@ module ndc_trainer_regressors
     logic [15:0]            column_value;
     element_t               column_element;
     element_t               held;
+    logic                   releasing;
+    logic [2:0]             released_column;
+    logic                   release_enabled;
 
     // Round a sample to 8 bits
     /* verilator lint_off UNUSEDSIGNAL */
@@ -160,7 +165,7 @@ module ndc_trainer_regressors
                     history[term][tap] <= '0;
                 end
             end
-        end else if (load) begin
+        end else if (load && !release_load) begin
             history[0][0] <= square_next;
             history[1][0] <= cube_next;
             history[2][0] <= product_next;
@@ -178,7 +183,7 @@ module ndc_trainer_regressors
         .clk_q      (clk_q),
         .rst_s      (rst_s),
         .clear      (init),
-        .start      (load),
+        .start      (load && !release_load),
         .tone_en    (tone_en),
         .tone_inc   (tone_inc),
         .value      (tone_value),
@@ -189,10 +194,13 @@ module ndc_trainer_regressors
     always_ff @(posedge clk_q) begin
         if (rst_s || init) begin
             streaming <= 1'b0;
+            releasing <= 1'b0;
             column <= '0;
         end else begin
             if (load) begin
                 streaming <= 1'b1;
+                releasing <= release_load;
+                released_column <= release_column;
                 column <= '0;
             end else if (column_valid) begin
                 column <= column + 1'b1;
@@ -206,10 +214,17 @@ module ndc_trainer_regressors
     // Pick the value of the current column
     assign basis_column = column - COLUMN_W'(TONE_COLUMNS);
 
+    assign release_enabled = tone_en[released_column[2:1]];
+
     always_comb begin
         column_valid = 1'b0;
         column_value = '0;
-        if (column < COLUMN_W'(TONE_COLUMNS)) begin
+        if (releasing) begin
+            column_valid = streaming;
+            if (release_enabled && column == COLUMN_W'(released_column)) begin
+                column_value = 16'h4000;
+            end
+        end else if (column < COLUMN_W'(TONE_COLUMNS)) begin
             column_valid = tone_valid;
             column_value = tone_value;
         end else if (streaming && !tone_busy) begin

@@ -89,8 +89,7 @@ def float_fit(own, neighbor, length, lam, tone_enable, increments):
         phases = [(phase + increment) & trainer.PHASE_MASK for phase, increment in zip(phases, increments)]
     matrix = numpy.array(rows)
     target = numpy.array(targets)
-    weight = max(lam, trainer.LAMBDA_FLOOR) / (1 << trainer.LAMBDA_FRACTION)
-    normal = matrix.T @ matrix + weight * numpy.eye(matrix.shape[1])
+    normal = matrix.T @ matrix + numpy.diag(trainer.penalties(lam, tone_enable, TAPS))
     solution = numpy.linalg.solve(normal, matrix.T @ target)
     scale = 1 << (trainer.ELEMENT_FRACTION - trainer.COEF_SHIFT)
     basis = solution[trainer.TONE_COLUMNS:]

@@ -5,7 +5,7 @@ module tb_trainer_unit;
     import ndc_pkg::*;
     import ndc_trainer_pkg::*;
 
-    localparam int FITS = 3;
+    localparam int FITS = 4;
     localparam int CAPTURE = 2048;
     localparam int FIELDS = 9;
     localparam int CYCLES_PER_SAMPLE = (ROWS + 1) * SLOTS;
@@ -123,7 +123,8 @@ module tb_trainer_unit;
         set = 7'(17 * index + 5);
         band = 2'(index);
         samples_in_fit = int'(length);
-        limit = longint'(samples_in_fit + 3) * CYCLES_PER_SAMPLE + 2000;
+        // Bound the fit by the schedule, capture reads and kernel write included
+        limit = longint'(samples_in_fit + 3 + TONE_COLUMNS) * CYCLES_PER_SAMPLE;
         reads = 0;
         writes = 0;
 
