@@ -496,7 +496,8 @@ the noise, and with little penalty some fits put the cube coefficients far from 
 add distortion. That bias is the same in double precision. A larger λ shrinks the kernel and
 leaves more distortion.
 
-``make trainer-unit`` runs three short fits through the RTL (three tones, band 3 with
-two tones at the λ floor, and clipped samples that saturate) and a 2,048-sample fit at
-λ = 1.0 of a capture built as in the cancellation check. It compares each kernel word and error flag
+``make trainer-unit`` runs four short fits through the RTL (three tones, band 3 with two
+tones at the λ floor, clipped samples that saturate, and three tones at lambda 2, the
+smallest release weight) and a 2,048-sample fit at λ = 1.0 of a capture built as in the
+cancellation check. It compares each kernel word and error flag
 with the model, and holds each fit to the watchdog bound of the schedule.

@@ -559,6 +559,18 @@ clocks and placement parasitics apply up to placement. Area is the standard-cell
      - 0
      - not run
      - 2,312 band, 6,128 top
+   * - R57
+     - b8ad746
+     - top RTL
+     - trainer release rows on the model, the unit bench and the testbench: corrected output
+       at λ = 1.0 from 146 to 999% down to 28 to 63% of the input's distortion and noise,
+       train_known within one step at 96 offsets, mutants 29 of 30 and 19 of 20
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 Records:
 
@@ -638,6 +650,8 @@ Records:
 - R55, the release 2.1 sign-off run, with its tries and the before-and-after table against
   release 2.0 at both grades: ``r55_release_2_1_signoff.rst``, with its tables in ``r55/``
 - R56, the hand-off views of run R55's layouts: recorded in ``r55_release_2_1_signoff.rst``
+- R57, the trainer's release rows on the model, the unit bench and the testbench:
+  ``r57_trainer_release_rows.rst``
 
 Correction: the message of commit c51b636 names the routed top whose hold gap set the shift
 hold margin as run R13. That top is run R15's (``r15_top_outline_grid.rst``), and R13 is the
