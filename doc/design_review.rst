@@ -14,8 +14,10 @@ the requirements and the clocking plan alone, DR32 to DR41 from a review of the 
 chain plan of release 1.2 (Ironstone-NDC specification, Scan), DR42 to DR54 from a review
 of the clock tree plan of release 1.3 (Ironstone-NDC specification, Clock trees), and DR55 to
 DR62 from a review of the speed grade plan of release 2.0 (Ironstone-NDC specification, Speed
-grades), and DR63 to DR68 from a review of the long hop plan of release 2.1 (Ironstone-NDC
-specification, Floorplan, Long hops), each from the requirements and the plan alone.
+grades), DR63 to DR68 from a review of the long hop plan of release 2.1 (Ironstone-NDC
+specification, Floorplan, Long hops), and DR69 to DR74 from a review of the trainer's release
+rows of release 2.2 (Trainer arithmetic, Release rows), each from the requirements and the
+plan alone. The last review also ran the bit-exact model.
 
 A finding is serious when the design as planned would compute a wrong result or miss a
 limit, moderate when it would compute the right result but leave a fault that no check or
@@ -592,3 +594,48 @@ records by their run name.
      - No change. This is DR7: TAPS = 3 was chosen, so a set takes two kernel words and only
        64 sets exist, as the specification states and the README lists as open.
      - train_known, train_band3, errors (DR7)
+   * - DR69
+     - TAPS = 2, lambda 0x400, a tone at half the sample rate beside one tone at 0.9 of full
+       scale. The tone's sine column is about one LSB, so its release takes row 3's diagonal
+       from about λ to 2^-10, its elements grow about 1,024 times and saturate, and the fit
+       sets its error although its kernel is within 0.61 step of double precision.
+     - moderate
+     - A release row leaves the elements of its own row, which nothing reads again (rotation
+       weight zero there). The case then ends without an error.
+     - make trainer-unit, the review's case rerun on the model, run R57
+   * - DR70
+     - TAPS = 2, lambda 0x8000 to 0xFFFF, tone 3 at tone 0's increment. The truncated updates
+       leave the repeated column's diagonal about λ·2^-12 off, the release takes it to zero
+       or below, and the fit sets its error on a kernel within 0.59 step.
+     - minor
+     - A release row stops where it would take its own row's diagonal below 2^-10, so that
+       column keeps λ, and sets the error only when it would do so at a later row.
+     - make trainer-unit (the repeated tone at 0xFFFF), run R57
+   * - DR71
+     - As DR70 at TAPS = 3 with a neighbor, lambda 0x6000. Row 7's diagonal ends at 0.07 of
+       the floor, its elements saturate, and one coefficient is 1.31 steps off.
+     - minor
+     - The stop of DR70 at 2^-10 covers it. The fit ends without an error, within 0.58 step.
+     - the review's case rerun on the model, run R57
+   * - DR72
+     - An even lambda above 0x8000 leaves the tone weights at 2^-9, because the release
+       keeps 15 bits of lambda − 1, while the document gave 2^-10.
+     - minor
+     - Trainer arithmetic gives 2^-9 for those values. Rounding up would take the tones
+       below the floor.
+     - Trainer arithmetic, Release rows
+   * - DR73
+     - λ = 4.0 also kept every coefficient within one step (0.96, 0.94 and 0.64 steps at
+       TAPS = 1 to 3) and removed distortion in every fit, so λ = 1.0 was not the only such
+       value, as the advice said.
+     - minor
+     - The precision table gives λ = 4.0, and the advice names 1.0 as the smallest such
+       value, with 4.0 leaving about twice the distortion.
+     - make trainer-model, run R57
+   * - DR74
+     - No unit fit used a lambda above 0x8000, so the release weight's second exponent and
+       its truncation were never compared with the model.
+     - minor
+     - make trainer-unit fits at 0xFFFE with loud tones, whose kernel changes with that
+       exponent.
+     - make trainer-unit

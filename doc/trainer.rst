@@ -47,7 +47,7 @@ included.
 Every column value v enters the array as ``v << 13``, which makes a full-scale value 1.0 in
 the element format below. The fit minimizes the sum of squared target errors over all rows
 plus λ times the sum of squared basis weights and 2^-10, the floor of λ, times the sum of
-squared tone weights. The tone weights are about as large as the tones themselves. A penalty
+squared tone weights (with the exceptions in Release rows). The tone weights are about as large as the tones themselves. A penalty
 of λ on them would shrink the fitted tones, and the cube columns, which contain the
 fundamentals, would take up the difference, so the replica would remove part of each tone and
 add cube terms. The weight β of basis column 8 + i, in element
@@ -143,8 +143,8 @@ Boundary cell
 
 The boundary cell holds nothing of its own. For row i it takes the rotated pivot x[i], the
 stored diagonal d[i] = (dm, de) and the row weight w = (wm, we), which is (2^14, −14) for
-every new sample row and the release weight below for a release row. Real values are
-mantissa·2^exponent.
+every new sample row and the release weight below for a release row. It also keeps a flag,
+touched, which is cleared for every new row. Real values are mantissa·2^exponent.
 
 .. code-block:: python
 
@@ -170,12 +170,18 @@ mantissa·2^exponent.
            nm = 0
        else:
            nm, ne = um + (dm >> (ue - de)), ue
-       if nm <= 0:                                # sets the error output
-           nm, ne = dm, de
        if nm >= 2**28:
            nm, ne = nm >> 1, ne + 1
-       while nm < 2**27:
+       while 0 < nm < 2**27:
            nm, ne = nm << 1, ne - 1
+
+   # a release row stops where it would take a diagonal below 2**-10
+   stop = u < 0 and (nm <= 0 or ne < -37)
+   if stop:
+       nm, ne = dm, de
+   first = u < 0 and not touched
+   error = stop and touched                       # sets the error output
+   touched = touched or u < 0
 
    # rotation weights c = d / d' and s = t / d', one division
    def divide(a, b):                              # a, b near 2**27
@@ -186,14 +192,14 @@ mantissa·2^exponent.
 
    cq, ce = divide(dm, nm)
    sq, sx = divide(abs(tm) << 13, nm)
-   sm = -sq if tm < 0 else sq
+   sm = 0 if stop or first else -sq if tm < 0 else sq
    se = te - 13 - ne - 14 - sx
    c_exponent = de - ne - 14 - ce
 
    # next row weight w' = w * c, flushed to zero under 2**-48
    wm2, wk = normalize(wm * cq)
    we2 = wk + we + c_exponent
-   w = (0, 0) if wm2 == 0 or we2 < -62 else (wm2, we2)
+   w = (0, 0) if stop or wm2 == 0 or we2 < -62 else (wm2, we2)
 
    d[i] = (nm, ne)
 
@@ -215,12 +221,25 @@ enabled, and every other element is zero. Its weight is negative, so that 0.25·
    a = max(lambda, 1) - 1                         # 15 bits are kept
    w = (-(a >> 1), -7) if a >= 2**15 else (-a, -8)
 
-A release row is rotated through the factor like a sample row, and lowers the diagonal of
-its tone row and of the rows after it. The diagonal of a tone row is at least λ after the
-samples, so in exact arithmetic it stays at least 2^-10. The error output is set if a new
-diagonal would not be positive. At the floor the weight is zero and the release rows change
-nothing, as does the all-zero row of a disabled tone. The tone rows keep λ while the
-samples are rotated in, which holds the elements of the first rows within range.
+For an even lambda above 0x8000 the dropped bit leaves the tone weights at 2^-9 rather than
+2^-10. At the floor the weight is zero and the release rows change nothing, as does the
+all-zero row of a disabled tone.
+
+A release row is rotated through the factor like a sample row. Rows above c see a zero pivot.
+Row c is the first that it changes (the flag first), and it lowers the diagonal of row c and
+of the rows below. The rotation weight s of row c is zero, so row c keeps its elements,
+because nothing reads them again. Its diagonal can fall by a factor of up to lambda, and its
+elements would grow as much where the tone's column is nearly zero (a tone at half the sample
+rate has a sine column of about one LSB).
+
+The diagonal of every row is at least λ after the samples, so in exact arithmetic a release
+leaves at least 2^-10. Where the tone's column nearly repeats earlier ones (two tones at one
+increment) the truncated updates can take row c below that. The release row then stops at row
+c, which keeps its diagonal, so that tone column keeps the penalty λ. A release row that would
+take a later row below 2^-10 stops there as well and sets the error output.
+
+The tone rows keep λ while the samples are rotated in, which holds the elements of the tone
+rows within range during the first samples.
 
 
 Back-substitution and quantizer
@@ -243,8 +262,7 @@ because the factor is upper triangular and the tones come first.
 Coefficient i is placed at kernel word bits [10i+9:10i], as in the band.
 
 The error output is set when any saturation happened during the fit (an x or r element, a
-back-substitution value or a coefficient) or a release row would have left a diagonal that is
-not positive. The kernel word is written in every case, with the
+back-substitution value or a coefficient) or a release row stopped below its own row. The kernel word is written in every case, with the
 saturated values.
 
 
@@ -417,6 +435,10 @@ takes TAPS from the RTL package unless you give ``--taps``.
      - TAPS = 1
      - TAPS = 2
      - TAPS = 3
+   * - 4.0 (lambda 0x1000)
+     - 0.96
+     - 0.94
+     - 0.64
    * - 1.0 (lambda 0x0400)
      - 0.84
      - 0.93
@@ -489,15 +511,16 @@ against the clean tones than the input does. It runs four captures unless you gi
      - 403.2%
      - 2
 
-Use λ = 1.0. It is the only value at which every coefficient stayed within one step of double
-precision at TAPS = 1 to 3 and every fit removed distortion. A smaller λ cancels more in most
-captures, but the basis is computed from the noisy sample, so the cube columns pick up part of
-the noise, and with little penalty some fits put the cube coefficients far from the kernel and
-add distortion. That bias is the same in double precision. A larger λ shrinks the kernel and
-leaves more distortion.
+Use λ = 1.0. It is the smallest of these values at which every coefficient stayed within one
+step of double precision at TAPS = 1 to 3 and every fit removed distortion. λ = 4.0 met both
+as well but left about twice the distortion. A smaller λ cancels more in most captures, but
+the basis is computed from the noisy sample, so the cube columns pick up part of the noise,
+and with little penalty some fits put the cube coefficients far from the kernel and add
+distortion. That bias is the same in double precision.
 
-``make trainer-unit`` runs four short fits through the RTL (three tones, band 3 with two
-tones at the λ floor, clipped samples that saturate, and three tones at lambda 2, the
-smallest release weight) and a 2,048-sample fit at λ = 1.0 of a capture built as in the
-cancellation check. It compares each kernel word and error flag
+``make trainer-unit`` runs six short fits through the RTL and a 2,048-sample fit at λ = 1.0
+of a capture built as in the cancellation check. The short fits are three tones, band 3 with
+two tones at the λ floor, clipped samples that saturate, three tones at lambda 2 (the smallest
+release weight) and at 0xFFFE (a truncated one), and a repeated tone at 0xFFFF whose release
+rows stop at their own rows. It compares each kernel word and error flag
 with the model, and holds each fit to the watchdog bound of the schedule.

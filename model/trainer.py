@@ -31,6 +31,7 @@ LAMBDA_FRACTION = 10
 LAMBDA_FLOOR = 1
 RELEASE_VALUE = 1 << 14
 RELEASE_SHIFT = LAMBDA_FRACTION - 2
+FLOOR_EXPONENT = -(LAMBDA_FRACTION + DIAGONAL_W - 1)
 LENGTH_MIN = 16
 LENGTH_MAX = 2048
 COEF_SHIFT = ELEMENT_FRACTION - 14
@@ -167,13 +168,14 @@ def divide(numerator, denominator):
     return min(quotient, (1 << QUOTIENT_BITS) - 1), extra
 
 
-def boundary_step(pivot, diagonal, weight):
+def boundary_step(pivot, diagonal, weight, touched=False):
     """Boundary cell for one row and one incoming row
 
     pivot: element value (Q3.28).  diagonal: (28-bit mantissa, exponent).
-    weight: (mantissa, exponent) of the incoming row weight.
+    weight: (mantissa, exponent) of the incoming row weight.  touched: an earlier row of
+    this release row had a nonzero increment.
     Returns the pivot and rotation weight as (mantissa, exponent) pairs, the new
-    diagonal and the new incoming row weight.
+    diagonal, the new incoming row weight, the new touched flag and the error flag.
     """
     pivot_mantissa, pivot_shift = normalize(pivot)
     pivot_exponent = pivot_shift - ELEMENT_FRACTION
@@ -187,6 +189,12 @@ def boundary_step(pivot, diagonal, weight):
     increment = scaled_mantissa * pivot_mantissa
     new_diagonal, positive = diagonal_add(diagonal, increment, scaled_exponent + pivot_exponent)
 
+    # Stop a release row that would take a diagonal below the floor
+    below = increment < 0 and (not positive or new_diagonal[1] < FLOOR_EXPONENT)
+    if below:
+        new_diagonal = diagonal
+    first = increment < 0 and not touched
+
     # Rotation weights c = d / d' and s = t / d'
     cosine_quotient, cosine_extra = divide(diagonal[0], new_diagonal[0])
     cosine_exponent = diagonal[1] - new_diagonal[1] - (QUOTIENT_BITS - 1) - cosine_extra
@@ -199,13 +207,17 @@ def boundary_step(pivot, diagonal, weight):
     # New row weight w' = w * c, flushed to zero below 2**-48
     new_weight_mantissa, new_weight_shift = normalize(weight_mantissa * cosine_quotient)
     new_weight_exponent = new_weight_shift + weight_exponent + cosine_exponent
-    if new_weight_mantissa == 0 or new_weight_exponent < WEIGHT_FLUSH:
+    if below or new_weight_mantissa == 0 or new_weight_exponent < WEIGHT_FLUSH:
         new_weight = (0, 0)
     else:
         new_weight = (new_weight_mantissa, new_weight_exponent)
 
+    # Leave the released row's own elements, which nothing reads again
+    if below or first:
+        sine_mantissa = 0
+
     return ((pivot_mantissa, pivot_exponent), (sine_mantissa, sine_exponent),
-            new_diagonal, new_weight, positive)
+            new_diagonal, new_weight, touched or increment < 0, below and touched)
 
 
 def initial_diagonal(lam):
@@ -231,10 +243,11 @@ class Factor:
     def rotate(self, row, weight=(1 << (MANTISSA_W - 2), -(MANTISSA_W - 2))):
         """Rotate one incoming row (rows + 1 values in Q3.28) of the given weight into the factor"""
         x = list(row)
+        touched = False
         for i in range(self.rows):
-            pivot, rotation, self.diagonal[i], weight, positive = boundary_step(x[i], self.diagonal[i],
-                                                                                weight)
-            if not positive:
+            pivot, rotation, self.diagonal[i], weight, touched, error = boundary_step(
+                x[i], self.diagonal[i], weight, touched)
+            if error:
                 self.flags.saturated = True
             for j in range(i + 1, self.rows + 1):
                 x[j] = rotate_step(x[j], pivot[0], pivot[1], self.elements[i][j], self.flags)

@@ -19,7 +19,7 @@ module ndc_boundary_cell
     output logic                          diagonal_write,
     output logic [STORED_DIAGONAL_W-1:0]  diagonal_value,
     output logic                          ready,
-    output logic                          not_positive,
+    output logic                          release_error,
     output mantissa_t                     pivot_mantissa,
     output logic [SIGNS_W-1:0]             pivot_signs,
     output mantissa_t                     weight_mantissa,
@@ -88,6 +88,12 @@ module ndc_boundary_cell
     exponent_t              sum_exponent;
     logic                   sum_failed;
     logic [4:0]             sum_zeros;
+    logic [DIAGONAL_W-1:0]  normal_mantissa;
+    exponent_t              normal_exponent;
+    logic                   below_floor;
+    logic                   touched;
+    logic                   release_stop;
+    logic                   release_first;
     logic [DIAGONAL_W:0]    sine_numerator;
     exponent_t              cosine_exponent;
     exponent_t              next_weight_exponent;
@@ -130,33 +136,28 @@ module ndc_boundary_cell
     assign increment_aligned = (exponent_gap >= exponent_t'(DIAGONAL_W)) ? '0 : increment_mantissa >> exponent_gap;
 
     always_comb begin
-        sum_failed = 1'b0;
+        sum = {2'b00, diagonal_mantissa};
         sum_exponent = diagonal_exponent;
-        if (increment == '0) begin
-            sum = {2'b00, diagonal_mantissa};
-        end else if (!exponent_gap[EXPONENT_W-1]) begin
-            if (increment_negative) begin
-                sum = {2'b00, diagonal_mantissa} - {2'b00, increment_aligned};
-            end else begin
-                sum = {2'b00, diagonal_mantissa} + {2'b00, increment_aligned};
+        if (increment != '0) begin
+            if (!exponent_gap[EXPONENT_W-1]) begin
+                if (increment_negative) begin
+                    sum = {2'b00, diagonal_mantissa} - {2'b00, increment_aligned};
+                end else begin
+                    sum = {2'b00, diagonal_mantissa} + {2'b00, increment_aligned};
+                end
+            end else if (!increment_negative) begin
+                if (-exponent_gap >= exponent_t'(DIAGONAL_W)) begin
+                    sum = {2'b00, increment_mantissa};
+                end else begin
+                    sum = {2'b00, increment_mantissa} + {2'b00, diagonal_mantissa >> (-exponent_gap)};
+                end
+                sum_exponent = increment_exponent;
             end
-        end else if (increment_negative) begin
-            sum = {2'b00, diagonal_mantissa};
-            sum_failed = 1'b1;
-        end else begin
-            if (-exponent_gap >= exponent_t'(DIAGONAL_W)) begin
-                sum = {2'b00, increment_mantissa};
-            end else begin
-                sum = {2'b00, increment_mantissa} + {2'b00, diagonal_mantissa >> (-exponent_gap)};
-            end
-            sum_exponent = increment_exponent;
-        end
-        if (sum <= 0) begin
-            sum = {2'b00, diagonal_mantissa};
-            sum_exponent = diagonal_exponent;
-            sum_failed = 1'b1;
         end
     end
+
+    // A decrement larger than the diagonal leaves no positive sum
+    assign sum_failed = increment_negative && (exponent_gap[EXPONENT_W-1] || sum <= 0);
 
     // Count the zeros above a sum that a release row left short
     always_comb begin
@@ -168,6 +169,20 @@ module ndc_boundary_cell
         end
     end
 
+    // Normalize the sum and test a release against the floor
+    // A release row stops where it would take a diagonal below 2^-10, and leaves it as it was.
+    always_comb begin
+        if (sum[DIAGONAL_W]) begin
+            normal_mantissa = sum[DIAGONAL_W:1];
+            normal_exponent = sum_exponent + exponent_t'(1);
+        end else begin
+            normal_mantissa = sum[DIAGONAL_W-1:0] << sum_zeros;
+            normal_exponent = sum_exponent - exponent_t'(sum_zeros);
+        end
+    end
+
+    assign below_floor = increment_negative && (sum_failed || normal_exponent < exponent_t'(FLOOR_EXPONENT));
+
     assign sine_numerator = {scaled[MANTISSA_W-1] ? -scaled : scaled, 13'd0};
     assign cosine_exponent = diagonal_exponent - new_exponent - exponent_t'(QUOTIENT_BITS - 1) - exponent_t'(cosine_extra);
     assign next_weight_exponent = exponent_t'(16) - exponent_t'(product_signs) + row_weight_exponent + cosine_exponent;
@@ -178,7 +193,7 @@ module ndc_boundary_cell
             state <= CELL_IDLE;
             pending <= 1'b0;
             ready <= 1'b0;
-            not_positive <= 1'b0;
+            release_error <= 1'b0;
             row <= '0;
         end else begin
             if (start) begin
@@ -188,7 +203,7 @@ module ndc_boundary_cell
                 ready <= 1'b0;
             end
             if (state != CELL_ADD) begin
-                not_positive <= 1'b0;
+                release_error <= 1'b0;
             end
             case (state)
                 CELL_IDLE: begin
@@ -200,6 +215,7 @@ module ndc_boundary_cell
                         if (row == '0) begin
                             row_weight <= release_row ? release_mantissa : mantissa_t'(16'sd16384);
                             row_weight_exponent <= release_row ? release_exponent : -exponent_t'(14);
+                            touched <= 1'b0;
                         end
                         state <= CELL_WEIGHTED;
                     end
@@ -214,14 +230,12 @@ module ndc_boundary_cell
                     state <= CELL_ADD;
                 end
                 CELL_ADD: begin
-                    if (sum[DIAGONAL_W]) begin
-                        new_mantissa <= sum[DIAGONAL_W:1];
-                        new_exponent <= sum_exponent + exponent_t'(1);
-                    end else begin
-                        new_mantissa <= sum[DIAGONAL_W-1:0] << sum_zeros;
-                        new_exponent <= sum_exponent - exponent_t'(sum_zeros);
-                    end
-                    not_positive <= sum_failed;
+                    new_mantissa <= below_floor ? diagonal_mantissa : normal_mantissa;
+                    new_exponent <= below_floor ? diagonal_exponent : normal_exponent;
+                    release_stop <= below_floor;
+                    release_first <= increment_negative && !touched;
+                    release_error <= below_floor && touched;
+                    touched <= touched || increment_negative;
                     state <= CELL_PREPARE;
                 end
                 CELL_PREPARE: begin
@@ -255,9 +269,14 @@ module ndc_boundary_cell
                 CELL_FINISH: begin
                     pivot_mantissa <= pivot_work;
                     pivot_signs <= signs_work;
-                    weight_mantissa <= scaled[MANTISSA_W-1] ? -mantissa_t'({1'b0, sine_quotient}) : mantissa_t'({1'b0, sine_quotient});
+                    // Leave the released row's own elements, which nothing reads again
+                    if (release_stop || release_first) begin
+                        weight_mantissa <= '0;
+                    end else begin
+                        weight_mantissa <= scaled[MANTISSA_W-1] ? -mantissa_t'({1'b0, sine_quotient}) : mantissa_t'({1'b0, sine_quotient});
+                    end
                     weight_shift <= -(scaled_exponent - exponent_t'(13) - new_exponent - exponent_t'(QUOTIENT_BITS - 1) - exponent_t'(sine_extra)) - exponent_t'(16);
-                    if (product == '0 || next_weight_exponent < exponent_t'(WEIGHT_FLUSH)) begin
+                    if (release_stop || product == '0 || next_weight_exponent < exponent_t'(WEIGHT_FLUSH)) begin
                         row_weight <= '0;
                         row_weight_exponent <= '0;
                     end else begin

@@ -42,7 +42,7 @@ module ndc_trainer
     logic                               release_load;
     logic [2:0]                         release_column;
     logic                               release_row;
-    logic                               not_positive;
+    logic                               release_error;
     logic [SLOT_W-1:0]                  slot;
     logic                               regressor_init;
     logic                               regressor_load;
@@ -101,6 +101,13 @@ module ndc_trainer
 
     assign lambda_floor = (lambda == 16'd0) ? 16'd1 : lambda;
 
+    // Release weight of the tone columns
+    // A release row of 0.5 at this weight takes lambda down to the floor, so the tone weights
+    // carry no more than the floor. The amount keeps 15 bits, and the floor releases nothing.
+    assign release_amount = lambda_floor - 16'd1;
+    assign release_mantissa = release_amount[15] ? -mantissa_t'({1'b0, release_amount[15:1]}) : -mantissa_t'(release_amount);
+    assign release_exponent = release_amount[15] ? -exponent_t'(7) : -exponent_t'(8);
+
     // Initial diagonal from lambda
     always_comb begin
         lambda_zeros = 5'd15;
@@ -113,13 +120,6 @@ module ndc_trainer
 
     assign lambda_diagonal = {DIAGONAL_EXPONENT_W'(-8'sd22 - $signed({3'b000, lambda_zeros})),
                               16'(lambda_floor << lambda_zeros), 12'd0};
-
-    // Release weight of the tone columns
-    // A release row of 0.5 at this weight takes lambda down to the floor, so the tone weights
-    // carry no more than the floor. The amount keeps 15 bits, and the floor releases nothing.
-    assign release_amount = lambda_floor - 16'd1;
-    assign release_mantissa = release_amount[15] ? -mantissa_t'({1'b0, release_amount[15:1]}) : -mantissa_t'(release_amount);
-    assign release_exponent = release_amount[15] ? -exponent_t'(7) : -exponent_t'(8);
 
     // Gate the trainer's clock between fits
     // The gate opens for a start, through the fit, for the edge that clears done, and in
@@ -165,7 +165,7 @@ module ndc_trainer
         .solve_start          (solve_start),
         .solve_done           (solve_done),
         .cell_saturated       (|cell_saturated),
-        .not_positive         (not_positive),
+        .release_error        (release_error),
         .coefficient_saturated(coefficient_saturated),
         .kern_wr_req          (kern_wr_req),
         .kern_wr_ack          (kern_wr_ack)
@@ -210,7 +210,7 @@ module ndc_trainer
         .diagonal_write (boundary_diagonal_write),
         .diagonal_value (boundary_diagonal),
         .ready          (boundary_ready),
-        .not_positive   (not_positive),
+        .release_error  (release_error),
         .pivot_mantissa (pivot_mantissa),
         .pivot_signs     (pivot_signs),
         .weight_mantissa(weight_mantissa),

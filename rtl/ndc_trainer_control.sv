@@ -34,7 +34,7 @@ module ndc_trainer_control
     output logic               solve_start,
     input  logic               solve_done,
     input  logic               cell_saturated,
-    input  logic               not_positive,
+    input  logic               release_error,
     input  logic               coefficient_saturated,
     output logic               kern_wr_req,
     input  logic               kern_wr_ack
@@ -145,7 +145,7 @@ module ndc_trainer_control
             passing <= 1'b0;
         end else begin
             done <= 1'b0;
-            if (busy && (cell_saturated || not_positive)) begin
+            if (busy && (cell_saturated || release_error)) begin
                 error <= 1'b1;
             end
             case (state)

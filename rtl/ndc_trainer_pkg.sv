@@ -16,6 +16,7 @@ package ndc_trainer_pkg;
   localparam int STORED_DIAGONAL_W = DIAGONAL_W + DIAGONAL_EXPONENT_W;
   localparam int QUOTIENT_BITS = 15;
   localparam int WEIGHT_FLUSH = -62;
+  localparam int FLOOR_EXPONENT = -37;
   localparam int LENGTH_MIN = 16;
   localparam int LENGTH_MAX = 2048;
 

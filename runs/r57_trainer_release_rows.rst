@@ -20,8 +20,16 @@ off the tone columns, so the tone weights carry only the floor, and the elements
 range. At the floor the release weight is zero and the rows change nothing, so the expected
 words of train_band3 and train_clipped, both at the floor, are unchanged.
 
-Commands, all from commit b8ad746 except the first column of the first table, which ran the
-same check against the model of commit f9aed05::
+A review of the release rows on the model (DR69 to DR74) showed three cases that set the fit
+error on a good kernel or left a coefficient 1.31 steps off: a tone at half the sample rate,
+whose own row's elements grew about 1,024 times in its release, and a repeated tone at lambda
+0x6000 to 0xFFFF, whose release took its own diagonal to or below zero. A release row now
+leaves its own row's elements, and stops where it would take its own diagonal below 2^-10, so
+that column keeps λ. The three cases then end without an error, within 0.61 step of double
+precision. Neither change moves a kernel word of the captures below.
+
+Commands, from the commit that follows b8ad746 with the review's changes, except the first
+column of the first table, which ran the same check against the model of commit f9aed05::
 
    python3 model/check_trainer_cancellation.py --captures 4
    python3 model/check_trainer_cancellation.py --captures 10 --lambda L
@@ -65,7 +73,7 @@ distortion. At λ = 2^-6 and below, one or two of ten fits added distortion, bec
 basis is computed from the noisy sample and the cube coefficients then follow the noise. The
 same bias is in the double-precision solution.
 
-The RTL unit bench fitted five captures, among them one of 2,048 samples at λ = 1.0 in
+The RTL unit bench fitted seven captures, among them one of 2,048 samples at λ = 1.0 in
 2,998,617 clk_q cycles, and every kernel word and error flag matched the model. The previous
 RTL flagged a saturation on that fit and wrote another kernel. The top testbench passed its
 17 runs. On train_known every one of the 96 fits ended without an error within one step of

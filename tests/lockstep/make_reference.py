@@ -6,10 +6,17 @@ import json
 import re
 import subprocess
 import sys
+import tempfile
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 RELEASE_1_0 = "3fa0ad2"
+
+# Trainer arithmetic changed since this commit (the release rows), patched into the reference
+# The reference then fits as the current RTL does, and the run still isolates the clock gates.
+TRAINER_BASE = "f9aed05"
+TRAINER_FILES = ["rtl/ndc_trainer.sv", "rtl/ndc_trainer_control.sv", "rtl/ndc_trainer_regressors.sv",
+                 "rtl/ndc_boundary_cell.sv", "rtl/ndc_trainer_pkg.sv"]
 DESIGN = "designs/ndc_top.json"
 DECLARATION = re.compile(r"^\s*(?:module|package|interface)\s+(?:automatic\s+|static\s+)?(\w+)", re.MULTILINE)
 
@@ -54,6 +61,25 @@ def release_sources(commit):
     return [(name, git("show", f"{commit}:{name}")) for name in design["files"]]
 
 
+def with_trainer_change(sources):
+    """Apply the working tree's trainer change since TRAINER_BASE to a release's sources."""
+    git("cat-file", "-e", f"{TRAINER_BASE}^{{commit}}")
+    patch = git("diff", TRAINER_BASE, "--", *TRAINER_FILES)
+    if not patch:
+        return sources, 0
+    with tempfile.TemporaryDirectory() as folder:
+        tree = Path(folder)
+        for name, text in sources:
+            (tree / name).parent.mkdir(parents=True, exist_ok=True)
+            (tree / name).write_text(text)
+        result = subprocess.run(["git", "apply", "-"], cwd=tree, input=patch, capture_output=True, text=True)
+        if result.returncode != 0:
+            fail(f"the trainer change since {TRAINER_BASE} does not apply to the reference: {result.stderr.strip()}")
+        patched = [(name, (tree / name).read_text()) for name, _ in sources]
+    changed = sum(1 for (_, old), (_, new) in zip(sources, patched) if old != new)
+    return patched, changed
+
+
 def prefixed(sources, prefix, origin):
     """Rename every module and package that the sources declare, and every use of those names."""
     names = sorted({name for _, text in sources for name in DECLARATION.findall(text)})
@@ -95,8 +121,9 @@ def write_copy(out, copies):
 
 def make(out, doctor_name=None, reference=RELEASE_1_0):
     """Write both copies under out and return their file lists, the reference first."""
-    old_sources = release_sources(reference)
-    old_names, old_copies = prefixed(old_sources, "r10_", f"commit {reference}")
+    old_sources, changed = with_trainer_change(release_sources(reference))
+    print(f"make_reference: trainer change since commit {TRAINER_BASE} applied to {changed} files of the reference")
+    old_names, old_copies = prefixed(old_sources, "r10_", f"commit {reference} with the trainer change since {TRAINER_BASE}")
     old_files = write_copy(out / "release_1_0", old_copies)
     print(f"make_reference: reference from commit {reference}: {len(old_files)} files, "
           f"{len(old_names)} modules and packages prefixed r10_")

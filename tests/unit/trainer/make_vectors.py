@@ -30,9 +30,9 @@ def multitone(tones, rng, noise, extremes=0.0):
 
 
 def fits(rng, taps):
-    """Four short fits (three tones, band 3 with two tones at the lambda floor, clipped samples,
-    three tones at the smallest release weight) and a full-length fit of distorted tones at
-    lambda 1.0
+    """Six short fits (three tones, band 3 with two tones at the lambda floor, clipped samples,
+    three tones at the smallest and at a truncated release weight, a repeated tone whose
+    release stops at the floor) and a full-length fit of distorted tones at lambda 1.0
     """
     tones = [(0x0A3D70A4, 0.22, 0.3), (0x1EB851EC, 0.18, 1.9), (0x33333333, 0.15, -0.7)]
     upper = [(0x147AE148, 0.25, 0.8), (0x2E147AE1, 0.2, -2.1)]
@@ -44,6 +44,11 @@ def fits(rng, taps):
                length=40, lam=0x0010, enable=0xF, increments=[tone[0] for tone in tones] + [0x40000000])
     yield dict(own=multitone(tones, rng, 30.0), neighbor=multitone(upper, rng, 30.0),
                length=24, lam=0x0002, enable=0x7, increments=[tone[0] for tone in tones] + [0])
+    loud = [(increment, 2 * amplitude, phase) for increment, amplitude, phase in tones]
+    yield dict(own=multitone(loud, rng, 300.0, 0.05), neighbor=multitone(upper, rng, 30.0),
+               length=64, lam=0xFFFE, enable=0x7, increments=[tone[0] for tone in tones] + [0])
+    yield dict(own=multitone(loud, rng, 300.0, 0.05), neighbor=multitone(upper, rng, 30.0),
+               length=32, lam=0xFFFF, enable=0xF, increments=[tone[0] for tone in tones] + [tones[0][0]])
     _, _, _, samples = capture(rng, taps)
     yield dict(own=samples[0], neighbor=samples[1], length=CAPTURE, lam=0x0400, enable=0x7,
                increments=INCREMENTS + [0])

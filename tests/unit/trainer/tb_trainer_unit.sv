@@ -5,7 +5,7 @@ module tb_trainer_unit;
     import ndc_pkg::*;
     import ndc_trainer_pkg::*;
 
-    localparam int FITS = 5;
+    localparam int FITS = 7;
     localparam int CAPTURE = 2048;
     localparam int FIELDS = 9;
     localparam int CYCLES_PER_SAMPLE = (ROWS + 1) * SLOTS;
