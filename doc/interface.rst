@@ -391,7 +391,7 @@ The register file is an APB3 slave with 32-bit data and byte addresses. Every re
      - FIT_LAMBDA
      - RW
      - [15:0]
-     - regularization weight
+     - regularization weight of the kernel coefficients
      - 1 (the floor)
    * - 0x020 to 0x02C
      - TONE0 to TONE3
@@ -499,8 +499,8 @@ The fields behave as follows.
 - A fit reads the first FIT_LEN samples of the last capture of band FIT_CFG[1:0] and of
   the band above, and writes both kernel words of set FIT_CFG[13:8] of that band. The tone
   phase of sample n is TONEm·n modulo 2^32. The floor of FIT_LAMBDA is 1, so a write of 0
-  stores 1. The fixed-point format of FIT_LAMBDA, the error condition and the word written
-  after an error are given in Trainer arithmetic.
+  stores 1. The fixed-point format of FIT_LAMBDA, the value to use, the error condition and the
+  word written after an error are given in Trainer arithmetic.
 - Capture done is set when capture busy clears, swap done when swap busy clears and fit
   done when fit busy clears, with or without an error. An IRQ_STATUS bit is cleared by
   writing 1 to it. If an event and a clear meet in the same core cycle, the bit stays set.

@@ -28,8 +28,8 @@ leaves its own row's elements, and stops where it would take its own diagonal be
 that column keeps λ. The three cases then end without an error, within 0.61 step of double
 precision. Neither change moves a kernel word of the captures below.
 
-Commands, from the commit that follows b8ad746 with the review's changes, except the first
-column of the first table, which ran the same check against the model of commit f9aed05::
+Commands, from commit 13d7da5, except the first column of the first table, which ran the same
+check against the model of commit f9aed05::
 
    python3 model/check_trainer_cancellation.py --captures 4
    python3 model/check_trainer_cancellation.py --captures 10 --lambda L
