@@ -571,6 +571,28 @@ clocks and placement parasitics apply up to placement. Area is the standard-cell
      - not run
      - not run
      - not run
+   * - R58
+     - 13d7da5
+     - both
+     - release 2.2 sign-off: SIGNOFF PASS for all four configurations, every project check at
+       both grades but the hop estimate (din buses of bands 1 and 0, +21.1 and +17.6 ps against
+       10 ps)
+     - +0.7 band, +97.8 top (1,125 MHz); +0.5 band, +45.8 top (1,250 MHz)
+     - 0
+     - +4.1 band, +3.1 top
+     - 0
+     - 0
+     - 2,312 band, 6,305 top
+   * - R59
+     - 13d7da5
+     - both
+     - hand-off views of run R58's layouts, plain constraints of both modes for each grade
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 2,312 band, 6,305 top
 
 Records:
 
@@ -652,6 +674,9 @@ Records:
 - R56, the hand-off views of run R55's layouts: recorded in ``r55_release_2_1_signoff.rst``
 - R57, the trainer's release rows on the model, the unit bench and the testbench:
   ``r57_trainer_release_rows.rst``
+- R58, the release 2.2 sign-off run, with the before-and-after table against release 2.1 at
+  both grades: ``r58_release_2_2_signoff.rst``, with its tables in ``r58/``
+- R59, the hand-off views of run R58's layouts: recorded in ``r58_release_2_2_signoff.rst``
 
 Correction: the message of commit c51b636 names the routed top whose hold gap set the shift
 hold margin as run R13. That top is run R15's (``r15_top_outline_grid.rst``), and R13 is the
