@@ -13,9 +13,10 @@ file and the trainer.
 Release 1.1 adds clock gates to registers that hold their value for long stretches of the
 workload, as Clock gates below describes. Release 2.0 adds the 1,250 MHz grade on the same
 layout, with the clocks, latencies and port budgets of each grade given below. Release 2.1
-places the top's long hops by script and counts each partition's power at its own grade. Its
-sign-off run R55 (commit d961d97) is described under Sign-off, and the views of its layouts are
-those of run R56. The flow's reports of run R25 give the geometry and the
+places the top's long hops by script and counts each partition's power at its own grade.
+Release 2.2 changes the trainer's arithmetic (Trainer arithmetic, Release rows) and leaves its
+ports, registers and timing alone. Its sign-off run R58 (commit 13d7da5) is described under
+Sign-off, and the views of its layouts are those of run R59. The flow's reports of run R25 give the geometry and the
 scan chains where no later run is named. Every figure names the run that made it.
 
 
@@ -526,10 +527,12 @@ own drivers and loads with the hand-off models, which are written without port d
 Every APB output comes from a register, since an input-to-output path cannot close with
 5 ns outside on each side of a 10 ns period.
 
-With these budgets the worst band input of the top at SS is band0_din[30] into ``u_band0``,
-at +153.5 ps at 1,125 MHz and +67.3 ps at 1,250 MHz, which is also the top's setup slack under
-Sign-off. Its hop is one held BUFx12f beside the port and 132 um of wire, 78 to 91 ps for the
-din bits of bands 1 and 0 (run R55). Every output met setup with at least +157.9 ps at SS in
+With these budgets the worst band input of the top at SS is band2_din_valid into ``u_band2``,
+at +132.0 ps at 1,125 MHz and +45.8 ps at 1,250 MHz, which is also the top's setup slack at
+1,250 MHz under Sign-off. It carries three hold buffers of the shift mode (66 ps) ahead of its
+held port buffer (DR63). The din hops of bands 1 and 0 are one held BUFx12f beside the port and
+132 um of wire, up to 81.5 ps (band 0) and 76.9 ps (band 1) at SS (run R58,
+``runs/r58/final_groups.tsv``). Every output met setup with at least +157.9 ps at SS in
 run R25 (scan_out[6] in the functional mode).
 
 
@@ -782,7 +785,7 @@ the 1,250 MHz partition figure, 3.238 mW too much in all (run R54).
 These are the sign-off figures of the gated layouts. The top's own cells take 3.21 mW, against
 11.12 mW in release 1.0 (run R17, commit c5617ab).
 
-Release 2.1's block power by part, from the sign-off reports of run R55 (commit d961d97), is in
+Release 2.2's block power by part, from the sign-off reports of run R58 (commit 13d7da5), is in
 the table below, written by ``runs/r54/power_by_part.py``. The top's cells are grouped by what
 they drive, and each row adds to sign-off's figure.
 
@@ -794,23 +797,23 @@ they drive, and each row adds to sign-off's figure.
      - 1,125 MHz
      - 1,250 MHz
    * - top cells, clock network
-     - 1.092
-     - 1.211
-   * - top cells, din and din_valid hops (260 buffers)
-     - 0.988
-     - 1.098
+     - 0.941
+     - 1.043
+   * - top cells, din and din_valid hops (528 cells)
+     - 0.956
+     - 1.062
    * - top cells, register file
-     - 0.676
-     - 0.747
+     - 0.677
+     - 0.749
    * - top cells, loader
      - 0.171
      - 0.189
    * - top cells, trainer
-     - 0.055
      - 0.057
+     - 0.060
    * - top cells, capture control, resets, output repeaters, hub hops, scan
-     - 0.287
-     - 0.320
+     - 0.283
+     - 0.315
    * - SRAMs, their own timing views (clock pin and leakage)
      - 9.848
      - 10.846
@@ -821,8 +824,8 @@ they drive, and each row adds to sign-off's figure.
      - 27.319
      - 30.557
    * - block
-     - 55.436
-     - 61.725
+     - 55.252
+     - 61.521
 
 The trainer alone took 6.84 mW of release 1.0's workload power (run R23, on the layouts of
 commit 3fa0ad2), and T1 now stops it between fits.
@@ -938,11 +941,11 @@ Two checks come with the views.
 Sign-off
 ========
 
-Run R55 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit d961d97. It
+Run R58 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit 13d7da5. It
 built both levels from RTL to GDS, closed at 1,250 MHz, judged each level at both grades with
 the sign-off command and ran the project's checks across the hierarchy at both grades, in
-66 min 52 s. Sign-off passed in all four configurations, and every project check passed but the
-hop estimate, whose din buses of bands 1 and 0 route 30.3 and 17.8 ps slower than the placement
+54 min 35 s. Sign-off passed in all four configurations, and every project check passed but the
+hop estimate, whose din buses of bands 1 and 0 route 17.6 and 21.1 ps slower than the placement
 estimate against a target of 10 ps.
 
 .. list-table::
@@ -956,36 +959,38 @@ estimate against a target of 10 ps.
      - SIGNOFF PASS, 27 checks, setup +0.7 ps at SS, hold +4.1 ps at FF
      - SIGNOFF PASS, 27 checks, setup +0.5 ps, hold +4.1 ps
    * - sign-off, top
-     - SIGNOFF PASS, 29 checks, setup +153.5 ps, hold +2.3 ps
-     - SIGNOFF PASS, 29 checks, setup +67.3 ps (band0_din[30]), hold +2.3 ps
+     - SIGNOFF PASS, 29 checks, setup +97.8 ps, hold +3.1 ps
+     - SIGNOFF PASS, 29 checks, setup +45.8 ps (band2_din_valid), hold +3.1 ps
    * - flat timing, functional
-     - setup +97.2 ps at SS (clk_s), hold +5.4 ps at FF
+     - setup +90.8 ps at SS (clk_h), hold +5.4 ps at FF
      - setup +11.0 ps at SS, hold +5.4 ps at FF
    * - flat timing, shift
      - hold +7.5 ps at FF
      - the same
    * - kern_apply
-     - one edge in all four bands, spread 37.5 ps at SS (limit 50 ps)
+     - one edge in all four bands, spread 42.4 ps at SS (limit 50 ps)
      - the same at 800 ps
    * - crossings
      - 42 clock pairs at their edge relations, no clock group or false path
      - the same at 800, 1,600 and 3,200 ps
    * - latency and SLVT share
      - 11 register stages from din to dout in every band, 8.8 ns at 1,250 MHz and 9.78 ns at
-       1,125 MHz; SLVT 26.9% in the partition, 3.79% at the top, 18.2% overall
+       1,125 MHz; SLVT 26.9% in the partition, 3.82% at the top, 17.9% overall
      - the same
    * - long hops
-     - the hop check passed on the placed top; the din buses of bands 1 and 0 route 30.3 and
-       17.8 ps slower than their placement estimate, against 10 ps
+     - the hop check passed on the placed top; the din buses of bands 1 and 0 route 17.6 and
+       21.1 ps slower than their placement estimate, against 10 ps
      - the same layout
    * - scan shift, four-state reset, scan capture
      - every chain of both levels at its length and polarity, no control output unknown
        after reset, every clock gate holds and loads in a capture
      - the same netlists
    * - IR drop and workload power
-     - VDD 0.602%, VSS 0.533%; partition 6.830 mW, block 55.436 mW
-     - VDD 0.668%, VSS 0.594%; partition 7.639 mW, block 61.725 mW
+     - VDD 0.593%, VSS 0.538%; partition 6.830 mW, block 55.252 mW
+     - VDD 0.658%, VSS 0.600%; partition 7.639 mW, block 61.521 mW
 
+Release 2.1's sign-off (run R55, commit d961d97) had the top at +153.5 ps of setup at 1,125 MHz
+and +67.3 ps at 1,250 MHz, +2.3 ps of hold, and kern_apply's spread at 37.5 ps.
 Release 2.0's sign-off (run R50, commit 9872259) had the top at +100.2 ps of setup at 1,125 MHz
 and +40.9 ps at 1,250 MHz, +5.3 ps of hold, and kern_apply's spread at 88.1 ps.
 
