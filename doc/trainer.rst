@@ -47,13 +47,13 @@ included.
 Every column value v enters the array as ``v << 13``, which makes a full-scale value 1.0 in
 the element format below. The fit minimizes the sum of squared target errors over all rows
 plus λ times the sum of squared basis weights and 2^-10, the floor of λ, times the sum of
-squared tone weights (with the exceptions in Release rows). The tone weights are about as large as the tones themselves. A penalty
-of λ on them would shrink the fitted tones, and the cube columns, which contain the
-fundamentals, would take up the difference, so the replica would remove part of each tone and
-add cube terms. The weight β of basis column 8 + i, in element
-units, gives the kernel coefficient ``coef[i] = round(β·2^14)``. This is 64 times the
-least-squares weight of the 8-bit basis value predicting the target in sample LSBs, which
-is what the band's replica ``(sum + 32) >>> 6`` needs.
+squared tone weights (with the exceptions in Release rows). The tone weights are about as
+large as the tones themselves. A penalty of λ on them would shrink the fitted tones, and the
+cube columns, which contain the fundamentals, would take up the difference, so the replica
+would remove part of each tone and add cube terms. The weight β of basis column 8 + i, in
+element units, gives the kernel coefficient ``coef[i] = round(β·2^14)``. This is 64 times
+the least-squares weight of the 8-bit basis value predicting the target in sample LSBs,
+which is what the band's replica ``(sum + 32) >>> 6`` needs.
 
 
 Number formats
