@@ -593,6 +593,18 @@ clocks and placement parasitics apply up to placement. Area is the standard-cell
      - 0
      - not run
      - 2,312 band, 6,305 top
+   * - R60
+     - 76f8ff3
+     - model
+     - trainer precision and cancellation over 200 captures for each TAPS at λ = 1.0 and 2^-2:
+       at λ = 1.0 largest errors 1.48, 1.28 and 1.15 steps, 2 to 6% of captures over one step,
+       every fit removed distortion
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 Records:
 
@@ -677,6 +689,8 @@ Records:
 - R58, the release 2.2 sign-off run, with the before-and-after table against release 2.1 at
   both grades: ``r58_release_2_2_signoff.rst``, with its tables in ``r58/``
 - R59, the hand-off views of run R58's layouts: recorded in ``r58_release_2_2_signoff.rst``
+- R60, the trainer's precision and cancellation over 200 captures:
+  ``r60_trainer_precision_tail.rst``, with its script in ``r60/``
 
 Correction: the message of commit c51b636 names the routed top whose hold gap set the shift
 hold margin as run R13. That top is run R15's (``r15_top_outline_grid.rst``), and R13 is the
