@@ -2069,9 +2069,10 @@ The reference model in model/ is written in Python from this specification. It c
 the band outputs, the capture words and the trainer's kernel words bit for bit, and a
 double-precision least-squares fit of the same rows. Its precision check fits 2,048
 samples and must agree with the double-precision coefficients within one step of the
-10-bit coefficient (DR21). It holds at λ = 1.0 at TAPS = 1 to 3, and its cancellation check
-requires a fitted kernel that leaves less distortion than the input (Trainer arithmetic,
-Model and checks).
+10-bit coefficient (DR21). At λ = 1.0, 94 to 98% of such captures agree within one step,
+and over 200 captures the largest errors are 1.5, 1.3 and 1.2 steps at TAPS = 1, 2 and 3
+(run R60). Its cancellation check requires a fitted kernel that leaves less distortion than
+the input (Trainer arithmetic, Model and checks).
 
 The testbench in tb/ is self-checking and is written from this specification, not from the
 RTL. It drives the top and checks every dout sample against its own prediction from this

@@ -462,7 +462,9 @@ takes TAPS from the RTL package unless you give ``--taps``.
 
 The errors are in quantization steps and include the rounding of the model's own
 coefficient. With a small λ the three taps of each term are nearly collinear, so the
-solution is sensitive to the 16-bit mantissas.
+solution is sensitive to the 16-bit mantissas. Over 200 captures at λ = 1.0 (run R60) the
+largest errors are 1.48, 1.28 and 1.15 steps at TAPS = 1, 2 and 3, and 2 to 6% of captures
+exceed one step.
 
 ``model/check_trainer_cancellation.py`` builds four bands of three tones at −14 to −11 dBFS
 with random phases, noise uniform within ±57 LSB and the distortion of a random kernel within
@@ -511,12 +513,14 @@ against the clean tones than the input does. It runs four captures unless you gi
      - 403.2%
      - 2
 
-Use λ = 1.0. It is the smallest of these values at which every coefficient stayed within one
-step of double precision at TAPS = 1 to 3 and every fit removed distortion. λ = 4.0 met both
-as well but left about twice the distortion. A smaller λ cancels more in most captures, but
-the basis is computed from the noisy sample, so the cube columns pick up part of the noise,
-and with little penalty some fits put the cube coefficients far from the kernel and add
-distortion. That bias is the same in double precision.
+Use λ = 1.0. Over 200 captures at λ = 1.0 every fit removed distortion and left at most 71%
+of it, and the coefficients were within 1.5 steps of double precision (run R60). λ = 2^-2 also
+removed distortion in all 200 and leaves less in most captures, but its worst fit left 86%,
+and its errors reach 1.8 steps, with 3.5 to 11% of captures over one step. Below 2^-2 some
+fits add distortion, and λ = 4.0 leaves about twice the distortion of λ = 1.0. A smaller λ
+cancels more in most captures, but the basis is computed from the noisy sample, so the cube
+columns pick up part of the noise, and with little penalty some fits put the cube
+coefficients far from the kernel and add distortion. That bias is the same in double precision.
 
 ``make trainer-unit`` runs six short fits through the RTL and a 2,048-sample fit at λ = 1.0
 of a capture built as in the cancellation check. The short fits are three tones, band 3 with
